@@ -1,0 +1,56 @@
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[timing]
+max_slew_ns = 0.150
+
+[[timing.clock]]
+name = ["clk_ctrl"]
+modes = ["func"]
+period_ns = 1.776
+uncertainty_ns = [0.005, 0.053]
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.005, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.027]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.710]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["epoch_*", "ctrl_clk_en"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_output_msps"
+min = 140.625
