@@ -1,0 +1,691 @@
+Interface
+=========
+
+Lugenda-CST is seen by the chip through one clock, two resets, an AXI4-Lite
+slave, the epoch strobe and the sample output. This page gives what is seen
+at those ports and in the registers, cycle by cycle where it matters, and the
+bit-exact arithmetic of the sample stream. The reference model in ``model/``
+follows this page, and the testbench checks against the model.
+
+Conventions
+-----------
+
+- Cycle *n* is the core-clock period that starts at rising edge *n* of
+  ``clk``. A signal that is high in cycle *n* is sampled at edge *n* + 1.
+- ``>>`` on a signed value is an arithmetic shift, which rounds towards minus
+  infinity. Sums wrap modulo the stated width unless saturation is stated.
+- A binary chip or data value *d* is sent as the level 1 - 2\ *d*, so 0 is +1
+  and 1 is -1.
+- Bit fields are written ``[high:low]``. Reserved bits are written as zero and
+  read as zero.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.1261 GHz (0.888 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - core-domain reset, asynchronous, active low
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - control-domain reset, asynchronous, active low
+   * - ``ctrl_clk_en``
+     - in
+     - 1
+     - control-clock phase, high in each core cycle that ends at a rising
+       edge of the chip's control clock (every second cycle)
+   * - ``epoch_strobe``
+     - in
+     - 1
+     - sample epoch, one core cycle high
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - both
+     -
+     - AXI4-Lite write channels: ``awvalid``, ``awready``, ``awaddr[19:0]``,
+       ``wvalid``, ``wready``, ``wdata[31:0]``, ``bvalid``, ``bready``,
+       ``bresp[1:0]``
+   * - ``s_axi_ar*``, ``s_axi_r*``
+     - both
+     -
+     - AXI4-Lite read channels: ``arvalid``, ``arready``, ``araddr[19:0]``,
+       ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+   * - ``sample_data``
+     - out
+     - 32
+     - I in [31:16], Q in [15:0], two's complement
+   * - ``sample_valid``
+     - out
+     - 1
+     - high for one cycle with each sample
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - scan chains, stitched in the layout (``scan_out`` is low in the RTL)
+
+The AXI4-Lite channels are timed by the control clock, which is ``clk``
+divided by two with its rising edges at the ends of the cycles in which
+``ctrl_clk_en`` is high. Every AXI4-Lite output is registered on that clock,
+so it changes only at a control-clock rising edge, with one exception: while
+``s_axi_aresetn`` is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and
+``rvalid`` are low in the same cycle in which the reset is asserted.
+
+The slave has no WSTRB and no PROT signals. Every write stores a whole
+32-bit word, and the two low address bits are ignored.
+
+Control clock and resets
+------------------------
+
+``ctrl_clk_en`` must toggle in every cycle, in functional mode and in either
+reset. The control clock runs through both resets, so the bus can be used
+while the core domain is held in reset.
+
+Each reset is synchronized in its own clock domain by two stages. The
+synchronized reset then reaches the logic through a fixed number of register
+stages, the same for every tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - cleared
+     - kept
+   * - ``rst_n`` (core)
+     - engine contexts, slot rotation, slot, tile and output sums, output
+       pipeline, ``GAIN`` (to 0x4000), active page (to page 0), swap arm and
+       swap pending
+     - parameter pages, memory-code and restart flags, LFSR start states,
+       code memories, everything on the control clock
+   * - ``s_axi_aresetn`` (control)
+     - AXI4-Lite slave, control bus, the tiles' bus slaves and code staging
+       registers
+     - everything that shapes the sample stream, which keeps running unchanged
+
+While the core domain is in reset:
+
+- ``sample_valid`` is low, and ``epoch_strobe`` is ignored.
+- Parameter writes, start-state writes and code-memory writes are performed.
+  A code word commits at once, because no engine reads the code memory.
+  A commit already waiting when ``rst_n`` is asserted completes under the same
+  rule.
+- An access to a core-domain register (``GAIN``, ``SWAP``) is answered with
+  SLVERR and has no effect. A read returns zero.
+
+While the control domain is in reset, the slave accepts nothing and gives no
+response. A code word whose fourth write is in progress when
+``s_axi_aresetn`` is asserted may or may not be written.
+
+After ``rst_n`` rises, the rotation starts 7 cycles later (8 if the
+synchronizer takes the later edge), and the first ``sample_valid`` follows
+24 cycles after that. Samples are numbered from 0 at the first
+``sample_valid`` after a core reset.
+
+Sample stream
+-------------
+
+Each tile holds ``ENGINES`` engines (2), and each engine serves eight slots,
+one slot per cycle. A *rotation* is eight consecutive cycles in which slots 0
+to 7 of every engine take one *turn* each, all engines and all tiles in
+lockstep. The first cycle of a rotation is its *boundary*. Every rotation
+gives one sample, and ``sample_valid`` is high 24 cycles after the boundary
+of the rotation that made it, so exactly every eighth cycle (140.78 MS/s).
+Slot *s* of engine *e* in tile *t* is channel ``16 t + 8 e + s``.
+
+``sample_data`` changes only in cycles in which ``sample_valid`` is high and
+holds its value otherwise. It is zero after a core reset until the first
+sample.
+
+Parameter pages and the swap
+----------------------------
+
+Every slot has a parameter row in each of two pages. The engines read only
+the *active* page, and the bus writes only the other one, the *shadow* page.
+Software writes the shadow page and arms a swap through ``SWAP``. The next
+``epoch_strobe`` then makes the shadow page active in every tile at the same
+rotation boundary:
+
+- For a strobe high in cycle *E* with a swap armed, the new page applies to
+  every sample whose ``sample_valid`` is high in a cycle at or after
+  *E* + 32, and the old page to every earlier sample.
+- The arm is cleared by that strobe. ``SWAP.pending`` stays set from the arming
+  write until the swap has taken effect in every tile, at most 24 cycles after
+  the strobe, and then the active-page bit changes.
+- While ``SWAP.pending`` is set, a write to a parameter register (words 0 to 5
+  of a slot) is answered with SLVERR and not performed.
+- A strobe with no swap armed has no effect. A second strobe while a swap is
+  pending has no effect.
+- A strobe that comes while the arming write is in progress may or may not
+  take it. A write whose response has been given is always taken.
+
+A slot whose ``CONTROL.restart`` bit is set in the new page is restarted in
+its first turn after the swap (see the turn below).
+
+Turn of a slot
+--------------
+
+Context
+~~~~~~~
+
+Each slot has a context of 198 bits, held in flops and cleared by the core
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - field
+     - bits
+     - meaning
+   * - ``code_phase``
+     - 48
+     - fraction of the current chip, unsigned, 2\ :sup:`-48` chip a unit
+   * - ``carrier_phase``
+     - 32
+     - carrier phase, 2\ :sup:`-32` cycle a unit
+   * - ``lfsr0`` to ``lfsr3``
+     - 4 x 14
+     - LFSR registers, bit *i* is stage *i* + 1
+   * - ``chip``
+     - 14
+     - index of the current chip in the code period (the code pointer of a
+       memory code)
+   * - ``symbol``
+     - 14
+     - [13:9] index of the navigation bit in the buffer, [8:0] index of the
+       code period within the secondary-code cycle
+   * - ``nav``
+     - 32
+     - navigation buffer, current bit in [31]
+   * - ``chip_a``, ``chip_b``
+     - 2
+     - current chips of the two codes
+
+Signal types
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 12 50
+
+   * - type
+     - signal
+     - length *L*
+     - cycle *C*
+     - codes
+   * - 0
+     - off
+     -
+     -
+     - none, the slot gives zero and its context is held
+   * - 1
+     - GPS L1 C/A, BPSK
+     - 1023
+     - 20
+     - LFSR, *n* = 10
+   * - 2
+     - GPS L5, I and Q
+     - 10230
+     - 20
+     - LFSR, *n* = 13
+   * - 3
+     - Galileo E5a, I and Q
+     - 10230
+     - 20
+     - LFSR, *n* = 14
+   * - 4
+     - Galileo E5, AltBOC
+     - 10230
+     - 20
+     - LFSR, *n* = 14
+   * - 5
+     - Galileo E1 B/C, BOC(1,1)
+     - 4092
+     - 25
+     - memory
+   * - 6
+     - Galileo E1 B/C, CBOC
+     - 4092
+     - 25
+     - memory
+   * - 7 to 15
+     - reserved
+     -
+     -
+     - treated as type 0
+
+Types 5 and 6 are the memory-code types. The others are LFSR types.
+
+LFSR feedback taps, as stage numbers (the exponents of the feedback
+polynomial):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - type
+     - ``lfsr0``
+     - ``lfsr1``
+     - ``lfsr2``
+     - ``lfsr3``
+   * - 1
+     - 3, 10
+     - 2, 3, 6, 8, 9, 10
+     - 3, 10
+     - 2, 3, 6, 8, 9, 10
+   * - 2
+     - 9, 10, 12, 13
+     - 1, 3, 4, 6, 7, 8, 12, 13
+     - 9, 10, 12, 13
+     - 1, 3, 4, 6, 7, 8, 12, 13
+   * - 3
+     - 1, 6, 8, 14
+     - 4, 5, 7, 8, 12, 14
+     - 1, 6, 8, 14
+     - 4, 5, 7, 8, 12, 14
+   * - 4
+     - 1, 6, 8, 14
+     - 4, 5, 7, 8, 12, 14
+     - 4, 11, 13, 14
+     - 2, 5, 8, 9, 12, 14
+
+A step of an LFSR register *r* of length *n* forms *f* as the XOR of its
+stages at the taps, then sets ``r = {r[n-2:0], f}`` and clears bits [13:n].
+Its output is stage *n*, ``r[n-1]``. A reload copies the start state with
+bits [13:n] cleared. The PRN is chosen by the start states alone.
+
+Secondary codes, first chip first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - name
+     - chips
+   * - NH10
+     - 0000110101
+   * - NH20
+     - 00000100110101001110
+   * - CS20
+     - 10000100001011101001
+   * - CS25
+     - 0011100000001010110110010
+
+Steps of a turn
+~~~~~~~~~~~~~~~
+
+A turn reads the slot's context and its row of the active page, writes the
+context back and gives one complex value *y*. Names with a prime are the
+values written back.
+
+1. Restart. If this is the slot's first turn after a swap and the new page
+   has ``restart`` set for it, the context is loaded instead: both phases,
+   ``chip`` and ``symbol`` are cleared, ``lfsr0`` to ``lfsr3`` are reloaded
+   from the start states, ``nav`` takes ``NAV_WORD``, ``chip_a`` and
+   ``chip_b`` take the outputs of the reloaded registers (LFSR types:
+   ``lfsr0 ^ lfsr1`` and ``lfsr2 ^ lfsr3``) or chip 0 of the E1-B and E1-C
+   codes (memory types). The turn gives *y* = 0. This happens whatever the
+   type, type 0 included.
+2. Off. For type 0 and the reserved types the context is held and *y* = 0.
+3. Phases. ``code_phase' + carry * 2^48 = code_phase + CODE_RATE`` and
+   ``carrier_phase' = carrier_phase + CARRIER_RATE mod 2^32``.
+4. Code step, only when ``carry`` is 1. A *wrap* is a step with
+   ``chip >= L - 1``.
+
+   - Wrap: ``chip' = 0``, every LFSR register is reloaded, and ``symbol`` is
+     updated (below).
+   - Other steps: ``chip' = chip + 1`` and every LFSR register steps.
+     For type 2 only, when ``chip = 8189``, ``lfsr0`` and ``lfsr2`` are
+     reloaded instead of stepped (the XA short cycle).
+   - LFSR types: ``chip_a' = out(lfsr0') ^ out(lfsr1')`` and
+     ``chip_b' = out(lfsr2') ^ out(lfsr3')``.
+   - Memory types: ``chip_a'`` and ``chip_b'`` are chip ``chip'`` of the
+     slot's E1-B and E1-C codes.
+
+   Without a carry, ``chip``, the LFSR registers, ``symbol``, ``nav``,
+   ``chip_a`` and ``chip_b`` are held.
+5. Symbol update at a wrap, with *p* = ``symbol[8:0]`` and
+   *k* = ``symbol[13:9]`` before the update:
+
+   - ``symbol[8:0]' = 0`` if *p* >= *C* - 1, else *p* + 1.
+   - A navigation step is due when type 1, 3 or 4 has *p* = 19, type 2 has
+     *p* = 9 or *p* = 19, and at every wrap of types 5 and 6.
+   - On a navigation step with *k* = 31: ``nav' = NAV_WORD`` and *k*' = 0.
+     On any other navigation step: ``nav' = nav << 1`` and *k*' = *k* + 1.
+
+6. Data bits, with *p*' the new ``symbol[8:0]`` and *m* = ``nav'[31]``:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 15 40 45
+
+      * - type
+        - *dA*
+        - *dB*
+      * - 1
+        - ``chip_a' ^ m``
+        - 0
+      * - 2
+        - ``chip_a' ^ NH10[p' mod 10] ^ m``
+        - ``chip_b' ^ NH20[p']``
+      * - 3
+        - ``chip_a' ^ CS20[p'] ^ m``
+        - ``chip_b' ^ NH20[p']``
+      * - 4
+        - ``chip_a' ^ m``
+        - ``chip_b'``
+      * - 5, 6
+        - ``chip_a' ^ m``
+        - ``chip_b' ^ CS25[p']``
+
+   A secondary-code index at or beyond the code's length counts as chip 0.
+   The levels are *a* = 1 - 2 *dA* and *b* = 1 - 2 *dB*.
+7. Subcarriers, from *f* = ``code_phase'[47:40]`` (an 8-bit fraction):
+
+   - ``sc1`` = +1 if ``code_phase'[47]`` is 0, else -1 (BOC(1,1)).
+   - ``sc6`` = +1 if ``((f * 12) >> 8)`` is even, else -1 (BOC(6,1)).
+   - AltBOC quarter *q* = ``(2 * chip'[0] + ((f * 6) >> 8)) mod 4``,
+     ``scc`` = +1 for *q* in {0, 3}, else -1, and ``scs`` = +1 for *q* in
+     {0, 1}, else -1.
+8. Baseband *(bI, bQ)*:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 15 45 40
+
+      * - type
+        - *bI*
+        - *bQ*
+      * - 1
+        - 64 *a*
+        - 0
+      * - 2, 3
+        - 64 *a*
+        - 64 *b*
+      * - 4
+        - 32 ``scc`` (*a* + *b*)
+        - 32 ``scs`` (*b* - *a*)
+      * - 5
+        - 32 ``sc1`` (*a* - *b*)
+        - 0
+      * - 6
+        - 61 ``sc1`` (*a* - *b*) / 2 + 19 ``sc6`` (*a* + *b*) / 2
+        - 0
+
+   The halves in type 6 are exact, so *bI* is one of ±61 and ±19.
+9. Carrier rotation, with *j* = ``carrier_phase'[31:24]``,
+   ``COS[j] = round(511 cos(2 pi j / 256))`` and
+   ``SIN[j] = round(511 sin(2 pi j / 256))`` (nearest integer, no value falls
+   on a half):
+
+   - ``rI = (bI * COS[j] - bQ * SIN[j]) >> 6``
+   - ``rQ = (bI * SIN[j] + bQ * COS[j]) >> 6``
+
+10. Power scaling: ``yI = (rI * POWER) >> 11`` and
+    ``yQ = (rQ * POWER) >> 11``, each within ±8,175 (14 bits).
+
+Sums and output
+~~~~~~~~~~~~~~~
+
+- The engine sample is the sum of the eight *y* of a rotation, 17 bits
+  signed. The tile sum adds the engines, 17 + ceil(log2(``ENGINES``)) bits
+  (18 at two engines). The top adds the eight tile sums, 21 bits at two
+  engines. No sum can overflow.
+- Output: ``I = sat16((SUM_I * GAIN + 8192) >> 14)``, Q alike, where
+  ``sat16`` clamps to -32,768 and 32,767. ``GAIN`` = 0x4000 passes the sum
+  unchanged.
+
+Code memory
+-----------
+
+Each engine holds an E1-B and an E1-C code of 4,096 chips for each slot, of
+which chips 0 to 4,091 are used. Chip *m* lies in word *m* >> 7, bit
+*m* mod 128, and each 128-bit word is written as four 32-bit parts, part *i*
+holding bits [32 *i* + 31 : 32 *i*]. The code memory cannot be read from the
+bus.
+
+- Parts 0 to 2 are stored in the engine's staging register and answered
+  OKAY at once. The staging register holds one value for each part, whatever
+  slot, word or code the part was written for.
+- A write of part 3 commits the word: parts 0 to 2 from the staging register
+  and part 3 from the write, to the code, slot and word of the part-3
+  address.
+- The commit is made in the target slot's own turn, and only if the page
+  that is active in that turn has a non-memory type (``CONTROL.type`` not 5
+  or 6) for the slot. Then the write is answered OKAY. Otherwise nothing is
+  written and the write is answered SLVERR.
+- While the core domain is in reset the commit is made at once and answered
+  OKAY.
+
+Software therefore loads a code while the slot is off or on an LFSR code in
+the active page, and then swaps it in.
+
+Address map
+-----------
+
+Byte addresses, 20 bits. Every register is 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - address
+     - region
+   * - 0x00000 to 0x0001F
+     - top registers
+   * - 0x80000 + 0x10000 *t* + 0x4000 *e*
+     - tile *t* (0 to 7), engine *e* (0 to ``ENGINES`` - 1): slot
+       registers at offset 0x0000 + 0x20 *s* + 4 *w*, slot *s* (0 to 7),
+       word *w* (0 to 7)
+   * - same base + 0x2000
+     - code memory: offset 0x2000 + 0x1000 *c* + 0x200 *s* + 0x10 *word* +
+       4 *part*, code *c* (0 E1-B, 1 E1-C), slot *s*, word 0 to 31, part 0
+       to 3
+
+Any other address, including an engine at or beyond ``ENGINES`` and slot
+register offsets with bits [12:8] set, is answered SLVERR with no effect.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 12 58
+
+   * - offset
+     - name
+     - access
+     - domain
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - control
+     - 0x4C430100
+   * - 0x04
+     - ``CONFIG``
+     - RO
+     - control
+     - [3:0] tiles (8), [7:4] ``ENGINES``, [15:8] channels
+       (64 ``ENGINES``)
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - control
+     - [0] core domain in reset
+   * - 0x0C
+     - ``SWAP``
+     - RW
+     - core
+     - write: [0] = 1 arms a swap (no effect while one is pending).
+       Read: [0] pending, [1] active page
+   * - 0x10
+     - ``GAIN``
+     - RW
+     - core
+     - [15:0] output gain, unsigned, reset 0x4000
+
+A new ``GAIN`` applies to every sample whose ``sample_valid`` is high 8 or
+more cycles after ``bvalid`` of the write, and to no sample before the write
+was accepted.
+
+Slot registers
+~~~~~~~~~~~~~~
+
+Words 0 to 5 write the slot's row of the shadow page and read as zero.
+Words 6 and 7 are not paged, so a write applies to both pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - word
+     - name
+     - access
+     - fields
+   * - 0
+     - ``CODE_RATE_LO``
+     - WO
+     - [31:0] code rate bits [31:0]
+   * - 1
+     - ``CODE_RATE_HI``
+     - WO
+     - [13:0] code rate bits [45:32]. The rate is chips per turn in units of
+       2\ :sup:`-48` and must stay below a quarter chip.
+   * - 2
+     - ``CARRIER_RATE``
+     - WO
+     - [31:0] carrier phase step, 2\ :sup:`-32` cycle a unit
+   * - 3
+     - ``POWER``
+     - WO
+     - [13:0] amplitude scale, unsigned
+   * - 4
+     - ``NAV_WORD``
+     - WO
+     - [31:0] next navigation word, sent from bit 31 down
+   * - 5
+     - ``CONTROL``
+     - WO
+     - [3:0] type, [4] restart
+   * - 6
+     - ``START01``
+     - RW
+     - [13:0] start state of ``lfsr0``, [29:16] start state of ``lfsr1``
+   * - 7
+     - ``START23``
+     - RW
+     - [13:0] start state of ``lfsr2``, [29:16] start state of ``lfsr3``
+
+The start states are reloaded at every wrap. A start-state write to a slot
+that is running an LFSR code may be taken at the next reload or at the one
+after it, so the order against a wrap is free. The start states are kept
+through both resets and are undefined after power-up, like the pages.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - access
+     - response
+   * - unmapped address
+     - SLVERR, no effect, read data zero
+   * - ``GAIN`` or ``SWAP`` while the core domain is in reset
+     - SLVERR, no effect, read data zero
+   * - words 0 to 5 of a slot while ``SWAP.pending`` is set
+     - SLVERR, not written
+   * - code part 3 whose slot has a memory type in the active page
+     - SLVERR, not written
+   * - read of a write-only register or of the code memory
+     - OKAY, data zero
+   * - any other access
+     - OKAY
+
+Bus order
+---------
+
+The slave takes one transaction at a time and answers it only after the
+addressed logic has acted.
+
+- A write is accepted when ``awvalid`` and ``wvalid`` are both high:
+  ``awready`` and ``wready`` are then high together for one control cycle.
+- A read is accepted when ``arvalid`` is high and a write is not waiting with
+  both ``awvalid`` and ``wvalid`` high, so a write and a read that meet are
+  taken write first.
+- ``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``. Nothing
+  new is accepted before that handshake.
+- Every access is answered within 64 control cycles.
+
+Tile boundary
+-------------
+
+The tile ``lugenda_tile`` is hardened once and placed eight times. Its ports
+are all on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 10 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - in
+     - 1
+     - synchronized resets, synchronous in their domains
+   * - ``ctrl_clk_en``
+     - in
+     - 1
+     - control-clock phase, delayed by an even number of cycles at the top
+   * - ``cbus_valid``
+     - in
+     - 1
+     - request, one control cycle high; ``cbus_write``, ``cbus_addr[13:0]``
+       (byte address [15:2]) and ``cbus_wdata[31:0]`` are held until the
+       response
+   * - ``cbus_resp_valid``
+     - out
+     - 1
+     - response, one control cycle high, with ``cbus_resp_error`` and
+       ``cbus_rdata[31:0]``, which are zero when ``cbus_resp_valid`` is low
+   * - ``epoch_swap``
+     - in
+     - 1
+     - one core cycle high, the same cycle in every tile
+   * - ``tsum_valid``, ``tsum_i``, ``tsum_q``
+     - out
+     - 1, 18, 18
+     - tile sum, signed, high 16 cycles after the rotation boundary
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - 1, 4, 4
+     - four scan chains
+
+A tile pages over at the first rotation boundary at least two cycles after
+``epoch_swap`` is high. The top answers the top registers itself, refuses
+parameter writes while a swap is pending, and sends every other access to
+the addressed tile.
