@@ -1,0 +1,35 @@
+include = "signoff/lugenda_cst.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lugenda_cst/synth/lugenda_cst.v"
+def = "build/lugenda_cst/route/lugenda_cst.def"
+gds = "build/lugenda_cst/final/lugenda_cst.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lugenda_cst.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lugenda_cst.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "lugenda_tile"
+lef = "build/lugenda_tile/views/lugenda_tile.lef"
+gds = "build/lugenda_tile/final/lugenda_tile.gds"
+lib = { slow = "build/lugenda_tile/views/lugenda_tile_slow.lib", typical = "build/lugenda_tile/views/lugenda_tile_typical.lib", fast = "build/lugenda_tile/views/lugenda_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow"
