@@ -98,7 +98,10 @@ while the core domain is held in reset.
 
 Each reset is synchronized in its own clock domain by two stages. The
 synchronized reset then reaches the logic through a fixed number of register
-stages, the same for every tile.
+stages, the same for every tile. Each reset must be held low for at least
+8 cycles of its own clock (16 core cycles for ``s_axi_aresetn``), so that it
+reaches every register before it is released. An AXI4-Lite master must drop
+its valid signals while ``s_axi_aresetn`` is low, as the protocol requires.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +148,7 @@ one slot per cycle. A *rotation* is eight consecutive cycles in which slots 0
 to 7 of every engine take one *turn* each, all engines and all tiles in
 lockstep. The first cycle of a rotation is its *boundary*. Every rotation
 gives one sample, and ``sample_valid`` is high 24 cycles after the boundary
-of the rotation that made it, so exactly every eighth cycle (140.78 MS/s).
+of the rotation that made it, so exactly every eighth cycle (140.77 MS/s).
 Slot *s* of engine *e* in tile *t* is channel ``16 t + 8 e + s``.
 
 ``sample_data`` changes only in cycles in which ``sample_valid`` is high and
@@ -487,7 +490,7 @@ Byte addresses, 20 bits. Every register is 32 bits wide.
 
    * - address
      - region
-   * - 0x00000 to 0x0001F
+   * - 0x00000 to 0x00010
      - top registers
    * - 0x80000 + 0x10000 *t* + 0x4000 *e*
      - tile *t* (0 to 7), engine *e* (0 to ``ENGINES`` - 1): slot

@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. The review worked concrete cases through it (area and pins
+against the floorplan, budgets across boundaries and corners, the clock and
+power plans, the design's own hazards) and kept only the faults it could show
+with a failing case. Each finding below is fixed in the plan as it now
+stands. Rows DR-S1 to DR-S4 are faults that were suspected but not shown, and
+the plan handles them as well.
+
+Tests are named by the testbench's ``+test=`` plusarg. None of the tests or
+runs has been run yet, so every row is open. A row closes with the run that
+covers it, recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 24 22 6
+
+   * - id
+     - failing case
+     - severity
+     - fix in the plan
+     - test or run
+     - status
+   * - DR-1
+     - A code-word commit for a slot whose turn falls in a core cycle without
+       a control edge raises its done flag for one core cycle, which the
+       control-side slave never samples. The write gets no B response and
+       the bus, which takes one transaction at a time, hangs until a control
+       reset. Four of the eight slots are hit on every commit.
+     - high
+     - Every event from the core side to the control side is held until the
+       control side has taken it.
+     - ``test=dr1_commit_phases``: a code word to every slot of every engine,
+       so all eight rotation phases, with each B response checked.
+     - open
+   * - DR-2
+     - The commit is decided at S0, but the signal type arrives from the
+       parameter macro at S1. A slot on C/A in the active page and on E1 in
+       the armed page, written in the rotation of the swap, loses its code
+       port to the commit when it needs its word, and the write is answered
+       OKAY instead of SLVERR.
+     - medium
+     - A memory-code flag per slot and page, in flops written with the
+       signal type, decides the commit at S0.
+     - ``test=dr2_swap_commit``: a code word written in the rotation in which
+       a swap moves the slot between an LFSR code and E1, both ways, with
+       the response and the samples checked.
+     - open
+   * - DR-3
+     - With two 138-bit parameter rows per slot and one read per macro and
+       cycle, an E5 slot wrapping from chip 10,229 to 0 needs its PRN start
+       states and its rates in the same turn, and loses either the reload or
+       the phase add.
+     - high
+     - One row per slot and page holds every field a turn uses. The LFSR
+       start states sit in per-slot flops written from the bus.
+     - ``test=dr3_lfsr_wraps``: L5 and E5 slots over several code wraps,
+       compared with the reference model.
+     - open
+   * - DR-4
+     - The S1 context select was 196 bits wide, but the context holds 198
+       with the current-chip bits. An E1 slot without a chip carry, which is
+       most of its turns, writes back chip bits that were never registered.
+     - medium
+     - The S1 select is 198 bits wide.
+     - ``test=dr4_e1_words``: E1 slots over several code words, compared with
+       the reference model.
+     - open
+   * - DR-5
+     - The phase of ``ctrl_clk_en`` was not defined. Taken as high while the
+       control clock is high, it makes every internal control clock rise one
+       core period late, so the AXI4-Lite inputs keep 35 ps instead of
+       923 ps. Timing analysis cannot see this, because the SDC fixes the
+       generated clock's edges.
+     - medium
+     - ``ctrl_clk_en`` is high in each core cycle that ends at a
+       control-clock rising edge, and every gate sees it delayed by an even
+       number of core cycles.
+     - ``test=dr5_ctrl_phase``: an assertion that every AXI4-Lite output
+       changes only at a control edge of the bench's model of the chip
+       clock, shown to fail once with the phase moved by one cycle.
+     - open
+   * - DR-6
+     - About 2,400 endpoints per tile are hold-repaired (macro inputs and
+       scan links), and repair stops just above its target. At a 5 ps target
+       about 800 of them fail when the ECO raises hold uncertainty to 10 ps,
+       against 580 to 720 edits left in the 4% budget.
+     - high
+     - Hold is repaired to 16 ps at both levels and in both modes.
+     - First full pass hold report, per level and mode, counting endpoints
+       under 16 ps and under 10 ps. The ECO run records its edits against
+       4% and 2%.
+     - open
+   * - DR-7
+     - About 900 macro inputs each need 50 ps of hold, about five buffers
+       each. With 1,500 scan-link buffers that makes 6,000 cells of
+       0.073 um2, 9.7% of the tile's cell area, over the 8% limit.
+     - high
+     - Every macro is clocked about 50 ps ahead of the registers that feed
+       it, set after the tree. Hold repair may use delay cells.
+     - Hold-buffer area script at each level, at the first full pass and at
+       the ECO.
+     - open
+   * - DR-8
+     - The die height was derived as 440 = 2 x 207 + 2 x 12 + 2, which
+       leaves a 2 um spine for about 1,860 um2 of top cells. Read the other
+       way, the rows were 26 um apart, over the 12 um channel limit.
+     - medium
+     - The spine is the one 12 um channel between the rows, and the die is
+       about 472 x 430 um.
+     - Channel-width script on the top floorplan.
+     - open
+   * - DR-9
+     - Sign-off adds the specification's macro power to what a macro's
+       Liberty states. The kit's register-file view alone gives about 4.5 mW
+       per instance against 0.6 mW, so the power and IR-drop runs would
+       count the macros twice and read about 2.5% drop at the top before any
+       standard cell.
+     - medium
+     - The power runs read run-time copies of the macro views without
+       internal power, made by a committed script. Bumps feed the analysis
+       over their pad footprints.
+     - Sign-off ``power`` and ``ir`` at each level, with the power of each
+       macro instance in the run record.
+     - open
+   * - DR-10
+     - When ``s_axi_aresetn`` falls while BVALID waits for BREADY, BVALID
+       stays high for two or three control cycles through the synchronizer,
+       although AXI requires it low during reset, and the ready outputs stay
+       high as well.
+     - medium
+     - The raw reset also forces the slave's ready and valid outputs low,
+       with a written timing exception on that path.
+     - ``test=dr10_axi_reset``: the reset asserted with a response pending,
+       every VALID and READY checked low in the same cycle.
+     - open
+   * - DR-11
+     - Software holds ``rst_n`` while it loads the codes. The fourth write
+       of the first word waits for the core to leave reset, every other
+       access queues behind it, and if the reset is released over the same
+       bus the system deadlocks.
+     - medium
+     - The bus never waits on the core domain. In core reset a code word
+       commits at once, parameter writes are performed, and a core-domain
+       register access is answered with SLVERR.
+     - ``test=dr11_load_in_reset``: codes and parameters loaded with
+       ``rst_n`` held, the reset released and the samples compared with the
+       reference model.
+     - open
+   * - DR-S1
+     - The swap flag at the top could clear before every tile has switched
+       pages, so a parameter write could reach a page that one tile still
+       reads.
+     - suspected
+     - The SLVERR window for parameter writes lasts until the swap has taken
+       effect in every tile.
+     - ``test=dr2_swap_commit``, with a parameter write added in each cycle
+       of the swap window.
+     - open
+   * - DR-S2
+     - An 18-bit tile sum overflows at three engines.
+     - suspected
+     - Sum widths follow ``ENGINES`` (17 + clog2(ENGINES) bits for the tile
+       sum).
+     - Sustained-workload run with every slot at full power, compared with
+       the reference model, at the ``ENGINES`` that the first synthesis
+       chooses.
+     - open
+   * - DR-S3
+     - The 16-bit gain multiply or the power scaling may not fit in one
+       stage.
+     - suspected
+     - Multipliers may take two stages.
+     - Setup report of the first full pass.
+     - open
+   * - DR-S4
+     - The port registers of the west and east groups at the top may see too
+       much clock skew.
+     - suspected
+     - None in the plan. The measurement decides.
+     - Sign-off ``clocks`` check on the top at the first full pass.
+     - open

@@ -1,0 +1,180 @@
+Integration notes
+=================
+
+``lugenda_cst`` takes one core clock, the phase of the chip's control clock,
+two resets, the sample-epoch strobe and an AXI4-Lite master, and delivers one
+16-bit I/Q sample every 8 core cycles to the DAC interface block. The chip
+carries two instances, one per RF output. Port timing is given on the
+constraints page and port behaviour on the interface page. Sizes marked
+*estimate* are replaced by the first synthesis.
+
+
+Clock and reset hook-up
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - port
+     - connect to
+     - requirement
+   * - ``clk``
+     - chip core clock, 1.125 GHz
+     - Running whenever a reset is asserted or released. It is the only
+       clock input.
+   * - ``ctrl_clk_en``
+     - a register on the core clock in the chip clock unit
+     - High in each core cycle that ends at a rising edge of the chip's
+       control clock (see below). It toggles in every cycle, also while
+       either reset is asserted.
+   * - ``rst_n``
+     - core reset
+     - Asynchronous, active low. Held low for at least two core cycles.
+   * - ``s_axi_aresetn``
+     - control (AXI4-Lite) reset
+     - Asynchronous, active low. Held low for at least two control cycles
+       (four core cycles).
+   * - ``epoch_strobe``
+     - timing unit
+     - One core cycle high per sample epoch.
+   * - ``s_axi_*``
+     - AXI4-Lite master on the chip's control clock
+     - 32-bit whole-word accesses only (no WSTRB, no PROT).
+   * - ``sample_data``, ``sample_valid``
+     - DAC interface block
+     - Core clock. I in [31:16], Q in [15:0].
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - chip test controller
+     - 20 chains, shifted at 100 MHz.
+
+Both resets are sampled by two-stage synchronizers on the running clock,
+since no register in the block has an asynchronous reset. A shorter pulse, or
+one given while ``clk`` is stopped, may be missed. The AXI4-Lite ready and
+valid outputs are the exception, since the raw ``s_axi_aresetn`` forces them
+low at once. Each domain may be reset alone. Software can load codes and parameters
+while ``rst_n`` is held, and a write to a core-domain register is answered
+with SLVERR until the core leaves reset.
+
+The phase of ``ctrl_clk_en``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block makes its control clock itself, by clock gates on ``clk`` enabled
+from ``ctrl_clk_en``. The AXI4-Lite master must run on the chip's control
+clock (562.5 MHz, divided from the core clock and synchronous to it), and
+``ctrl_clk_en`` must mark the core cycles that end at its rising edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - core cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - chip control clock at the end of the cycle
+     - rises
+     - falls
+     - rises
+     - falls
+     - rises
+     - falls
+   * - ``ctrl_clk_en``
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+
+If the enable is one cycle off, every internal control edge falls on the
+chip's falling edge, and the AXI4-Lite inputs keep 35 ps of their 923 ps
+window. Static timing cannot show this, because the SDC fixes the generated
+clock's edges. The chip's own simulation should check, as our testbench does,
+that every AXI4-Lite output changes only at a rising edge of the chip's
+control clock.
+
+
+Floorplan and abstracts
+-----------------------
+
+The top is about 472 x 430 um (*estimate*), with AXI4-Lite, ``clk``,
+``ctrl_clk_en``, the resets, the epoch strobe and scan on the west edge
+within 40 um of the die's horizontal centre line, and the sample output on
+the east edge. It routes
+signals on M1 to M7 and carries its supply mesh on M8 and M9, fed from bumps
+on a 50 um grid for each rail.
+
+The tile abstract (``lugenda_tile``, about 104 x 207.36 um, *estimate*)
+matters only to whoever rebuilds the top:
+
+- Signal pins lie on the south edge on M5, and supply pins are the M6 straps.
+- The obstructions cover M1 to M6 except 16 horizontal M6 bands of 4.32 um,
+  one in each 12.96 um strap period, a third of the height. These bands are
+  open for the top's wiring and hold nothing of the tile.
+- A tile is placed R0 in the upper row and MX in the lower row, so that its
+  pins face the spine. No other orientation is planned or timed.
+
+
+Hand-off views
+--------------
+
+Two revisions are delivered, the base database and the ECO database (the
+revised aging guidance). Each has the views below, built by the Makefile
+from a clean checkout, together with the ECO scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - view
+     - levels
+     - notes
+   * - GDS
+     - tile, top
+     - The top's GDS contains the tiles.
+   * - LEF
+     - tile, top
+     - The tile's LEF shows the reserved M6 bands open.
+   * - Liberty
+     - tile, top
+     - One file per corner (SS 0.63 V 100 C, FF 0.77 V 0 C), each written
+       with that corner alone loaded and from an SDC without a driving cell
+       on the clock port. Macro arcs rest on typical-only models and are
+       estimates.
+   * - netlist
+     - tile, top
+     - Final Verilog with the scan chains stitched.
+   * - SPEF
+     - tile, top
+     - One file per extraction corner. For flat timing the tile's SPEF is
+       read once per instance.
+   * - SDC
+     - tile, top
+     - One per mode, ``func`` and ``shift``.
+
+A top timed only with the tile's Liberty leaves out the paths inside the
+tiles. We check flat timing across both levels with our own script, and a
+chip team that times the block flat should read each level's netlist and
+SPEF the same way.
+
+
+What the chip must not do
+-------------------------
+
+- Derive ``ctrl_clk_en`` from the control clock through logic, or let its
+  phase drift from the table above.
+- Feed a control clock into the block, or run the AXI4-Lite master on any
+  clock but the chip's control clock.
+- Stop ``clk`` while a reset is asserted or released.
+- Declare the paths between ``clk`` and the AXI4-Lite ports asynchronous, or
+  put a false path on the raw ``s_axi_aresetn`` path, whose delay is bounded
+  by a written exception.
+- Route inside a tile except in its reserved M6 bands, place a tile in
+  another orientation, or move its pins.
+- Change one tile instance alone. One tile ECO serves all eight.
+- Time the block with views written in a session that held several corners,
+  since such views mix the corners' clock-to-output delays.

@@ -1,0 +1,504 @@
+Plan
+====
+
+Lugenda-CST synthesizes 128 GNSS satellite channels into one complex
+baseband stream for the DAC interface block. Eight identical tiles
+(``lugenda_tile``) each produce the sum of 16 channels, and the top
+(``lugenda_cst``) adds the eight tile sums, applies the output gain and
+rounds to 16-bit I and Q. The block is closed in ASAP7 at 1.125 GHz as two
+levels, the tile (hardened once and placed eight times) and the top. The
+simulator chip carries two of these blocks, one per RF output.
+
+Ports, registers and the outcome of colliding requests are specified on the
+interface page, and the timing constraints on the constraints page. Figures
+marked *estimate* rest on the size estimate or on the typical-only SRAM
+models, and the first synthesis or the first full pass replaces them.
+
+
+Function and data flow
+----------------------
+
+Each tile holds ``ENGINES`` engines (two planned). An engine serves eight
+channel slots in rotation, one slot per core cycle, so each slot has one turn
+every 8 cycles and the engine gives one complex sample every 8 cycles. At
+the core period of 0.888 ns (1.1261 GHz) that is 1.1261 GHz / 8 =
+140.77 MS/s, above the required 140.625 MS/s (1.125 GHz / 8). The channel
+count is 8 tiles x 2 engines x 8 slots = 128.
+
+A slot's state is kept in three places:
+
+- The context store, in flops, holds per slot a 48-bit code phase, a 32-bit
+  carrier phase, six 14-bit LFSR states, a 32-bit navigation-message buffer
+  and two current-chip bits, 48 + 32 + 6 x 14 + 32 + 2 = 198 bits. Each
+  slot's bank is loaded through its own clock gate, so the store needs no
+  feedback multiplexers.
+- The parameter memory holds, per slot and page, one 138-bit row with the
+  code rate, carrier rate, power, signal type and next navigation word. A
+  turn reads exactly one row, so every field that a turn can use lies in it.
+- Per-slot registers written from the bus hold what is used only at events:
+  four 14-bit LFSR start states, reloaded at each code wrap, and one
+  memory-code flag per page, written together with the signal type. The flag
+  tells S0 whether the slot reads the code memory before its parameter row
+  has arrived.
+
+LFSR codes (GPS C/A and L5, Galileo E5) are stepped by the code NCO's chip
+carry. Memory codes (Galileo E1-B and E1-C) are read as 128-chip words from
+the two code macros of the engine.
+
+The engine pipeline handles one slot per stage:
+
+.. list-table:: Engine pipeline
+   :header-rows: 1
+   :widths: 8 60
+
+   * - stage
+     - work
+   * - S0
+     - Slot counter, 8:1 select of the slot's code-pointer field, macro
+       addresses issued.
+   * - S1
+     - Code and parameter macros read. The 128:1 chip select sits directly
+       behind the code macro output, so only the selected chips are
+       registered. Full 198-bit context select (8:1) registered.
+   * - S2
+     - 48-bit code-phase add with its chip carry, 32-bit carrier-phase add.
+       Nothing else shares the stage.
+   * - S3
+     - LFSR step or code-pointer step on the chip carry, chip select from
+       the prefetched word, context write-back.
+   * - S4
+     - Subcarrier (BOC(1,1), CBOC, AltBOC), message and secondary-code
+       overlay.
+   * - S5
+     - Carrier rotation through the sine and cosine table.
+   * - S6
+     - Power scaling.
+   * - S7
+     - Slot sum, one engine sample every 8 cycles, then the tile sum of the
+       engines.
+
+The context loop reads at S1 and writes back at the end of S3, so it closes
+in three cycles, inside the eight-cycle rotation. The code macro read
+fetches the word that holds chip p+1 while the slot keeps its current chip in
+the context, so a chip carry takes the prefetched chip. This is exact as
+long as a slot advances by less than one chip per turn, which the limit on
+the code rate (interface page) ensures.
+
+The tile sum is 17 + clog2(ENGINES) bits wide for I and for Q (18 bits at
+two engines), so no sum overflows at three engines.
+
+At the top, data flows from west to east along the spine:
+
+- The AXI4-Lite slave and register file sit at the west end. The control
+  bus runs on ``clk_ctrl`` with a shared address and data path and one valid
+  per tile, registered once per tile column. Read data returns through a
+  registered OR chain. The slave handles one transaction at a time and
+  answers only after the tile has acted.
+- ``epoch_strobe`` is registered at the west edge and reaches every tile as
+  ``epoch_swap`` after the same number of stages, so all tiles swap
+  parameter pages at the same rotation boundary.
+- The tile sums join an adder chain running east with one register stage
+  per column. Each column adds its upper and lower tile, so the chain ends
+  with 18 + 3 = 21 bits for eight tiles. A 16-bit gain multiply (two stages
+  allowed, since latency is free), rounding and saturation to 16 bits
+  follow, then the output register at the east edge.
+
+
+Clocks
+------
+
+There is one clock input, ``clk``, constrained as ``clk_core`` with a period
+of 0.888 ns. The control clock ``clk_ctrl`` runs at half that rate
+(1.776 ns, 563.1 MHz) and belongs to the core clock. It is made by clock
+gates (``u_ctrl_gate``, an ICG cell behind the ``lugenda_clock_gate``
+wrapper) from ``clk`` and a registered copy of ``ctrl_clk_en``. There is one
+such gate at the top and one in every tile, so every control register sits
+on the core clock tree behind a gate. Each gate output carries its own
+generated clock, divided by 2 from ``clk_core``.
+
+``ctrl_clk_en`` is high in each core cycle that ends at a rising edge of the
+chip's control clock. An ICG samples its enable while ``clk`` is low and
+passes the rising edge that ends the cycle in which the enable was high.
+Delaying ``ctrl_clk_en`` by an even number of core cycles is a whole number
+of control periods, so the gate still passes exactly the edges at which the
+chip's control clock rises. The top registers the port twice before its own
+gate, and every tile's gate sees the same signal delayed by an even number of
+cycles (two, or four where a column register is added). The counts need not
+be equal, only even.
+
+An odd delay moves every internal control edge one core period late, onto
+the falling edge of the chip's control clock. The AXI4-Lite input window
+then shrinks from 1776 - 800 - 53 = 923 ps to 888 - 800 - 53 = 35 ps
+(period, input budget and setup uncertainty). Static timing cannot see this,
+because the SDC fixes the generated clock's edges, so the phase is checked in
+simulation at the ports.
+
+All crossings between ``clk_core`` and ``clk_ctrl`` are ordinary synchronous
+paths, timed to the next edge of the capturing clock (one core period in the
+worst case). There are no asynchronous clocks and no synchronizers on data.
+An event that the core side raises for the control side (a commit done, an
+error, a status change) is held until the control side has taken it, because
+a one-cycle pulse in a core cycle without a control edge would never be
+sampled.
+
+In the ``shift`` mode (scan shift at 10 ns) the gates' test enable is
+``scan_en``, so every register shifts on ``clk`` and a chain may mix both
+domains without lock-up latches.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the control domain.
+Both are asynchronous and active low at the ports. Each is synchronized in
+its own domain at the top by a two-stage ``lugenda_sync`` wrapper
+(``u_sync_core_reset``, ``u_sync_ctrl_reset``) and distributed as a
+synchronous reset, with one register stage at each tile column and the same
+number of stages to every tile. All engines therefore leave reset on the
+same cycle and rotate in lockstep. ASAP7 has no scan flop with an
+asynchronous reset, so no register uses one.
+
+The one exception to the synchronous scheme is the set of AXI4-Lite ready
+and valid outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready``, ``s_axi_rvalid``). They are forced low by the raw
+``s_axi_aresetn`` as well as by the synchronized reset, so they fall in the
+same cycle as the reset is asserted, as AXI requires of BVALID and RVALID.
+This path has a written timing exception that bounds its delay.
+
+No port accepts a transfer while the logic behind it is in reset. The tables
+below state what a reset of one domain does while the other domain runs.
+
+.. list-table:: Core reset alone (``rst_n`` asserted)
+   :header-rows: 1
+   :widths: 22 60
+
+   * - item
+     - behaviour
+   * - reset
+     - Engines and their pipelines, context store, rotation counters, tile
+       sums, the adder chain and every register that shapes the sample
+       stream (output gain, active page, swap arm). Reset values are given
+       on the interface page.
+   * - kept
+     - Parameter pages and code memories, LFSR start states, memory-code and
+       restart flags (these registers have no reset, like the memories). The
+       whole control domain runs on.
+   * - ``sample_valid``
+     - Low from the reset until the first full sample after its release.
+   * - ``epoch_strobe``
+     - Ignored.
+   * - AXI4-Lite
+     - Stays usable and never waits on the core domain. Parameter writes are
+       performed. A code word commits at once, since no engine reads the
+       code memory in reset. A write or read of a core-domain register is
+       answered with SLVERR and has no effect. A commit pending when the
+       reset is asserted completes under the same rule.
+
+.. list-table:: Control reset alone (``s_axi_aresetn`` asserted)
+   :header-rows: 1
+   :widths: 22 60
+
+   * - item
+     - behaviour
+   * - reset
+     - AXI4-Lite slave, control bus, the tiles' bus slaves and code-word
+       staging registers. A code word written in part must be written again
+       in full.
+   * - kept
+     - The whole core domain, the parameter pages, code memories, start
+       states and memory-code and restart flags.
+   * - AXI4-Lite
+     - Ready and valid outputs low from the cycle of assertion (raw reset)
+       until the synchronized reset is released, a few control cycles after
+       ``s_axi_aresetn`` rises. A request presented in the first cycle
+       after the port reset ends waits for ready and is then performed.
+   * - sample output
+     - Continues unchanged, because nothing that shapes it lives in the
+       control domain.
+
+Software can therefore load codes and parameters with the core held in
+reset, then release it.
+
+
+Memories
+--------
+
+Every macro sits behind a wrapper with our own behavioural model, because
+the kit's register-file model does not match its LEF. Both macros have
+typical-only Liberty, so macro timing at the slow and fast corners is an
+estimate.
+
+.. list-table:: Macros per engine
+   :header-rows: 1
+   :widths: 20 14 8 18 40
+
+   * - macro (wrapper)
+     - size (um)
+     - count
+     - clocks
+     - contents
+   * - ``fakeram_256x128`` (``lugenda_code_ram``, ``u_code_e1b``,
+       ``u_code_e1c``)
+     - 16.72 x 84.0
+     - 2
+     - ``clk_core``, single port
+     - E1-B and E1-C codes. 256 words / 8 slots = 32 words of 128 chips,
+       4,096 chips per slot in each macro and 8,192 per slot together.
+   * - ``fakeregfile_32x46`` (``lugenda_param_ram``, ``u_param0`` to
+       ``u_param2``)
+     - 6.08 x 16.8
+     - 3
+     - read ``clk_core``, write ``clk_ctrl``
+     - Parameter pages. 2 pages x 8 slots = 16 rows of 3 x 46 = 138 bits,
+       rows 16 to 31 unused.
+
+A tile at two engines holds 4 + 6 = 10 macros and the block 80. The code
+macro's single port is shared by the engine's read and the bus commit, which
+takes the target slot's own rotation cycle.
+
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+All sizes in this section are estimates until the first synthesis.
+
+- The logic is 29,000 cells of about 3,900 um2, of which 5,500 scan flops
+  of 0.3645 um2 make 2,005 um2. The clock tree and repair bring this to
+  about 4,500 um2 (+15%).
+- The macros take 4 x 16.72 x 84.0 = 5,618 um2 of code memory and
+  6 x 6.08 x 16.8 = 613 um2 of parameter memory, 6,231 um2 in all.
+- At 50% utilization the core is (4,500 + 6,231) / 0.5 = 21,462 um2.
+  A 1:2 rectangle of that area is 103.6 um wide, so the outline is about
+  104 x 207 um (768 rows of 0.27 um, 207.36 um high). That gives
+  10,731 / (104 x 207.36) = 49.8% utilization.
+- The start states and memory-code flags add 2 x 8 x (4 x 14 + 2) = 928
+  flops that the estimate leaves out. Their 928 x 0.3645 = 338 um2 need
+  676 um2 (3%) more core at 50%, which the first synthesis settles together
+  with ``ENGINES``.
+
+All tile pins are on the south edge, on M5. At two engines there are 133 of
+them on 104 um, one per 0.78 um (16 M5 tracks).
+
+Each engine owns a horizontal band the height of a code macro, 84 um. Its
+E1-B macro stands at the west edge, mirrored so that its pins face east, and
+its E1-C macro at the east edge, unmirrored, pins facing west. The macros
+leave 104 - 2 x 16.72 = 70.6 um between them, and after a keep-out of about
+5 um at each macro's pin edge the engine logic fills the middle 60 um. The
+context store is centred on the span of the macro pins, and the three
+parameter macros stand beside the S1 stage. Engine 0 takes the band furthest
+from the pins. A 20 um strip along the south edge holds the tile sum, the
+bus slave and the pin registers. The height adds up as 2 x 84 + 20 = 188 um,
+which leaves 207 - 188 = 19 um for the halos between the bands and along the
+north edge.
+
+::
+
+   north
+   +--------+----------------------------+--------+
+   |              halo and margin                 |
+   | E1-B 0 |   engine 0 logic, 60 um    | E1-C 0 |  84 um
+   | (MY)   |                            | (R0)   |
+   +--------+----------------------------+--------+
+   | E1-B 1 |   engine 1 logic, 60 um    | E1-C 1 |  84 um
+   | (MY)   |                            | (R0)   |
+   +--------+----------------------------+--------+
+   |  tile sum, bus slave, pin registers          |  20 um
+   +----------------------------------------------+
+   south: all pins, M5 (faces the spine)
+
+Top
+~~~
+
+The die holds two mirrored rows of four tiles about a horizontal spine.
+Column k (0 west to 3 east) holds ``u_tile{k}`` in the upper row, placed R0,
+and ``u_tile{k+4}`` in the lower row, placed MX, so every tile's pins face the
+spine.
+
+- Width: 10 + 4 x 104 + 3 x 12 + 10 = 472 um. The 12 um channels between
+  neighbouring tiles are at the limit, and the 10 um strips at the west and
+  east edges hold the port buffers and port registers.
+- Height: 2 x 207.36 + 12 = 426.7 um of tiles and spine, about 430 um with
+  the margins at the north and south edges. The spine is the one channel
+  between the rows and is 12 um wide.
+- The spine has 472 x 12 = 5,664 um2. The top's own 12,000 cells take about
+  12,000 x 0.134 um2 x 1.15 = 1,860 um2 after the tree and repair
+  (the tile's area per cell and growth, *estimate*), a density of 33%.
+- AXI4-Lite, ``clk``, ``ctrl_clk_en``, the resets, ``epoch_strobe`` and scan
+  sit on the west edge within 40 um of the spine, 164 pins on 80 um. The
+  33 sample output pins sit on the east edge at the spine.
+
+::
+
+           +--------+--------+--------+--------+
+   west    | tile 0 | tile 1 | tile 2 | tile 3 |  R0     east
+   AXI,    +--------+--------+--------+--------+
+   clk,    |      spine 12 um: top logic        |  sample
+   resets, +--------+--------+--------+--------+  output
+   epoch,  | tile 4 | tile 5 | tile 6 | tile 7 |  MX
+   scan    +--------+--------+--------+--------+
+
+Layers and the M6 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Routing and supply layers
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - level
+     - signal routing
+     - power
+     - pins
+   * - tile
+     - M1 to M6, with a third of M6 left to the top
+     - M1 and M2 rails, M5 and M6 straps
+     - signals on M5 (south edge), supplies on M6
+   * - top
+     - M1 to M7
+     - M7 straps onto the tiles' M6 pins, M8 and M9 mesh, bumps on M9
+     - west and east edges
+
+M6 runs horizontally at a 0.064 um pitch, which gives 207.36 / 0.064 = 3,240
+tracks over a tile. The tile keeps one horizontal band free of its own
+wiring and grid in every M6 strap period. With a strap period of 12.96 um
+(48 rows) there are 16 periods and 16 bands of 12.96 / 3 = 4.32 um
+(67 tracks), 69.12 um or a third of the height in all. The tile's abstract
+shows these bands open. The top needs about 150 long east-west wires (the
+control bus, the read return, the adder chain, resets, epoch and scan), well
+inside the roughly 1,070 reserved tracks over each row of tiles and the 187
+M6 tracks of the spine. Without the upper third of M6, the tile's own long
+wires run on M4 and M5.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile grid has M1 and M2 rails under the rows, vertical M5 straps and
+horizontal M6 straps inside the two thirds of each period that the tile
+keeps. The M6 straps are the tile's supply pins. At the top, vertical M7
+straps land on them, and a mesh of horizontal M8 and vertical M9 straps
+feeds the M7 straps. Bumps sit on a 50 um grid for each rail, about
+472 / 50 x 430 / 50, or 9 x 8 = 72 per rail over the die and eight per rail
+over a tile. Each bump feeds the analysis over its pad's footprint on the M9
+straps, not at a single point.
+
+The static drop at a cell is the tile's own drop plus the top's drop at the
+tile's pins, so the 3% limit is shared out as 1% in the tile and 2% at the
+top. At the 0.7 V typical supply of the power analysis that is 7 mV and
+14 mV. Macros count with the specification's figures, 3.0 mW per
+``fakeram_256x128`` and 0.6 mW per ``fakeregfile_32x46``, which is
+4 x 3.0 + 6 x 0.6 = 15.6 mW per tile and 124.8 mW for the die. The sign-off
+command adds these figures to whatever a macro's Liberty states, and the
+kit's views carry about 3 mW of internal power per clock pin, so the power
+runs read run-time copies of the macro views with the internal power
+removed, made by a committed script. Cell power comes from the sustained
+workload run.
+
+
+Scan
+----
+
+Full scan with muxed scan flops is inserted after the floorplan and stitched
+by placement. The tile has four chains and the top has chains of its own.
+The 20 scan ports of the top are shared out as follows:
+
+- 16 chains run through the tiles. Chain i of ``u_tile{k}`` continues into
+  chain i of ``u_tile{k+4}``, across the spine in the same column.
+- 4 chains hold the top's own flops.
+
+Every chain between the top's ports holds at most 3,000 flops, which bounds
+a tile chain at 1,500 flops and a tile at 4 x 1,500 = 6,000 scan flops. The
+estimate is 5,500 + 928 = 6,428 (*estimate*), 7% over that bound. If the
+first synthesis confirms it, the tile's chains are made uneven: three chains
+of at most 1,500 flops continue into the lower tile as above (12 top chains),
+and the fourth (about 6,428 - 3 x 1,500 = 1,928 flops) gets a port of its
+own (8 top chains) and takes the top's flops up to 3,000. That uses
+12 + 8 = 20 ports. Either way a load takes at most 3,000 x 10 ns = 30 us.
+
+No chain ends on a synchronizer's first stage. A scan shift simulation
+flushes every chain.
+
+
+Hold and ECO readiness
+----------------------
+
+Macro inputs
+~~~~~~~~~~~~
+
+Every macro input needs about 50 ps of hold. A tile has
+2 x (2 x 138 + 3 x 58) = 900 of them (address, data and enables of the code
+and parameter macros, write masks apart). Buffering each with about five
+buffers of 0.0729 um2, next to about 1,500 scan-link buffers, would give
+6,000 x 0.0729 = 437 um2, 9.7% of the tile's 4,500 um2 of cells, against
+the limit of 8% (360 um2). Every macro is therefore clocked about 50 ps ahead
+of the registers that feed it, set by hand after the clock tree. The S0
+address path gives up those 50 ps and the S1 read path gains them. The scan
+links alone then need about 1,500 x 0.0729 = 109 um2 (2.4%). Hold repair may
+use the kit's delay cells.
+
+Hold target
+~~~~~~~~~~~
+
+The ECO raises the hold uncertainty from 5 to 10 ps and cuts the signal
+transition limit from 150 to 100 ps, with at most 4% of each level's
+instances added or resized and 2% moved. The base flow leaves about
+900 + 1,500 = 2,400 hold-repaired endpoints per tile, and repair stops just
+above its target. At a 5 ps target about a third of them (800) would fail at
+10 ps, which is more than half of the ECO's 4% x 29,000 = 1,160 edits before
+any transition repair. The base flow therefore repairs hold to 16 ps at both
+levels and in both modes, which is the ECO's 10 ps plus the 4 to 6 ps that a
+block loses in flat timing. The slew target of the base flow is chosen from
+the first full pass, so that the ECO's expected edits stay under half of its
+budget (about 580 per tile). That pass reports both counts.
+
+Clock trees, macros, pins, the power grid and all flops stay frozen in the
+ECO. One tile ECO serves all eight instances, and the top takes its own.
+
+Context write-back
+~~~~~~~~~~~~~~~~~~
+
+The context store holds 2 x 8 x 198 = 3,168 bits, written back in the one
+cycle at the end of S3. One hold buffer on each would cost
+3,168 x 0.0729 = 231 um2 (5.1% of the cells) and 3,168 ECO edits, more than
+twice the whole budget. The write-back must therefore meet hold by
+construction. The write-back registers and the context banks sit at the same
+depth of the clock tree, each behind one clock gate.
+
+
+Sizing parameter ``ENGINES``
+----------------------------
+
+``ENGINES`` sets the engines per tile. Two are planned and 1 to 3 are
+accepted. The first synthesis decides, from cell count, timing and the
+scan bound above, and the outline is then derived again. Each engine adds
+8 channels at the same sample rate and one 84 um band of 5 macros.
+
+.. list-table:: ``ENGINES`` and what follows from it
+   :header-rows: 1
+   :widths: 14 14 14 20 18 20
+
+   * - ``ENGINES``
+     - channels (8 tiles)
+     - macros per tile
+     - macro area per tile (um2)
+     - tile sum width
+     - engine bands (um)
+   * - 1
+     - 64
+     - 5
+     - 3,115
+     - 17
+     - 84
+   * - 2 (planned)
+     - 128
+     - 10
+     - 6,231
+     - 18
+     - 168
+   * - 3
+     - 192
+     - 15
+     - 9,346
+     - 19
+     - 252
