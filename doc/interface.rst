@@ -76,8 +76,9 @@ Ports
      - scan shift enable, low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
-     - scan chains, stitched in the layout (``scan_out`` is low in the RTL)
+     - 32
+     - scan chains, stitched in the layout. Chain 4 *t* + *i* holds chain
+       *i* of tile *t*, ahead of it a share of the top's own flops.
 
 The AXI4-Lite channels are timed by the control clock, which is ``clk``
 divided by two with its rising edges at the ends of the cycles in which
@@ -143,13 +144,14 @@ synchronizer takes the later edge), and the first ``sample_valid`` follows
 Sample stream
 -------------
 
-Each tile holds ``ENGINES`` engines (2), and each engine serves eight slots,
+Each tile holds ``ENGINES`` engines (3), and each engine serves eight slots,
 one slot per cycle. A *rotation* is eight consecutive cycles in which slots 0
 to 7 of every engine take one *turn* each, all engines and all tiles in
 lockstep. The first cycle of a rotation is its *boundary*. Every rotation
 gives one sample, and ``sample_valid`` is high 24 cycles after the boundary
 of the rotation that made it, so exactly every eighth cycle (140.77 MS/s).
-Slot *s* of engine *e* in tile *t* is channel ``16 t + 8 e + s``.
+Slot *s* of engine *e* in tile *t* is channel ``8 ENGINES t + 8 e + s``, so the
+block has 64 ``ENGINES`` channels (192).
 
 ``sample_data`` changes only in cycles in which ``sample_valid`` is high and
 holds its value otherwise. It is zero after a core reset until the first
@@ -308,8 +310,10 @@ polynomial):
      - 4, 11, 13, 14
      - 2, 5, 8, 9, 12, 14
 
-A step of an LFSR register *r* of length *n* forms *f* as the XOR of its
-stages at the taps, then sets ``r = {r[n-2:0], f}`` and clears bits [13:n].
+Types 0, 5, 6 and the reserved types have *n* = 14 and no taps, so a step
+shifts in zeros. A step of an LFSR register *r* of length *n* forms *f* as
+the XOR of its stages at the taps, then sets ``r = {r[n-2:0], f}`` and
+clears bits [13:n].
 Its output is stage *n*, ``r[n-1]``. A reload copies the start state with
 bits [13:n] cleared. The PRN is chosen by the start states alone.
 
@@ -341,9 +345,9 @@ values written back.
    has ``restart`` set for it, the context is loaded instead: both phases,
    ``chip`` and ``symbol`` are cleared, ``lfsr0`` to ``lfsr3`` are reloaded
    from the start states, ``nav`` takes ``NAV_WORD``, ``chip_a`` and
-   ``chip_b`` take the outputs of the reloaded registers (LFSR types:
-   ``lfsr0 ^ lfsr1`` and ``lfsr2 ^ lfsr3``) or chip 0 of the E1-B and E1-C
-   codes (memory types). The turn gives *y* = 0. This happens whatever the
+   ``chip_b`` take chip 0 of the E1-B and E1-C codes (memory types) or
+   else the outputs of the reloaded registers, ``out(lfsr0) ^ out(lfsr1)``
+   and ``out(lfsr2) ^ out(lfsr3)``. The turn gives *y* = 0. This happens whatever the
    type, type 0 included.
 2. Off. For type 0 and the reserved types the context is held and *y* = 0.
 3. Phases. ``code_phase' + carry * 2^48 = code_phase + CODE_RATE`` and
@@ -441,14 +445,15 @@ values written back.
    - ``rQ = (bI * SIN[j] + bQ * COS[j]) >> 6``
 
 10. Power scaling: ``yI = (rI * POWER) >> 11`` and
-    ``yQ = (rQ * POWER) >> 11``, each within ±8,175 (14 bits).
+    ``yQ = (rQ * POWER) >> 11``, each within -5,776 to 5,775 (14 bits),
+    since ``|rI|`` and ``|rQ|`` never exceed 722.
 
 Sums and output
 ~~~~~~~~~~~~~~~
 
 - The engine sample is the sum of the eight *y* of a rotation, 17 bits
   signed. The tile sum adds the engines, 17 + ceil(log2(``ENGINES``)) bits
-  (18 at two engines). The top adds the eight tile sums, 21 bits at two
+  (19 at three engines). The top adds the eight tile sums, 22 bits at three
   engines. No sum can overflow.
 - Output: ``I = sat16((SUM_I * GAIN + 8192) >> 14)``, Q alike, where
   ``sat16`` clamps to -32,768 and 32,767. ``GAIN`` = 0x4000 passes the sum
@@ -681,7 +686,7 @@ are all on the south edge.
      - one core cycle high, the same cycle in every tile
    * - ``tsum_valid``, ``tsum_i``, ``tsum_q``
      - out
-     - 1, 18, 18
+     - 1, 19, 19
      - tile sum, signed, high 16 cycles after the rotation boundary
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both

@@ -1,0 +1,41 @@
+// Reset distribution from the west edge to the tile columns at equal depth.
+module lugenda_reset_tree (
+  input  logic       clk,
+  input  logic       reset_sync_n,   // synchronizer output
+  output logic [3:0] column_reset_n  // five stages after reset_sync_n, one per column
+);
+
+  // Stage k of the spine sits at column k. Column k then adds 3 - k local
+  // stages, so every column sees the reset after the same five stages.
+
+  logic       root_n;
+  logic [3:0] spine_n;
+  logic [2:0] pad0_n;
+  logic [1:0] pad1_n;
+  logic       pad2_n;
+
+  // ROOT AND SPINE
+  always_ff @(posedge clk) begin
+    root_n <= reset_sync_n;
+    spine_n[0] <= root_n;
+    spine_n[1] <= spine_n[0];
+    spine_n[2] <= spine_n[1];
+    spine_n[3] <= spine_n[2];
+  end
+
+  // COLUMN PADDING
+  always_ff @(posedge clk) begin
+    pad0_n[0] <= spine_n[0];
+    pad0_n[1] <= pad0_n[0];
+    pad0_n[2] <= pad0_n[1];
+    pad1_n[0] <= spine_n[1];
+    pad1_n[1] <= pad1_n[0];
+    pad2_n <= spine_n[2];
+  end
+
+  assign column_reset_n[0] = pad0_n[2];
+  assign column_reset_n[1] = pad1_n[1];
+  assign column_reset_n[2] = pad2_n;
+  assign column_reset_n[3] = spine_n[3];
+
+endmodule
