@@ -350,7 +350,7 @@ values written back.
    and ``out(lfsr2) ^ out(lfsr3)``. The turn gives *y* = 0. This happens whatever the
    type, type 0 included.
 2. Off. For type 0 and the reserved types the context is held and *y* = 0.
-3. Phases. ``code_phase' + carry * 2^48 = code_phase + CODE_RATE`` and
+3. Phases. ``code_phase' + carry * 2^48 = code_phase + 4 * CODE_RATE`` and
    ``carrier_phase' = carrier_phase + CARRIER_RATE mod 2^32``.
 4. Code step, only when ``carry`` is 1. A *wrap* is a step with
    ``chip >= L - 1``.
@@ -575,7 +575,7 @@ Words 6 and 7 are not paged, so a write applies to both pages.
      - ``CODE_RATE_HI``
      - WO
      - [13:0] code rate bits [45:32]. The rate is chips per turn in units of
-       2\ :sup:`-48` and must stay below a quarter chip.
+       2\ :sup:`-46`, so it stays below one chip per turn.
    * - 2
      - ``CARRIER_RATE``
      - WO

@@ -290,7 +290,8 @@ module lugenda_engine (
   logic [48:0] code_phase_sum_s2;
   logic [31:0] carrier_phase_sum_s2;
 
-  assign code_phase_sum_s2 = {1'b0, context_s2[47:0]} + {3'b000, code_rate_s2};
+  // The rate counts in 2^-46 chip, so it lines up two bits above the phase
+  assign code_phase_sum_s2 = {1'b0, context_s2[47:0]} + {1'b0, code_rate_s2, 2'b00};
   assign carrier_phase_sum_s2 = context_s2[79:48] + carrier_rate_s2;
 
   // S3 STAGE
@@ -407,11 +408,13 @@ module lugenda_engine (
 
   // S5 STAGE
   logic [13:0]        power_s5;
+  logic               silent_s5;
   logic signed [10:0] rotated_i_s6;
   logic signed [10:0] rotated_q_s6;
 
   always_ff @(posedge clk) begin
     power_s5 <= power_s4;
+    silent_s5 <= silent_s4;
   end
 
   lugenda_carrier_rotation u_carrier_rotation (
@@ -426,11 +429,13 @@ module lugenda_engine (
 
   // S6 STAGE
   logic [13:0]        power_s6;
+  logic               silent_s6;
   logic signed [13:0] scaled_i_s7;
   logic signed [13:0] scaled_q_s7;
 
   always_ff @(posedge clk) begin
     power_s6 <= power_s5;
+    silent_s6 <= silent_s5;
   end
 
   lugenda_power_scale u_power_scale (
@@ -438,6 +443,7 @@ module lugenda_engine (
     .rotated_i (rotated_i_s6),
     .rotated_q (rotated_q_s6),
     .power     (power_s6),
+    .silent    (silent_s6),
     .scaled_i  (scaled_i_s7),
     .scaled_q  (scaled_q_s7)
   );
