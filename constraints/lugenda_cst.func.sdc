@@ -1,0 +1,8 @@
+set clock_period 888
+set ctrl_clock_edges {1 2 5}
+
+# Scan shift is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] lugenda_common.sdc]
+source [file join [file dirname [info script]] lugenda_cst.sdc]

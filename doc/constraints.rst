@@ -1,0 +1,247 @@
+Constraints
+===========
+
+Lugenda-CST is timed with two clocks from one input pin, in two modes, at
+two levels. Each level and mode has its own constraint file in
+``constraints/`` (``lugenda_tile.func.sdc``, ``lugenda_tile.shift.sdc``,
+``lugenda_cst.func.sdc`` and ``lugenda_cst.shift.sdc``). Each of these sets
+the mode and then reads ``lugenda_common.sdc``, which holds the clocks, the
+variation, the design rules and the port environment, and the level's own
+file (``lugenda_tile.sdc`` or ``lugenda_cst.sdc``) with its interfaces and
+exceptions. Times are in ps and loads in fF, the units of the kit's Liberty.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 14 14
+
+   * - clock
+     - source
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - port ``clk``
+     - 888
+     - 10,000
+     - 27
+     - 5
+   * - ``clk_ctrl``
+     - output of every control-clock gate
+     - 1,776
+     - 10,000
+     - 53
+     - 5
+
+The control clock is created on the ``GCLK`` pin of every clock-gate cell
+whose instance name contains ``u_ctrl_gate``, which finds the top's gate and
+the tile's own. In functional mode the gate passes one core pulse in two, so
+``clk_ctrl`` is described by edges 1, 2 and 5 of ``clk_core``. It rises with
+``clk_core``, stays high for 444 ps and repeats every 1,776 ps. In shift mode
+``scan_en`` holds every gate open, and ``clk_ctrl`` follows ``clk_core``.
+
+Paths between the two clocks are ordinary synchronous paths of one core
+period. They take the control clock's 53 ps of setup uncertainty in both
+directions.
+
+Modes
+-----
+
+- ``func``: ``scan_en`` is 0 by case analysis.
+- ``shift``: ``scan_en`` is 1 by case analysis, and both clocks run at
+  10 ns. The port budgets are those of ``func``, because they follow from
+  wires and cells, not from the period.
+
+The layout flow reads the functional files and then releases the case
+analysis on ``scan_en``, so that repair also sees the shift paths.
+
+Variation and design rules
+--------------------------
+
+- Cell and net delays are derated by 5%, early and late.
+- The SRAM macros (``fakeram_256x128`` and ``fakeregfile_32x46``) have
+  typical views only, so their cell delays are derated by 10% instead. The
+  derate is set on their library cells in the tile's file.
+- The maximum transition is 150 ps on signals and 75 ps on clock paths.
+- Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``, and
+  every output is loaded with 10 fF.
+
+Port budgets count from the mean clock arrival at the level's own registers.
+The files take the reference from the sign-off helper ``at_mean_arrival``,
+which gives the plain clock before the tree and a register at the mean
+arrival after it. Every ``-min`` delay is 0.
+
+Top ports
+---------
+
+The top's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``s_axi_*`` but ``s_axi_aresetn``
+     - ``clk_ctrl``
+     - 800
+     - 710
+   * - ``sample_data``, ``sample_valid``
+     - ``clk_core``
+     -
+     - 355
+   * - ``epoch_strobe``, ``ctrl_clk_en``
+     - ``clk_core``
+     - 445
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 30% of the period
+     - 30% of the period
+
+Asynchronous resets
+-------------------
+
+The raw resets ``rst_n`` and ``s_axi_aresetn`` are the only asynchronous
+inputs. Each feeds the first stage of its own synchronizer, and
+``s_axi_aresetn`` also forces the AXI4-Lite handshake outputs low at once.
+They get the following exceptions and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - path
+     - bound
+     - reason
+   * - from ``rst_n``
+     - 888
+     - set_max_delay -ignore_clock_latency, one core period. The
+       synchronizer resolves whatever arrives, but its wire is bounded.
+   * - from ``s_axi_aresetn``
+     - 1,776
+     - set_max_delay -ignore_clock_latency, one control period, for the
+       same reason.
+   * - ``s_axi_aresetn`` to ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - 1,776
+     - set_max_delay, one control period. The timer counts the outputs'
+       710 ps budget and the uncertainty into it, which leaves 1,013 ps for
+       the gates between the pins.
+   * - from ``rst_n`` and from ``s_axi_aresetn``
+     -
+     - set_false_path -hold. An asynchronous input has no hold requirement.
+
+The tile has no asynchronous input. Its resets come from the top's
+synchronizers and reset tree, and are timed as ordinary inputs.
+
+Tile port budgets
+-----------------
+
+We derive the tile's budgets from the top floorplan. Every tile pin lies on
+the tile's south edge, which faces the 12 um spine between the two rows. The
+top drives each tile input from a register in the spine of the tile's column,
+because it registers the control bus, the resets, the control-clock phase and
+the epoch swap once per column. It takes each tile output into a register of
+the same column: the tile sums into the adder chain, which has one stage per
+column and adds the column's two tiles to the sum from the west, and the
+response and read data into the registered OR chain.
+
+The longest wire on the top's side runs from a register anywhere in the
+column's stretch of spine to a pin anywhere on the 104 um edge, about
+104 + 12 = 116 um, which we round to 120 um. The top's delays below were
+timed at SS, 0.63 V, 100 C on the kit's Liberty. The register, buffer and
+gate are RVT, and the adder is as synthesis built it for speed (mostly SLVT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - element on the top's side
+     - delay
+   * - column register, clock to output (DFFHQNx2)
+     - 98
+   * - BUFx4 driving 120 um of M4 or M5 (23 fF)
+     - 95
+   * - 120 um of wire, 20 ohm and 0.19 fF per um (Elmore)
+     - 30
+   * - three-input 21-bit add of the adder chain
+     - 240
+   * - three-input OR of the read-data chain
+     - 57
+   * - register setup
+     - 22
+
+The budget is the top's part rounded up, with margin for the skew between
+the top's column registers and the tile's mean clock arrival, which the top's
+tree balances, and for the 5% derates. The tile keeps the rest of the period
+less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 12 12 12
+
+   * - tile ports
+     - clock
+     - top's part
+     - input
+     - output
+     - tile keeps
+   * - ``rst_core_n``, ``ctrl_clk_en``, ``epoch_swap``
+     - ``clk_core``
+     - 223
+     - 300
+     -
+     - 561
+   * - ``rst_ctrl_n``, ``cbus_valid``, ``cbus_write``, ``cbus_addr``,
+       ``cbus_wdata``
+     - ``clk_ctrl``
+     - 223
+     - 300
+     -
+     - 1,423
+   * - ``tsum_valid``, ``tsum_i``, ``tsum_q``
+     - ``clk_core``
+     - 387
+     -
+     - 450
+     - 411
+   * - ``cbus_resp_valid``, ``cbus_resp_error``, ``cbus_rdata``
+     - ``clk_ctrl``
+     - 204
+     -
+     - 300
+     - 1,423
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     -
+     - 30% of the period
+     - 30% of the period
+     -
+
+The control-bus inputs get the same 300 ps as the core inputs, since the
+wire and the register are the same. The tile registers its outputs in the
+20 um strip along its pins (tile sum, response and read data), so its side of
+an output path is a clock-to-output and a short wire. Its control-bus inputs
+go further. The write data and address reach the code macros and the
+start-state registers of every engine without a register at the pins, and
+where such a path ends on the core clock it has one core period, so the tile
+keeps 888 - 300 - 53 = 535 ps for it, setup included. The scan ports reach
+the next tile or a top port through the spine, and 30% of the period leaves
+either side a wide margin at 10 ns.
+
+Checks
+------
+
+We read the four files with the sign-off command's early run, on the placed
+tile and on the top's synthesized netlist, in which the tiles are black boxes
+without views. Its sdc, constrained and exceptions checks passed in both
+modes, with port entries in the configurations for the tile budgets above and
+for the top's scan ports and shift mode. That run times nothing. Paths into
+and out of the tiles at the top stay unjudged until the tile has Liberty
+views, and slack is judged only by the full run on a routed layout.
