@@ -115,8 +115,9 @@ module lugenda_engine (
     .commit_error   (commit_error)
   );
 
-  // A commit only fires in a turn that reads no code, so it never meets a read
-  assign read_code = memory_s0 && rst_core_n;
+  // A commit fires in a turn that reads no code, or in reset, where its
+  // write takes the port and the read is not used
+  assign read_code = memory_s0;
   assign read_address = {slot, next_pointer[11:7]};
   assign write_e1b = commit_write && !commit_code;
   assign write_e1c = commit_write && commit_code;
@@ -168,7 +169,7 @@ module lugenda_engine (
 
   lugenda_param_ram u_param0 (
     .read_clk      (clk),
-    .read_enable   (rst_core_n),
+    .read_enable   (1'b1),
     .read_address  (param_read_address),
     .read_data     (param_row_0),
     .write_clk     (ctrl_clk),
@@ -180,7 +181,7 @@ module lugenda_engine (
 
   lugenda_param_ram u_param1 (
     .read_clk      (clk),
-    .read_enable   (rst_core_n),
+    .read_enable   (1'b1),
     .read_address  (param_read_address),
     .read_data     (param_row_1),
     .write_clk     (ctrl_clk),
@@ -192,7 +193,7 @@ module lugenda_engine (
 
   lugenda_param_ram u_param2 (
     .read_clk      (clk),
-    .read_enable   (rst_core_n),
+    .read_enable   (1'b1),
     .read_address  (param_read_address),
     .read_data     (param_row_2),
     .write_clk     (ctrl_clk),

@@ -51,6 +51,28 @@ module lugenda_tile #(
     .gated_clk   (ctrl_clk)
   );
 
+  // BUS PIN REGISTERS
+  // The request is taken one control cycle after it arrives, so the control
+  // bus reaches the engines and the code macros from registers inside the tile.
+  logic        request_valid;
+  logic        request_write;
+  logic [13:0] request_address;
+  logic [31:0] request_data;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_ctrl_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= cbus_valid;
+    end
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    request_write <= cbus_write;
+    request_address <= cbus_addr;
+    request_data <= cbus_wdata;
+  end
+
   // BUS SLAVE
   logic [ENGINES-1:0]       register_write;
   logic [ENGINES-1:0]       stage_write;
@@ -64,9 +86,9 @@ module lugenda_tile #(
   ) u_bus (
     .ctrl_clk        (ctrl_clk),
     .rst_ctrl_n      (rst_ctrl_n),
-    .cbus_valid      (cbus_valid),
-    .cbus_write      (cbus_write),
-    .cbus_addr       (cbus_addr),
+    .cbus_valid      (request_valid),
+    .cbus_write      (request_write),
+    .cbus_addr       (request_address),
     .cbus_resp_valid (cbus_resp_valid),
     .cbus_resp_error (cbus_resp_error),
     .cbus_rdata      (cbus_rdata),
@@ -96,8 +118,8 @@ module lugenda_tile #(
       .register_write  (register_write[engine]),
       .stage_write     (stage_write[engine]),
       .commit_request  (commit_request[engine]),
-      .bus_address     (cbus_addr[10:0]),
-      .bus_write_data  (cbus_wdata),
+      .bus_address     (request_address[10:0]),
+      .bus_write_data  (request_data),
       .start_read_data (start_read_data[engine]),
       .commit_done     (commit_done[engine]),
       .commit_error    (commit_error[engine]),
