@@ -33,3 +33,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
+
+# Scan ports, and the functional budgets held in the shift mode too
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.710]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["epoch_*", "ctrl_clk_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]

@@ -27,3 +27,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
+
+# Port budgets of the tile, derived from the top floorplan (doc/constraints.rst)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_core_n", "ctrl_clk_en", "epoch_swap", "rst_ctrl_n", "cbus_valid", "cbus_write", "cbus_addr*", "cbus_wdata*"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["cbus_resp_*", "cbus_rdata*"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["tsum_*"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 30.0]
