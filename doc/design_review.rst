@@ -9,9 +9,19 @@ with a failing case. Each finding below is fixed in the plan as it now
 stands. Rows DR-S1 to DR-S4 are faults that were suspected but not shown, and
 the plan handles them as well.
 
-Tests are named by the testbench's ``+test=`` plusarg. None of the tests or
-runs has been run yet, so every row is open. A row closes with the run that
-covers it, recorded under ``runs/``.
+The failing cases keep the figures of the plan as it was reviewed, at two
+engines per tile. The first synthesis then set three engines, and the plan
+derives its sizes and budgets again for them (Floorplan, Hold and ECO
+readiness). Every fix still holds at three engines, where the failing
+cases of DR-6 and DR-7 would fail by more than the figures below show. The
+revision of the plan for three engines (outline, die, 32 scan ports, the
+control bus registered at the tile pins) is to be reviewed in the same way,
+and its findings will be added to this table.
+
+Tests are named by the testbench's ``+test=`` plusarg. The unit bench is
+``tb/unit/code_generator_tb.sv``. No test or run that covers a row has a
+record under ``runs/`` yet, so every row is open. A row closes with the run
+that covers it, recorded there.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +42,9 @@ covers it, recorded under ``runs/``.
      - high
      - Every event from the core side to the control side is held until the
        control side has taken it.
-     - ``test=dr1_commit_phases``: a code word to every slot of every engine,
-       so all eight rotation phases, with each B response checked.
+     - ``test=dr1_commit_phases``: a code word to every slot of every engine
+       in tiles 0, 3, 4 and 7, so all eight rotation phases, with each B
+       response checked.
      - open
    * - DR-2
      - The commit is decided at S0, but the signal type arrives from the
@@ -56,8 +67,10 @@ covers it, recorded under ``runs/``.
      - high
      - One row per slot and page holds every field a turn uses. The LFSR
        start states sit in per-slot flops written from the bus.
-     - ``test=dr3_lfsr_wraps``: L5 and E5 slots over several code wraps,
-       compared with the reference model.
+     - ``test=dr3_lfsr_wraps``: L5, E5a and E5 slots over two code wraps
+       and the XA short cycle of L5, compared with the reference model.
+       The unit bench of the code generator adds wraps and reloads from
+       random states near the wrap, for every LFSR type.
      - open
    * - DR-4
      - The S1 context select was 196 bits wide, but the context holds 198
@@ -80,7 +93,8 @@ covers it, recorded under ``runs/``.
        number of core cycles.
      - ``test=dr5_ctrl_phase``: an assertion that every AXI4-Lite output
        changes only at a control edge of the bench's model of the chip
-       clock, shown to fail once with the phase moved by one cycle.
+       clock, shown to fail with the phase moved by one cycle
+       (``tests/faults/ctrl_phase_moved.patch``).
      - open
    * - DR-6
      - About 2,400 endpoints per tile are hold-repaired (macro inputs and
@@ -108,8 +122,9 @@ covers it, recorded under ``runs/``.
        leaves a 2 um spine for about 1,860 um2 of top cells. Read the other
        way, the rows were 26 um apart, over the 12 um channel limit.
      - medium
-     - The spine is the one 12 um channel between the rows, and the die is
-       about 472 x 430 um.
+     - The spine is the one 12 um channel between the rows, so the die is
+       two tiles and the spine high, 2 x 252 + 12 = 516 um at three
+       engines.
      - Channel-width script on the top floorplan.
      - open
    * - DR-9
@@ -156,17 +171,19 @@ covers it, recorded under ``runs/``.
      - suspected
      - The SLVERR window for parameter writes lasts until the swap has taken
        effect in every tile.
-     - ``test=dr2_swap_commit``, with a parameter write added in each cycle
-       of the swap window.
+     - ``test=meet``: parameter writes while ``SWAP.pending`` is set,
+       answered SLVERR. No run yet writes in each cycle of the window up to
+       the page change in the last tile.
      - open
    * - DR-S2
      - An 18-bit tile sum overflows at three engines.
      - suspected
      - Sum widths follow ``ENGINES`` (17 + clog2(ENGINES) bits for the tile
-       sum).
-     - Sustained-workload run with every slot at full power, compared with
-       the reference model, at the ``ENGINES`` that the first synthesis
-       chooses.
+       sum), 19 bits for the tile sum and 22 for the top sum at three
+       engines.
+     - ``test=workload``: all 192 slots active at three engines, every
+       sample compared with the reference model. Its powers are drawn from
+       1,024 to 16,383, so no run yet drives every slot at full power.
      - open
    * - DR-S3
      - The 16-bit gain multiply or the power scaling may not fit in one

@@ -1,8 +1,8 @@
 Lugenda-CST
 ===========
 
-Lugenda-CST is the 128-channel signal-synthesis block of a GNSS constellation
-simulator. Eight identical tiles, each with two engines of eight channel
+Lugenda-CST is the 192-channel signal-synthesis block of a GNSS constellation
+simulator. Eight identical tiles, each with three engines of eight channel
 slots, generate the satellite channels. The top adds the eight tile sums,
 applies the output gain and delivers one 16-bit I/Q sample every 8 core
 cycles (140.625 MS/s) at 1.125 GHz, with parameters, codes and status on an

@@ -3,10 +3,12 @@ Integration notes
 
 ``lugenda_cst`` takes one core clock, the phase of the chip's control clock,
 two resets, the sample-epoch strobe and an AXI4-Lite master, and delivers one
-16-bit I/Q sample every 8 core cycles to the DAC interface block. The chip
-carries two instances, one per RF output. Port timing is given on the
-constraints page and port behaviour on the interface page. Sizes marked
-*estimate* are replaced by the first synthesis.
+16-bit I/Q sample every 8 core cycles to the DAC interface block, the sum of
+its 192 channels. The chip carries two instances, one per RF output. Port
+timing is given on the constraints page and port behaviour on the interface
+page. Sizes marked *estimate* are the plan's, derived from the first
+synthesis. The records of the placement runs in ``runs/`` give the measured
+outlines.
 
 
 Clock and reset hook-up
@@ -30,11 +32,11 @@ Clock and reset hook-up
        either reset is asserted.
    * - ``rst_n``
      - core reset
-     - Asynchronous, active low. Held low for at least two core cycles.
+     - Asynchronous, active low. Held low for at least 8 core cycles.
    * - ``s_axi_aresetn``
      - control (AXI4-Lite) reset
-     - Asynchronous, active low. Held low for at least two control cycles
-       (four core cycles).
+     - Asynchronous, active low. Held low for at least 8 control cycles
+       (16 core cycles).
    * - ``epoch_strobe``
      - timing unit
      - One core cycle high per sample epoch.
@@ -44,17 +46,19 @@ Clock and reset hook-up
    * - ``sample_data``, ``sample_valid``
      - DAC interface block
      - Core clock. I in [31:16], Q in [15:0].
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - chip test controller
-     - 20 chains, shifted at 100 MHz.
+     - 32 chains of about 2,270 flops (*estimate*), shifted at 100 MHz.
+       Chain 4t + i holds chain i of ``u_tile{t}`` and, ahead of it, a share
+       of the top's own flops.
 
 Both resets are sampled by two-stage synchronizers on the running clock,
 since no register in the block has an asynchronous reset. A shorter pulse, or
 one given while ``clk`` is stopped, may be missed. The AXI4-Lite ready and
 valid outputs are the exception, since the raw ``s_axi_aresetn`` forces them
-low at once. Each domain may be reset alone. Software can load codes and parameters
-while ``rst_n`` is held, and a write to a core-domain register is answered
-with SLVERR until the core leaves reset.
+low at once. Each domain may be reset alone. Software can load codes and
+parameters while ``rst_n`` is held, and a write to a core-domain register is
+answered with SLVERR until the core leaves reset.
 
 The phase of ``ctrl_clk_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,20 +105,20 @@ control clock.
 Floorplan and abstracts
 -----------------------
 
-The top is about 472 x 430 um (*estimate*), with AXI4-Lite, ``clk``,
-``ctrl_clk_en``, the resets, the epoch strobe and scan on the west edge
-within 40 um of the die's horizontal centre line, and the sample output on
-the east edge. It routes
-signals on M1 to M7 and carries its supply mesh on M8 and M9, fed from bumps
-on a 50 um grid for each rail.
+The top is about 532 x 516 um (*estimate*), with AXI4-Lite, ``clk``,
+``ctrl_clk_en``, the resets, the epoch strobe and the 65 scan pins on the
+west edge within 40 um of the die's horizontal centre line, and the sample
+output on the east edge. It routes signals on M1 to M7 and carries its
+supply mesh on M8 and M9, fed from bumps on a 50 um grid for each rail.
 
-The tile abstract (``lugenda_tile``, about 104 x 207.36 um, *estimate*)
+The tile abstract (``lugenda_tile``, about 119 x 252 um, *estimate*)
 matters only to whoever rebuilds the top:
 
-- Signal pins lie on the south edge on M5, and supply pins are the M6 straps.
-- The obstructions cover M1 to M6 except 16 horizontal M6 bands of 4.32 um,
-  one in each 12.96 um strap period, a third of the height. These bands are
-  open for the top's wiring and hold nothing of the tile.
+- Signal pins lie on the south edge on M5, between the two code macros that
+  stand on that edge, and supply pins are the M6 straps.
+- The obstructions cover M1 to M6 except 46 horizontal M6 bands of 28 tracks
+  (1.79 um), one in each 5.4 um strap period, 32.7% of the tracks. These
+  bands are open for the top's wiring and hold nothing of the tile.
 - A tile is placed R0 in the upper row and MX in the lower row, so that its
   pins face the spine. No other orientation is planned or timed.
 
@@ -141,13 +145,16 @@ from a clean checkout, together with the ECO scripts.
      - The tile's LEF shows the reserved M6 bands open.
    * - Liberty
      - tile, top
-     - One file per corner (SS 0.63 V 100 C, FF 0.77 V 0 C), each written
-       with that corner alone loaded and from an SDC without a driving cell
-       on the clock port. Macro arcs rest on typical-only models and are
-       estimates.
+     - One file per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C),
+       each written with that corner alone loaded and from an SDC without a
+       driving cell on the clock port. Macro arcs rest on typical-only
+       models and are estimates. The tile registers its control-bus inputs
+       at its pins on its own control clock, so their arcs are setup and
+       hold checks at those registers.
    * - netlist
      - tile, top
-     - Final Verilog with the scan chains stitched.
+     - Final Verilog with the scan chains stitched, four in each tile and
+       32 at the top.
    * - SPEF
      - tile, top
      - One file per extraction corner. For flat timing the tile's SPEF is

@@ -1,9 +1,9 @@
 Plan
 ====
 
-Lugenda-CST synthesizes 128 GNSS satellite channels into one complex
+Lugenda-CST synthesizes 192 GNSS satellite channels into one complex
 baseband stream for the DAC interface block. Eight identical tiles
-(``lugenda_tile``) each produce the sum of 16 channels, and the top
+(``lugenda_tile``) each produce the sum of 24 channels, and the top
 (``lugenda_cst``) adds the eight tile sums, applies the output gain and
 rounds to 16-bit I and Q. The block is closed in ASAP7 at 1.125 GHz as two
 levels, the tile (hardened once and placed eight times) and the top. The
@@ -11,19 +11,21 @@ simulator chip carries two of these blocks, one per RF output.
 
 Ports, registers and the outcome of colliding requests are specified on the
 interface page, and the timing constraints on the constraints page. Figures
-marked *estimate* rest on the size estimate or on the typical-only SRAM
-models, and the first synthesis or the first full pass replaces them.
+marked *estimate* rest on the first synthesis or on the typical-only SRAM
+models. The placement runs replace them, and their records in ``runs/``
+give the measured outlines.
 
 
 Function and data flow
 ----------------------
 
-Each tile holds ``ENGINES`` engines (two planned). An engine serves eight
+Each tile holds ``ENGINES`` engines, three since the first synthesis
+(see the last section). An engine serves eight
 channel slots in rotation, one slot per core cycle, so each slot has one turn
 every 8 cycles and the engine gives one complex sample every 8 cycles. At
 the core period of 0.888 ns (1.1261 GHz) that is 1.1261 GHz / 8 =
 140.77 MS/s, above the required 140.625 MS/s (1.125 GHz / 8). The channel
-count is 8 tiles x 2 engines x 8 slots = 128.
+count is 8 tiles x 3 engines x 8 slots = 192, 24 per tile.
 
 A slot's state is kept in three places:
 
@@ -81,25 +83,31 @@ The context loop reads at S1 and writes back at the end of S3, so it closes
 in three cycles, inside the eight-cycle rotation. The code macro read
 fetches the word that holds chip p+1 while the slot keeps its current chip in
 the context, so a chip carry takes the prefetched chip. This is exact as
-long as a slot advances by less than one chip per turn, which the limit on
-the code rate (interface page) ensures.
+long as a slot advances by less than one chip per turn. The code rate counts
+in 2^-46 chip per turn (interface page), so every rate that its 46 bits can
+hold is below one chip per turn and legal.
 
-The tile sum is 17 + clog2(ENGINES) bits wide for I and for Q (18 bits at
-two engines), so no sum overflows at three engines.
+A slot gives at most 5,776 in magnitude on I or Q (interface page), so an
+engine sample stays within 8 x 5,776 = 46,208 < 2^16 and takes 17 bits. The
+tile sum is 17 + clog2(ENGINES) bits wide for I and for Q, 19 bits at three
+engines, since 3 x 46,208 = 138,624 < 2^18.
 
 At the top, data flows from west to east along the spine:
 
 - The AXI4-Lite slave and register file sit at the west end. The control
   bus runs on ``clk_ctrl`` with a shared address and data path and one valid
-  per tile, registered once per tile column. Read data returns through a
-  registered OR chain. The slave handles one transaction at a time and
-  answers only after the tile has acted.
+  per tile, registered once per tile column. Every tile registers the
+  request again at its pins on its own control clock, so the bus reaches the
+  engines and the code macros from registers inside the tile. Read data
+  returns through a registered OR chain. The slave handles one transaction
+  at a time and answers only after the tile has acted.
 - ``epoch_strobe`` is registered at the west edge and reaches every tile as
   ``epoch_swap`` after the same number of stages, so all tiles swap
   parameter pages at the same rotation boundary.
 - The tile sums join an adder chain running east with one register stage
   per column. Each column adds its upper and lower tile, so the chain ends
-  with 18 + 3 = 21 bits for eight tiles. A 16-bit gain multiply (two stages
+  with 19 + 3 = 22 bits for eight tiles (8 x 138,624 = 1,108,992 < 2^21).
+  A 16-bit gain multiply (two stages
   allowed, since latency is free), rounding and saturation to 16 bits
   follow, then the output register at the east edge.
 
@@ -122,9 +130,9 @@ passes the rising edge that ends the cycle in which the enable was high.
 Delaying ``ctrl_clk_en`` by an even number of core cycles is a whole number
 of control periods, so the gate still passes exactly the edges at which the
 chip's control clock rises. The top registers the port twice before its own
-gate, and every tile's gate sees the same signal delayed by an even number of
-cycles (two, or four where a column register is added). The counts need not
-be equal, only even.
+gate and passes the twice-registered signal to every tile, which registers it
+twice more before its own gate, four cycles in all. The counts need not be
+equal, only even.
 
 An odd delay moves every internal control edge one core period late, onto
 the falling edge of the chip's control clock. The AXI4-Lite input window
@@ -252,7 +260,7 @@ estimate.
      - Parameter pages. 2 pages x 8 slots = 16 rows of 3 x 46 = 138 bits,
        rows 16 to 31 unused.
 
-A tile at two engines holds 4 + 6 = 10 macros and the block 80. The code
+A tile at three engines holds 6 + 9 = 15 macros and the block 120. The code
 macro's single port is shared by the engine's read and the bus commit, which
 takes the target slot's own rotation cycle.
 
@@ -263,51 +271,54 @@ Floorplan
 Tile
 ~~~~
 
-All sizes in this section are estimates until the first synthesis.
+The sizes in this section are the plan's estimate from the first synthesis.
+The tile's placement run, recorded in ``runs/``, gives the measured outline.
 
-- The logic is 29,000 cells of about 3,900 um2, of which 5,500 scan flops
-  of 0.3645 um2 make 2,005 um2. The clock tree and repair bring this to
-  about 4,500 um2 (+15%).
-- The macros take 4 x 16.72 x 84.0 = 5,618 um2 of code memory and
-  6 x 6.08 x 16.8 = 613 um2 of parameter memory, 6,231 um2 in all.
-- At 50% utilization the core is (4,500 + 6,231) / 0.5 = 21,462 um2.
-  A 1:2 rectangle of that area is 103.6 um wide, so the outline is about
-  104 x 207 um (768 rows of 0.27 um, 207.36 um high). That gives
-  10,731 / (104 x 207.36) = 49.8% utilization.
-- The start states and memory-code flags add 2 x 8 x (4 x 14 + 2) = 928
-  flops that the estimate leaves out. Their 928 x 0.3645 = 338 um2 need
-  676 um2 (3%) more core at 50%, which the first synthesis settles together
-  with ``ENGINES``.
+- Synthesis counts 23,561 cells of 4,265 um2 at three engines, 8,960 of them
+  registers. The scan swap turns each register into a scan flop 0.0729 um2
+  larger, 8,960 x 0.0729 = 653 um2 more, and the clock tree and repair add
+  about 15%, so the cells take (4,265 + 653) x 1.15 = 5,656 um2.
+- The macros take 6 x 16.72 x 84.0 = 8,427 um2 of code memory and
+  9 x 6.08 x 16.8 = 919 um2 of parameter memory, 9,346 um2 in all.
+- At 50% utilization the core is (5,656 + 9,346) / 0.5 = 30,004 um2. A 1:2
+  rectangle of that area would be 122.5 x 245 um, less than the height of
+  the three engine bands. The bands therefore set the height,
+  3 x 84 = 252 um, and the width follows from the area, 30,004 / 252 =
+  119 um. The outline is about 119 x 252 um, 1:2.1.
 
-All tile pins are on the south edge, on M5. At two engines there are 133 of
-them on 104 um, one per 0.78 um (16 M5 tracks).
+All tile pins are on the south edge, on M5, between the two code macros of
+the southern band, which stand on that edge. The 135 pins share
+119 - 2 x 16.72 = 85.6 um, one per 0.63 um (13 M5 tracks).
 
 Each engine owns a horizontal band the height of a code macro, 84 um. Its
 E1-B macro stands at the west edge, mirrored so that its pins face east, and
-its E1-C macro at the east edge, unmirrored, pins facing west. The macros
-leave 104 - 2 x 16.72 = 70.6 um between them, and after a keep-out of about
-5 um at each macro's pin edge the engine logic fills the middle 60 um. The
-context store is centred on the span of the macro pins, and the three
-parameter macros stand beside the S1 stage. Engine 0 takes the band furthest
-from the pins. A 20 um strip along the south edge holds the tile sum, the
-bus slave and the pin registers. The height adds up as 2 x 84 + 20 = 188 um,
-which leaves 207 - 188 = 19 um for the halos between the bands and along the
-north edge.
+its E1-C macro at the east edge, unmirrored, pins facing west. The code
+macros of neighbouring bands abut, so each side edge is one column of three
+code macros. The macros leave 85.6 um between them, and after a keep-out of
+about 5 um at each macro's pin edge the engine logic fills the middle 75 um.
+The context store is centred on the span of the macro pins, and the three
+parameter macros stand in a column at the middle of the band, beside the S1
+stage. Engine 0 takes the band furthest from the pins. The bus slave, the
+tile sum and the pin registers sit in the southern band (engine 2), in a
+strip along the south edge between its code macros and clear of their
+keep-outs.
 
 ::
 
    north
-   +--------+----------------------------+--------+
-   |              halo and margin                 |
-   | E1-B 0 |   engine 0 logic, 60 um    | E1-C 0 |  84 um
-   | (MY)   |                            | (R0)   |
-   +--------+----------------------------+--------+
-   | E1-B 1 |   engine 1 logic, 60 um    | E1-C 1 |  84 um
-   | (MY)   |                            | (R0)   |
-   +--------+----------------------------+--------+
-   |  tile sum, bus slave, pin registers          |  20 um
-   +----------------------------------------------+
-   south: all pins, M5 (faces the spine)
+   +--------+--------------------------------+--------+
+   | E1-B 0 |  engine 0 logic, 75 um         | E1-C 0 |  84 um
+   | (MY)   |  parameter macros              | (R0)   |
+   +--------+--------------------------------+--------+
+   | E1-B 1 |  engine 1 logic                | E1-C 1 |  84 um
+   | (MY)   |  parameter macros              | (R0)   |
+   +--------+--------------------------------+--------+
+   | E1-B 2 |  engine 2 logic                | E1-C 2 |  84 um
+   | (MY)   |  parameter macros              | (R0)   |
+   |        |  bus slave, tile sum, pin regs |        |
+   +--------+--------------------------------+--------+
+   south: all pins on M5, between the code macros (faces the spine)
+      16.72 um         85.6 um                 16.72 um
 
 Top
 ~~~
@@ -315,20 +326,24 @@ Top
 The die holds two mirrored rows of four tiles about a horizontal spine.
 Column k (0 west to 3 east) holds ``u_tile{k}`` in the upper row, placed R0,
 and ``u_tile{k+4}`` in the lower row, placed MX, so every tile's pins face the
-spine.
+spine. The die follows from the tile outline (*estimate*).
 
-- Width: 10 + 4 x 104 + 3 x 12 + 10 = 472 um. The 12 um channels between
+- Width: 10 + 4 x 119 + 3 x 12 + 10 = 532 um. The 12 um channels between
   neighbouring tiles are at the limit, and the 10 um strips at the west and
   east edges hold the port buffers and port registers.
-- Height: 2 x 207.36 + 12 = 426.7 um of tiles and spine, about 430 um with
-  the margins at the north and south edges. The spine is the one channel
-  between the rows and is 12 um wide.
-- The spine has 472 x 12 = 5,664 um2. The top's own 12,000 cells take about
-  12,000 x 0.134 um2 x 1.15 = 1,860 um2 after the tree and repair
-  (the tile's area per cell and growth, *estimate*), a density of 33%.
+- Height: 2 x 252 + 12 = 516 um. The spine is the one channel between the
+  rows and is 12 um wide. The tiles reach the north and south edges, which
+  carry no ports, so the die needs no margin there.
+- The spine has 532 x 12 = 6,384 um2. The top's own 12,000 cells take about
+  12,000 x 0.181 = 2,172 um2 at the tile's area per cell (4,265 um2 over
+  23,561 cells). The scan swap of its 1,150 flops adds 1,150 x 0.0729 =
+  84 um2, and the tree and repair bring the total to (2,172 + 84) x 1.15 =
+  2,594 um2, a density of 41% in the spine alone (*estimate*). The channels
+  and port strips add room.
 - AXI4-Lite, ``clk``, ``ctrl_clk_en``, the resets, ``epoch_strobe`` and scan
-  sit on the west edge within 40 um of the spine, 164 pins on 80 um. The
-  33 sample output pins sit on the east edge at the spine.
+  sit on the west edge within 40 um of the spine, 188 pins on 80 um, one per
+  0.43 um (about 9 M4 tracks). The 33 sample output pins sit on the east edge
+  at the spine.
 
 ::
 
@@ -339,6 +354,8 @@ spine.
    resets, +--------+--------+--------+--------+  output
    epoch,  | tile 4 | tile 5 | tile 6 | tile 7 |  MX
    scan    +--------+--------+--------+--------+
+            10 um + 4 x 119 um + 3 x 12 um + 10 um = 532 um wide,
+            2 x 252 um + 12 um = 516 um high
 
 Layers and the M6 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,16 +377,19 @@ Layers and the M6 reservation
      - M7 straps onto the tiles' M6 pins, M8 and M9 mesh, bumps on M9
      - west and east edges
 
-M6 runs horizontally at a 0.064 um pitch, which gives 207.36 / 0.064 = 3,240
-tracks over a tile. The tile keeps one horizontal band free of its own
-wiring and grid in every M6 strap period. With a strap period of 12.96 um
-(48 rows) there are 16 periods and 16 bands of 12.96 / 3 = 4.32 um
-(67 tracks), 69.12 um or a third of the height in all. The tile's abstract
-shows these bands open. The top needs about 150 long east-west wires (the
-control bus, the read return, the adder chain, resets, epoch and scan), well
-inside the roughly 1,070 reserved tracks over each row of tiles and the 187
-M6 tracks of the spine. Without the upper third of M6, the tile's own long
-wires run on M4 and M5.
+M6 runs horizontally at a 0.064 um pitch, which gives 252 / 0.064 = 3,937
+tracks over a tile. The tile's M6 straps repeat every 5.4 um (20 rows), and
+between two strap pairs the tile keeps one band of 28 tracks (1.79 um, a
+third of the period's 84 tracks) free of its own wiring and grid. A 252 um
+tile holds 46 such bands, 46 x 28 = 1,288 tracks or 82.4 um, which is 32.7%
+of the tracks. The part periods at the south and north edges hold no band.
+The tile's abstract shows these bands open.
+
+The top needs about 190 long east-west wires across a column boundary (the
+control bus, the read return, the 22-bit adder chain, resets, epoch and up to
+48 scan wires to the columns further east), well inside the 1,288 reserved
+tracks over each row of tiles and the 187 M6 tracks of the spine. Without
+the upper third of M6, the tile's own long wires run on M4 and M5.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -379,42 +399,38 @@ horizontal M6 straps inside the two thirds of each period that the tile
 keeps. The M6 straps are the tile's supply pins. At the top, vertical M7
 straps land on them, and a mesh of horizontal M8 and vertical M9 straps
 feeds the M7 straps. Bumps sit on a 50 um grid for each rail, about
-472 / 50 x 430 / 50, or 9 x 8 = 72 per rail over the die and eight per rail
-over a tile. Each bump feeds the analysis over its pad's footprint on the M9
-straps, not at a single point.
+532 / 50 x 516 / 50, or 10 x 10 = 100 per rail over the die and
+119 x 252 / 50^2 = 12 per rail over a tile. Each bump feeds the analysis
+over its pad's footprint on the M9 straps, not at a single point.
 
 The static drop at a cell is the tile's own drop plus the top's drop at the
 tile's pins, so the 3% limit is shared out as 1% in the tile and 2% at the
 top. At the 0.7 V typical supply of the power analysis that is 7 mV and
 14 mV. Macros count with the specification's figures, 3.0 mW per
 ``fakeram_256x128`` and 0.6 mW per ``fakeregfile_32x46``, which is
-4 x 3.0 + 6 x 0.6 = 15.6 mW per tile and 124.8 mW for the die. The sign-off
-command adds these figures to whatever a macro's Liberty states, and the
-kit's views carry about 3 mW of internal power per clock pin, so the power
-runs read run-time copies of the macro views with the internal power
-removed, made by a committed script. Cell power comes from the sustained
-workload run.
+6 x 3.0 + 9 x 0.6 = 23.4 mW per tile and 8 x 23.4 = 187.2 mW for the die.
+The sign-off command adds these figures to whatever a macro's Liberty
+states, and the kit's views carry about 3 mW of internal power per clock
+pin, so the power runs read run-time copies of the macro views with the
+internal power removed, made by a committed script. Cell power comes from
+the sustained workload run.
 
 
 Scan
 ----
 
 Full scan with muxed scan flops is inserted after the floorplan and stitched
-by placement. The tile has four chains and the top has chains of its own.
-The 20 scan ports of the top are shared out as follows:
+by placement. A tile has about 9,000 scan flops in four chains of about
+2,230. Every chain between the top's ports holds at most 3,000 flops, so two
+tile chains in series (about 4,460 flops) cannot share a pair of top ports.
+The top therefore has one scan input and one scan output for every tile
+chain, 8 x 4 = 32 of each. Chain i of ``u_tile{t}`` runs between
+``scan_in[4t+i]`` and ``scan_out[4t+i]``.
 
-- 16 chains run through the tiles. Chain i of ``u_tile{k}`` continues into
-  chain i of ``u_tile{k+4}``, across the spine in the same column.
-- 4 chains hold the top's own flops.
-
-Every chain between the top's ports holds at most 3,000 flops, which bounds
-a tile chain at 1,500 flops and a tile at 4 x 1,500 = 6,000 scan flops. The
-estimate is 5,500 + 928 = 6,428 (*estimate*), 7% over that bound. If the
-first synthesis confirms it, the tile's chains are made uneven: three chains
-of at most 1,500 flops continue into the lower tile as above (12 top chains),
-and the fourth (about 6,428 - 3 x 1,500 = 1,928 flops) gets a port of its
-own (8 top chains) and takes the top's flops up to 3,000. That uses
-12 + 8 = 20 ports. Either way a load takes at most 3,000 x 10 ns = 30 us.
+The top's own flops, about 1,150, are stitched ahead of the tile chains,
+1,150 / 32 = 36 per chain. Each top chain then holds about
+2,230 + 36 = 2,270 flops (*estimate*), 730 under the limit, and a load takes
+2,270 x 10 ns, about 23 us.
 
 No chain ends on a synchronizer's first stage. A scan shift simulation
 flushes every chain.
@@ -423,34 +439,42 @@ flushes every chain.
 Hold and ECO readiness
 ----------------------
 
+The counts below are per tile at three engines, and the cell area is the
+5,656 um2 derived under Floorplan (*estimate*).
+
 Macro inputs
 ~~~~~~~~~~~~
 
 Every macro input needs about 50 ps of hold. A tile has
-2 x (2 x 138 + 3 x 58) = 900 of them (address, data and enables of the code
-and parameter macros, write masks apart). Buffering each with about five
-buffers of 0.0729 um2, next to about 1,500 scan-link buffers, would give
-6,000 x 0.0729 = 437 um2, 9.7% of the tile's 4,500 um2 of cells, against
-the limit of 8% (360 um2). Every macro is therefore clocked about 50 ps ahead
-of the registers that feed it, set by hand after the clock tree. The S0
-address path gives up those 50 ps and the S1 read path gains them. The scan
-links alone then need about 1,500 x 0.0729 = 109 um2 (2.4%). Hold repair may
-use the kit's delay cells.
+3 x (2 x 138 + 3 x 58) = 1,350 of them (address, data and enables of the
+code and parameter macros, write masks apart). Buffering each with about
+five buffers of 0.0729 um2 makes 6,750 buffers. With about 2,450 scan-link
+buffers (0.27 per flop, as estimated before synthesis) that is
+9,200 x 0.0729 = 671 um2, 11.9% of the tile's cells, against the limit of
+8% (452 um2). Every macro is therefore clocked about 50 ps ahead of the
+registers that feed it, set by hand after the clock tree. The S0 address
+path gives up those 50 ps and the S1 read path gains them. The scan links
+alone then need about 2,450 x 0.0729 = 179 um2 (3.2%). Hold repair may use
+the kit's delay cells.
 
 Hold target
 ~~~~~~~~~~~
 
 The ECO raises the hold uncertainty from 5 to 10 ps and cuts the signal
 transition limit from 150 to 100 ps, with at most 4% of each level's
-instances added or resized and 2% moved. The base flow leaves about
-900 + 1,500 = 2,400 hold-repaired endpoints per tile, and repair stops just
-above its target. At a 5 ps target about a third of them (800) would fail at
-10 ps, which is more than half of the ECO's 4% x 29,000 = 1,160 edits before
-any transition repair. The base flow therefore repairs hold to 16 ps at both
+instances added or resized and 2% moved. At the synthesis count the tile's
+budget is 4% x 23,600 = 944 edits. The tree, the tap cells and repair add
+instances, and the first full pass gives the count that the ECO is held to.
+
+The base flow leaves about 1,350 + 2,450 = 3,800 hold-repaired endpoints per
+tile, and repair stops just above its target. At a 5 ps target about a third
+of them (1,270) would fail at 10 ps, more than the whole budget before any
+transition repair. The base flow therefore repairs hold to 16 ps at both
 levels and in both modes, which is the ECO's 10 ps plus the 4 to 6 ps that a
 block loses in flat timing. The slew target of the base flow is chosen from
 the first full pass, so that the ECO's expected edits stay under half of its
-budget (about 580 per tile). That pass reports both counts.
+budget (about 470 per tile at the synthesis count). That pass reports both
+counts.
 
 Clock trees, macros, pins, the power grid and all flops stay frozen in the
 ECO. One tile ECO serves all eight instances, and the top takes its own.
@@ -458,46 +482,56 @@ ECO. One tile ECO serves all eight instances, and the top takes its own.
 Context write-back
 ~~~~~~~~~~~~~~~~~~
 
-The context store holds 2 x 8 x 198 = 3,168 bits, written back in the one
+The context store holds 3 x 8 x 198 = 4,752 bits, written back in the one
 cycle at the end of S3. One hold buffer on each would cost
-3,168 x 0.0729 = 231 um2 (5.1% of the cells) and 3,168 ECO edits, more than
-twice the whole budget. The write-back must therefore meet hold by
-construction. The write-back registers and the context banks sit at the same
-depth of the clock tree, each behind one clock gate.
+4,752 x 0.0729 = 346 um2 (6.1% of the cells) and 4,752 ECO edits, five times
+the whole budget. The write-back must therefore meet hold by construction.
+The write-back registers and the context banks sit at the same depth of the
+clock tree, each behind one clock gate.
 
 
 Sizing parameter ``ENGINES``
 ----------------------------
 
-``ENGINES`` sets the engines per tile. Two are planned and 1 to 3 are
-accepted. The first synthesis decides, from cell count, timing and the
-scan bound above, and the outline is then derived again. Each engine adds
-8 channels at the same sample rate and one 84 um band of 5 macros.
+``ENGINES`` sets the engines per tile, and 1 to 3 are accepted. Each engine
+adds 8 channels at the same sample rate and one 84 um band of 5 macros. The
+specification planned two engines and a tile of about 29,000 cells. The
+first synthesis (``runs/001_first_synthesis.rst``) counted 8,136, 15,927 and
+23,561 cells at one, two and three engines from the same RTL. The logic is
+smaller than the estimate because its datapath stages are narrow. We set
+``ENGINES = 3`` in ``lugenda_pkg``, the accepted value nearest to the
+planned size, and corrected the planned tile to about 23,600 cells. No
+function was added or removed to move the count. The outline, the die, the
+scan ports and the budgets above were derived again for three engines.
 
 .. list-table:: ``ENGINES`` and what follows from it
    :header-rows: 1
-   :widths: 14 14 14 20 18 20
+   :widths: 12 12 14 12 16 12 12
 
    * - ``ENGINES``
      - channels (8 tiles)
+     - cells per tile at synthesis
      - macros per tile
      - macro area per tile (um2)
      - tile sum width
      - engine bands (um)
    * - 1
      - 64
+     - 8,136
      - 5
      - 3,115
      - 17
      - 84
-   * - 2 (planned)
+   * - 2
      - 128
+     - 15,927
      - 10
      - 6,231
      - 18
      - 168
-   * - 3
+   * - 3 (chosen)
      - 192
+     - 23,561
      - 15
      - 9,346
      - 19
