@@ -13,7 +13,7 @@ TILE_SYNTH = $(TILE_BUILD)/synth
 TILE_FLOORPLAN = $(TILE_BUILD)/floorplan
 TILE_PLACE = $(TILE_BUILD)/place
 
-.PHONY: synth-tile floorplan-tile place-tile content-check
+.PHONY: synth-tile floorplan-tile place-tile views-tile equivalence-tile early-tile content-check
 
 synth-tile: $(TILE_SYNTH)/lugenda_tile.v
 floorplan-tile: $(TILE_FLOORPLAN)/2_6_scan_swap.odb
@@ -53,7 +53,8 @@ $(TILE_FLOORPLAN)/2_6_scan_swap.odb: $(TILE_FLOORPLAN)/inputs.sha256
 
 # PLACEMENT
 TILE_PLACE_SCRIPTS = flow/libraries.tcl flow/constraints.tcl flow/parasitics.tcl flow/lugenda_tile.place.tcl \
-                     flow/scan_stitch.tcl flow/supply_check.tcl flow/picture.tcl
+                     flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/macro_clocks.tcl flow/supply_check.tcl \
+                     flow/picture.tcl
 
 $(TILE_PLACE)/inputs.sha256: $(TILE_FLOORPLAN)/2_6_scan_swap.odb content-check
 	$(call content_stamp,$< $(TILE_SDC_FILES) $(TILE_PLACE_SCRIPTS) tools/tools.mk)
@@ -66,3 +67,79 @@ $(TILE_PLACE)/3_5_detail_place.odb: $(TILE_PLACE)/inputs.sha256
 	LAYOUT_DEF=$(@D)/3_5_detail_place.def IMAGE=$(@D)/lugenda_tile.png \
 	$(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	cat $(@D)/place_slack.rpt
+
+# TIMING VIEWS AND ABSTRACT
+# From the placed tile with its trial clock tree, one session a corner. The views read a copy of the constraints
+# without the inputs' driving cell.
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_VIEW_SDC = $(TILE_VIEWS)/constraints/lugenda_tile.func.sdc
+
+views-tile: $(TILE_VIEWS)/lugenda_tile.lef $(TILE_VIEWS)/lugenda_tile_slow.lib $(TILE_VIEWS)/lugenda_tile_typical.lib \
+            $(TILE_VIEWS)/lugenda_tile_fast.lib
+
+$(TILE_VIEWS)/inputs.sha256: $(TILE_PLACE)/3_5_detail_place.odb content-check
+	$(call content_stamp,$(TILE_PLACE)/3_5_detail_place.odb $(TILE_PLACE)/3_6_trial_tree.odb $(TILE_SDC_FILES) \
+	    flow/lugenda_tile.views.tcl flow/parasitics.tcl tools/tools.mk)
+
+$(TILE_VIEW_SDC): $(TILE_VIEWS)/inputs.sha256
+	mkdir -p $(@D)
+	for file in lugenda_common.sdc lugenda_tile.sdc lugenda_tile.func.sdc; do \
+	    sed '/set_driving_cell/d' constraints/$$file > $(@D)/$$file || exit 1; \
+	done
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+define tile_view
+	rm -f $(TILE_VIEWS)/lugenda_tile_$(1).lib
+	RESULTS_DIR=$(TILE_VIEWS) CORNER=$(1) TREE_DB=$(TILE_PLACE)/3_6_trial_tree.odb VIEW_SDC=$(TILE_VIEW_SDC) \
+	THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 \
+	    || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(TILE_VIEWS)/lugenda_tile.lef $(TILE_VIEWS)/lugenda_tile_slow.lib &: $(TILE_VIEW_SDC)
+	$(call tile_view,slow)
+
+$(TILE_VIEWS)/lugenda_tile_typical.lib: $(TILE_VIEW_SDC)
+	$(call tile_view,typical)
+
+$(TILE_VIEWS)/lugenda_tile_fast.lib: $(TILE_VIEW_SDC)
+	$(call tile_view,fast)
+
+# EQUIVALENCE
+# The last netlist of the flow, stitched and without the scan outputs, against the RTL with scan_en held at 0. The
+# checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder with its
+# inputs one below. Only a proof passes.
+TILE_EQUIVALENCE = $(TILE_BUILD)/equivalence
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TILE_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                   $(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))) \
+               $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeregfile_32x46.lib
+
+equivalence-tile: $(TILE_EQUIVALENCE)/equivalence.rpt
+
+$(TILE_EQUIVALENCE)/inputs.sha256: $(TILE_PLACE)/3_5_detail_place.odb content-check
+	$(call content_stamp,$(TILE_PLACE)/3_5_detail_place.odb $(TILE_SYNTH)/lugenda_tile.v $(TILE_RTL_FILES) \
+	    flow/lugenda_tile.netlist.tcl tools/tools.mk $(EQUIVALENCE_JOB))
+
+$(TILE_EQUIVALENCE)/equivalence.rpt: $(TILE_EQUIVALENCE)/inputs.sha256
+	rm -rf $(@D)/inputs $@
+	mkdir -p $(@D)/inputs
+	LAYOUT_DB=$(TILE_PLACE)/3_5_detail_place.odb NETLIST=$(@D)/inputs/netlist.v THREADS=$(THREADS) \
+	$(LAYOUT) flow/lugenda_tile.netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call EQUIVALENCE_REFERENCE,lugenda_tile,$(TILE_LIBERTY),fakeram_256x128 fakeregfile_32x46,scan_out, \
+	    $(@D)/inputs/reference.v,$(TILE_RTL_FILES)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	cp -r $(TILE_SYNTH)/stages $(@D)/inputs/stages
+	libraries=$$(printf "'%s', " $(TILE_LIBERTY)); \
+	sed -e "s|@TOP@|lugenda_tile|g" -e "s|@CLOCK@|clk|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$${libraries%, }|" \
+	    $(EQUIVALENCE_JOB) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && start=$$(date +%s) && \
+	{ $(EQUIVALENCE) job.yaml > check.log 2>&1; status=$$?; } ; \
+	printf "exit status %d after %d s\n%s\n" $$status $$(( $$(date +%s) - start )) "$$(tail -1 check.log)" \
+	    > equivalence.new; \
+	cat equivalence.new; \
+	if [ $$status -ne 0 ]; then tail -20 check.log; exit 1; fi; \
+	mv equivalence.new equivalence.rpt
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps on the placed tile. Its best verdict is SIGNOFF PARTIAL.
+early-tile: $(TILE_PLACE)/3_5_detail_place.odb
+	signoff run signoff/lugenda_tile.toml --early $(TILE_PLACE)/3_5_detail_place.def --out build/signoff/early_tile

@@ -23,9 +23,7 @@ source $flow_dir/constraints.tcl
 # Utilization counts standard cells and macros against the core. The standard cells are taken as they will be after the
 # scan swap, the clock tree and repair, which add about 15% to the synthesized logic.
 set utilization 0.50
-set aspect_ratio 2.0
 set cell_growth 1.15
-set pin_strip 20.0
 set band_height 84.0
 
 set block [ord::get_db_block]
@@ -56,16 +54,12 @@ set code_macros [lmap inst [$block getInsts] {
 }]
 set engines [expr {[llength $code_macros] / 2}]
 
-# A width on a multiple of 0.432 um keeps sites and M5 tracks in step when the tile is stepped at the top. A height on
-# a multiple of two rows keeps the rails in step when the tile is mirrored.
-set core_width [expr {0.432 * ceil(sqrt($core_area / $aspect_ratio) / 0.432)}]
-set core_height [expr {0.54 * ceil($aspect_ratio * $core_width / 0.54)}]
-# Where the engine bands need more height than the aspect ratio gives, the width shrinks to hold the utilization.
-set least_height [expr {$engines * $band_height + $pin_strip}]
-if {$core_height < $least_height} {
-    set core_height [expr {0.54 * ceil($least_height / 0.54)}]
-    set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
-}
+# The engine bands set the height, and the width follows from the utilization. The pin strip's logic shares the
+# southern band, so nothing but the bands is stacked. The height is rounded up to an even number of rows, which keeps
+# the rails in step when the tile is mirrored, and the width to a multiple of 0.432 um, which keeps sites and M5
+# tracks in step when the tile is stepped at the top.
+set core_height [expr {1.08 * ceil($engines * $band_height / 1.08)}]
+set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -77,6 +71,8 @@ puts $report [format "synthesized cells um2   %.1f" $cell_area]
 puts $report [format "scan swap adds um2      %.1f" $scan_area]
 puts $report [format "expected cells um2     %.1f (x %.2f for tree and repair)" $expected_area $cell_growth]
 puts $report [format "macros um2              %.1f" $macro_area]
+puts $report [format "engine bands um         %d x %.1f, %.2f left at the north edge" $engines $band_height \
+    [expr {$core_height - $engines * $band_height}]]
 puts $report [format "core um                 %.3f x %.3f" $core_width $core_height]
 puts $report [format "aspect ratio            1:%.2f" [expr {$core_height / $core_width}]]
 puts $report [format "utilization now         %.1f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
@@ -85,10 +81,11 @@ close $report
 save_stage 2_1_floorplan
 
 # MACROS
-# Engine e owns the band of code-macro height whose top lies e bands below the north edge, so engine 0 is furthest
-# from the pins. E1-B stands at the west edge, mirrored so that its pins face east, and E1-C at the east edge with its
-# pins facing west. The three parameter macros stand in a column at the middle of the band, pins facing west. Macros are placed on
-# multiples of the M4 pitch, on which their pins are on track.
+# Engine e owns the band of code-macro height whose top lies e bands below the top of the bands, so engine 0 is
+# furthest from the pins and the last engine's macros stand on the south edge. E1-B stands at the west edge, mirrored
+# so that its pins face east, and E1-C at the east edge with its pins facing west. The three parameter macros stand in
+# a column at the middle of the band, pins facing west. The bands start on multiples of the M4 pitch, on which the
+# macros' pins are on track.
 set param_gap 2.16
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -99,7 +96,7 @@ foreach inst [$block getInsts] {
     }
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set band_bottom [expr {0.048 * floor(($core_height - ($engine + 1) * $band_height) / 0.048)}]
+    set band_bottom [expr {($engines - 1 - $engine) * $band_height}]
     switch -glob $role {
         u_code_e1b {
             place_macro -macro_name $name -location [list 0 $band_bottom] -orientation MY
@@ -138,13 +135,16 @@ foreach inst [$block getInsts] {
 save_stage 2_2_macros
 
 # PIN STRIP
-# The bus slave, the tile sum and the registers at the pins are held to the strip along the south edge. A register at
-# a pin is the one flop that a port's net reaches.
+# The bus slave, the tile sum and the registers at the pins are held to a strip along the south edge, inside the
+# southern engine band between its two code macros, which stand on that edge. The strip keeps the keep-out of the
+# macros' pin edges clear for the engine's own S1 logic. A register at a pin is the one flop that a port's net reaches.
+set macro_keepout 5.0
+set strip_density 0.25
 set strip_modules {u_bus u_tile_sum}
-set region [odb::dbRegion_create $block pin_strip]
-odb::dbBox_create $region 0 0 [expr {round($core_width * $dbu)}] [expr {round($pin_strip * $dbu)}]
-$region setRegionType INCLUSIVE
-set strip [odb::dbGroup_create $region pin_strip]
+set code_width [expr {double([[[lindex $code_macros 0] getMaster] getWidth]) / $dbu}]
+set strip_west [expr {$code_width + $macro_keepout}]
+set strip_east [expr {$core_width - $code_width - $macro_keepout}]
+
 set members {}
 foreach inst [$block getInsts] {
     foreach module $strip_modules {
@@ -167,26 +167,49 @@ foreach bterm [$block getBTerms] {
         dict set members [lindex $registers 0] 1
     }
 }
+
+# Synthesis names only the registers and gates of a module, so the strip is sized for its members at a quarter of its
+# area, which leaves the rest for the logic between them that the placer pulls in.
+set member_area 0.0
+foreach inst [dict keys $members] {
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set strip_height [expr {max(2.16, 0.54 * ceil($member_area / $strip_density / ($strip_east - $strip_west) / 0.54))}]
+
+set region [odb::dbRegion_create $block pin_strip]
+odb::dbBox_create $region [expr {round($strip_west * $dbu)}] 0 [expr {round($strip_east * $dbu)}] \
+    [expr {round($strip_height * $dbu)}]
+$region setRegionType INCLUSIVE
+set strip [odb::dbGroup_create $region pin_strip]
 foreach inst [dict keys $members] {
     $strip addInst $inst
 }
+
 set report [open $results/floorplan.rpt a]
-puts $report [format "pin strip cells         %d" [dict size $members]]
+puts $report [format "pin strip cells         %d, %.1f um2" [dict size $members] $member_area]
+puts $report [format "pin strip um            %.3f to %.3f, %.2f high" $strip_west $strip_east $strip_height]
 close $report
 
 # PINS
-# Every pin is on the south edge, on M5. The control bus takes the western part, nearest the AXI4-Lite slave at the
-# top, the tile sum the eastern part, and clock, resets, epoch and scan the middle.
-set west [expr {0.40 * $core_width}]
-set east [expr {0.60 * $core_width}]
+# Every pin is on the south edge, on M5, between the two southern code macros. The control bus takes the western
+# part, nearest the AXI4-Lite slave at the top, the tile sum the eastern part, and clock, resets, epoch and scan the
+# middle. The parts follow the pin counts (83, 13 and 39).
+set pins_west $code_width
+set pins_east [expr {$core_width - $code_width}]
+set span [expr {$pins_east - $pins_west}]
+set middle_west [expr {$pins_west + 0.55 * $span}]
+set middle_east [expr {$pins_west + 0.70 * $span}]
 foreach {from to patterns} [list \
-    0 $west {rst_ctrl_n cbus_valid cbus_write cbus_addr[*] cbus_wdata[*] cbus_resp_valid cbus_resp_error cbus_rdata[*]} \
-    $west $east {clk rst_core_n ctrl_clk_en epoch_swap scan_en scan_in[*] scan_out[*]} \
-    $east $core_width {tsum_valid tsum_i[*] tsum_q[*]}] {
+    $pins_west $middle_west {rst_ctrl_n cbus_valid cbus_write cbus_addr[*] cbus_wdata[*] cbus_resp_valid cbus_resp_error
+                             cbus_rdata[*]} \
+    $middle_west $middle_east {clk rst_core_n ctrl_clk_en epoch_swap scan_en scan_in[*] scan_out[*]} \
+    $middle_east $pins_east {tsum_valid tsum_i[*] tsum_q[*]}] {
     set names [lmap port [get_ports $patterns] { get_full_name $port }]
     set_io_pin_constraint -region bottom:$from-$to -pin_names $names
 }
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:*
+place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:* \
+    -exclude bottom:0-$pins_west -exclude bottom:$pins_east-$core_width
 save_stage 2_3_pins
 
 # TAPS

@@ -57,7 +57,8 @@ pdngen
 
 # TOP-LEVEL M6 BANDS
 # The top routes its own wires over the tile in horizontal M6 bands, a third of each strap period between two strap
-# pairs, so the tile keeps them free of its wiring by routing blockages. The bands cover whole M6 tracks.
+# pairs, so the tile keeps them free of its wiring by routing blockages. The bands cover whole M6 tracks, rounded up,
+# because the last period at the north edge has no room for a band and the bands must still make a third.
 set m6 [[ord::get_db_tech] findLayer M6]
 set die [$block getDieArea]
 set track_pitch 0.064
@@ -67,7 +68,7 @@ set band_start [expr {0.513 + 0.672 + ($strap_period - 0.672 - $band_height) / 2
 set band_total 0.0
 for {set bottom $band_start} {$bottom + $band_height <= [$die yMax] / double($dbu)} {set bottom [expr {$bottom + $strap_period}]} {
     set low [expr {$track_offset + $track_pitch * ceil(($bottom - $track_offset) / $track_pitch) - $track_pitch / 2}]
-    set high [expr {$low + $track_pitch * round($band_height / $track_pitch)}]
+    set high [expr {$low + $track_pitch * ceil($band_height / $track_pitch)}]
     odb::dbObstruction_create $block $m6 [$die xMin] [expr {round($low * $dbu)}] [$die xMax] [expr {round($high * $dbu)}]
     set band_total [expr {$band_total + $high - $low}]
 }

@@ -19,10 +19,6 @@ read_verilog $::env(NETLIST)
 link_design lugenda_cst
 read_sdc $::env(SDC_FILE)
 
-# Scan enable is left free, as in the tile flow, so that repair sees the shift paths and buffers the enable. Sign-off
-# sets it in each mode.
-unset_case_analysis [get_ports scan_en]
-
 # OUTLINE
 # Two rows of four tiles about the spine, with a strip for the port cells at the west and east edges. Tile origins and
 # channel widths step by 0.432 um, a whole number of sites and of M5 tracks, so the tiles' M5 pins land on the top's

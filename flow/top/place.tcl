@@ -10,11 +10,38 @@ proc save_stage {name} {
 }
 
 read_db $::env(FLOORPLAN_DB)
+
+# Placement is timed in the functional mode, with scan enable held low as sign-off holds it. Free, it would time
+# the shift paths at the core period, and the enable's own path into every tile, which only runs at the shift clock,
+# would lead setup repair.
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
 source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
 set density 0.60
+
+# TILE CLOCK PINS
+# Ideal timing clocks a tile's pin ahead of the top's registers by its view's clock tree delay, the latest of its
+# registers (max_clock_tree_path) where the tile launches and the earliest (min_clock_tree_path) where it captures.
+# The tree hangs the pin by the latest in both, so the tiles' early latency is lowered by the difference and the paths
+# into the tiles are placed as they will be timed.
+set tile_lib [open $::env(TILE_LIB)]
+set tile_lib_text [read $tile_lib]
+close $tile_lib
+set time_scale 1000.0
+if {[regexp {time_unit\s*:\s*"1ps"} $tile_lib_text]} {
+    set time_scale 1.0
+}
+set insertion {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type\\s*:\\s*$type\\s*;\[^\}\]*?values\\s*\\(\\s*\"(\[^\"\]+)\"" $tile_lib_text -> values]} {
+        error "the tile's view gives no $type"
+    }
+    dict set insertion $type [expr {$time_scale * [lindex [split [string map {" " ""} $values] ,] 0]}]
+}
+set spread [expr {[dict get $insertion max_clock_tree_path] - [dict get $insertion min_clock_tree_path]}]
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lugenda_tile" *] -filter "name == clk"]
+set_clock_latency -min [expr {-$spread}] $tile_clock_pins
+puts [format "tile clock pins: early latency %.1f ps" -$spread]
 
 # FIRST PLACEMENT
 # A wire-length placement gives the flops the places by which the top's chains are stitched.
@@ -32,8 +59,16 @@ save_stage 3_3_global_place
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
-repair_timing -setup
+
+# Scan enable is held by the mode, so buffer_ports passes it over, and it gets its port buffer here. Timing-driven
+# placement has already buffered its loads, and repair may size that tree although it carries a constant.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+repair_design -case_ports
+
+# Repair aims 80 ps beyond the ideal clocks. The tree that follows has to clock the tiles about 400 ps ahead of the
+# top's registers, and the derates on that longer tree and the spread of the tiles' own registers took 60 to 120 ps
+# from the paths across the tile pins.
+repair_timing -setup -setup_margin 80
 save_stage 3_4_repair
 
 # DETAILED PLACEMENT
@@ -107,11 +142,11 @@ if {[dict get $counts tiles,logic] + [dict get $counts tiles,taps] > 0} {
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
 report_design_area > $results/place_area.rpt
+report_cell_usage > $results/place_usage.rpt
 check_setup -verbose > $results/place_checks.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/place_timing.rpt
-report_checks -path_delay min -group_path_count 2 -digits 1 >> $results/place_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/place_timing.rpt
-report_wns -digits 1 > $results/place_slack.rpt
-report_tns -digits 1 >> $results/place_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_limits.rpt
+set slack_report [open $results/place_slack.rpt w]
+puts $slack_report "ideal clocks, functional mode"
+close $slack_report
 report_worst_slack -max -digits 1 >> $results/place_slack.rpt
-report_worst_slack -min -digits 1 >> $results/place_slack.rpt
+report_tns -digits 1 >> $results/place_slack.rpt

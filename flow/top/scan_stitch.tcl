@@ -1,51 +1,10 @@
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster lugenda_tile]
-set sync_first_stage {*u_sync_*stage1*}
+set columns 4
+set tile_chains 4
 set longest_chain 3000
-
-# The RTL ties every scan_out port low. A port taken over by a chain leaves its tie and buffer without loads, and
-# these are removed back to the first cell that still drives something else.
-proc remove_unloaded {net} {
-    if {[$net getBTermCount] > 0} return
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} return
-    }
-    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
-    odb::dbNet_destroy $net
-    foreach inst $drivers {
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            set other [$iterm getNet]
-            if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
-            if {[$iterm isOutputSignal]} return
-            lappend inputs $other
-        }
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            remove_unloaded $input
-        }
-    }
-}
-
-proc drive_port {name net} {
-    set port [$::block findBTerm $name]
-    set tied [$port getNet]
-    if {$tied ne "NULL"} {
-        $port disconnect
-        remove_unloaded $tied
-    }
-    $port connect $net
-}
-
-proc port_net {name} {
-    set port [$::block findBTerm $name]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $port connect $net
-    }
-    return $net
-}
+# The tile's longest chain, as the tile's own stitching reports it
+set tile_chain_length 2240
 
 proc output_net {iterm name} {
     set net [$iterm getNet]
@@ -56,42 +15,38 @@ proc output_net {iterm name} {
     return $net
 }
 
-# TILE CHAINS
-# The netlist already joins the tiles' chains from the scan_in ports, so each chain is followed from its port through
-# the tiles it enters, and the last tile's output takes over the scan_out port of the same number.
-set free_ports {}
-foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]] {
-    if {![regexp {^scan_in\[(\d+)\]$} $bterm -> port]} continue
-    set net [port_net $bterm]
-    set tiles {}
-    while 1 {
-        set next {}
+# CHAINS AND THEIR TILES
+# The netlist joins scan_in[4t+i] to chain i of u_tile{t} and that chain's tail to scan_out[4t+i]. The top's flops
+# go between the port and the tile.
+set chain_ends {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} continue
+    set net [$bterm getNet]
+    set entry {}
+    if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] getMaster] eq $tile_master && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
-                set next [list [$iterm getInst] $chain]
+            if {[[$iterm getInst] getMaster] eq $tile_master} {
+                lappend entry $iterm
             }
         }
-        if {$next eq {}} break
-        lassign $next tile chain
-        lappend tiles [$tile getName]
-        set net [output_net [$tile findITerm "scan_out\[$chain\]"] "[$tile getName]_scan_out\[$chain\]"]
     }
-    if {[llength $tiles] == 0} {
-        lappend free_ports $port
-        continue
+    set tile [expr {$port / $tile_chains}]
+    set chain [expr {$port % $tile_chains}]
+    if {[llength $entry] != 1 || [[lindex $entry 0] getInst] ne [$block findInst u_tile$tile] ||
+        [[[lindex $entry 0] getMTerm] getName] ne "scan_in\[$chain\]"} {
+        error "scan_in\[$port\] does not lead to scan_in\[$chain\] of u_tile$tile alone"
     }
-    drive_port "scan_out\[$port\]" $net
-    puts [format "scan chain %d: through %s" $port [join $tiles " and "]]
+    dict set chain_ends $port [list $net [lindex $entry 0]]
+}
+set ports [lsort -integer [dict keys $chain_ends]]
+if {[llength $ports] != 2 * $columns * $tile_chains} {
+    error "expected [expr {2 * $columns * $tile_chains}] scan ports, found [llength $ports]"
 }
 
-# TOP CHAINS
-# The top's own flops share the ports that lead into no tile. Every chain runs east along the spine through every second
-# flop and comes back west through the others, so that both of its ends sit at the west edge and no link is long.
-set chains [llength $free_ports]
-if {$chains == 0} {
-    error "no scan port is left for the top's own flops"
-}
-
+# SHARES OF THE TOP'S FLOPS
+# The flops are cut by x into one group for each column, equal in count, and column k's group is dealt in turn to the
+# eight chains of u_tile{k} and u_tile{k+4}. Each chain then runs east from the port through its share and ends at its
+# tile, never far beyond it.
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -99,43 +54,47 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
 }
 set flops [lsort -integer -index 1 $flops]
-
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set members {}
-    for {set index $chain} {$index < [llength $flops]} {incr index $chains} {
-        lappend members [lindex $flops $index 0]
-    }
-    set outward {}
-    set homeward {}
-    foreach inst $members {
-        if {[llength $outward] == [llength $homeward]} {
-            lappend outward $inst
-        } else {
-            lappend homeward $inst
+set flop_count [llength $flops]
+set chain_flops {}
+foreach port $ports {
+    dict set chain_flops $port {}
+}
+for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $flop_count / $columns}]
+    set last [expr {($column + 1) * $flop_count / $columns - 1}]
+    set column_ports {}
+    foreach port $ports {
+        if {($port / $tile_chains) % $columns == $column} {
+            lappend column_ports $port
         }
     }
-    set order [concat $outward [lreverse $homeward]]
-
-    # A chain must not end on a synchronizer's first stage, whose output may be metastable after capture.
-    if {[string match $sync_first_stage [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    set turn 0
+    foreach flop [lrange $flops $first $last] {
+        dict lappend chain_flops [lindex $column_ports [expr {$turn % [llength $column_ports]}]] [lindex $flop 0]
+        incr turn
     }
+}
 
-    if {[llength $order] > $longest_chain} {
-        error "top chain $chain holds [llength $order] flops, more than $longest_chain"
+# STITCHING
+# The tile's chain follows the top's share, so the chain ends inside the tile, never on a synchronizer's first stage.
+foreach port $ports {
+    lassign [dict get $chain_ends $port] port_net tile_input
+    set order [dict get $chain_flops $port]
+    if {[llength $order] + $tile_chain_length > $longest_chain} {
+        error "chain $port holds [llength $order] top flops, more than [expr {$longest_chain - $tile_chain_length}]"
     }
-
-    set port [lindex $free_ports $chain]
-    set net [port_net "scan_in\[$port\]"]
+    set net $port_net
     foreach inst $order {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $net
         set net [output_net [$inst findITerm QN] "[$inst getName]_scan"]
     }
-    drive_port "scan_out\[$port\]" $net
-    puts [format "scan chain %d: %d top flops, from %s to %s" $port [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    $tile_input disconnect
+    $tile_input connect $net
+    set tile [$tile_input getInst]
+    puts [format "scan chain %d: %d top flops, then %s/%s" $port [llength $order] [$tile getName] \
+        [[$tile_input getMTerm] getName]]
 }
 
 # The tie that held SI low until now drives nothing any more.
