@@ -1,0 +1,535 @@
+"""Bit-exact reference model of the Lugenda-CST sample stream and register map."""
+
+import tables
+
+TILES = 8
+ENGINES = 3
+SLOTS = 8
+CHANNELS = TILES * ENGINES * SLOTS
+CODE_WORDS = 32
+CODE_CHIPS = 4096
+
+MASK14 = (1 << 14) - 1
+MASK32 = (1 << 32) - 1
+MASK48 = (1 << 48) - 1
+RATE_SCALE = 4    # CODE_RATE counts in 2^-46 chip, the phase in 2^-48
+
+ID_VALUE = 0x4C430100
+CONFIG_VALUE = TILES | (ENGINES << 4) | ((64 * ENGINES) << 8)
+
+OKAY = 0
+SLVERR = 2
+
+# slot register words
+CODE_RATE_LO = 0
+CODE_RATE_HI = 1
+CARRIER_RATE = 2
+POWER = 3
+NAV_WORD = 4
+CONTROL = 5
+START01 = 6
+START23 = 7
+PAGED_WORDS = 6
+
+# top register offsets
+REG_ID = 0x00
+REG_CONFIG = 0x04
+REG_STATUS = 0x08
+REG_SWAP = 0x0C
+REG_GAIN = 0x10
+
+
+class UndefinedState(Exception):
+    """A turn or a sum used state that the specification leaves undefined."""
+
+
+def channel_of(tile, engine, slot):
+    return SLOTS * ENGINES * tile + SLOTS * engine + slot
+
+
+def place_of(channel):
+    return channel // (SLOTS * ENGINES), (channel // SLOTS) % ENGINES, channel % SLOTS
+
+
+# ADDRESSES
+
+def slot_address(tile, engine, slot, word):
+    return 0x80000 + 0x10000 * tile + 0x4000 * engine + 0x20 * slot + 4 * word
+
+
+def code_address(tile, engine, code, slot, word, part):
+    return (0x80000 + 0x10000 * tile + 0x4000 * engine + 0x2000 + 0x1000 * code
+            + 0x200 * slot + 0x10 * word + 4 * part)
+
+
+def decode(address):
+    """Returns the target of a byte address as a tuple, ('unmapped',) if none."""
+    address &= 0xFFFFC
+    if address < 0x20:
+        if address <= REG_GAIN:
+            return ("top", address)
+        return ("unmapped",)
+    if address < 0x80000:
+        return ("unmapped",)
+    tile = (address >> 16) & 7
+    engine = (address >> 14) & 3
+    if engine >= ENGINES:
+        return ("unmapped",)
+    offset = address & 0x3FFF
+    if offset < 0x2000:
+        if offset & 0x1F00:
+            return ("unmapped",)
+        return ("slot", tile, engine, (offset >> 5) & 7, (offset >> 2) & 7)
+    return ("code", tile, engine, (offset >> 12) & 1, (offset >> 9) & 7, (offset >> 4) & 31,
+            (offset >> 2) & 3)
+
+
+# LFSR
+
+def lfsr_length(kind):
+    """Register length of a type; the off, reserved and memory types have 14 stages."""
+    return tables.LFSR_LENGTH.get(kind, 14)
+
+
+def lfsr_taps(kind):
+    """Feedback taps of a type; types without any shift in zeros."""
+    return tables.TAPS.get(kind, ((), (), (), ()))
+
+
+def lfsr_step(register, taps, length):
+    feedback = 0
+    for tap in taps:
+        feedback ^= (register >> (tap - 1)) & 1
+    return ((register << 1) & ((1 << length) - 1)) | feedback
+
+
+def lfsr_out(register, length):
+    return (register >> (length - 1)) & 1
+
+
+def secondary(code, index):
+    return code[index] if index < len(code) else 0
+
+
+# CONTEXT
+
+class Context:
+    """Turn state of one slot. None marks a field the specification leaves undefined."""
+
+    __slots__ = ("code_phase", "carrier_phase", "lfsr", "chip", "symbol", "nav", "chip_a",
+                 "chip_b")
+
+    def __init__(self, known=True):
+        value = 0 if known else None
+        self.code_phase = value
+        self.carrier_phase = value
+        self.lfsr = [value] * 4
+        self.chip = value
+        self.symbol = value
+        self.nav = value
+        self.chip_a = value
+        self.chip_b = value
+
+    def copy(self):
+        other = Context()
+        for name in self.__slots__:
+            setattr(other, name, getattr(self, name))
+        other.lfsr = list(self.lfsr)
+        return other
+
+
+class Row:
+    """One slot's parameter row of a page, decoded from its six words."""
+
+    __slots__ = ("code_rate", "carrier_rate", "power", "nav_word", "kind", "restart")
+
+    def __init__(self, words):
+        if words[CONTROL] is None:
+            raise UndefinedState("parameter row read before its type was written")
+        # A word never written stays None: a restart turn gives zero without it, and only a
+        # turn that uses it fails.
+        if words[CODE_RATE_LO] is None or words[CODE_RATE_HI] is None:
+            self.code_rate = None
+        else:
+            self.code_rate = words[CODE_RATE_LO] | ((words[CODE_RATE_HI] & MASK14) << 32)
+        self.carrier_rate = None if words[CARRIER_RATE] is None else words[CARRIER_RATE] & MASK32
+        self.power = None if words[POWER] is None else words[POWER] & MASK14
+        self.nav_word = None if words[NAV_WORD] is None else words[NAV_WORD] & MASK32
+        self.kind = words[CONTROL] & 0xF
+        self.restart = (words[CONTROL] >> 4) & 1
+        if self.kind not in tables.ACTIVE_TYPES:
+            self.kind = tables.TYPE_OFF
+
+
+def control_is_memory(control_word):
+    return control_word is not None and (control_word & 0xF) in tables.MEMORY_TYPES
+
+
+# TURN
+
+def reload_states(starts, kind):
+    """LFSR registers after a reload; None marks a start state never written."""
+    mask = (1 << lfsr_length(kind)) - 1
+    return [None if start is None else start & mask for start in starts]
+
+
+def register_outputs(registers, kind):
+    if any(register is None for register in registers):
+        return None, None
+    length = lfsr_length(kind)
+    return (lfsr_out(registers[0], length) ^ lfsr_out(registers[1], length),
+            lfsr_out(registers[2], length) ^ lfsr_out(registers[3], length))
+
+
+def memory_chip(words, chip):
+    word = words[chip >> 7]
+    if word is None:
+        raise UndefinedState("memory code chip %d read from an unwritten word" % chip)
+    return (word >> (chip & 127)) & 1
+
+
+def restart_turn(context, kind, nav_word, starts, code_b, code_c):
+    context.code_phase = 0
+    context.carrier_phase = 0
+    context.chip = 0
+    context.symbol = 0
+    context.nav = nav_word
+    context.lfsr = reload_states(starts, kind)
+    if kind in tables.MEMORY_TYPES:
+        context.chip_a = memory_chip(code_b, 0)
+        context.chip_b = memory_chip(code_c, 0)
+    else:
+        context.chip_a, context.chip_b = register_outputs(context.lfsr, kind)
+
+
+def turn(context, row, starts, code_b, code_c, restart):
+    """One turn of a slot. Updates the context and returns (yI, yQ)."""
+    if restart:
+        restart_turn(context, row.kind, row.nav_word, starts, code_b, code_c)
+        return 0, 0
+    kind = row.kind
+    if kind == tables.TYPE_OFF:
+        return 0, 0
+    if context.code_phase is None or context.carrier_phase is None:
+        raise UndefinedState("active turn on a slot whose context is undefined")
+    if row.code_rate is None or row.carrier_rate is None or row.power is None:
+        raise UndefinedState("active turn with rates or power never written")
+
+    # phases
+    total = context.code_phase + RATE_SCALE * row.code_rate
+    carry = total >> 48
+    code_phase = total & MASK48
+    carrier_phase = (context.carrier_phase + row.carrier_rate) & MASK32
+    context.code_phase = code_phase
+    context.carrier_phase = carrier_phase
+
+    # code step
+    length = tables.CODE_LENGTH[kind]
+    if carry:
+        chip = context.chip
+        if chip is None:
+            raise UndefinedState("code step on an undefined chip index")
+        if chip >= length - 1:
+            context.chip = 0
+            context.lfsr = reload_states(starts, kind)
+            symbol = context.symbol
+            period = symbol & 0x1FF
+            bit = symbol >> 9
+            period_next = 0 if period >= tables.CYCLE[kind] - 1 else period + 1
+            if kind in (1, 3, 4):
+                nav_step = period == 19
+            elif kind == 2:
+                nav_step = period in (9, 19)
+            else:
+                nav_step = True
+            if nav_step:
+                if bit == 31:
+                    context.nav = row.nav_word
+                    bit = 0
+                else:
+                    if context.nav is None:
+                        raise UndefinedState("navigation shift of an undefined buffer")
+                    context.nav = (context.nav << 1) & MASK32
+                    bit += 1
+            context.symbol = (bit << 9) | period_next
+        else:
+            context.chip = chip + 1
+            taps = lfsr_taps(kind)
+            length = lfsr_length(kind)
+            stepped = [None if register is None else lfsr_step(register, taps[index], length)
+                       for index, register in enumerate(context.lfsr)]
+            if kind == tables.TYPE_GPS_L5 and chip == tables.L5_XA_SHORT:
+                reloaded = reload_states(starts, kind)
+                stepped[0] = reloaded[0]
+                stepped[2] = reloaded[2]
+            context.lfsr = stepped
+        if kind in tables.MEMORY_TYPES:
+            context.chip_a = memory_chip(code_b, context.chip)
+            context.chip_b = memory_chip(code_c, context.chip)
+        else:
+            context.chip_a, context.chip_b = register_outputs(context.lfsr, kind)
+
+    chip_a = context.chip_a
+    chip_b = context.chip_b
+    if chip_a is None or chip_b is None or context.nav is None or context.symbol is None:
+        raise UndefinedState("modulation from an undefined chip, symbol or navigation bit")
+
+    # data bits
+    period = context.symbol & 0x1FF
+    message = (context.nav >> 31) & 1
+    if kind == tables.TYPE_GPS_CA:
+        data_a = chip_a ^ message
+        data_b = 0
+    elif kind == tables.TYPE_GPS_L5:
+        data_a = chip_a ^ tables.NH10[period % 10] ^ message
+        data_b = chip_b ^ secondary(tables.NH20, period)
+    elif kind == tables.TYPE_E5A:
+        data_a = chip_a ^ secondary(tables.CS20, period) ^ message
+        data_b = chip_b ^ secondary(tables.NH20, period)
+    elif kind == tables.TYPE_E5_ALTBOC:
+        data_a = chip_a ^ message
+        data_b = chip_b
+    else:
+        data_a = chip_a ^ message
+        data_b = chip_b ^ secondary(tables.CS25, period)
+    level_a = 1 - 2 * data_a
+    level_b = 1 - 2 * data_b
+
+    # subcarriers
+    fraction = code_phase >> 40
+    boc1 = -1 if code_phase >> 47 else 1
+    boc6 = -1 if ((fraction * 12) >> 8) & 1 else 1
+    quarter = (2 * (context.chip & 1) + ((fraction * 6) >> 8)) % 4
+    alt_cos = 1 if quarter in (0, 3) else -1
+    alt_sin = 1 if quarter in (0, 1) else -1
+
+    # baseband
+    if kind == tables.TYPE_GPS_CA:
+        base_i = tables.UNIT * level_a
+        base_q = 0
+    elif kind in (tables.TYPE_GPS_L5, tables.TYPE_E5A):
+        base_i = tables.UNIT * level_a
+        base_q = tables.UNIT * level_b
+    elif kind == tables.TYPE_E5_ALTBOC:
+        base_i = tables.HALF_UNIT * alt_cos * (level_a + level_b)
+        base_q = tables.HALF_UNIT * alt_sin * (level_b - level_a)
+    elif kind == tables.TYPE_E1_BOC:
+        base_i = tables.HALF_UNIT * boc1 * (level_a - level_b)
+        base_q = 0
+    else:
+        base_i = (tables.CBOC_WEIGHT_1 * boc1 * (level_a - level_b) // 2
+                  + tables.CBOC_WEIGHT_6 * boc6 * (level_a + level_b) // 2)
+        base_q = 0
+
+    # carrier rotation and power
+    index = carrier_phase >> 24
+    cosine = tables.COS[index]
+    sine = tables.SIN[index]
+    rotated_i = (base_i * cosine - base_q * sine) >> tables.ROTATION_SHIFT
+    rotated_q = (base_i * sine + base_q * cosine) >> tables.ROTATION_SHIFT
+    return (rotated_i * row.power) >> tables.POWER_SHIFT, (rotated_q * row.power) >> tables.POWER_SHIFT
+
+
+def saturate16(value):
+    return max(-32768, min(32767, value))
+
+
+def output_word(sum_i, sum_q, gain):
+    """sample_data for one pair of top sums."""
+    out_i = saturate16((sum_i * gain + 8192) >> tables.GAIN_SHIFT)
+    out_q = saturate16((sum_q * gain + 8192) >> tables.GAIN_SHIFT)
+    return ((out_i & 0xFFFF) << 16) | (out_q & 0xFFFF)
+
+
+# CHIP
+
+class Lugenda:
+    """The whole subsystem at rotation resolution, with its register map."""
+
+    def __init__(self):
+        self.pages = [[[None] * PAGED_WORDS for _ in range(CHANNELS)] for _ in range(2)]
+        self.starts = [[None] * 4 for _ in range(CHANNELS)]
+        self.codes = [[[None] * CODE_WORDS for _ in range(2)] for _ in range(CHANNELS)]
+        self.staging = [[[None] * 3 for _ in range(ENGINES)] for _ in range(TILES)]
+        self.contexts = [Context(known=False) for _ in range(CHANNELS)]
+        self.restart_due = [False] * CHANNELS
+        self.rows = None
+        self.active_page = 0
+        self.swap_pending = False
+        self.core_in_reset = True
+        self.gain = tables.GAIN_RESET
+
+    def copy(self):
+        other = Lugenda.__new__(Lugenda)
+        other.pages = [[list(row) for row in page] for page in self.pages]
+        other.starts = [list(start) for start in self.starts]
+        other.codes = [[list(code) for code in channel] for channel in self.codes]
+        other.staging = [[list(engine) for engine in tile] for tile in self.staging]
+        other.contexts = [context.copy() for context in self.contexts]
+        other.restart_due = list(self.restart_due)
+        other.rows = None
+        other.active_page = self.active_page
+        other.swap_pending = self.swap_pending
+        other.core_in_reset = self.core_in_reset
+        other.gain = self.gain
+        return other
+
+    # resets and swaps
+
+    def core_reset(self):
+        self.contexts = [Context() for _ in range(CHANNELS)]
+        self.restart_due = [False] * CHANNELS
+        self.active_page = 0
+        self.swap_pending = False
+        self.gain = tables.GAIN_RESET
+        self.core_in_reset = True
+        self.rows = None
+
+    def core_release(self):
+        self.core_in_reset = False
+
+    def control_reset(self):
+        self.staging = [[[0] * 3 for _ in range(ENGINES)] for _ in range(TILES)]
+
+    def forget_contexts(self):
+        """Marks every context undefined, so that a run depends on restarts alone."""
+        self.contexts = [Context(known=False) for _ in range(CHANNELS)]
+
+    def swap(self):
+        self.active_page ^= 1
+        self.swap_pending = False
+        self.restart_due = [True] * CHANNELS
+        self.rows = None
+
+    def shadow_page(self):
+        return self.active_page ^ 1
+
+    def active_kind(self, channel):
+        control = self.pages[self.active_page][channel][CONTROL]
+        if control is None:
+            raise UndefinedState("channel %d has no type in the active page" % channel)
+        kind = control & 0xF
+        return kind if kind in tables.ACTIVE_TYPES else tables.TYPE_OFF
+
+    # sample stream
+
+    def _active_rows(self):
+        if self.rows is None:
+            rows = []
+            for words in self.pages[self.active_page]:
+                if words[CONTROL] is not None and (words[CONTROL] & 0xF) not in tables.ACTIVE_TYPES:
+                    rows.append(None)
+                else:
+                    rows.append(Row(words))
+            self.rows = rows
+        return self.rows
+
+    def rotation(self, per_channel=False):
+        """Runs one rotation and returns its top sums (and each channel's y if asked)."""
+        rows = self._active_rows()
+        sum_i = 0
+        sum_q = 0
+        values = [] if per_channel else None
+        for channel in range(CHANNELS):
+            row = rows[channel]
+            restart = self.restart_due[channel]
+            self.restart_due[channel] = False
+            if row is None:
+                if restart:
+                    words = self.pages[self.active_page][channel]
+                    if (words[CONTROL] >> 4) & 1:
+                        restart_turn(self.contexts[channel], words[CONTROL] & 0xF, words[NAV_WORD],
+                                     self.starts[channel], None, None)
+                if per_channel:
+                    values.append((0, 0))
+                continue
+            y_i, y_q = turn(self.contexts[channel], row, self.starts[channel],
+                            self.codes[channel][0], self.codes[channel][1],
+                            restart and row.restart)
+            sum_i += y_i
+            sum_q += y_q
+            if per_channel:
+                values.append((y_i, y_q))
+        if per_channel:
+            return sum_i, sum_q, values
+        return sum_i, sum_q
+
+    def run(self, rotations):
+        return [self.rotation() for _ in range(rotations)]
+
+    # register map
+
+    def write(self, address, data):
+        """Performs a bus write and returns its response."""
+        target = decode(address)
+        data &= MASK32
+        if target[0] == "unmapped":
+            return SLVERR
+        if target[0] == "top":
+            offset = target[1]
+            if offset in (REG_SWAP, REG_GAIN):
+                if self.core_in_reset:
+                    return SLVERR
+                if offset == REG_GAIN:
+                    self.gain = data & 0xFFFF
+                elif data & 1 and not self.swap_pending:
+                    self.swap_pending = True
+            return OKAY
+        if target[0] == "slot":
+            _, tile, engine, slot, word = target
+            channel = channel_of(tile, engine, slot)
+            if word < PAGED_WORDS:
+                if self.swap_pending:
+                    return SLVERR
+                self.pages[self.shadow_page()][channel][word] = data
+                self.rows = None
+                return OKAY
+            pair = 0 if word == START01 else 2
+            self.starts[channel][pair] = data & MASK14
+            self.starts[channel][pair + 1] = (data >> 16) & MASK14
+            return OKAY
+        _, tile, engine, code, slot, word, part = target
+        if part < 3:
+            self.staging[tile][engine][part] = data
+            return OKAY
+        channel = channel_of(tile, engine, slot)
+        if not self.core_in_reset and control_is_memory(self.pages[self.active_page][channel][CONTROL]):
+            return SLVERR
+        if not self.core_in_reset and self.pages[self.active_page][channel][CONTROL] is None:
+            raise UndefinedState("commit to channel %d with no type in the active page" % channel)
+        parts = self.staging[tile][engine]
+        if any(value is None for value in parts):
+            raise UndefinedState("commit with an unwritten staging part")
+        self.codes[channel][code][word] = parts[0] | (parts[1] << 32) | (parts[2] << 64) | (data << 96)
+        return OKAY
+
+    def read(self, address):
+        """Returns (response, data) of a bus read."""
+        target = decode(address)
+        if target[0] == "unmapped":
+            return SLVERR, 0
+        if target[0] == "top":
+            offset = target[1]
+            if offset == REG_ID:
+                return OKAY, ID_VALUE
+            if offset == REG_CONFIG:
+                return OKAY, CONFIG_VALUE
+            if offset == REG_STATUS:
+                return OKAY, int(self.core_in_reset)
+            if self.core_in_reset:
+                return SLVERR, 0
+            if offset == REG_SWAP:
+                return OKAY, (self.active_page << 1) | int(self.swap_pending)
+            return OKAY, self.gain
+        if target[0] == "slot":
+            _, tile, engine, slot, word = target
+            if word < PAGED_WORDS:
+                return OKAY, 0
+            channel = channel_of(tile, engine, slot)
+            pair = 0 if word == START01 else 2
+            low = self.starts[channel][pair]
+            high = self.starts[channel][pair + 1]
+            if low is None or high is None:
+                raise UndefinedState("read of an unwritten start state")
+            return OKAY, low | (high << 16)
+        return OKAY, 0

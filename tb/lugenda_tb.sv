@@ -1,0 +1,857 @@
+// Self-checking top-level testbench of lugenda_cst, driven by the generated command lists.
+`timescale 1ns / 1ps
+module lugenda_tb;
+
+  // COMMAND CODES
+  localparam int OP_END = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_STROBE = 3;
+  localparam int OP_WAIT_SAMPLES = 4;
+  localparam int OP_WAIT_CYCLES = 5;
+  localparam int OP_CORE_RESET = 6;
+  localparam int OP_CTRL_RESET = 7;
+  localparam int OP_MARK = 8;
+  localparam int OP_PAIR = 9;
+  localparam int OP_RESPOND = 10;
+  localparam int OP_CONFIG = 11;
+  localparam int OP_VARIABLE = 12;
+
+  localparam int WAIT_MORE = 0;
+  localparam int WAIT_SEGMENT = 1;
+  localparam int MARK_WINDOW_START = 1;
+
+  localparam int RESPONSE_ANY = 3;
+  localparam int FLAG_HOLD = 4;
+  localparam int FLAG_TIMED = 8;
+  localparam int FLAG_DETACH = 16;
+  localparam int FLAG_CORE_RESET = 32;
+  localparam int FLAG_RESOLVE = 256;
+  localparam int STROBE_GRID = 0;
+  localparam int STROBE_SEGMENT = 1;
+  localparam int STROBE_NOW = 2;
+  localparam int STROBE_MAYBE = 1;
+  localparam int STROBE_UNLESS_TAKEN = 2;
+  localparam int NO_KIND = 'hFFFF;
+  localparam int COMMAND_WORDS = 6;
+
+  localparam int MAX_COMMAND_WORDS = 1 << 17;
+  localparam int MAX_KIND_WORDS = 1 << 12;
+  localparam int MAX_VECTORS = 1 << 18;
+  localparam int MAX_SAMPLES = 1 << 16;
+  localparam int MAX_SEGMENTS = 256;
+  localparam int MAX_EVENTS = 1024;
+  localparam int RESET_SETTLE = 16;
+  localparam int BUS_LIMIT = 64;
+
+  // CLOCK AND CONTROL PHASE
+  real     period_ns;
+  real     quarter_ns;
+  logic    clk;
+  int      cycle;
+  logic    control_cycle;
+  logic    phase_error;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888;
+    phase_error = $test$plusargs("phase_error");
+    quarter_ns = period_ns / 4.0;
+    clk = 1'b0;
+    #(2.0 * quarter_ns);
+    forever begin
+      clk = 1'b1;
+      #(2.0 * quarter_ns);
+      clk = 1'b0;
+      #(2.0 * quarter_ns);
+    end
+  end
+
+  initial cycle = -1;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic        rst_n;
+  logic        s_axi_aresetn;
+  logic        ctrl_clk_en;
+  logic        epoch_strobe;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [19:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [19:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [1:0]  s_axi_rresp;
+  logic [31:0] s_axi_rdata;
+  logic [31:0] sample_data;
+  logic        sample_valid;
+  logic        scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+
+  lugenda_cst dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axi_aresetn (s_axi_aresetn),
+    .ctrl_clk_en   (ctrl_clk_en),
+    .epoch_strobe  (epoch_strobe),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rdata   (s_axi_rdata),
+    .sample_data   (sample_data),
+    .sample_valid  (sample_valid),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // PORT MONITOR
+  logic axi_monitor_enable;
+  int   axi_errors;
+
+  lugenda_axi_monitor u_axi_monitor (
+    .clk           (clk),
+    .enable        (axi_monitor_enable),
+    .control_cycle (control_cycle),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rdata   (s_axi_rdata),
+    .errors        (axi_errors)
+  );
+
+  // TEST DATA
+  string       test_name;
+  logic [31:0] command_memory [MAX_COMMAND_WORDS];
+  logic [31:0] kind_memory [MAX_KIND_WORDS];
+  logic [63:0] vector_memory [MAX_VECTORS];
+
+  // RUN STATE
+  int          errors;
+  int          watchdog_cycles;
+  int          minimum_compared;
+  int          tail_samples;
+
+  int          sample_count;
+  int          sample_cycle [MAX_SAMPLES];
+  logic [31:0] sample_word [MAX_SAMPLES];
+  int          last_valid_cycle;
+  int          last_valid_index;
+  logic [31:0] previous_sample_data;
+  logic        stream_checked;
+
+  int          core_assert_cycle;
+  int          core_release_cycle;
+  logic        awaiting_first_sample;
+
+  int          segment_count;
+  int          segment_first [MAX_SEGMENTS];
+  int          segment_kind [MAX_SEGMENTS];
+  logic        segment_open [MAX_SEGMENTS];
+  int          maybe_segment;
+  logic        maybe_taken;
+
+  int          gain_count;
+  int          gain_maybe [MAX_EVENTS];
+  int          gain_sure [MAX_EVENTS];
+  int          gain_value [MAX_EVENTS];
+
+  int          variable_count;
+  int          variable_id [MAX_EVENTS];
+  int          variable_value [MAX_EVENTS];
+  int          variable_cycle [MAX_EVENTS];
+
+  int          strobe_cycle [4];
+  int          last_strobe;
+
+  int          window_first;
+  int          window_last;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR: %0t ps cycle %0d: %s", $time, cycle, text);
+  endtask
+
+  // INPUTS DRIVEN AT THE FALLING EDGE
+  always @(negedge clk) begin
+    control_cycle <= (cycle % 2) == 1;
+    ctrl_clk_en <= phase_error ? (cycle % 2) == 0 : (cycle % 2) == 1;
+    epoch_strobe <= cycle == strobe_cycle[0] || cycle == strobe_cycle[1]
+                    || cycle == strobe_cycle[2] || cycle == strobe_cycle[3];
+  end
+
+  // SAMPLE RECORDER
+  always @(negedge clk) begin
+    if (rst_n === 1'b0 && cycle - core_assert_cycle >= RESET_SETTLE) begin
+      stream_checked = 1'b1;
+      if (sample_valid !== 1'b0)
+        fail("sample_valid high while the core domain is in reset");
+      if (sample_data !== 32'h0)
+        fail($sformatf("sample_data %h in core reset", sample_data));
+    end
+
+    if (stream_checked && rst_n === 1'b1 && awaiting_first_sample) begin
+      if (sample_valid === 1'b1 && cycle < core_release_cycle + 31)
+        fail($sformatf("first sample %0d cycles after the core reset release", cycle - core_release_cycle));
+      if (sample_valid !== 1'b1 && cycle >= core_release_cycle + 32)
+        fail("no sample 32 cycles after the core reset release");
+    end
+
+    if (stream_checked && sample_valid !== 1'b1 && sample_valid !== 1'b0)
+      fail("sample_valid unknown");
+
+    if (stream_checked && sample_valid === 1'b1) begin
+      if (!awaiting_first_sample && last_valid_cycle >= 0 && cycle - last_valid_cycle != 8)
+        fail($sformatf("sample %0d comes %0d cycles after the previous one", sample_count,
+                       cycle - last_valid_cycle));
+      if (awaiting_first_sample) begin
+        awaiting_first_sample = 1'b0;
+        if (segment_count > 0 && segment_first[segment_count - 1] < 0)
+          segment_first[segment_count - 1] = sample_count;
+      end
+      if (sample_count < MAX_SAMPLES) begin
+        sample_cycle[sample_count] = cycle;
+        sample_word[sample_count] = sample_data;
+      end
+      last_valid_cycle = cycle;
+      last_valid_index = sample_count;
+      sample_count++;
+    end else if (stream_checked && rst_n === 1'b1 && sample_data !== previous_sample_data) begin
+      fail("sample_data changed without sample_valid");
+    end
+    previous_sample_data = sample_data;
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (watchdog_cycles > 0);
+    wait (cycle >= watchdog_cycles);
+    $display("ERROR: watchdog at cycle %0d, command list not finished", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // CONTROL CYCLE STEPS
+  // The master acts at the falling edge in the second core cycle of a control cycle. It sees
+  // the slave's outputs for the coming control edge and drives what that edge samples, so a
+  // slave output that followed an input combinationally would change in a cycle without a
+  // control edge, where the port monitor catches it.
+  task automatic control_step();
+    @(negedge clk);
+    while ((cycle % 2) != 1)
+      @(negedge clk);
+  endtask
+
+  // EVENT LOGS
+  task automatic add_segment(input int first, input int kind, input logic open);
+    if (segment_count >= MAX_SEGMENTS) begin
+      fail("too many segments");
+      return;
+    end
+    segment_first[segment_count] = first;
+    segment_kind[segment_count] = kind;
+    segment_open[segment_count] = open;
+    segment_count++;
+  endtask
+
+  task automatic add_gain(input int maybe, input int sure, input int value);
+    gain_maybe[gain_count] = maybe;
+    gain_sure[gain_count] = sure;
+    gain_value[gain_count] = value;
+    gain_count++;
+  endtask
+
+  function automatic logic response_matches(input logic [1:0] response, input int expected);
+    if (expected == RESPONSE_ANY)
+      return response === 2'd0 || response === 2'd2;
+    return response === expected[1:0];
+  endfunction
+
+  // AXI4-LITE MASTER
+  task automatic axi_write(input logic [19:0] address, input logic [31:0] data, input int flags,
+                           input int offset, input int variable);
+    int start;
+    int accept;
+    int answer;
+    int steps;
+    logic [1:0] response;
+    if (flags & FLAG_TIMED) begin
+      while (cycle < last_strobe + offset)
+        @(negedge clk);
+    end
+    control_step();
+    start = cycle;
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_bready <= (flags & FLAG_HOLD) == 0;
+    if (flags & FLAG_CORE_RESET)
+      assert_core_reset();
+    steps = 1;
+    while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1)) begin
+      control_step();
+      if (++steps > BUS_LIMIT) begin
+        fail($sformatf("write %h not accepted", address));
+        return;
+      end
+    end
+    accept = cycle;
+    control_step();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    if (flags & FLAG_DETACH)
+      return;
+    while (s_axi_bvalid !== 1'b1) begin
+      control_step();
+      if (++steps > BUS_LIMIT) begin
+        fail($sformatf("write %h not answered within %0d control cycles", address, BUS_LIMIT));
+        return;
+      end
+    end
+    answer = cycle - 1;
+    response = s_axi_bresp;
+    if (!response_matches(response, flags & 3))
+      fail($sformatf("write %h data %h: bresp %0d, expected %0d", address, data, response, flags & 3));
+    if (response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
+      add_gain(accept + 1, answer + 8, data[15:0]);
+    if (response === 2'd0 && variable[31]) begin
+      variable_id[variable_count] = variable[7:0];
+      variable_value[variable_count] = variable[8];
+      variable_cycle[variable_count] = accept;
+      variable_count++;
+    end
+    if ($test$plusargs("trace"))
+      $display("write %h %h resp %0d start %0d accept %0d answer %0d", address, data, response,
+               start, accept, answer);
+  endtask
+
+  task automatic axi_read(input logic [19:0] address, input logic [31:0] expected, input int flags,
+                          input logic [31:0] mask);
+    int steps;
+    int start;
+    logic [1:0] response;
+    logic [31:0] data;
+    control_step();
+    start = cycle;
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= (flags & FLAG_HOLD) == 0;
+    steps = 1;
+    while (s_axi_arready !== 1'b1) begin
+      control_step();
+      if (++steps > BUS_LIMIT) begin
+        fail($sformatf("read %h not accepted", address));
+        return;
+      end
+    end
+    control_step();
+    s_axi_arvalid <= 1'b0;
+    if (flags & FLAG_DETACH)
+      return;
+    while (s_axi_rvalid !== 1'b1) begin
+      control_step();
+      if (++steps > BUS_LIMIT) begin
+        fail($sformatf("read %h not answered within %0d control cycles", address, BUS_LIMIT));
+        return;
+      end
+    end
+    response = s_axi_rresp;
+    data = s_axi_rdata;
+    if (!response_matches(response, flags & 3))
+      fail($sformatf("read %h: rresp %0d, expected %0d", address, response, flags & 3));
+    if (flags & FLAG_RESOLVE) begin
+      resolve_maybe(data, expected);
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read %h: data %h, expected %h mask %h", address, data, expected, mask));
+    end
+    if ($test$plusargs("trace"))
+      $display("read %h %h resp %0d start %0d answer %0d", address, data, response, start, cycle);
+  endtask
+
+  // A swap whose strobe met the arming write is taken or not; the SWAP read tells which.
+  task automatic resolve_maybe(input logic [31:0] data, input logic [31:0] expected);
+    if (maybe_segment < 0) begin
+      fail("SWAP read resolves no strobe");
+      return;
+    end
+    if (data[0] === 1'b0) begin
+      if (data[1] !== expected[1])
+        fail($sformatf("SWAP %h after a taken swap, expected page %0d", data, expected[1]));
+      segment_open[maybe_segment] = 1'b1;
+      maybe_taken = 1'b1;
+      $display("strobe during the arming write: taken");
+    end else begin
+      if (data[1] === expected[1])
+        fail($sformatf("SWAP %h: pending, but the page changed", data));
+      if (maybe_segment == segment_count - 1)
+        segment_count--;
+      else
+        fail("a strobe that was not taken is followed by another segment");
+      maybe_taken = 1'b0;
+      $display("strobe during the arming write: not taken");
+    end
+    maybe_segment = -1;
+  endtask
+
+  // A write and a read offered with their own delays, in control cycles.
+  task automatic axi_pair(input logic [19:0] write_address, input logic [31:0] write_data,
+                          input logic [19:0] read_address, input int field, input logic [31:0] read_expected);
+    int aw_edge;
+    int w_edge;
+    int ar_edge;
+    int b_edge;
+    int r_edge;
+    logic aw_next;
+    logic w_next;
+    logic ar_next;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    aw_edge = -1;
+    w_edge = -1;
+    ar_edge = -1;
+    b_edge = -1;
+    r_edge = -1;
+    for (int step = 0; step < 4 * BUS_LIMIT && (b_edge < 0 || r_edge < 0); step++) begin
+      control_step();
+      if (step == 0) begin
+        s_axi_awaddr <= write_address;
+        s_axi_wdata <= write_data;
+        s_axi_araddr <= read_address;
+        s_axi_bready <= 1'b1;
+        s_axi_rready <= 1'b1;
+      end
+      aw_next = aw_edge < 0 && step >= field[7:0];
+      w_next = w_edge < 0 && step >= field[15:8];
+      ar_next = ar_edge < 0 && step >= field[23:16];
+      s_axi_awvalid <= aw_next;
+      s_axi_wvalid <= w_next;
+      s_axi_arvalid <= ar_next;
+      if (aw_next && s_axi_awready === 1'b1)
+        aw_edge = cycle;
+      if (w_next && s_axi_wready === 1'b1)
+        w_edge = cycle;
+      if (ar_next && s_axi_arready === 1'b1)
+        ar_edge = cycle;
+      if (s_axi_bvalid === 1'b1 && b_edge < 0) begin
+        b_edge = cycle;
+        write_response = s_axi_bresp;
+      end
+      if (s_axi_rvalid === 1'b1 && r_edge < 0) begin
+        r_edge = cycle;
+        read_response = s_axi_rresp;
+        read_data = s_axi_rdata;
+      end
+    end
+    control_step();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    if (b_edge < 0 || r_edge < 0) begin
+      fail("write and read pair not answered");
+      return;
+    end
+    if (aw_edge != w_edge)
+      fail($sformatf("pair: awready at %0d and wready at %0d", aw_edge, w_edge));
+    if (field[28] && !(aw_edge < ar_edge && b_edge < ar_edge))
+      fail($sformatf("pair: write first expected, write accepted %0d answered %0d, read accepted %0d",
+                     aw_edge, b_edge, ar_edge));
+    if (field[29] && !(ar_edge < aw_edge && r_edge < aw_edge))
+      fail($sformatf("pair: read first expected, read accepted %0d answered %0d, write accepted %0d",
+                     ar_edge, r_edge, aw_edge));
+    if (write_response !== field[25:24])
+      fail($sformatf("pair: bresp %0d, expected %0d", write_response, field[25:24]));
+    if (read_response !== field[27:26] || read_data !== read_expected)
+      fail($sformatf("pair: read %h resp %0d, expected %h resp %0d", read_data, read_response,
+                     read_expected, field[27:26]));
+  endtask
+
+  task automatic axi_respond();
+    control_step();
+    if (s_axi_bvalid !== 1'b1 && s_axi_rvalid !== 1'b1)
+      fail("no held response to take");
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+  endtask
+
+  // EPOCH STROBES
+  function automatic int first_sample_after(input int strobe);
+    int distance;
+    distance = strobe + 32 - last_valid_cycle;
+    return last_valid_index + (distance + 7) / 8;
+  endfunction
+
+  task automatic schedule_strobe(input int mode, input int parameter_word, input int kind, input int flags);
+    int strobe;
+    int phase;
+    int target;
+    int anchor;
+    if ((flags & STROBE_UNLESS_TAKEN) && maybe_taken)
+      return;
+    if (mode <= STROBE_SEGMENT && (awaiting_first_sample || last_valid_cycle < 0)) begin
+      fail("strobe on the sample grid before any sample");
+      return;
+    end
+    phase = (parameter_word >> 16) & 7;
+    case (mode)
+      STROBE_GRID: begin
+        strobe = cycle + (parameter_word & 'hFFFF);
+        strobe += ((last_valid_cycle + phase - strobe) % 8 + 8) % 8;
+      end
+      STROBE_SEGMENT: begin
+        target = segment_first[segment_count - 1] + (parameter_word & 'hFFFF);
+        anchor = phase == 0 ? target - 4 : target - 5;
+        strobe = last_valid_cycle + 8 * (anchor - last_valid_index) + phase;
+        if (strobe < cycle + 2)
+          fail($sformatf("strobe for sample %0d is late by %0d cycles", target, cycle + 2 - strobe));
+      end
+      STROBE_NOW: strobe = cycle + parameter_word;
+      default: strobe = last_strobe + parameter_word;
+    endcase
+    if (strobe < cycle + 2) begin
+      fail("strobe scheduled in the past");
+      strobe = cycle + 2;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (strobe_cycle[slot] < cycle) begin
+        strobe_cycle[slot] = strobe;
+        break;
+      end
+    end
+    last_strobe = strobe;
+    if (kind != NO_KIND) begin
+      add_segment(first_sample_after(strobe), kind, (flags & STROBE_MAYBE) == 0);
+      if (flags & STROBE_MAYBE)
+        maybe_segment = segment_count - 1;
+    end
+    if ($test$plusargs("trace"))
+      $display("strobe at %0d kind %0d (cycle %0d)", strobe, kind, cycle);
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    rst_n <= 1'b0;
+    core_assert_cycle = cycle;
+    add_gain(cycle, 'h7FFFFFFF, 'h4000);
+    add_segment(MAX_SAMPLES, NO_KIND, 1'b1);
+  endtask
+
+  task automatic core_reset(input int release_reset, input int kind);
+    control_step();
+    if (!release_reset) begin
+      assert_core_reset();
+    end else begin
+      rst_n <= 1'b1;
+      core_release_cycle = cycle;
+      gain_sure[gain_count - 1] = cycle;
+      awaiting_first_sample = 1'b1;
+      last_valid_cycle = -1;
+      segment_count--;
+      add_segment(-1, kind, 1'b1);
+    end
+  endtask
+
+  task automatic ctrl_reset(input int release_reset);
+    control_step();
+    if (!release_reset) begin
+      s_axi_aresetn <= 1'b0;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_bready <= 1'b1;
+      s_axi_rready <= 1'b1;
+    end else begin
+      s_axi_aresetn <= 1'b1;
+    end
+  endtask
+
+  // COMMAND LIST
+  task automatic run_commands();
+    int pc;
+    int op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    logic [31:0] e;
+    for (pc = 0; pc + COMMAND_WORDS <= MAX_COMMAND_WORDS; pc += COMMAND_WORDS) begin
+      op = command_memory[pc];
+      a = command_memory[pc + 1];
+      b = command_memory[pc + 2];
+      c = command_memory[pc + 3];
+      d = command_memory[pc + 4];
+      e = command_memory[pc + 5];
+      if ($test$plusargs("trace"))
+        $display("command %0d: %0d %h %h %h %h %h at cycle %0d", pc / COMMAND_WORDS, op, a, b, c, d, e, cycle);
+      case (op)
+        OP_END:
+          return;
+        OP_WRITE:
+          axi_write(a[19:0], b, c, d, e);
+        OP_READ:
+          axi_read(a[19:0], b, c, d);
+        OP_STROBE:
+          schedule_strobe(a, b, c, d);
+        OP_WAIT_SAMPLES: begin
+          if (a == WAIT_MORE) begin
+            int target;
+            target = sample_count + b;
+            while (sample_count < target)
+              @(negedge clk);
+          end else if (a == WAIT_SEGMENT) begin
+            while (awaiting_first_sample || segment_first[segment_count - 1] < 0
+                   || sample_count < segment_first[segment_count - 1] + b)
+              @(negedge clk);
+          end else begin
+            while (cycle < last_strobe + b)
+              @(negedge clk);
+          end
+        end
+        OP_WAIT_CYCLES:
+          repeat (a) @(negedge clk);
+        OP_CORE_RESET:
+          core_reset(a, b);
+        OP_CTRL_RESET:
+          ctrl_reset(a);
+        OP_MARK: begin
+          if (a == MARK_WINDOW_START)
+            window_first = sample_count;
+          else
+            window_last = sample_count - 1;
+        end
+        OP_PAIR:
+          axi_pair(a[19:0], b, c[19:0], d, e);
+        OP_RESPOND:
+          axi_respond();
+        OP_VARIABLE: begin
+          variable_id[variable_count] = a;
+          variable_value[variable_count] = b;
+          variable_cycle[variable_count] = cycle;
+          variable_count++;
+        end
+        OP_CONFIG: begin
+          watchdog_cycles = a;
+          minimum_compared = b;
+          tail_samples = c;
+        end
+        default: begin
+          fail($sformatf("unknown command %0d at %0d", op, pc / COMMAND_WORDS));
+          return;
+        end
+      endcase
+    end
+    fail("command list has no end");
+  endtask
+
+  // COMPARISON WITH THE MODEL
+  function automatic int resolve_variable(input int identity, input int boundary);
+    int value;
+    value = -1;
+    for (int index = 0; index < variable_count; index++)
+      if (variable_id[index] == identity && variable_cycle[index] < boundary)
+        value = variable_value[index];
+    return value;
+  endfunction
+
+  function automatic logic [15:0] scale(input logic signed [31:0] sum, input int gain);
+    logic signed [63:0] product;
+    product = (64'(sum) * 64'(gain) + 64'sd8192) >>> 14;
+    if (product > 64'sd32767)
+      return 16'h7FFF;
+    if (product < -64'sd32768)
+      return 16'h8000;
+    return product[15:0];
+  endfunction
+
+  function automatic logic gain_allows(input int index, input logic signed [31:0] sum_i,
+                                       input logic signed [31:0] sum_q, input logic [31:0] word);
+    int valid_cycle;
+    int settled;
+    valid_cycle = sample_cycle[index];
+    settled = 0;
+    for (int event_index = 0; event_index < gain_count; event_index++)
+      if (gain_sure[event_index] <= valid_cycle)
+        settled = event_index;
+    for (int event_index = settled; event_index < gain_count; event_index++) begin
+      if (event_index == settled || gain_maybe[event_index] <= valid_cycle)
+        if ({scale(sum_i, gain_value[event_index]), scale(sum_q, gain_value[event_index])} === word)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic compare_stream();
+    int segment;
+    int compared;
+    int mismatches;
+    int kind;
+    int offset;
+    int combination;
+    int value;
+    int position;
+    int length;
+    logic signed [31:0] sum_i;
+    logic signed [31:0] sum_q;
+    compared = 0;
+    mismatches = 0;
+    segment = -1;
+    for (int index = 0; index < sample_count && index < MAX_SAMPLES; index++) begin
+      while (segment + 1 < segment_count && segment_first[segment + 1] >= 0
+             && segment_first[segment + 1] <= index)
+        segment++;
+      if (segment < 0 || !segment_open[segment] || segment_kind[segment] == NO_KIND)
+        continue;
+      kind = segment_kind[segment];
+      length = kind_memory[8 * kind];
+      position = index - segment_first[segment];
+      if (position >= length) begin
+        fail($sformatf("sample %0d is past the %0d expected sums of kind %0d", index, length, kind));
+        break;
+      end
+      combination = 0;
+      for (int slot = 0; slot < kind_memory[8 * kind + 1]; slot++) begin
+        value = resolve_variable(kind_memory[8 * kind + 2 + slot],
+                                 sample_cycle[segment_first[segment]] - 24);
+        if (value < 0) begin
+          fail($sformatf("variable %0d has no value at sample %0d", kind_memory[8 * kind + 2 + slot], index));
+          value = 0;
+        end
+        combination |= value << slot;
+      end
+      offset = kind_memory[8 * kind + 4 + combination];
+      {sum_i, sum_q} = vector_memory[offset + position];
+      compared++;
+      if (!gain_allows(index, sum_i, sum_q, sample_word[index])) begin
+        mismatches++;
+        fail($sformatf("sample %0d (kind %0d, %0d after its start, cycle %0d): got %h, expected sums %0d %0d",
+                       index, kind, position, sample_cycle[index], sample_word[index], sum_i, sum_q));
+      end
+    end
+    $display("compared %0d samples with the model, %0d mismatches", compared, mismatches);
+    if (compared < minimum_compared)
+      fail($sformatf("only %0d samples compared, %0d expected", compared, minimum_compared));
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    watchdog_cycles = 0;
+    sample_count = 0;
+    last_valid_cycle = -1;
+    last_valid_index = -1;
+    stream_checked = 1'b0;
+    core_assert_cycle = 0;
+    core_release_cycle = 0;
+    awaiting_first_sample = 1'b0;
+    segment_count = 0;
+    maybe_segment = -1;
+    maybe_taken = 1'b0;
+    gain_count = 0;
+    variable_count = 0;
+    last_strobe = 0;
+    window_first = -1;
+    window_last = -1;
+    axi_monitor_enable = 1'b0;
+    for (int slot = 0; slot < 4; slot++)
+      strobe_cycle[slot] = -1;
+    add_gain(0, 0, 'h4000);
+    add_segment(0, NO_KIND, 1'b1);
+
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    ctrl_clk_en = 1'b0;
+    control_cycle = 1'b0;
+    epoch_strobe = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int index = 0; index < MAX_COMMAND_WORDS; index++)
+      command_memory[index] = 32'hFFFFFFFF;
+    $readmemh({"tests/cases/", test_name, ".cmd"}, command_memory);
+    $readmemh({"tests/cases/", test_name, ".kind"}, kind_memory);
+    $readmemh({"tests/cases/", test_name, ".vec"}, vector_memory);
+    if (command_memory[0] !== OP_CONFIG) begin
+      $display("ERROR: tests/cases/%s.cmd is missing or does not start with its limits", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    repeat (RESET_SETTLE) @(negedge clk);
+    axi_monitor_enable = 1'b1;
+    run_commands();
+
+    if (tail_samples > 0) begin
+      int target;
+      target = sample_count + tail_samples;
+      while (sample_count < target)
+        @(negedge clk);
+    end
+    compare_stream();
+
+    if (window_first >= 0 && window_last > window_first) begin
+      real span_ns;
+      span_ns = (sample_cycle[window_last] - sample_cycle[window_first]) * period_ns;
+      $display("FIGURE output_msps %0.3f", (window_last - window_first) * 1000.0 / span_ns);
+      $display("FIGURE stream_start_ns %0.1f", sample_cycle[window_first] * period_ns);
+      $display("FIGURE stream_end_ns %0.1f", sample_cycle[window_last] * period_ns);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && axi_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d bench errors, %0d port errors", errors, axi_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
