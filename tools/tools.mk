@@ -13,3 +13,12 @@ EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addpre
                         $(addprefix --remove-port ,$(4)) -o $(5) --findings $(5).findings $(6)
 EQUIVALENCE_JOB = tools/equivalence.yaml
 EQUIVALENCE = eqcheck --config
+
+# SIMULATION
+# $(1) file list, $(2) top, $(3) plusargs. Four-state, with the kit's sequential cells for the clock gates.
+SIMULATE = poppy sim -f $(1) --top $(2) $(3)
+KIT_SEQUENTIAL_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# UNIT BENCH
+# $(1) top, $(2) sources, $(3) build folder.
+UNIT_BENCH = verilator --binary -Wno-fatal --top-module $(1) --Mdir $(3) $(2) && $(3)/V$(1)
