@@ -10,15 +10,15 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: all test cases lint sim sim-all signoff-function signoff-early check-floorplan clean help
+.PHONY: all test cases unit sim signoff-function check-floorplan pictures help
 
 all: place-tile place-top
 
 help:
 	@echo "make test              what CI runs"
 	@echo "make cases             regenerate the bench vectors from the reference model"
-	@echo "make lint              lint the RTL"
-	@echo "make sim TEST=name     one bench run in the simulator"
+	@echo "make unit              the code generator's unit bench"
+	@echo "make sim               every bench run in the four-state simulator"
 	@echo "make synth-tile place-tile synth-top place-top"
 
 # BENCH VECTORS
@@ -27,7 +27,54 @@ cases:
 
 # FUNCTION
 signoff-function:
-	signoff run signoff/lugenda_cst.toml --only lock,design,bench,mutants --out build/signoff/function_cst
+	signoff run signoff/lugenda_cst.toml --only lock,design,bench,mutants,faults --out build/signoff/function_cst
 	signoff run signoff/lugenda_tile.toml --only lock,design,bench,mutants --out build/signoff/function_tile
 
-test: signoff-function place-tile equivalence-tile signoff-early check-floorplan
+test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan
+
+# FLOORPLAN AND SCAN CHECK
+# The check runs on the placed tile, and once on a copy with an E1-B macro turned and a pin moved north, which it
+# must fail.
+CHECK = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit
+TILE_PLACED_DEF = build/lugenda_tile/place/3_5_detail_place.def
+
+check-floorplan: $(TILE_PLACE)/3_5_detail_place.odb
+	mkdir -p build/check
+	LEVEL=tile LAYOUT_DEF=$(TILE_PLACED_DEF) SETTINGS=flow/parasitics.tcl \
+	$(CHECK) flow/check_floorplan.tcl > build/check/tile.log 2>&1 || { grep -E "PASS|FAIL|rror" build/check/tile.log; exit 1; }
+	grep -E "PASS|FAIL" build/check/tile.log
+	sed -e '0,/u_code_e1b.u_macro fakeram_256x128 + FIXED \(.*\) FN ;/s//u_code_e1b.u_macro fakeram_256x128 + FIXED \1 N ;/' \
+	    -e '0,/+ PLACED ( \([0-9]*\) 42 ) N ;/s//+ PLACED ( \1 100000 ) N ;/' $(TILE_PLACED_DEF) > build/check/bad.def
+	! LEVEL=tile LAYOUT_DEF=build/check/bad.def SETTINGS=flow/parasitics.tcl \
+	  $(CHECK) flow/check_floorplan.tcl > build/check/bad.log 2>&1
+	grep -q "FAIL macro_orientation" build/check/bad.log
+	grep -q "FAIL pin_sides" build/check/bad.log
+	@echo "the check fails the turned macro and the moved pin"
+
+# PICTURES
+# Small copies of the placed layouts for the README and the documents.
+pictures: $(TILE_PLACE)/3_5_detail_place.odb
+	mkdir -p doc/images
+	convert $(TILE_PLACE)/lugenda_tile.png -resize 320x -colors 64 doc/images/lugenda_tile_placed.png
+	if [ -f build/lugenda_cst/place/lugenda_cst.png ]; then \
+	    convert build/lugenda_cst/place/lugenda_cst.png -resize 480x -colors 64 doc/images/lugenda_cst_placed.png; fi
+
+# UNIT BENCH
+# The code generator alone, over random states that the top-level runs cannot reach in their time.
+unit:
+	mkdir -p build/unit/code_generator
+	$(call UNIT_BENCH,code_generator_tb,rtl/lugenda_code_generator.sv tb/unit/code_generator_tb.sv,build/unit/code_generator)
+
+# FOUR-STATE SIMULATION
+# Every bench run in the simulator, from the files that design.json lists.
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+sim:
+	mkdir -p build/sim
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > build/sim/files.f
+	echo $(KIT_SEQUENTIAL_MODEL) >> build/sim/files.f
+	for run in $(BENCH_RUNS); do \
+	    $(call SIMULATE,build/sim/files.f,lugenda_tb,+test=$$run +period_ns=0.888) > build/sim/$$run.log 2>&1; \
+	    tail -1 build/sim/$$run.log | grep -q "BENCH PASS" || { echo "$$run failed"; tail -5 build/sim/$$run.log; exit 1; }; \
+	    echo "$$run passed"; \
+	done

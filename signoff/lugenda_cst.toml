@@ -58,3 +58,8 @@ output_ns = [0.0, 0.355]
 name = ["epoch_*", "ctrl_clk_en"]
 modes = ["shift"]
 input_ns = [0.0, 0.445]
+
+# The bench's own check of the control-clock phase (DR-5), shown to fail with the phase moved by one core cycle
+[[fault]]
+patch = "tests/faults/ctrl_phase_moved.patch"
+fails = "bench"
