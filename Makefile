@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: all test cases unit sim signoff-function check-floorplan pictures help
+.PHONY: all test cases unit sim signoff-function function-top function-tile check-floorplan pictures help
 
 all: place-tile place-top
 
@@ -26,9 +26,13 @@ cases:
 	$(PYTHON) model/gen_cases.py tests/cases
 
 # FUNCTION
-signoff-function:
-	signoff run signoff/lugenda_cst.toml --only lock,design,bench,mutants,faults --out build/signoff/function_cst
-	signoff run signoff/lugenda_tile.toml --only lock,design,bench,mutants --out build/signoff/function_tile
+signoff-function: function-top function-tile
+
+function-top:
+	signoff run signoff/lugenda_cst.toml -j $(THREADS) --only lock,design,bench,mutants,faults --out build/signoff/function_cst
+
+function-tile:
+	signoff run signoff/lugenda_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function_tile
 
 test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan
 
