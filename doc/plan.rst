@@ -162,7 +162,8 @@ Both are asynchronous and active low at the ports. Each is synchronized in
 its own domain at the top by a two-stage ``lugenda_sync`` wrapper
 (``u_sync_core_reset``, ``u_sync_ctrl_reset``) and distributed as a
 synchronous reset, with one register stage at each tile column and the same
-number of stages to every tile. All engines therefore leave reset on the
+number of stages to every tile, and every tile registers it once more at its
+pins in its own domain. All engines therefore leave reset on the
 same cycle and rotate in lockstep. ASAP7 has no scan flop with an
 asynchronous reset, so no register uses one.
 

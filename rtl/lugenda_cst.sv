@@ -58,7 +58,7 @@ module lugenda_cst
   // RESETS
   logic       core_reset_sync_n;
   logic       ctrl_reset_sync_n;
-  logic [3:0] core_reset_n;  // per column, five stages after the synchronizer
+  logic [3:0] core_reset_n;  // per column, four stages after the synchronizer
   logic [3:0] ctrl_reset_n;
 
   lugenda_sync u_sync_core_reset (

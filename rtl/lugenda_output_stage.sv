@@ -13,6 +13,7 @@ module lugenda_output_stage
   output logic [31:0]                      sample_data
 );
 
+  localparam int NIBBLE_WIDTH = TOP_SUM_WIDTH + 4;
   localparam int PARTIAL_WIDTH = TOP_SUM_WIDTH + 8;
   localparam int PRODUCT_WIDTH = TOP_SUM_WIDTH + 16;
   localparam int ROUNDED_WIDTH = PRODUCT_WIDTH - 14;
@@ -24,24 +25,35 @@ module lugenda_output_stage
     gain_east <= gain;
   end
 
-  // MULTIPLY, PARTIAL PRODUCTS
-  // Each product is split into the low and high gain byte so that a stage
-  // holds one 21 by 8 bit multiply.
+  // MULTIPLY, NIBBLE PRODUCTS
+  // Each product is split by gain nibble, so that a stage holds one 22 by
+  // 4 bit multiply, then the nibbles are joined into bytes.
+  logic signed [NIBBLE_WIDTH-1:0] nibble_i [4];
+  logic signed [NIBBLE_WIDTH-1:0] nibble_q [4];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      nibble_i[index] <= sum_i * $signed({1'b0, gain_east[4 * index +: 4]});
+      nibble_q[index] <= sum_q * $signed({1'b0, gain_east[4 * index +: 4]});
+    end
+  end
+
+  // MULTIPLY, BYTE PRODUCTS
   logic signed [PARTIAL_WIDTH-1:0] partial_low_i;
   logic signed [PARTIAL_WIDTH-1:0] partial_low_q;
   logic signed [PARTIAL_WIDTH-1:0] partial_high_i;
   logic signed [PARTIAL_WIDTH-1:0] partial_high_q;
 
   always_ff @(posedge clk) begin
-    partial_low_i <= sum_i * $signed({1'b0, gain_east[7:0]});
-    partial_low_q <= sum_q * $signed({1'b0, gain_east[7:0]});
-    partial_high_i <= sum_i * $signed({1'b0, gain_east[15:8]});
-    partial_high_q <= sum_q * $signed({1'b0, gain_east[15:8]});
+    partial_low_i <= (PARTIAL_WIDTH'(nibble_i[1]) <<< 4) + PARTIAL_WIDTH'(nibble_i[0]);
+    partial_low_q <= (PARTIAL_WIDTH'(nibble_q[1]) <<< 4) + PARTIAL_WIDTH'(nibble_q[0]);
+    partial_high_i <= (PARTIAL_WIDTH'(nibble_i[3]) <<< 4) + PARTIAL_WIDTH'(nibble_i[2]);
+    partial_high_q <= (PARTIAL_WIDTH'(nibble_q[3]) <<< 4) + PARTIAL_WIDTH'(nibble_q[2]);
   end
 
   // MULTIPLY, PRODUCT AND ROUNDING
   // The rounding constant joins the partial products in the carry-save adder,
-  // which leaves only the saturation for the next stage.
+  // which leaves only the saturation for the sample register.
   logic signed [ROUNDED_WIDTH-1:0] rounded_i;
   logic signed [ROUNDED_WIDTH-1:0] rounded_q;
 
@@ -53,8 +65,6 @@ module lugenda_output_stage
   // SATURATION
   logic signed [15:0] saturated_i;
   logic signed [15:0] saturated_q;
-  logic signed [15:0] limited_i;
-  logic signed [15:0] limited_q;
 
   always_comb begin
     saturated_i = rounded_i[15:0];
@@ -72,11 +82,6 @@ module lugenda_output_stage
     end else if (rounded_q < ROUNDED_WIDTH'(-32768)) begin
       saturated_q = 16'sh8000;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    limited_i <= saturated_i;
-    limited_q <= saturated_q;
   end
 
   // VALID
@@ -107,7 +112,7 @@ module lugenda_output_stage
     if (!reset_n) begin
       sample_data <= '0;
     end else begin
-      sample_data <= {limited_i, limited_q};
+      sample_data <= {saturated_i, saturated_q};
     end
   end
 

@@ -2,22 +2,21 @@
 module lugenda_reset_tree (
   input  logic       clk,
   input  logic       reset_sync_n,   // synchronizer output
-  output logic [3:0] column_reset_n  // five stages after reset_sync_n, one per column
+  output logic [3:0] column_reset_n  // four stages after reset_sync_n, one per column
 );
 
   // Stage k of the spine sits at column k. Column k then adds 3 - k local
-  // stages, so every column sees the reset after the same five stages.
+  // stages, so every column sees the reset after the same four stages. Each
+  // tile registers it once more at its pins.
 
-  logic       root_n;
   logic [3:0] spine_n;
   logic [2:0] pad0_n;
   logic [1:0] pad1_n;
   logic       pad2_n;
 
-  // ROOT AND SPINE
+  // SPINE
   always_ff @(posedge clk) begin
-    root_n <= reset_sync_n;
-    spine_n[0] <= root_n;
+    spine_n[0] <= reset_sync_n;
     spine_n[1] <= spine_n[0];
     spine_n[2] <= spine_n[1];
     spine_n[3] <= spine_n[2];

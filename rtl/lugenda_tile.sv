@@ -51,6 +51,20 @@ module lugenda_tile #(
     .gated_clk   (ctrl_clk)
   );
 
+  // RESET PIN REGISTERS
+  // Each reset is registered once more at the pins, in its own domain, so that
+  // it reaches the engines and the code macros from inside the tile.
+  logic core_reset_n;
+  logic ctrl_reset_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= rst_core_n;
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    ctrl_reset_n <= rst_ctrl_n;
+  end
+
   // BUS PIN REGISTERS
   // The request is taken one control cycle after it arrives, so the control
   // bus reaches the engines and the code macros from registers inside the tile.
@@ -60,7 +74,7 @@ module lugenda_tile #(
   logic [31:0] request_data;
 
   always_ff @(posedge ctrl_clk) begin
-    if (!rst_ctrl_n) begin
+    if (!ctrl_reset_n) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= cbus_valid;
@@ -85,7 +99,7 @@ module lugenda_tile #(
     .ENGINES (ENGINES)
   ) u_bus (
     .ctrl_clk        (ctrl_clk),
-    .rst_ctrl_n      (rst_ctrl_n),
+    .rst_ctrl_n      (ctrl_reset_n),
     .cbus_valid      (request_valid),
     .cbus_write      (request_write),
     .cbus_addr       (request_address),
@@ -111,8 +125,8 @@ module lugenda_tile #(
     lugenda_engine u_engine (
       .clk             (clk),
       .ctrl_clk        (ctrl_clk),
-      .rst_core_n      (rst_core_n),
-      .rst_ctrl_n      (rst_ctrl_n),
+      .rst_core_n      (core_reset_n),
+      .rst_ctrl_n      (ctrl_reset_n),
       .scan_en         (scan_en),
       .epoch_swap      (epoch_swap),
       .register_write  (register_write[engine]),
@@ -136,7 +150,7 @@ module lugenda_tile #(
     .TSUM_WIDTH   (TSUM_WIDTH)
   ) u_tile_sum (
     .clk          (clk),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (core_reset_n),
     .scan_en      (scan_en),
     .sample_valid (sample_valid[0]),
     .sample_i     (sample_i),
