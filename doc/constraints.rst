@@ -153,8 +153,9 @@ column and adds the column's two tiles to the sum from the west, and the
 response and read data into the registered OR chain.
 
 The longest wire on the top's side runs from a register anywhere in the
-column's stretch of spine to a pin anywhere on the 104 um edge, about
-104 + 12 = 116 um, which we round to 120 um. The top's delays below were
+column's stretch of spine to a pin anywhere on the tile's 119 um edge, about
+119 + 12 = 131 um. The pins lie between the two code macros of the nearest
+band, over the middle 85 um of the edge, so we take 120 um. The top's delays below were
 timed at SS, 0.63 V, 100 C on the kit's Liberty. The register, buffer and
 gate are RVT, and the adder is as synthesis built it for speed (mostly SLVT).
 
@@ -170,7 +171,7 @@ gate are RVT, and the adder is as synthesis built it for speed (mostly SLVT).
      - 95
    * - 120 um of wire, 20 ohm and 0.19 fF per um (Elmore)
      - 30
-   * - three-input 21-bit add of the adder chain
+   * - three-input 22-bit add of the adder chain
      - 240
    * - three-input OR of the read-data chain
      - 57
@@ -225,15 +226,13 @@ less the setup uncertainty.
      -
 
 The control-bus inputs get the same 300 ps as the core inputs, since the
-wire and the register are the same. The tile registers its outputs in the
-20 um strip along its pins (tile sum, response and read data), so its side of
-an output path is a clock-to-output and a short wire. Its control-bus inputs
-go further. The write data and address reach the code macros and the
-start-state registers of every engine without a register at the pins, and
-where such a path ends on the core clock it has one core period, so the tile
-keeps 888 - 300 - 53 = 535 ps for it, setup included. The scan ports reach
-the next tile or a top port through the spine, and 30% of the period leaves
-either side a wide margin at 10 ns.
+wire and the register are the same. The tile registers its outputs and its
+inputs in a strip along its pins between the nearest band's code macros, so
+its side of a port path is a clock-to-output or a setup and a short wire.
+The control bus and both resets are registered once at the pins in their own
+domains, so no input reaches the engines or the code macros without a
+register. The scan ports reach a top port through the spine, and 30% of the
+period leaves either side a wide margin at 10 ns.
 
 Checks
 ------

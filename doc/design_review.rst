@@ -19,9 +19,8 @@ control bus registered at the tile pins) is to be reviewed in the same way,
 and its findings will be added to this table.
 
 Tests are named by the testbench's ``+test=`` plusarg. The unit bench is
-``tb/unit/code_generator_tb.sv``. No test or run that covers a row has a
-record under ``runs/`` yet, so every row is open. A row closes with the run
-that covers it, recorded there.
+``tb/unit/code_generator_tb.sv``. A row closes with the run that covers it,
+recorded under ``runs/``. The bench rows passed in run 006.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +44,7 @@ that covers it, recorded there.
      - ``test=dr1_commit_phases``: a code word to every slot of every engine
        in tiles 0, 3, 4 and 7, so all eight rotation phases, with each B
        response checked.
-     - open
+     - passed, run 006
    * - DR-2
      - The commit is decided at S0, but the signal type arrives from the
        parameter macro at S1. A slot on C/A in the active page and on E1 in
@@ -58,7 +57,7 @@ that covers it, recorded there.
      - ``test=dr2_swap_commit``: a code word written in the rotation in which
        a swap moves the slot between an LFSR code and E1, both ways, with
        the response and the samples checked.
-     - open
+     - passed, run 006
    * - DR-3
      - With two 138-bit parameter rows per slot and one read per macro and
        cycle, an E5 slot wrapping from chip 10,229 to 0 needs its PRN start
@@ -71,7 +70,7 @@ that covers it, recorded there.
        and the XA short cycle of L5, compared with the reference model.
        The unit bench of the code generator adds wraps and reloads from
        random states near the wrap, for every LFSR type.
-     - open
+     - passed, run 006
    * - DR-4
      - The S1 context select was 196 bits wide, but the context holds 198
        with the current-chip bits. An E1 slot without a chip carry, which is
@@ -80,7 +79,7 @@ that covers it, recorded there.
      - The S1 select is 198 bits wide.
      - ``test=dr4_e1_words``: E1 slots over several code words, compared with
        the reference model.
-     - open
+     - passed, run 006
    * - DR-5
      - The phase of ``ctrl_clk_en`` was not defined. Taken as high while the
        control clock is high, it makes every internal control clock rise one
@@ -95,7 +94,7 @@ that covers it, recorded there.
        changes only at a control edge of the bench's model of the chip
        clock, shown to fail with the phase moved by one cycle
        (``tests/faults/ctrl_phase_moved.patch``).
-     - open
+     - passed, and the planted fault caught, run 006
    * - DR-6
      - About 2,400 endpoints per tile are hold-repaired (macro inputs and
        scan links), and repair stops just above its target. At a 5 ps target
@@ -150,7 +149,7 @@ that covers it, recorded there.
        with a written timing exception on that path.
      - ``test=dr10_axi_reset``: the reset asserted with a response pending,
        every VALID and READY checked low in the same cycle.
-     - open
+     - passed, run 006
    * - DR-11
      - Software holds ``rst_n`` while it loads the codes. The fourth write
        of the first word waits for the core to leave reset, every other
@@ -163,7 +162,7 @@ that covers it, recorded there.
      - ``test=dr11_load_in_reset``: codes and parameters loaded with
        ``rst_n`` held, the reset released and the samples compared with the
        reference model.
-     - open
+     - passed, run 006
    * - DR-S1
      - The swap flag at the top could clear before every tile has switched
        pages, so a parameter write could reach a page that one tile still
@@ -190,7 +189,8 @@ that covers it, recorded there.
        stage.
      - suspected
      - Multipliers may take two stages.
-     - Setup report of the first full pass.
+     - Placement timing of the tile (run 004) and the top (run 005), which
+       led to the gain multiply by nibble. The first full pass decides.
      - open
    * - DR-S4
      - The port registers of the west and east groups at the top may see too

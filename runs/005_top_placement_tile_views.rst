@@ -46,11 +46,10 @@ Margin for the tree
 
 The tree has to clock the tiles about 400 ps ahead of the top's registers, so
 the top's registers sit about 730 ps behind the clock port and the tiles'
-clock pins about 370 ps. The 5% derates on
-that longer tree and the 95 ps spread of the tiles' own registers took 60 to
-120 ps from the paths across the tile pins, which ideal timing cannot see. We
-let setup repair aim beyond the ideal clocks, and tried four margins on the
-same floorplan:
+clock pins about 370 ps. The 5% derates on that longer tree and the 95 ps
+spread of the tiles' own registers took 60 to 120 ps from the paths across the
+tile pins, which ideal timing cannot see. We let setup repair aim beyond the
+ideal clocks, and tried four margins on the same floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +79,47 @@ same floorplan:
      - -54.6 / -376
      - 27
 
-Every margin mended the adder chain. What is left moves with the tree from run
-to run: the control reset into the tiles, the scan outputs and the output
-stage. We kept 80 ps, the best of the four. On the placement without a margin,
-the tree built with its default trade of skew for slack gave -128.3 ps, with
-an 80 ps bound on skew -84.1 ps, and built without regard to the data paths
+Every margin mended the adder chain. On the placement without a margin, the
+tree built with its default trade of skew for slack gave -128.3 ps, with an
+80 ps bound on skew -84.1 ps, and built without regard to the data paths
 -59.5 ps, so the estimate keeps the last.
+
+Slew behind the tree
+--------------------
+
+The tile's flow then wrote its views again, and the runs below use the new
+ones. With a 60 ps margin the tree estimate read -238.4 ps at the
+``ctrl_clk_en`` pins of ``u_tile3`` and ``u_tile7``. The tree builder had
+moved ``u_ctrl_gate`` to its registers, so ``ctrl_clk_en_d2``, which also
+feeds the gate's enable, now drove a long wire through an ``INVx1``::
+
+   2   37.5  481.5  168.6 1012.1 ^ _05785_/Y (INVx1_ASAP7_75t_L)
+
+The clock tree stage repairs such slews after the tree, so the estimate now
+does the same (``repair_design`` and ``detailed_placement`` behind the tree).
+Margins of 60, 80, 100, 120 and 150 ps then gave -62.0, -50.9, -54.1, -52.0
+and -102.1 ps, and the worst endpoint was ``rst_ctrl_n`` of ``u_tile3`` and
+``u_tile7`` every time.
+
+The tiles' early latency
+------------------------
+
+The tile's view checks ``rst_ctrl_n`` against its core clock with a 315 ps
+setup, because the reset reaches the tile's control registers without a
+register at the pin. The top launches it from a control-clock register, so the
+path has one core period where the tile's control logic has two. In ideal
+timing it still showed +117 ps, and repair left it alone::
+
+   u_tile7/rst_ctrl_n (lugenda_tile)     871.6  905.6  -34.0 (VIOLATED)
+
+Ideal timing clocks a tile's pin ahead of the top's registers by the view's
+latest register (398 ps) where the tile launches, and by its earliest (303 ps)
+where the tile captures. The tree hangs the pin by the latest in both cases,
+so paths into a tile read 95 ps better in placement than behind the tree. The
+placement now lowers the tiles' early latency by that difference, read from
+the view's ``max_clock_tree_path`` and ``min_clock_tree_path``. With it, an
+80 ps margin gave -18.7 ps and a 100 ps margin -45.2 ps, and ``rst_ctrl_n``
+met in both (+10.8 ps at 80). We kept 80 ps.
 
 Results
 -------
@@ -105,38 +139,41 @@ Results
      - -59.5 / -1,372
      - +269.1 / 0
      - -91.7 / -117.7
-   * - 80 ps setup margin (present flow)
+   * - 80 ps margin, first views
      - -34.0 / -346
      - +285.2 / 0
      - -101.0 / -117.5
+   * - 80 ps margin, new views, slew repaired
+     - -50.9 / -1,121
+     - +271.3 / 0
+     - -82.2 / -120.0
+   * - and the tiles' early latency (present flow)
+     - -18.7 / -121.5
+     - +297.2 / 0
+     - -91.4 / -97.1
 
-The placed top has 7,407 cells (1,046 um2) beside 19,281 tap cells (562 um2).
-All but 57 of them sit in the spine, which is 16.8% full, and SLVT cells are
-14.2% of them. The trial tree spans 349 to 743 ps of latency. In the shift
-mode every setup path meets.
+The placed top has 7,268 cells (1,035 um2) beside 19,281 tap cells (562 um2).
+All but 95 of them sit in the spine, which is 16.4% full, and SLVT cells are
+13.5% of them. The trial tree spans 345 to 755 ps of latency. In the shift
+mode every setup path meets. Behind the tree no slew, capacitance or fanout
+limit is broken.
 
-The 23 endpoints that still miss:
+The 16 endpoints that still miss:
 
-- ``rst_ctrl_n`` of ``u_tile3`` and ``u_tile7`` (-34.0 ps). The tile's view
-  checks this pin against its core clock with a 315 ps setup, because the
-  reset reaches the tile's control registers without a register at the pin.
-  The top launches it from a control-clock register, so the path gets one core
-  period where the tile's control logic has two. The other six tiles meet it
-  with less wire.
-- ``scan_out`` of the column 3 chains (-32.1 ps). The functional mode times
-  them with the 30% output budget, and their tiles lie 400 um from the west
-  edge.
-- The first multiplier stage of the output stage (-29.2 ps), from
-  ``gain_east`` into ``partial_low_i`` and its neighbours.
+- The first multiplier stage of the output stage (-18.7 ps, 9 endpoints),
+  from ``gain_east`` into ``partial_low_q`` and its neighbours: a 22 by 8 bit
+  product in 17 levels, about 810 ps.
+- ``scan_out`` of the column 3 chains (-8.7 ps, 4 endpoints). The functional
+  mode times them with the 30% output budget, and their tiles lie 400 um from
+  the west edge.
+- One bit each of ``rounded_q``, ``chain1_i`` and ``sum_q`` (-4.5 to -1.1 ps).
 
 Not checked
 -----------
 
 - Hold was not repaired and was timed at the slow corner only.
-- Behind the trial tree the enable pins of ``u_ctrl_gate`` and of the gain
-  register's gate see 247 and 210 ps of slew against 150, because the tree
-  builder moved the gates to their registers. The clock tree stage must repair
-  them.
+- The margin and the tree move the result by 30 ps and more from run to run,
+  so the figures above are one draw of each setting.
 - The 32 chains were traced from port to tile (36 or 37 top flops each). No
   scan shift simulation was run.
 - The early sign-off run passed on this placement with the tile's slow view.

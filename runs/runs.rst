@@ -61,10 +61,20 @@ corner, overflow is global-routing overflow and DRC the router's count.
    * - 005
      - top, tile views
      - detailed placement, trial tree
-     - -34.0 core, +285.2 control (estimate)
-     - -0.35
-     - not run (-117.5 at slow, unrepaired)
+     - -18.7 core, +297.2 control (estimate)
+     - -0.12
+     - not run (-97.1 at slow, unrepaired)
      - not run
      - not run
-     - 1,046 without tiles
+     - 1,035 without tiles
      - 005_top_placement_tile_views.rst
+   * - 006
+     - both, RTL and bench
+     - bench, mutants, CI (11 min 52 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - 006_bench_mutants_ci.rst
