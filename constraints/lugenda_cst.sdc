@@ -19,7 +19,7 @@ set_output_delay {*}$ctrl_clock -max 710 $axi_outputs
 set_output_delay {*}$ctrl_clock -min 0 $axi_outputs
 
 # SCAN
-set scan_budget [expr {0.3 * $clock_period}]
+set scan_budget [expr {$scan_share * $clock_period}]
 set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]

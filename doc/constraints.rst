@@ -101,8 +101,13 @@ The top's budgets are the specification's.
      -
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk_core``
-     - 30% of the period
-     - 30% of the period
+     - none in ``func``, 30% of the period in ``shift``
+     - none in ``func``, 30% of the period in ``shift``
+
+The scan ports carry no data in the functional mode, so the top gives them
+no outside budget there, and the chains of the eastern tiles may take the
+whole core period to reach the west edge (about 500 um). In the shift mode
+they get 30% of the 10 ns period on each side.
 
 Asynchronous resets
 -------------------
@@ -146,8 +151,11 @@ Tile port budgets
 We derive the tile's budgets from the top floorplan. Every tile pin lies on
 the tile's south edge, which faces the 12 um spine between the two rows. The
 top drives each tile input from a register in the spine of the tile's column,
-because it registers the control bus, the resets, the control-clock phase and
-the epoch swap once per column. It takes each tile output into a register of
+because it registers the control bus, the resets and the epoch swap once per
+column. The control-clock phase is the exception: every tile takes the top's
+second ``ctrl_clk_en`` register directly, so that the count of stages ahead
+of every gate stays even (two at the top and two in the tile), and that one
+wire runs the length of the spine with the same 300 ps budget. It takes each tile output into a register of
 the same column: the tile sums into the adder chain, which has one stage per
 column and adds the column's two tiles to the sum from the west, and the
 response and read data into the registered OR chain.

@@ -15,8 +15,9 @@ derives its sizes and budgets again for them (Floorplan, Hold and ECO
 readiness). Every fix still holds at three engines, where the failing
 cases of DR-6 and DR-7 would fail by more than the figures below show. The
 revision of the plan for three engines (outline, die, 32 scan ports, the
-control bus registered at the tile pins) is to be reviewed in the same way,
-and its findings will be added to this table.
+control bus and resets registered at the tile pins) was reviewed in the same
+way, from the requirements and the revised pages alone, and its findings are
+rows R3-1 to R3-5.
 
 Tests are named by the testbench's ``+test=`` plusarg. The unit bench is
 ``tb/unit/code_generator_tb.sv``. A row closes with the run that covers it,
@@ -198,4 +199,56 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - suspected
      - None in the plan. The measurement decides.
      - Sign-off ``clocks`` check on the top at the first full pass.
+     - open
+   * - R3-1
+     - Revision for three engines. The scan ports were budgeted at 30% of the
+       period in the functional mode too. A chain that ends in a column-3
+       tile must then reach a west-edge ``scan_out`` about 420 to 505 um away
+       in 888 - 266 - 27 = 595 ps, and the wire alone takes 437 to 526 ps at
+       the constraints page's rate.
+     - medium
+     - The scan ports carry no data in the functional mode and get no outside
+       budget there. They keep 30% of the 10 ns period in the shift mode.
+     - Top placement timing after the change, and the sign-off command's
+       ``sdc`` and ``slack`` checks at the first full pass.
+     - open
+   * - R3-2
+     - Revision for three engines. With bands of 28 tracks the tile keeps
+       1,288 of its 3,937 M6 tracks free for the top (32.7%), 25 short of a
+       third.
+     - low
+     - Bands of 29 tracks, 1,334 tracks (33.8%).
+     - Floorplan and scan check (``m6_bands``), run 004 onwards.
+     - passed, run 006
+   * - R3-3
+     - Revision for three engines. The constraints page still had the tile's
+       control bus reaching the code macros without a pin register, a 104 um
+       tile edge and a 21-bit adder chain.
+     - low
+     - The page follows the revised plan: pin registers, the 119 um edge and
+       the 22-bit chain.
+     - Reading of the page.
+     - closed
+   * - R3-4
+     - Revision for three engines. With the resets registered at the tile
+       pins, the top's AXI4-Lite slave left reset one control cycle before
+       the tiles' bus slaves, so the port accepted a transfer while the
+       logic behind it was still in reset.
+     - low
+     - The slave takes both resets one stage after the column, as the tiles
+       do at their pins.
+     - ``test=ctrl_reset`` and ``test=core_reset``, with an access in the
+       first cycle after each reset ends.
+     - passed in the bench check after the change; CI to repeat it
+   * - R3-5
+     - Revision for three engines. The pin registers widen the time between
+       the port's reset edge and the tile's. A write accepted just before the
+       control reset reaches the tile after it and is performed with no
+       response, and a code word accepted in the last cycle of a core reset
+       reaches the tile after its release and is answered SLVERR.
+     - low
+     - The interface page states both outcomes as free within 16 core cycles
+       of a reset edge.
+     - The bench accepts either outcome at reset edges (``test=core_reset``,
+       ``test=ctrl_reset``, ``test=dr10_axi_reset``).
      - open

@@ -133,8 +133,15 @@ While the core domain is in reset:
   SLVERR and has no effect. A read returns zero.
 
 While the control domain is in reset, the slave accepts nothing and gives no
-response. A code word whose fourth write is in progress when
-``s_axi_aresetn`` is asserted may or may not be written.
+response. A write in progress when ``s_axi_aresetn`` is asserted may or may
+not be performed, a code word's fourth write included.
+
+The rules for the core domain in reset apply to an access by the state of
+the reset when the access reaches the addressed logic, a few cycles after it
+is accepted. An access accepted within 16 core cycles before or after
+``rst_n`` rises or falls may therefore be answered under either rule (a code
+word committed at once or by its slot's turn, a ``GAIN`` or ``SWAP`` access
+performed or answered SLVERR).
 
 After ``rst_n`` rises, the rotation starts 7 cycles later (8 if the
 synchronizer takes the later edge), and the first ``sample_valid`` follows

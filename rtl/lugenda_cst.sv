@@ -86,8 +86,19 @@ module lugenda_cst
   );
 
   // AXI4-LITE SLAVE AND REGISTERS
-  // The slave is released together with the tiles' bus slaves, so no request
-  // reaches a tile still in reset.
+  // The slave takes each reset one stage after the column, as the tiles do at
+  // their pins, so it accepts nothing while a tile's bus slave is in reset.
+  logic slave_ctrl_reset_n;
+  logic slave_core_reset_n;
+
+  always_ff @(posedge clk_ctrl) begin
+    slave_ctrl_reset_n <= ctrl_reset_n[0];
+  end
+
+  always_ff @(posedge clk) begin
+    slave_core_reset_n <= core_reset_n[0];
+  end
+
   logic         swap_pending;
   logic         active_page;
   logic         arm_write;
@@ -106,8 +117,8 @@ module lugenda_cst
     .clk_ctrl       (clk_ctrl),
     .scan_en        (scan_en),
     .s_axi_aresetn  (s_axi_aresetn),
-    .ctrl_reset_n   (ctrl_reset_n[0]),
-    .core_reset_n   (core_reset_n[0]),
+    .ctrl_reset_n   (slave_ctrl_reset_n),
+    .core_reset_n   (slave_core_reset_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),

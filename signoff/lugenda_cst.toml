@@ -34,14 +34,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
 
-# Scan ports, and the functional budgets held in the shift mode too
+# Scan ports: no outside budget in the functional mode, where they carry no data, and 30% of the shift period
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
 input_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_pct = [0.0, 30.0]
+
+# The functional budgets are held in the shift mode too
 
 [[timing.port]]
 name = ["s_axi_*"]
