@@ -78,3 +78,13 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - not run
      - none
      - 006_bench_mutants_ci.rst
+   * - 007
+     - top, tile views
+     - detailed placement, trial tree
+     - +11.9 core, +315.7 control (estimate)
+     - 0
+     - not run (-106.9 at slow, unrepaired)
+     - not run
+     - not run
+     - 1,165 without tiles
+     - 007_top_placement_after_review.rst

@@ -27,12 +27,12 @@ specification's uncertainties; placement figures are estimates until routing.
 |---|---|---|---|
 | core clock, tile | 0.888 ns, setup slack not below -44 ps at placement | +1.1 ps (placed, trial tree) | 004 |
 | control clock, tile | 1.776 ns, not below -89 ps at placement | +412.6 ps | 004 |
-| core clock, top | 0.888 ns, not below -44 ps at placement | -18.7 ps (placed, trial tree, tile views) | 005 |
-| control clock, top | 1.776 ns, not below -89 ps at placement | +297.2 ps | 005 |
+| core clock, top | 0.888 ns, not below -44 ps at placement | +11.9 ps (placed, trial tree, tile views) | 007 |
+| control clock, top | 1.776 ns, not below -89 ps at placement | +315.7 ps | 007 |
 | output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 006 |
 | tile size | about 29,000 cells planned, corrected to 23,600 | 23,561 cells at three engines (23,747 after the pin registers) | 001, 004 |
 | tile outline | about 2:1, 50% utilization | 118.8 x 252.7 um, 1:2.13, 49.5% placed | 004 |
-| top channels and spine | at most 12 um | 11.664 um channels, 11.880 um spine | 005 |
+| top channels and spine | at most 12 um | 11.664 um channels, 11.880 um spine | 007 |
 | SLVT share | at most 25% of cells | 7.0% tile (synthesis), 13.5% top (placed) | 004, 005 |
 | signal and clock transition | 150 ps and 75 ps | no violation at placement | 004, 005 |
 | hold | 5 ps uncertainty, repaired to 16 ps | not repaired yet | |
