@@ -34,6 +34,7 @@ FLAG_HOLD = 1 << 2
 FLAG_TIMED = 1 << 3
 FLAG_DETACH = 1 << 4
 FLAG_CORE_RESET = 1 << 5
+FLAG_CTRL_RESET = 1 << 6
 FLAG_RESOLVE = 1 << 8
 
 STROBE_GRID = 0
@@ -106,7 +107,9 @@ class Case:
             self.floor = (max(b, reached), self.clock)
 
     def write(self, address, data, response=None, timed=None, hold=False, detach=False,
-              variable=None, core_reset=False):
+              variable=None, core_reset=False, ctrl_reset=False):
+        if ctrl_reset:
+            response = OKAY
         if response is None:
             response = self.model.write(address, data)
         flags = response
@@ -122,16 +125,22 @@ class Case:
             flags |= FLAG_CORE_RESET
             self.model.core_reset()
             self.close_segment(self.clock + 40)
+        if ctrl_reset:
+            flags |= FLAG_CTRL_RESET
         variable_field = 0
         if variable is not None:
             identity, value = variable
             variable_field = (1 << 31) | (value << 8) | identity
         self.access_count += 1
         self.command(OP_WRITE, address, data & 0xFFFFFFFF, flags, offset, variable_field)
+        if ctrl_reset:
+            self.control_reset_begun()
         return response
 
     def read(self, address, expect=None, mask=0xFFFFFFFF, response=None, hold=False,
-             detach=False, resolve=False):
+             detach=False, resolve=False, ctrl_reset=False):
+        if ctrl_reset:
+            expect, response = 0, OKAY
         if expect is None or response is None:
             model_response, model_data = self.model.read(address)
             if expect is None:
@@ -145,8 +154,12 @@ class Case:
             flags |= FLAG_DETACH
         if resolve:
             flags |= FLAG_RESOLVE
+        if ctrl_reset:
+            flags |= FLAG_CTRL_RESET
         self.access_count += 1
         self.command(OP_READ, address, expect & 0xFFFFFFFF, flags, mask, 0)
+        if ctrl_reset:
+            self.control_reset_begun()
 
     def pair(self, write_address, write_data, read_address, delays, order):
         """A write and a read presented together; order is 'write' or 'read' first."""
@@ -187,8 +200,11 @@ class Case:
         self.command(OP_CORE_RESET, 1, NO_KIND if kind is None else kind)
 
     def ctrl_reset(self):
-        self.model.control_reset()
         self.command(OP_CTRL_RESET, 0)
+        self.control_reset_begun()
+
+    def control_reset_begun(self):
+        self.model.control_reset()
         self.reset_start = self.clock
 
     def ctrl_release(self):
@@ -1125,6 +1141,15 @@ def dr10_axi_reset(case):
     case.ctrl_reset()
     case.wait_cycles(17)
     case.ctrl_release()
+
+    # reset in place of the accepting edge of a write and of a read: neither is taken
+    case.write(start_address, 0x1DEF0ABC, ctrl_reset=True)
+    case.wait_cycles(16)
+    case.ctrl_release()
+    case.read(REG_CONFIG, ctrl_reset=True)
+    case.wait_cycles(16)
+    case.ctrl_release()
+    case.read(start_address)
     case.write(start_address, 0x01230456)
     case.read(start_address)
     case.read(REG_SWAP, 2)
@@ -1198,8 +1223,9 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     here = os.path.dirname(os.path.abspath(__file__))
-    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
-    parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
+    parser.add_argument("out", nargs="?", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--run", action="append", choices=list(RUNS), dest="runs",
+                        help="a run to write, repeated for more (all by default)")
     arguments = parser.parse_args()
     for name in arguments.runs or list(RUNS):
         case = Case(name, 1000 + list(RUNS).index(name))

@@ -88,3 +88,13 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - not run
      - 1,165 without tiles
      - 007_top_placement_after_review.rst
+   * - 008
+     - both, RTL and bench
+     - coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - 008_bench_coverage.rst

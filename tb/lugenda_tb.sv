@@ -26,6 +26,7 @@ module lugenda_tb;
   localparam int FLAG_TIMED = 8;
   localparam int FLAG_DETACH = 16;
   localparam int FLAG_CORE_RESET = 32;
+  localparam int FLAG_CTRL_RESET = 64;
   localparam int FLAG_RESOLVE = 256;
   localparam int STROBE_GRID = 0;
   localparam int STROBE_SEGMENT = 1;
@@ -331,6 +332,10 @@ module lugenda_tb;
       end
     end
     accept = cycle;
+    if (flags & FLAG_CTRL_RESET) begin
+      assert_ctrl_reset();
+      return;
+    end
     control_step();
     s_axi_awvalid <= 1'b0;
     s_axi_wvalid <= 1'b0;
@@ -378,6 +383,10 @@ module lugenda_tb;
         fail($sformatf("read %h not accepted", address));
         return;
       end
+    end
+    if (flags & FLAG_CTRL_RESET) begin
+      assert_ctrl_reset();
+      return;
     end
     control_step();
     s_axi_arvalid <= 1'b0;
@@ -586,18 +595,23 @@ module lugenda_tb;
     end
   endtask
 
+  // A reset asserted while the slave shows ready takes the place of the handshake at that edge,
+  // and the master drops its valid signals with it.
+  task automatic assert_ctrl_reset();
+    s_axi_aresetn <= 1'b0;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+  endtask
+
   task automatic ctrl_reset(input int release_reset);
     control_step();
-    if (!release_reset) begin
-      s_axi_aresetn <= 1'b0;
-      s_axi_awvalid <= 1'b0;
-      s_axi_wvalid <= 1'b0;
-      s_axi_arvalid <= 1'b0;
-      s_axi_bready <= 1'b1;
-      s_axi_rready <= 1'b1;
-    end else begin
+    if (!release_reset)
+      assert_ctrl_reset();
+    else
       s_axi_aresetn <= 1'b1;
-    end
   endtask
 
   // COMMAND LIST
