@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: all test cases unit sim signoff-function function-top function-tile check-floorplan pictures help
+.PHONY: all test cases unit sim signoff-function function-top function-tile macro-views power-sources check-floorplan pictures help
 
 all: place-tile place-top
 
@@ -25,14 +25,32 @@ help:
 cases:
 	$(PYTHON) model/gen_cases.py tests/cases
 
+# MACRO POWER VIEWS
+# Run-time copies of the macros' Liberty without internal power, so that the power runs count each macro once, with
+# the specification's figure.
+MACRO_VIEWS = build/views/fakeram_256x128.lib build/views/fakeregfile_32x46.lib
+
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS) &: flow/macro_power_views.py
+	$(PYTHON) flow/macro_power_views.py build/views
+
+# POWER FEED POINTS
+# Regenerates the committed feed points and checks them against the grids of the placed layouts.
+power-sources:
+	$(PYTHON) flow/power_sources.py signoff --top-grid build/lugenda_cst/floorplan/2_5_grid.def \
+	    --tile-grid $(TILE_PLACE)/3_5_detail_place.def
+
 # FUNCTION
 signoff-function: function-top function-tile
 
-function-top:
-	signoff run signoff/lugenda_cst.toml -j $(THREADS) --only lock,design,bench,mutants,faults --out build/signoff/function_cst
+function-top: macro-views
+	signoff run signoff/lugenda_cst.toml -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_cst
 
-function-tile:
-	signoff run signoff/lugenda_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function_tile
+function-tile: macro-views
+	signoff run signoff/lugenda_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function_tile
+
+early-tile early-top: macro-views
 
 test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan
 

@@ -1,4 +1,4 @@
-include = "signoff/lugenda_tile.limits.toml"
+include = ["signoff/lugenda_tile.limits.toml", "signoff/lugenda_tile.sources.toml"]
 design = "designs/lugenda_tile.json"
 
 [files]
@@ -14,13 +14,17 @@ sdc = ["constraints/lugenda_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/lugenda_tile.shift.sdc"]
 
+# The macros' power counts once, from [power.macro_mw]: the views are run-time copies of the kit's without
+# internal power and leakage (flow/macro_power_views.py).
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

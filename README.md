@@ -44,7 +44,38 @@ specification's uncertainties; placement figures are estimates until routing.
 
 ## Status
 
-STATUS_TEXT
+The figures above come from commit 733b6f0 and the runs it names; the CI
+run of `make test` on commit b800a6c passed from a clean clone in 11 min 32 s.
+The design is **not signed off**.
+
+Closed:
+
+- The full-size RTL of both levels (three engines, 15 macros a tile, 120 in
+  all), the specification in `doc/`, the reference model, the review table
+  and the self-checking testbench of eleven runs, which passes in Verilator
+  and in the four-state simulator.
+- The sign-off command's lock, design, bench, mutant and fault checks pass at
+  both levels, and its early constraint checks pass on the placed tile and
+  the top's netlist.
+- Synthesis of both levels and placement of both levels on the designed
+  floorplan, with scan flops swapped and chains stitched, within 5% of the
+  period at the slow corner behind a trial clock tree. The placed tile
+  netlist is proved equal to the RTL.
+
+Open:
+
+- Clock trees, hold repair to 16 ps, routing, GDS and the whole sign-off run
+  at both levels, with the hand-off views (GDS, LEF, Liberty per corner,
+  netlist, SPEF, SDC) built from the routed databases.
+- The project's own scripts for flat timing, hold-buffer area, clock
+  transition, the four-state reset simulation and the scan shift
+  simulation, and power and IR drop.
+- Coverage, which is not in CI yet.
+- Two locked limits state twice the requirements' planned sizes (tile 58,000
+  against 29,000 cells, top 24,000 against 12,000); they stand as pending
+  rows in `signoff/pending`.
+- The tile's tallest band stack sets its aspect at 1:2.13 against the
+  specification's about 1:2.
 
 ## Using it
 
