@@ -402,7 +402,12 @@ straps land on them, and a mesh of horizontal M8 and vertical M9 straps
 feeds the M7 straps. Bumps sit on a 50 um grid for each rail, about
 532 / 50 x 516 / 50, or 10 x 10 = 100 per rail over the die and
 119 x 252 / 50^2 = 12 per rail over a tile. Each bump feeds the analysis
-over its pad's footprint on the M9 straps, not at a single point.
+over its pad's footprint on the M9 straps, not at a single point. We take a
+16 um pad, fed at five points 3.2 um apart along its M9 strap, and offset the
+VSS grid by half a pitch less 12.5 um from the VDD grid so that no two pads
+overlap (``flow/power_sources.py``). The pad size is our assumption, since
+the requirements give none. The tile's own analysis is fed where the top's
+M7 straps cross its M6 straps.
 
 The static drop at a cell is the tile's own drop plus the top's drop at the
 tile's pins, so the 3% limit is shared out as 1% in the tile and 2% at the
