@@ -9,6 +9,7 @@ export PATH := $(PATH)
 include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
+include flow/checks.mk
 
 .PHONY: all test cases unit sim signoff-function function-top function-tile macro-views power-sources check-floorplan pictures help
 

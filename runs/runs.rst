@@ -98,3 +98,13 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - not run
      - none
      - 008_bench_coverage.rst
+   * - 009
+     - both, own checks (flat timing, targets, reset, scan flush)
+     - routed, the route stages' extraction
+     - +22.1 flat
+     - 0
+     - +12.4 flat
+     - not run
+     - not run
+     - 5,798 cells a tile, 1,329 top
+     - 009_own_checks.rst
