@@ -101,12 +101,12 @@ The top's budgets are the specification's.
      -
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk_core``
-     - none in ``func``, 30% of the period in ``shift``
-     - none in ``func``, 30% of the period in ``shift``
+     - 5% of the period in ``func``, 30% in ``shift``
+     - 5% of the period in ``func``, 30% in ``shift``
 
 The scan ports carry no data in the functional mode, so the top gives them
-no outside budget there, and the chains of the eastern tiles may take the
-whole core period to reach the west edge (about 500 um). In the shift mode
+only 5% of the period there (44 ps), and the chains of the eastern tiles have
+nearly the whole core period to reach the west edge (about 500 um). In the shift mode
 they get 30% of the 10 ns period on each side.
 
 Asynchronous resets

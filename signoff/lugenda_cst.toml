@@ -33,21 +33,21 @@ gds = "build/lugenda_tile/final/lugenda_tile.gds"
 lib = { slow = "build/lugenda_tile/views/lugenda_tile_slow.lib", typical = "build/lugenda_tile/views/lugenda_tile_typical.lib", fast = "build/lugenda_tile/views/lugenda_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the layout flow"
+reason = "scan flops are swapped in and chained by the layout flow, which puts the top's own flops ahead of each tile chain; the tiles' scan inputs matter only in the shift mode"
 
-# Scan ports: no outside budget in the functional mode, where they carry no data, and 30% of the shift period
+# Scan ports: 5% of the period in the functional mode, where they carry no data, and 30% of the shift period
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_pct = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_pct = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
@@ -81,3 +81,25 @@ input_ns = [0.0, 0.445]
 [[fault]]
 patch = "tests/faults/ctrl_phase_moved.patch"
 fails = "bench"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave takes whole words only, so the two low address bits are ignored, as the interface specifies"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset from outside the block, synchronized by u_sync_core_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+reason = "the control reset from outside the block, synchronized by u_sync_ctrl_reset; it also forces the AXI4-Lite ready and valid outputs low at once, as AXI requires, which the bench checks (test=dr10_axi_reset)"
