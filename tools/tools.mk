@@ -1,10 +1,11 @@
 THREADS ?= 4
 
 SYNTHESIS = gatesyn tools/synthesis.tcl
-LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = env LAYOUT_OPTIONS=tools/layout_options.tcl laypnr -no_init -no_splash -threads $(THREADS) -exit
 VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+STREAM = $(or $(PYTHON_EXE),python3)
 
-TOOL_FILES = tools/tools.mk tools/synthesis.tcl
+TOOL_FILES = tools/tools.mk tools/synthesis.tcl tools/layout_options.tcl
 
 # EQUIVALENCE
 # $(1) top, $(2) Liberty files, macros last, $(3) black boxes, $(4) outputs that the netlist lacks, $(5) reference file,
