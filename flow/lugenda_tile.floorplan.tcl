@@ -25,6 +25,7 @@ source $flow_dir/constraints.tcl
 set utilization 0.50
 set cell_growth 1.15
 set band_height 84.0
+set band_gap 0.288
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -58,7 +59,7 @@ set engines [expr {[llength $code_macros] / 2}]
 # southern band, so nothing but the bands is stacked. The height is rounded up to an even number of rows, which keeps
 # the rails in step when the tile is mirrored, and the width to a multiple of 0.432 um, which keeps sites and M5
 # tracks in step when the tile is stepped at the top.
-set core_height [expr {1.08 * ceil($engines * $band_height / 1.08)}]
+set core_height [expr {1.08 * ceil(($engines * $band_height + ($engines - 1) * $band_gap) / 1.08)}]
 set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
@@ -71,8 +72,8 @@ puts $report [format "synthesized cells um2   %.1f" $cell_area]
 puts $report [format "scan swap adds um2      %.1f" $scan_area]
 puts $report [format "expected cells um2     %.1f (x %.2f for tree and repair)" $expected_area $cell_growth]
 puts $report [format "macros um2              %.1f" $macro_area]
-puts $report [format "engine bands um         %d x %.1f, %.2f left at the north edge" $engines $band_height \
-    [expr {$core_height - $engines * $band_height}]]
+puts $report [format "engine bands um         %d x %.1f, %.3f apart, %.3f left at the north edge" $engines \
+    $band_height $band_gap [expr {$core_height - $engines * $band_height - ($engines - 1) * $band_gap}]]
 puts $report [format "core um                 %.3f x %.3f" $core_width $core_height]
 puts $report [format "aspect ratio            1:%.2f" [expr {$core_height / $core_width}]]
 puts $report [format "utilization now         %.1f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
@@ -85,7 +86,8 @@ save_stage 2_1_floorplan
 # furthest from the pins and the last engine's macros stand on the south edge. E1-B stands at the west edge, mirrored
 # so that its pins face east, and E1-C at the east edge with its pins facing west. The three parameter macros stand in
 # a column at the middle of the band, pins facing west. The bands start on multiples of the M4 pitch, on which the
-# macros' pins are on track.
+# macros' pins are on track. The code macros of neighbouring bands stand six M4 tracks apart, because each has pins
+# at its corners, and the router could not reach them against the obstruction of a macro that abutted.
 set param_gap 2.16
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -96,7 +98,7 @@ foreach inst [$block getInsts] {
     }
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set band_bottom [expr {($engines - 1 - $engine) * $band_height}]
+    set band_bottom [expr {($engines - 1 - $engine) * ($band_height + $band_gap)}]
     switch -glob $role {
         u_code_e1b {
             place_macro -macro_name $name -location [list 0 $band_bottom] -orientation MY
@@ -191,10 +193,20 @@ puts $report [format "pin strip cells         %d, %.1f um2" [dict size $members]
 puts $report [format "pin strip um            %.3f to %.3f, %.2f high" $strip_west $strip_east $strip_height]
 close $report
 
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+save_stage 2_3_taps
+
+# POWER GRID
+source $flow_dir/power_grid.tcl
+save_stage 2_4_grid
+
 # PINS
 # Every pin is on the south edge, on M5, between the two southern code macros. The control bus takes the western
 # part, nearest the AXI4-Lite slave at the top, the tile sum the eastern part, and clock, resets, epoch and scan the
-# middle. The parts follow the pin counts (83, 13 and 39).
+# middle. The parts follow the pin counts (83, 13 and 39). The pins are placed after the grid and kept clear of its
+# M5 straps, which reach the edge, because pins placed first lay under the straps.
 set pins_west $code_width
 set pins_east [expr {$core_width - $code_width}]
 set span [expr {$pins_east - $pins_west}]
@@ -208,18 +220,22 @@ foreach {from to patterns} [list \
     set names [lmap port [get_ports $patterns] { get_full_name $port }]
     set_io_pin_constraint -region bottom:$from-$to -pin_names $names
 }
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:* \
-    -exclude bottom:0-$pins_west -exclude bottom:$pins_east-$core_width
-save_stage 2_3_pins
-
-# TAPS
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 2 -halo_width_y 2
-save_stage 2_4_taps
-
-# POWER GRID
-source $flow_dir/power_grid.tcl
-save_stage 2_5_grid
+set strap_clearance 0.1
+set excluded [list -exclude left:* -exclude right:* -exclude top:* -exclude bottom:0-$pins_west \
+                  -exclude bottom:$pins_east-$core_width]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5" || [$box yMin] > $dbu / 2} continue
+            set from [expr {double([$box xMin]) / $dbu - $strap_clearance}]
+            set to [expr {double([$box xMax]) / $dbu + $strap_clearance}]
+            lappend excluded -exclude bottom:[format %.3f $from]-[format %.3f $to]
+        }
+    }
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$excluded
+save_stage 2_5_pins
 
 # SCAN FLOPS
 source $flow_dir/scan_swap.tcl

@@ -18,16 +18,16 @@ foreach macro {fakeram_256x128 fakeregfile_32x46} {
 }
 
 # TIMING
-# The placed tile with its trial clock tree, timed as after a tree. The constraints are a copy without the driving
+# The routed tile with its extracted parasitics, timed as after a tree. The constraints are a copy without the driving
 # cell of the inputs, which the model would otherwise count into every arc. Scan enable stays free, so that the model
-# keeps its arcs for the top's shift mode.
-read_db $::env(TREE_DB)
+# keeps its arcs for the top's shift mode. The parasitics come before the constraints, so that the registers' mean
+# arrival, to which the port budgets refer, counts the wires.
+read_db $::env(LAYOUT_DB)
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-source $flow_dir/parasitics.tcl
-estimate_parasitics -placement
 
 set model $results/lugenda_tile_$corner.lib
 write_timing_model -library_name lugenda_tile_$corner -cell_name lugenda_tile $model.new
@@ -35,8 +35,8 @@ set file [open $model.new]
 set text [read $file]
 close $file
 set file [open $model w]
-puts $file "/* Estimate from the placed tile, with a trial clock tree and wires estimated from the placement,"
-puts $file "   at the $corner corner. */"
+puts $file "/* From the routed tile with extracted parasitics, at the $corner corner. The SRAM macros are timed by their"
+puts $file "   typical views at every corner. */"
 puts -nonewline $file $text
 close $file
 file delete $model.new
@@ -77,7 +77,7 @@ if {$corner eq "slow"} {
     set lines [split [read $file] \n]
     close $file
     set file [open $abstract w]
-    puts $file "# Estimate from the placed tile: pins, supply pins on M6, obstructions, and the top's M6 bands open."
+    puts $file "# From the routed tile: pins, supply pins on M6, obstructions, and the top's M6 bands open."
     set in_obstructions 0
     set replaced 0
     for {set index 0} {$index < [llength $lines]} {incr index} {

@@ -72,7 +72,7 @@ while {[llength $loads] > $branch_fanout} {
     set index 0
     foreach cluster [split_by_place $loads $fanout] {
         set name scan_en_tree_${level}_$index
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block scan_en_branch_${level}_$index]
         $net setSigType SIGNAL
         set buffer [odb::dbInst_create $block $tree_buffer $name]
         [$buffer findITerm A] connect $source

@@ -1,0 +1,17 @@
+name,figure,value
+lugenda_tile,bench_cycles,45057
+lugenda_tile,bench_output_msps,140.766
+lugenda_tile,bench_stream_end_ns,39981.3
+lugenda_tile,bench_stream_start_ns,37743.6
+lugenda_tile,cell_area_um2,5798.13
+lugenda_tile,core_area_um2,20661.4
+lugenda_tile,die_area_um2,30132.3
+lugenda_tile,excepted_endpoints,0
+lugenda_tile,exceptions,2
+lugenda_tile,hold_slack_ns,0.012406
+lugenda_tile,period_ns,0.888
+lugenda_tile,power_mw,39.8678
+lugenda_tile,setup_slack_ns,0.031019
+lugenda_tile,synth_cells,24192
+lugenda_tile,timed_endpoints,39610
+lugenda_tile,wire_length_um,256009
