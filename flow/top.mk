@@ -6,22 +6,39 @@ TOP_BUILD ?= build/lugenda_cst
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_FLOORPLAN = $(TOP_BUILD)/floorplan
 TOP_PLACE = $(TOP_BUILD)/place
+TOP_CTS = $(TOP_BUILD)/cts
+TOP_ROUTE = $(TOP_BUILD)/route
+TOP_FINAL = $(TOP_BUILD)/final
 TOP_NETLIST ?= $(TOP_SYNTH)/lugenda_cst.v
 
-# The tile's abstract and slow view come from its own flow (views-tile). A trial against another abstract sets
-# TOP_TILE_LEF and TOP_TILE_LIB.
-TOP_TILE_LEF ?= build/lugenda_tile/views/lugenda_tile.lef
+# The tile's abstract and timing views come from its own flow (views-tile). A trial against other views sets
+# TOP_TILE_ABSTRACT and TOP_TILE_LIB.
+TOP_TILE_ABSTRACT ?= build/lugenda_tile/views/lugenda_tile.lef
+TOP_TILE_LEF = $(TOP_BUILD)/tile/lugenda_tile.lef
 TOP_TILE_LIB ?= build/lugenda_tile/views/lugenda_tile_slow.lib
+TOP_TILE_FAST_LIB ?= build/lugenda_tile/views/lugenda_tile_fast.lib
+TOP_TILE_GDS ?= build/lugenda_tile/final/lugenda_tile.gds
 
 TOP_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC = constraints/lugenda_cst.func.sdc
 TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc $(TOP_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: synth-top floorplan-top place-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top early-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_FLOORPLAN)/2_6_scan_swap.odb
 place-top: $(TOP_PLACE)/3_6_func_slack.rpt $(TOP_PLACE)/3_6_shift_slack.rpt $(TOP_PLACE)/lugenda_cst.png
+cts-top: $(TOP_CTS)/4_2_repair.odb
+route-top: $(TOP_ROUTE)/5_2_detail_route.odb $(TOP_ROUTE)/timing.rpt $(TOP_ROUTE)/lugenda_cst.png $(TOP_FINAL)/lugenda_cst.gds
+
+# TILE ABSTRACT
+# A copy of the tile's abstract with its M5 obstruction opened at every signal pin. The abstract covers the pins, and
+# reaches 23 nm past the tile's edge, so the router reached no pin without a short. Each window keeps 72 nm, the M5
+# spacing to wide metal, on both sides of its pin. The tile's own M5 near the pins is its straps, 96 nm and more from
+# any pin.
+$(TOP_TILE_LEF): $(TOP_TILE_ABSTRACT) flow/top/tile_abstract.py flow/top.mk
+	mkdir -p $(@D)
+	$(STREAM) flow/top/tile_abstract.py --lef $< --open M5:0.072 --out $@
 
 # SYNTHESIS
 # The tiles stay black boxes. Their slow view is read once it exists, so that paths to and from their pins are timed.
@@ -88,6 +105,80 @@ $(TOP_PLACE)/3_6_%_slack.rpt: $(TOP_PLACE)/3_6_clock_estimate.odb flow/top/timin
 $(TOP_PLACE)/lugenda_cst.png: $(TOP_PLACE)/3_5_detail_place.odb flow/top/picture.tcl
 	LAYOUT_DEF=$(TOP_PLACE)/3_5_detail_place.def TILE_LEF=$(TOP_TILE_LEF) IMAGE=$@ \
 	$(VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# CLOCK TREE
+# Built in both corners, with the tile's slow and fast views. Hold is repaired in both modes.
+TOP_MODE_SDC = $(TOP_SDC_FILES) constraints/lugenda_cst.shift.sdc
+TOP_CTS_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl flow/supply_check.tcl \
+                  flow/top/layers.tcl flow/top/cts.tcl flow/top/clock_report.tcl
+
+$(TOP_CTS)/inputs.sha256: $(TOP_PLACE)/3_5_detail_place.odb content-check
+	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_CTS_SCRIPTS) tools/tools.mk)
+
+$(TOP_CTS)/4_2_repair.odb: $(TOP_CTS)/inputs.sha256
+	rm -f $@
+	RESULTS_DIR=$(@D) PLACE_DB=$(TOP_PLACE)/3_5_detail_place.odb TILE_SLOW_LIB=$(TOP_TILE_LIB) \
+	TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints THREADS=$(THREADS) \
+	$(LAYOUT) flow/top/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
+	cat $(@D)/cts_clocks_repair.rpt $(@D)/cts_tile_paths.rpt $(@D)/cts.slack.rpt
+
+# ROUTING
+# The stage stops at global routing when the routes overflow or the timing there is far from met. The routed top is
+# then timed in each mode and corner on its own, as sign-off does, from the extracted parasitics.
+TOP_ROUTE_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl flow/supply_check.tcl \
+                    flow/top/layers.tcl flow/top/route.tcl
+
+$(TOP_ROUTE)/inputs.sha256: $(TOP_CTS)/4_2_repair.odb content-check
+	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_ROUTE_SCRIPTS) tools/tools.mk)
+
+$(TOP_ROUTE)/5_2_detail_route.odb: $(TOP_ROUTE)/inputs.sha256
+	rm -f $@
+	RESULTS_DIR=$(@D) TREE_DB=$(TOP_CTS)/4_2_repair.odb TILE_SLOW_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+	SDC_DIR=constraints THREADS=$(THREADS) \
+	$(LAYOUT) flow/top/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
+	cat $(@D)/route.rpt $(@D)/global_repair.slack.rpt
+
+define top_routed_timing
+	REPORT=$(TOP_ROUTE)/$(1)_$(2) MODE=$(1) CORNER=$(2) LAYOUT_DB=$(TOP_ROUTE)/5_2_detail_route.odb \
+	SPEF=$(TOP_ROUTE)/lugenda_cst.spef SDC_FILE=constraints/lugenda_cst.$(1).sdc \
+	TILE_LIB=$(if $(filter slow,$(2)),$(TOP_TILE_LIB),$(TOP_TILE_FAST_LIB)) THREADS=$(THREADS) \
+	$(LAYOUT) flow/top/routed_timing.tcl > $(TOP_ROUTE)/$(1)_$(2).log 2>&1 || { tail -20 $(TOP_ROUTE)/$(1)_$(2).log; exit 1; }
+
+endef
+
+$(TOP_ROUTE)/timing.rpt: $(TOP_ROUTE)/5_2_detail_route.odb flow/top/routed_timing.tcl flow/timing_report.tcl
+	rm -f $@
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_routed_timing,$(mode),$(corner))))
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	    echo "$$run, extracted"; cat $(TOP_ROUTE)/$$run.slack.rpt $(TOP_ROUTE)/$$run.eco.rpt; \
+	    echo "pins over a limit: $$(grep -c VIOLATED $(TOP_ROUTE)/$$run.limits.rpt)"; \
+	done > $@.new
+	mv $@.new $@
+	cat $@
+
+$(TOP_ROUTE)/lugenda_cst.png: $(TOP_ROUTE)/5_2_detail_route.odb flow/top/picture.tcl
+	LAYOUT_DEF=$(TOP_ROUTE)/lugenda_cst.def TILE_LEF=$(TOP_TILE_LEF) IMAGE=$@ \
+	$(VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# GDS
+# The routed DEF with the kit's cell layouts, then the tile's own GDS in place of its empty view.
+TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TOP_CELL_LEFS = $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(TOP_TILE_LEF)
+TOP_CELL_GDS = $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TOP_FINAL)/lugenda_cst.gds: $(TOP_ROUTE)/5_2_detail_route.odb $(TOP_TILE_GDS) flow/stream_gds.py \
+                              flow/top/merge_tile_gds.py
+	mkdir -p $(@D)
+	rm -f $@
+	$(STREAM) flow/stream_gds.py --def $(TOP_ROUTE)/lugenda_cst.def --tech $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --allow-empty lugenda_tile \
+	    --out $(@D)/lugenda_cst_cells.gds > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	$(STREAM) flow/top/merge_tile_gds.py --top $(@D)/lugenda_cst_cells.gds --tile $(TOP_TILE_GDS) --cell lugenda_tile \
+	    --def $(TOP_ROUTE)/lugenda_cst.def --lef $(TOP_TILE_LEF) \
+	    $(addprefix --shared ,$(TOP_CELL_GDS)) --out $@ >> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	rm $(@D)/lugenda_cst_cells.gds
+	tail -3 $(@D)/stream.log
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed top, or on the synthesized netlist while the top is not placed.

@@ -108,3 +108,13 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - not run
      - 5,798 cells a tile, 1,329 top
      - 009_own_checks.rst
+   * - 011
+     - tile, clock tree, routing, GDS, views
+     - sign-off, whole (PASS)
+     - +31.0 core, +332.3 control
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 5,798 cells
+     - 011_tile_route_signoff.rst

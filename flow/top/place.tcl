@@ -17,7 +17,11 @@ read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC_FILE)
 source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
-set density 0.60
+
+# The spine is 12 um high and its horizontal tracks also carry the buses along the die. At a density of 0.6 the
+# output stage's gain multiply gathered in 80 um of the spine of column 2, and global routing overflowed there on M2,
+# M4 and M6 by 133 tracks. At 0.3 it spreads over about twice the length.
+set density 0.30
 
 # TILE CLOCK PINS
 # Ideal timing clocks a tile's pin ahead of the top's registers by its view's clock tree delay, the latest of its
