@@ -542,3 +542,13 @@ scan ports and the budgets above were derived again for three engines.
      - 9,346
      - 19
      - 252
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f89c6e0, after the placement runs of both levels
+and the review of the three-engine revision called for the last changes (pin
+registers for the resets, the gain multiply by nibble, the slave's reset
+stage). After it, every change to ``rtl/`` names its reason, a report, a
+review finding or a failing test, in its commit message.

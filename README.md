@@ -19,34 +19,38 @@ review table and the verification plan.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in
-[runs/](runs/runs.rst)). Timing before the clock tree is judged behind a
-trial tree at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainties; placement figures are estimates until routing.
+[runs/](runs/runs.rst)). Placement figures are judged behind a trial clock
+tree; routed figures come from the sign-off command's own extraction at SS
+(0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, tile | 0.888 ns, setup slack not below -44 ps at placement | +1.1 ps (placed, trial tree) | 004 |
-| control clock, tile | 1.776 ns, not below -89 ps at placement | +412.6 ps | 004 |
-| core clock, top | 0.888 ns, not below -44 ps at placement | +11.9 ps (placed, trial tree, tile views) | 007 |
-| control clock, top | 1.776 ns, not below -89 ps at placement | +315.7 ps | 007 |
-| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 006 |
-| tile size | about 29,000 cells planned, corrected to 23,600 | 23,561 cells at three engines (23,747 after the pin registers) | 001, 004 |
-| tile outline | about 2:1, 50% utilization | 118.8 x 252.7 um, 1:2.13, 49.5% placed | 004 |
-| top channels and spine | at most 12 um | 11.664 um channels, 11.880 um spine | 007 |
-| SLVT share | at most 25% of cells | 7.0% tile (synthesis), 13.5% top (placed) | 004, 005 |
-| signal and clock transition | 150 ps and 75 ps | no violation at placement | 004, 005 |
-| hold | 5 ps uncertainty, repaired to 16 ps | not repaired yet | |
-| hold-buffer area | under 8% of cell area | not run | |
-| static IR drop | 1% tile, 2% top | not run | |
-| mutants | 85% of 30, 70% of 20 control | top 90% and 100%, tile 96.7% and 95% | 006 |
-| coverage | 90% lines and branches | not run | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench, mutants, faults and the early checks pass; the whole run is not run | 006 |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 011 |
+| sign-off, top | SIGNOFF PASS | not passed, see Status | 010 |
+| core clock, tile | 0.888 ns | setup +31.0 ps (SS), routed | 011 |
+| hold, tile | 5 ps uncertainty, base flow repaired to 16 ps | +12.4 ps (FF), 169 endpoints under 16 ps, none under 10 ps | 011 |
+| core clock, top | 0.888 ns | +11.9 ps placed (trial tree); routed figures in run 010 | 007, 010 |
+| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 006, 011 |
+| tile size | about 29,000 cells planned, corrected to 23,600 | 24,186 logic cells, 34,469 placed with taps and buffers | 011 |
+| tile outline | about 2:1, 50% utilization | 118.8 x 252.7 um, 1:2.13, 50.7% routed | 009, 011 |
+| top channels and spine | at most 12 um | 11.664 um channels, 11.880 um spine | 007, 009 |
+| SLVT share | at most 25% of cells | 6.3% tile, 22.0% top (routed) | 009 |
+| hold-buffer area | under 8% of cell area | 4.68% tile, 2.73% top | 009 |
+| clock transition | 75 ps at SS | 70.6 ps tile, 53.9 ps top | 009 |
+| static IR drop, tile | 1% | 0.69% (4.83 mV), macros counted once at 23.4 mW | 011 |
+| flat timing | both modes, SS and FF | setup +22.1 ps, hold +12.4 ps on the route stages' netlists and extraction | 009 |
+| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 95% | 008 |
+| coverage | 90% lines and branches | top 99.7% and 99.7%, tile 99.6% and 99.7% | 008 |
 
 ## Status
 
-The figures above come from commit 733b6f0 and the runs it names; the CI
-run of `make test` on commit b800a6c passed from a clean clone in 11 min 32 s.
-The design is **not signed off**.
+The figures above come from commit 5733a48 and the runs it names. The tile is
+signed off (SIGNOFF PASS, run 011); the top has reached GDS, and its whole
+sign-off run is not complete, so **the block is not signed off**.
+
+**RTL freeze** is declared at commit f89c6e0, the last change to `rtl/`.
+After it, every RTL change names its reason: a report, a review finding or
+a failing test.
 
 Closed:
 
@@ -54,28 +58,30 @@ Closed:
   all), the specification in `doc/`, the reference model, the review table
   and the self-checking testbench of eleven runs, which passes in Verilator
   and in the four-state simulator.
-- The sign-off command's lock, design, bench, mutant and fault checks pass at
-  both levels, and its early constraint checks pass on the placed tile and
-  the top's netlist.
-- Synthesis of both levels and placement of both levels on the designed
-  floorplan, with scan flops swapped and chains stitched, within 5% of the
-  period at the slow corner behind a trial clock tree. The placed tile
-  netlist is proved equal to the RTL.
+- The sign-off command's lock, design, bench, coverage, mutant and fault
+  checks at both levels, in CI, with its early constraint checks.
+- The tile from synthesis to GDS, with its abstract and timing views from the
+  routed layout, and SIGNOFF PASS at the tile in every mode and check.
+- The top through clock tree and routing to a GDS with the tiles merged in,
+  meeting setup and hold at both corners after extraction.
+- The project's own checks (flat timing, SLVT share, hold-buffer area, clock
+  transition, M6 reservation, channel widths, four-state reset simulation,
+  scan flush), each seen to fail on a bad input, passing on the routed
+  layouts of both levels.
 
 Open:
 
-- Clock trees, hold repair to 16 ps, routing, GDS and the whole sign-off run
-  at both levels, with the hand-off views (GDS, LEF, Liberty per corner,
-  netlist, SPEF, SDC) built from the routed databases.
-- The project's own scripts for flat timing, hold-buffer area, clock
-  transition, the four-state reset simulation and the scan shift
-  simulation, and power and IR drop.
-- Coverage, which is not in CI yet.
+- The top's whole sign-off run, and the own checks on the sign-off command's
+  own netlists and parasitics (`signoff/pending` lists them).
+- `make signoff` from a clean checkout to GDS at both levels has not been run
+  in one piece.
+- Hold at the fast corner stops at +12.4 ps in the tile and +11.6 ps in the
+  top after extraction, under the base flow's 16 ps repair target (DR-6);
+  169 tile endpoints lie under 16 ps and none under 10 ps.
 - Two locked limits state twice the requirements' planned sizes (tile 58,000
   against 29,000 cells, top 24,000 against 12,000); they stand as pending
   rows in `signoff/pending`.
-- The tile's tallest band stack sets its aspect at 1:2.13 against the
-  specification's about 1:2.
+- The ECO revision (10 ps hold uncertainty, 100 ps transition) is not started.
 
 ## Using it
 
