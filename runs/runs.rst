@@ -108,6 +108,16 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - not run
      - 5,798 cells a tile, 1,329 top
      - 009_own_checks.rst
+   * - 010
+     - top, clock tree, routing, GDS
+     - routed and extracted; whole sign-off run not complete
+     - +71.1 core, +171.8 control
+     - 0
+     - +11.6
+     - 0 after the first route's 8 tracks
+     - 0
+     - 1,320 beside the tiles
+     - 010_top_clock_tree_route_signoff.rst
    * - 011
      - tile, clock tree, routing, GDS, views
      - sign-off, whole (PASS)
