@@ -57,7 +57,10 @@ def main():
         if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0 and cell.name not in views:
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.out)
+    # Without dates, the same layout streams to the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"wrote {args.out}: top cell {top.name}, {len(views)} cells placed")
     return 0
 

@@ -113,7 +113,8 @@ TOP_CTS_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl fl
                   flow/top/layers.tcl flow/top/cts.tcl flow/top/clock_report.tcl
 
 $(TOP_CTS)/inputs.sha256: $(TOP_PLACE)/3_5_detail_place.odb content-check
-	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_CTS_SCRIPTS) tools/tools.mk)
+	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_CTS_SCRIPTS) tools/tools.mk \
+	    tools/layout_options.tcl)
 
 $(TOP_CTS)/4_2_repair.odb: $(TOP_CTS)/inputs.sha256
 	rm -f $@
@@ -129,7 +130,8 @@ TOP_ROUTE_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl 
                     flow/top/layers.tcl flow/top/route.tcl
 
 $(TOP_ROUTE)/inputs.sha256: $(TOP_CTS)/4_2_repair.odb content-check
-	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_ROUTE_SCRIPTS) tools/tools.mk)
+	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_ROUTE_SCRIPTS) tools/tools.mk \
+	    tools/layout_options.tcl)
 
 $(TOP_ROUTE)/5_2_detail_route.odb: $(TOP_ROUTE)/inputs.sha256
 	rm -f $@

@@ -24,13 +24,14 @@ source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
 source $flow_dir/timing_report.tcl
 source $top_dir/clock_report.tcl
+source $::env(LAYOUT_OPTIONS)
 
 # CLOCK TREE
 # The builder hangs each tile's clock pin ahead of the top's registers by the insertion of the tile's view, so the
 # tiles' registers tick with the top's. The bound on skew holds the port registers within sign-off's window of the
 # mean arrival. Buffers stand at most 80 um apart along the trunks, which otherwise ran 120 um between buffers and
 # reached the limit of 75 ps on the global routes even on M6.
-clock_tree_synthesis -max_skew 30 -distance_between_buffers 80
+clock_tree_synthesis {*}[tree_skew_options 30] -distance_between_buffers 80
 set ::clock_tree_built 1
 read_mode func
 save_stage 4_1_clock_tree
@@ -55,7 +56,7 @@ repair_timing -setup
 proc repair_hold {} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 16 -hold_missed_only
+    repair_timing -hold -hold_margin 16 {*}[hold_repair_options]
     set_dont_use $delay_cells
 }
 repair_hold

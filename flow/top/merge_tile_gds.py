@@ -106,7 +106,10 @@ def main():
     for name, placement in wanted:
         parent.insert(db.DCellInstArray(target.cell_index(), placement))
 
-    top.write(args.out)
+    # Without dates, the same layout streams to the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    top.write(args.out, save_options)
     print(f"wrote {args.out}: {len(wanted)} instances of {args.cell}, with {len(copied)} cells of its own and "
           f"{len(mapping) - len(copied) - 1} library cells shared with the top")
     return 0

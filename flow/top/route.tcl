@@ -18,21 +18,21 @@ proc read_mode {mode} {
     set_propagated_clock [all_clocks]
 }
 
-# Routes globally and stops the stage where a gcell edge is short of tracks. What exceeds the adjusted capacity only
-# is written to the report, as the router gives it.
+# Routes globally. The router stops on a gcell edge that is short of tracks, and what only exceeds the adjusted
+# capacity is counted from its congestion report.
 proc route_globally {} {
-    utl::redirectStringBegin
+    file delete $::results/congestion.rpt
     global_route -guide_file $::results/route.guide -congestion_report_file $::results/congestion.rpt -verbose
-    set messages [utl::redirectStringEnd]
-    puts -nonewline $messages
     set excess 0
-    regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $messages -> \
-        edges excess
-    if {[regexp {GRT-9010\] [^\n]*} $messages summary] && ![string match "*all have free tracks*" $summary]} {
-        error "global routes overflow: $summary"
+    if {[file exists $::results/congestion.rpt]} {
+        set file [open $::results/congestion.rpt]
+        foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $file]] {
+            incr excess $tracks
+        }
+        close $file
     }
     set file [open $::results/overflow.rpt a]
-    puts $file "global route: $excess tracks over the adjusted capacity, no gcell edge short of tracks"
+    puts $file "global route: $excess tracks over the adjusted capacity"
     close $file
 }
 
@@ -40,12 +40,13 @@ read_db $::env(TREE_DB)
 source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
 source $flow_dir/timing_report.tcl
+source $::env(LAYOUT_OPTIONS)
 
 # The kit's delay cells serve hold repair alone, as in the clock tree stage.
 proc repair_hold {} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 16 -hold_missed_only
+    repair_timing -hold -hold_margin 16 {*}[hold_repair_options]
     set_dont_use $delay_cells
 }
 
@@ -131,8 +132,7 @@ source $flow_dir/supply_check.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/route_check.rpt
-set file [open $results/route_check.rpt]
+set file [open $results/route_drc.rpt]
 set violations [regexp -all {violation type} [read $file]]
 close $file
 
