@@ -4,8 +4,8 @@ Top clock tree, routing and first whole sign-off run
 We took the top from placement to GDS with two new stages, ``make cts-top``
 and ``make route-top`` (``flow/top/cts.tcl``, ``flow/top/route.tcl``), and
 ran the sign-off command whole on the result. The tiles are the views of the
-routed tile (``build/lugenda_tile/views``, written at 01:16 from the tile's
-route stage), and the top's GDS holds the tile's own GDS
+routed tile (``build/lugenda_tile/views``, from the tile's route stage), and
+the top's GDS holds the tile's own GDS
 (``build/lugenda_tile/final/lugenda_tile.gds``). Every stage ran with four
 threads, the sign-off run with five.
 
@@ -16,8 +16,8 @@ of them registers.
 Stages
 ------
 
-- Clock tree. ``clock_tree_synthesis -max_skew 30
-  -distance_between_buffers 80`` on the placed top, with the slow and fast
+- Clock tree. ``clock_tree_synthesis`` with a bound of 30 ps on skew and
+  buffers at most 80 um apart, on the placed top, with the slow and fast
   corners and the tile's slow and fast views. The builder hangs each tile's
   clock pin ahead of the top's registers by the view's insertion. Then the
   SDC is read again with ``::clock_tree_built`` set, setup is repaired, and
@@ -63,7 +63,7 @@ from the late one, with no common path credited, so the 5% derates on a
 Fixes
 -----
 
-The first routes failed in four ways. Each fix went into the next run.
+The first routes and sign-off trials failed in six ways. Each fix went into the next run.
 
 - *Overflow at the output stage.* At a placement density of 0.6 the gain
   multiply gathered in 80 um of the spine of column 2, and the first global
@@ -100,6 +100,10 @@ The first routes failed in four ways. Each fix went into the next run.
   ``scan_out`` (``flow/top/scan_stitch.tcl``), so every tile pin keeps the
   driver that synthesis gave it. Both checks then passed. The floorplan check
   traces 32 chains of at most 2,282 flops, none ending on a synchronizer.
+- *Mirrored tiles in the GDS.* ``lvs`` found the four lower tiles 252.72 um
+  below their places. The stream places a macro by the outline of the view
+  that it draws, and the tile's view is empty there. The merge now places
+  every tile again from the DEF and the abstract's size, and ``lvs`` passed.
 
 Results
 -------
@@ -153,7 +157,12 @@ taps and the fill. Hold buffers take 2.7% of that area and SLVT cells are
 ECO readiness
 -------------
 
-.. list-table:: Routed top, extracted
+The counts are from the sign-off run's own extraction (``parasitics/FF.spef``
+and ``SS.spef`` of ``build/signoff/cst_full``), read with the routed top by
+``flow/top/routed_timing.tcl``. The route stage's extraction gave 6 and 0
+endpoints and one net in the band.
+
+.. list-table:: Routed top
    :header-rows: 1
 
    * - mode
@@ -161,30 +170,90 @@ ECO readiness
      - under 10 ps, FF
      - signal nets at 100 to 150 ps, SS
    * - func
-     - 6
-     - 0
+     - 13
      - 1
+     - 0
    * - shift
-     - 6
-     - 0
+     - 13
      - 1
+     - 0
 
-The ECO may add or resize 4% of the top's 9,925 instances (taps and fill
-aside), 397 edits. No endpoint fails once hold uncertainty rises to 10 ps,
-and the one net over 100 ps takes one edit. If every endpoint under 16 ps
-takes two buffers, for the 4 to 6 ps that a block loses in flat timing, the
-ECO needs about 13 edits, 3% of its budget. New tile views after the tile's
-own ECO will move the paths across the tile pins, which this count does not
-foresee.
+The worst is a scan link from ``u_cbus_master.chain_rdata[114]`` into
+``u_output_stage.rounded_q[2]`` at +7.0 ps, where the capturing register is
+clocked 67 ps after the launching one. The ECO may add or resize 4% of the
+top's 9,925 instances (taps and fill aside), 397 edits. At 10 ps of hold
+uncertainty one endpoint fails, and no net is over 100 ps. If every endpoint
+under 16 ps takes two buffers, for the 4 to 6 ps that a block loses in flat
+timing, the ECO needs about 26 edits, 7% of its budget. New tile views after
+the tile's own ECO will move the paths across the tile pins, which this
+count does not foresee.
 
 Sign-off
 --------
 
+``signoff run signoff/lugenda_cst.toml -j 5 --record --out
+build/signoff/cst_full`` ran whole in 1 h 47 min, most of it in drc, whose
+deck ran on 562 of the die's 2,808 windows::
+
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  clocks       16 of 16 items passed, 391 s
+   PASS  lvs          7 of 7 items passed, 804 s
+   FAIL  routing      5 of 7 items passed, 674 s
+           fail rules/Metal_Spacing/M5: 2 ... inst:u_tile2 and net1266 at 320.076 264.546 um ...
+           fail rules/Short/M5: 1073 ... _01323_ and inst:u_tile0 at 58.380 264.589 um ...
+   PASS  drc          3 of 3 items passed, 6056 s
+           note: 303556 markers lie in 16 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lugenda_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL lugenda_cst (not signed off): 28 passed; failed: routing, levels
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - setup slack, SS / TT / FF (ps)
+     - +80.1 / +203.7 / +255.1
+     - +826.9 / +846.4 / +855.4
+   * - hold slack, SS / TT / FF (ps)
+     - +31.2 / +21.0 / +6.9
+     - +31.2 / +21.0 / +6.9
+   * - port registers off their mean, clock skew, clock slew
+     - 9.3 ps, 16.5 ps, 34.8 ps
+     -
+   * - IR drop
+     - 0.70% (4.9 mV)
+     -
+   * - drc markers beyond the stock rules
+     - 0
+     -
+
+Both failures come from outside the layout:
+
+- ``routing``: the configuration names the tile's own abstract under
+  ``[[macro]] lugenda_tile``, and the router's checker reads that one. Every
+  marker lies at a tile pin, where the top's wire crosses the obstruction
+  that the top's copy of the abstract opens. With ``lef =
+  "build/lugenda_cst/tile/lugenda_tile.lef"`` the same check passed on this
+  layout (``--only routing,macros``, 0 markers).
+- ``levels``: the tile's GDS was streamed again without dates after the
+  tile's whole run, from the same DEF, and only drc, lvs and routing have run
+  on the new file (run 011). The tile's views did not change, and the top
+  merges the new file. The top's own GDS is now written without dates too,
+  from the same DEF.
+
+An earlier whole run, on the previous tile GDS, passed
+``levels`` and counted each tile with the 39.87 mW of its own run (321.8 mW
+in all). This run counts the tiles by their Liberty views only, so its power
+(2.8 mW) and IR drop leave them out. Both rows stand in ``signoff/pending``.
+
 Not run or not checked
 ----------------------
 
-- The whole run was started while the tile's own whole run was in its last
-  checks. The check ``levels``, which reads that run, comes last in a run.
-- Power and IR drop count the tiles by their Liberty views only, so both are
-  estimates at the top.
+- Hold was repaired to 16 ps on the global routes, and no repair ran on the
+  routed top. After extraction 13 endpoints are under 16 ps at FF: 12 scan
+  links, most from control-clock flops of the bus master into core-clock
+  flops, and the AXI4-Lite input ``s_axi_araddr[12]`` at +15.5 ps.
 - Flat timing across both levels was not run here.
+- The drc deck ran on a fifth of the windows, as the command draws them.

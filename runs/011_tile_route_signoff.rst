@@ -230,6 +230,10 @@ their views are typical only. The DRC deck ran on 63 of the die's 312
 windows. The RTL comparison rests on random cycles for 161 of 28,730 compare
 points. Glitch power is not counted.
 
+After the run the GDS is streamed without dates, so that the same DEF gives
+the same bytes. The DEF was unchanged, and ``--only drc,lvs,routing`` on the
+new GDS passed again (the same 63 windows, the same 21,581 stock markers).
+
 ECO readiness
 -------------
 

@@ -128,3 +128,13 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0
      - 5,798 cells
      - 011_tile_route_signoff.rst
+   * - 010
+     - top, whole sign-off run
+     - sign-off, whole (FAIL: routing, levels)
+     - +80.1 core, +194.6 control
+     - 0
+     - +6.9
+     - not run
+     - 0 beyond the stock rules
+     - 1,320 beside the tiles
+     - 010_top_clock_tree_route_signoff.rst

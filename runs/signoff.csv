@@ -1,4 +1,21 @@
 name,figure,value
+lugenda_cst,bench_cycles,45057
+lugenda_cst,bench_output_msps,140.766
+lugenda_cst,bench_stream_end_ns,39981.3
+lugenda_cst,bench_stream_start_ns,37743.6
+lugenda_cst,cell_area_um2,1320.28
+lugenda_cst,core_area_um2,275554
+lugenda_cst,die_area_um2,275554
+lugenda_cst,excepted_endpoints,38
+lugenda_cst,exceptions,7
+lugenda_cst,hold_slack_ns,0.006942
+lugenda_cst,max_delays_ns,2.664
+lugenda_cst,period_ns,0.888
+lugenda_cst,power_mw,2.80977
+lugenda_cst,setup_slack_ns,0.080068
+lugenda_cst,synth_cells,5182
+lugenda_cst,timed_endpoints,6402
+lugenda_cst,wire_length_um,139299
 lugenda_tile,bench_cycles,45057
 lugenda_tile,bench_output_msps,140.766
 lugenda_tile,bench_stream_end_ns,39981.3
