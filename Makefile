@@ -101,3 +101,49 @@ sim:
 	    tail -1 build/sim/$$run.log | grep -q "BENCH PASS" || { echo "$$run failed"; tail -5 build/sim/$$run.log; exit 1; }; \
 	    echo "$$run passed"; \
 	done
+
+# SIGN-OFF OF EVERY LEVEL
+# From committed files to the end: the tile's flow to GDS and its views, the tile's whole sign-off run, the top's flow
+# to GDS and its views, the top's whole run, which needs the tile's run to have passed on the same GDS, and the
+# project's own checks on the netlists and parasitics that the two runs leave. The tile's run and the top's flow go
+# side by side under make -j. SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff signoff-tile signoff-top own-checks handoff
+
+signoff: own-checks handoff
+
+signoff-tile: macro-views route-tile views-tile
+	signoff run signoff/lugenda_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/lugenda_tile
+
+signoff-top: signoff-tile route-top views-top
+	signoff run signoff/lugenda_cst.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/lugenda_cst
+
+# Every check runs, and the target fails if any of them failed.
+own-checks: signoff-top
+	@status=0; \
+	for check in flat-timing check-targets reset-check scan-flush; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# What a chip team receives of each level: GDS, abstract, Liberty at each corner, netlist, parasitics and the
+# constraints of both modes.
+HANDOFF = build/handoff
+
+
+handoff: route-tile views-tile route-top views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lugenda_tile $(HANDOFF)/lugenda_cst
+	cp build/lugenda_tile/final/lugenda_tile.gds build/lugenda_tile/views/lugenda_tile.lef \
+	   build/lugenda_tile/views/lugenda_tile_*.lib build/lugenda_tile/eco/lugenda_tile.v \
+	   build/lugenda_tile/eco/lugenda_tile.spef constraints/lugenda_common.sdc constraints/lugenda_tile*.sdc \
+	   $(HANDOFF)/lugenda_tile/
+	cp build/lugenda_cst/final/lugenda_cst.gds build/lugenda_cst/views/lugenda_cst.lef \
+	   build/lugenda_cst/views/lugenda_cst_*.lib build/lugenda_cst/eco/lugenda_cst.v \
+	   build/lugenda_cst/eco/lugenda_cst.spef constraints/lugenda_common.sdc constraints/lugenda_cst*.sdc \
+	   $(HANDOFF)/lugenda_cst/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS

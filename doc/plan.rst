@@ -294,8 +294,10 @@ the southern band, which stand on that edge. The 135 pins share
 Each engine owns a horizontal band the height of a code macro, 84 um. Its
 E1-B macro stands at the west edge, mirrored so that its pins face east, and
 its E1-C macro at the east edge, unmirrored, pins facing west. The code
-macros of neighbouring bands abut, so each side edge is one column of three
-code macros. The macros leave 85.6 um between them, and after a keep-out of
+macros of neighbouring bands stand 0.288 um (six M4 tracks) apart, so each
+side edge is one column of three code macros. Abutted, a pin of one macro
+lay 0.05 um from the other's obstruction, and the router left spacing faults
+there (runs/011). The macros leave 85.6 um between them, and after a keep-out of
 about 5 um at each macro's pin edge the engine logic fills the middle 75 um.
 The context store is centred on the span of the macro pins, and the three
 parameter macros stand in a column at the middle of the band, beside the S1

@@ -13,8 +13,8 @@ PLATFORM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The sign-off runs of both levels leave the routed netlists and the extracted parasitics that the checks read.
 TILE_SIGNOFF ?= build/signoff/lugenda_tile
 TOP_SIGNOFF ?= build/signoff/lugenda_cst
-TILE_ROUTED_DEF ?= build/lugenda_tile/route/lugenda_tile.def
-TOP_ROUTED_DEF ?= build/lugenda_cst/route/lugenda_cst.def
+TILE_ROUTED_DEF ?= build/lugenda_tile/eco/lugenda_tile.def
+TOP_ROUTED_DEF ?= build/lugenda_cst/eco/lugenda_cst.def
 CHECK_TILE_LEF ?= build/lugenda_cst/tile/lugenda_tile.lef
 CHECK_TILE_LIB ?= build/lugenda_tile/views/lugenda_tile_slow.lib
 

@@ -14,15 +14,17 @@ TILE_FLOORPLAN = $(TILE_BUILD)/floorplan
 TILE_PLACE = $(TILE_BUILD)/place
 TILE_CTS = $(TILE_BUILD)/cts
 TILE_ROUTE = $(TILE_BUILD)/route
+TILE_ECO = $(TILE_BUILD)/eco
 TILE_FINAL = $(TILE_BUILD)/final
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile views-tile equivalence-tile early-tile content-check
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile views-tile equivalence-tile early-tile content-check
 
 synth-tile: $(TILE_SYNTH)/lugenda_tile.v
 floorplan-tile: $(TILE_FLOORPLAN)/2_6_scan_swap.odb
 place-tile: $(TILE_PLACE)/3_5_detail_place.odb
 cts-tile: $(TILE_CTS)/4_2_repair.odb
-route-tile: $(TILE_ROUTE)/5_2_detail_route.odb $(TILE_FINAL)/lugenda_tile.gds
+route-tile: $(TILE_ROUTE)/5_2_detail_route.odb $(TILE_ECO)/5_3_hold_eco.odb $(TILE_FINAL)/lugenda_tile.gds
+eco-tile: $(TILE_ECO)/5_3_hold_eco.odb
 
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the inputs' sums and
 # settings, and is rewritten only when these differ from the last run.
@@ -112,6 +114,31 @@ $(TILE_ROUTE)/5_2_detail_route.odb: $(TILE_ROUTE)/inputs.sha256
 	cat $(@D)/route.rpt $(@D)/global_repair.slack.rpt
 	for mode in func shift; do echo "$$mode, extracted"; cat $(@D)/$$mode.slack.rpt; done
 
+# HOLD ECO
+# Hold repair on the routed tile, on extracted parasitics, to the 16 ps margin that detailed routing moved a few
+# endpoints away from. Each mode is then timed again from the new extraction.
+TILE_ECO_SCRIPTS = flow/corners.tcl flow/constraints.tcl flow/parasitics.tcl flow/lugenda_tile.eco.tcl \
+                   flow/lugenda_tile.timing.tcl flow/timing_report.tcl flow/supply_check.tcl flow/picture.tcl
+
+$(TILE_ECO)/inputs.sha256: $(TILE_ROUTE)/5_2_detail_route.odb content-check
+	$(call content_stamp,$< $(TILE_ROUTE)/lugenda_tile.spef $(TILE_SDC_FILES) constraints/lugenda_tile.shift.sdc \
+	    $(TILE_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl)
+
+$(TILE_ECO)/5_3_hold_eco.odb: $(TILE_ECO)/inputs.sha256
+	rm -f $@
+	RESULTS_DIR=$(@D) ROUTED_DB=$(TILE_ROUTE)/5_2_detail_route.odb SPEF=$(TILE_ROUTE)/lugenda_tile.spef \
+	SDC_FILE=constraints/lugenda_tile.func.sdc THREADS=$(THREADS) \
+	$(LAYOUT) flow/lugenda_tile.eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	for mode in func shift; do \
+	    LAYOUT_DB=$@ SPEF=$(@D)/lugenda_tile.spef SDC_FILE=constraints/lugenda_tile.$$mode.sdc \
+	    REPORT=$(@D)/$$mode THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.timing.tcl > $(@D)/$$mode.log 2>&1 \
+	        || { tail -20 $(@D)/$$mode.log; exit 1; }; \
+	done
+	LAYOUT_DEF=$(@D)/lugenda_tile.def IMAGE=$(@D)/lugenda_tile.png \
+	$(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	cat $(@D)/eco.rpt
+	for mode in func shift; do echo "$$mode, extracted"; cat $(@D)/$$mode.slack.rpt $(@D)/$$mode.eco.rpt; done
+
 # GDS
 # The routed DEF with the kit's cell layouts. The SRAM macros have no layout in the kit and stay empty cells.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -120,10 +147,10 @@ TILE_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 TILE_CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(TILE_FINAL)/lugenda_tile.gds: $(TILE_ROUTE)/5_2_detail_route.odb flow/stream_gds.py
+$(TILE_FINAL)/lugenda_tile.gds: $(TILE_ECO)/5_3_hold_eco.odb flow/stream_gds.py
 	mkdir -p $(@D)
 	rm -f $@
-	$(STREAM) flow/stream_gds.py --def $(TILE_ROUTE)/lugenda_tile.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(STREAM) flow/stream_gds.py --def $(TILE_ECO)/lugenda_tile.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TILE_CELL_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS)) --allow-empty 'fake.*' \
 	    --out $@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	tail -3 $(@D)/stream.log
@@ -137,8 +164,8 @@ TILE_VIEW_SDC = $(TILE_VIEWS)/constraints/lugenda_tile.func.sdc
 views-tile: $(TILE_VIEWS)/lugenda_tile.lef $(TILE_VIEWS)/lugenda_tile_slow.lib $(TILE_VIEWS)/lugenda_tile_typical.lib \
             $(TILE_VIEWS)/lugenda_tile_fast.lib
 
-$(TILE_VIEWS)/inputs.sha256: $(TILE_ROUTE)/5_2_detail_route.odb content-check
-	$(call content_stamp,$(TILE_ROUTE)/5_2_detail_route.odb $(TILE_ROUTE)/lugenda_tile.spef $(TILE_SDC_FILES) \
+$(TILE_VIEWS)/inputs.sha256: $(TILE_ECO)/5_3_hold_eco.odb content-check
+	$(call content_stamp,$(TILE_ECO)/5_3_hold_eco.odb $(TILE_ECO)/lugenda_tile.spef $(TILE_SDC_FILES) \
 	    flow/lugenda_tile.views.tcl tools/tools.mk)
 
 $(TILE_VIEW_SDC): $(TILE_VIEWS)/inputs.sha256
@@ -150,8 +177,8 @@ $(TILE_VIEW_SDC): $(TILE_VIEWS)/inputs.sha256
 
 define tile_view
 	rm -f $(TILE_VIEWS)/lugenda_tile_$(1).lib
-	RESULTS_DIR=$(TILE_VIEWS) CORNER=$(1) LAYOUT_DB=$(TILE_ROUTE)/5_2_detail_route.odb \
-	SPEF=$(TILE_ROUTE)/lugenda_tile.spef VIEW_SDC=$(TILE_VIEW_SDC) \
+	RESULTS_DIR=$(TILE_VIEWS) CORNER=$(1) LAYOUT_DB=$(TILE_ECO)/5_3_hold_eco.odb \
+	SPEF=$(TILE_ECO)/lugenda_tile.spef VIEW_SDC=$(TILE_VIEW_SDC) \
 	THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
 endef

@@ -8,6 +8,7 @@ TOP_FLOORPLAN = $(TOP_BUILD)/floorplan
 TOP_PLACE = $(TOP_BUILD)/place
 TOP_CTS = $(TOP_BUILD)/cts
 TOP_ROUTE = $(TOP_BUILD)/route
+TOP_ECO = $(TOP_BUILD)/eco
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_NETLIST ?= $(TOP_SYNTH)/lugenda_cst.v
 
@@ -23,13 +24,15 @@ TOP_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join
 TOP_SDC = constraints/lugenda_cst.func.sdc
 TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc $(TOP_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top early-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_FLOORPLAN)/2_6_scan_swap.odb
 place-top: $(TOP_PLACE)/3_6_func_slack.rpt $(TOP_PLACE)/3_6_shift_slack.rpt $(TOP_PLACE)/lugenda_cst.png
 cts-top: $(TOP_CTS)/4_2_repair.odb
-route-top: $(TOP_ROUTE)/5_2_detail_route.odb $(TOP_ROUTE)/timing.rpt $(TOP_ROUTE)/lugenda_cst.png $(TOP_FINAL)/lugenda_cst.gds
+route-top: $(TOP_ROUTE)/5_2_detail_route.odb $(TOP_ECO)/5_3_hold_eco.odb $(TOP_ECO)/timing.rpt $(TOP_ECO)/lugenda_cst.png \
+           $(TOP_FINAL)/lugenda_cst.gds
+eco-top: $(TOP_ECO)/5_3_hold_eco.odb $(TOP_ECO)/timing.rpt
 
 # TILE ABSTRACT
 # A copy of the tile's abstract with its M5 obstruction opened at every signal pin. The abstract covers the pins, and
@@ -140,26 +143,52 @@ $(TOP_ROUTE)/5_2_detail_route.odb: $(TOP_ROUTE)/inputs.sha256
 	$(LAYOUT) flow/top/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
 	cat $(@D)/route.rpt $(@D)/global_repair.slack.rpt
 
+# $(1) folder, $(2) database, $(3) mode, $(4) corner
 define top_routed_timing
-	REPORT=$(TOP_ROUTE)/$(1)_$(2) MODE=$(1) CORNER=$(2) LAYOUT_DB=$(TOP_ROUTE)/5_2_detail_route.odb \
-	SPEF=$(TOP_ROUTE)/lugenda_cst.spef SDC_FILE=constraints/lugenda_cst.$(1).sdc \
-	TILE_LIB=$(if $(filter slow,$(2)),$(TOP_TILE_LIB),$(TOP_TILE_FAST_LIB)) THREADS=$(THREADS) \
-	$(LAYOUT) flow/top/routed_timing.tcl > $(TOP_ROUTE)/$(1)_$(2).log 2>&1 || { tail -20 $(TOP_ROUTE)/$(1)_$(2).log; exit 1; }
+	REPORT=$(1)/$(3)_$(4) MODE=$(3) CORNER=$(4) LAYOUT_DB=$(1)/$(2) \
+	SPEF=$(1)/lugenda_cst.spef SDC_FILE=constraints/lugenda_cst.$(3).sdc \
+	TILE_LIB=$(if $(filter slow,$(4)),$(TOP_TILE_LIB),$(TOP_TILE_FAST_LIB)) THREADS=$(THREADS) \
+	$(LAYOUT) flow/top/routed_timing.tcl > $(1)/$(3)_$(4).log 2>&1 || { tail -20 $(1)/$(3)_$(4).log; exit 1; }
 
 endef
 
-$(TOP_ROUTE)/timing.rpt: $(TOP_ROUTE)/5_2_detail_route.odb flow/top/routed_timing.tcl flow/timing_report.tcl
-	rm -f $@
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_routed_timing,$(mode),$(corner))))
+# $(1) folder, $(2) database
+define top_timing_report
+	rm -f $(1)/timing.rpt
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_routed_timing,$(1),$(2),$(mode),$(corner))))
 	for run in func_slow func_fast shift_slow shift_fast; do \
-	    echo "$$run, extracted"; cat $(TOP_ROUTE)/$$run.slack.rpt $(TOP_ROUTE)/$$run.eco.rpt; \
-	    echo "pins over a limit: $$(grep -c VIOLATED $(TOP_ROUTE)/$$run.limits.rpt)"; \
-	done > $@.new
-	mv $@.new $@
-	cat $@
+	    echo "$$run, extracted"; cat $(1)/$$run.slack.rpt $(1)/$$run.eco.rpt; \
+	    echo "pins over a limit: $$(grep -c VIOLATED $(1)/$$run.limits.rpt)"; \
+	done > $(1)/timing.rpt.new
+	mv $(1)/timing.rpt.new $(1)/timing.rpt
+	cat $(1)/timing.rpt
+endef
 
-$(TOP_ROUTE)/lugenda_cst.png: $(TOP_ROUTE)/5_2_detail_route.odb flow/top/picture.tcl
-	LAYOUT_DEF=$(TOP_ROUTE)/lugenda_cst.def TILE_LEF=$(TOP_TILE_LEF) IMAGE=$@ \
+$(TOP_ROUTE)/timing.rpt: $(TOP_ROUTE)/5_2_detail_route.odb flow/top/routed_timing.tcl flow/timing_report.tcl
+	$(call top_timing_report,$(TOP_ROUTE),5_2_detail_route.odb)
+
+# HOLD ECO
+# Hold repair on the routed top, on extracted parasitics, in each mode, to the 16 ps margin that detailed routing
+# moved a few endpoints away from. Each mode and corner is then timed again from the new extraction.
+TOP_ECO_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl flow/supply_check.tcl \
+                  flow/top/layers.tcl flow/top/eco.tcl
+
+$(TOP_ECO)/inputs.sha256: $(TOP_ROUTE)/5_2_detail_route.odb content-check
+	$(call content_stamp,$< $(TOP_ROUTE)/lugenda_cst.spef $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) \
+	    $(TOP_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl)
+
+$(TOP_ECO)/5_3_hold_eco.odb: $(TOP_ECO)/inputs.sha256
+	rm -f $@
+	RESULTS_DIR=$(@D) ROUTED_DB=$(TOP_ROUTE)/5_2_detail_route.odb SPEF=$(TOP_ROUTE)/lugenda_cst.spef \
+	TILE_SLOW_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints THREADS=$(THREADS) \
+	$(LAYOUT) flow/top/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
+	cat $(@D)/eco.rpt
+
+$(TOP_ECO)/timing.rpt: $(TOP_ECO)/5_3_hold_eco.odb flow/top/routed_timing.tcl flow/timing_report.tcl
+	$(call top_timing_report,$(TOP_ECO),5_3_hold_eco.odb)
+
+$(TOP_ECO)/lugenda_cst.png: $(TOP_ECO)/5_3_hold_eco.odb flow/top/picture.tcl
+	LAYOUT_DEF=$(TOP_ECO)/lugenda_cst.def TILE_LEF=$(TOP_TILE_LEF) IMAGE=$@ \
 	$(VIEWER) flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # GDS
@@ -169,18 +198,58 @@ TOP_CELL_LEFS = $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(TOP_TILE_LEF)
 TOP_CELL_GDS = $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(TOP_FINAL)/lugenda_cst.gds: $(TOP_ROUTE)/5_2_detail_route.odb $(TOP_TILE_GDS) flow/stream_gds.py \
+$(TOP_FINAL)/lugenda_cst.gds: $(TOP_ECO)/5_3_hold_eco.odb $(TOP_TILE_GDS) flow/stream_gds.py \
                               flow/top/merge_tile_gds.py
 	mkdir -p $(@D)
 	rm -f $@
-	$(STREAM) flow/stream_gds.py --def $(TOP_ROUTE)/lugenda_cst.def --tech $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(STREAM) flow/stream_gds.py --def $(TOP_ECO)/lugenda_cst.def --tech $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --allow-empty lugenda_tile \
 	    --out $(@D)/lugenda_cst_cells.gds > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	$(STREAM) flow/top/merge_tile_gds.py --top $(@D)/lugenda_cst_cells.gds --tile $(TOP_TILE_GDS) --cell lugenda_tile \
-	    --def $(TOP_ROUTE)/lugenda_cst.def --lef $(TOP_TILE_LEF) \
+	    --def $(TOP_ECO)/lugenda_cst.def --lef $(TOP_TILE_LEF) \
 	    $(addprefix --shared ,$(TOP_CELL_GDS)) --out $@ >> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	rm $(@D)/lugenda_cst_cells.gds
 	tail -3 $(@D)/stream.log
+
+# TIMING VIEWS AND ABSTRACT
+# From the routed top and its extracted parasitics, one session a corner, with the tiles' view of the same corner and
+# a copy of the constraints without the inputs' driving cell.
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_SDC = $(TOP_VIEWS)/constraints/lugenda_cst.func.sdc
+TOP_TILE_TYPICAL_LIB ?= build/lugenda_tile/views/lugenda_tile_typical.lib
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/lugenda_cst.lef $(TOP_VIEWS)/lugenda_cst_slow.lib $(TOP_VIEWS)/lugenda_cst_typical.lib \
+           $(TOP_VIEWS)/lugenda_cst_fast.lib
+
+$(TOP_VIEWS)/inputs.sha256: $(TOP_ECO)/5_3_hold_eco.odb content-check
+	$(call content_stamp,$(TOP_ECO)/5_3_hold_eco.odb $(TOP_ECO)/lugenda_cst.spef $(TOP_SDC_FILES) $(TOP_TILE_LIB) \
+	    $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_FAST_LIB) flow/top/views.tcl tools/tools.mk)
+
+$(TOP_VIEW_SDC): $(TOP_VIEWS)/inputs.sha256
+	mkdir -p $(@D)
+	for file in lugenda_common.sdc lugenda_cst.sdc lugenda_cst.func.sdc; do \
+	    sed '/set_driving_cell/d' constraints/$$file > $(@D)/$$file || exit 1; \
+	done
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+# $(1) corner, $(2) the tile's view of that corner
+define top_view
+	rm -f $(TOP_VIEWS)/lugenda_cst_$(1).lib
+	RESULTS_DIR=$(TOP_VIEWS) CORNER=$(1) TILE_LIB=$(2) LAYOUT_DB=$(TOP_ECO)/5_3_hold_eco.odb \
+	SPEF=$(TOP_ECO)/lugenda_cst.spef VIEW_SDC=$(TOP_VIEW_SDC) \
+	THREADS=$(THREADS) $(LAYOUT) flow/top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(TOP_VIEWS)/lugenda_cst.lef $(TOP_VIEWS)/lugenda_cst_slow.lib &: $(TOP_VIEW_SDC)
+	$(call top_view,slow,$(TOP_TILE_LIB))
+
+$(TOP_VIEWS)/lugenda_cst_typical.lib: $(TOP_VIEW_SDC)
+	$(call top_view,typical,$(TOP_TILE_TYPICAL_LIB))
+
+$(TOP_VIEWS)/lugenda_cst_fast.lib: $(TOP_VIEW_SDC)
+	$(call top_view,fast,$(TOP_TILE_FAST_LIB))
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed top, or on the synthesized netlist while the top is not placed.

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/lugenda_cst/synth/lugenda_cst.v"
-def = "build/lugenda_cst/route/lugenda_cst.def"
+def = "build/lugenda_cst/eco/lugenda_cst.def"
 gds = "build/lugenda_cst/final/lugenda_cst.gds"
 
 [[mode]]
@@ -26,9 +26,11 @@ name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
 
+# The abstract is the copy that the top is routed against: the tile's own, with its M5 obstruction opened at each
+# signal pin (flow/top/tile_abstract.py).
 [[macro]]
 name = "lugenda_tile"
-lef = "build/lugenda_tile/views/lugenda_tile.lef"
+lef = "build/lugenda_cst/tile/lugenda_tile.lef"
 gds = "build/lugenda_tile/final/lugenda_tile.gds"
 lib = { slow = "build/lugenda_tile/views/lugenda_tile_slow.lib", typical = "build/lugenda_tile/views/lugenda_tile_typical.lib", fast = "build/lugenda_tile/views/lugenda_tile_fast.lib" }
 
@@ -36,7 +38,7 @@ lib = { slow = "build/lugenda_tile/views/lugenda_tile_slow.lib", typical = "buil
 hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the layout flow, which puts the top's own flops ahead of each tile chain; the tiles' scan inputs matter only in the shift mode"
+reason = "scan flops are swapped in and chained by the layout flow, which stitches the top's own flops after the tile chains, ahead of their scan outputs; scan inputs and outputs matter only in the shift mode"
 
 # Scan ports: 5% of the period in the functional mode, where they carry no data, and 30% of the shift period
 [[timing.port]]

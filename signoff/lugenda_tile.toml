@@ -3,7 +3,7 @@ design = "designs/lugenda_tile.json"
 
 [files]
 synth = "build/lugenda_tile/synth/lugenda_tile.v"
-def = "build/lugenda_tile/route/lugenda_tile.def"
+def = "build/lugenda_tile/eco/lugenda_tile.def"
 gds = "build/lugenda_tile/final/lugenda_tile.gds"
 
 [[mode]]
