@@ -75,12 +75,16 @@ check-floorplan: $(TILE_PLACE)/3_5_detail_place.odb
 	@echo "the check fails the turned macro and the moved pin"
 
 # PICTURES
-# Small copies of the placed layouts for the README and the documents.
+# Small copies of the placed and routed layouts for the README and the documents.
 pictures: $(TILE_PLACE)/3_5_detail_place.odb
 	mkdir -p doc/images
 	convert $(TILE_PLACE)/lugenda_tile.png -resize 320x -colors 64 doc/images/lugenda_tile_placed.png
 	if [ -f build/lugenda_cst/place/lugenda_cst.png ]; then \
 	    convert build/lugenda_cst/place/lugenda_cst.png -resize 480x -colors 64 doc/images/lugenda_cst_placed.png; fi
+	if [ -f build/lugenda_tile/eco/lugenda_tile.png ]; then \
+	    convert build/lugenda_tile/eco/lugenda_tile.png -resize 320x -colors 64 doc/images/lugenda_tile_routed.png; fi
+	if [ -f build/lugenda_cst/eco/lugenda_cst.png ]; then \
+	    convert build/lugenda_cst/eco/lugenda_cst.png -resize 640x -colors 64 doc/images/lugenda_cst_routed.png; fi
 
 # UNIT BENCH
 # The code generator alone, over random states that the top-level runs cannot reach in their time.
@@ -112,7 +116,8 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
 
-signoff: own-checks handoff
+signoff: own-checks
+	$(MAKE) --no-print-directory handoff
 
 signoff-tile: macro-views route-tile views-tile
 	signoff run signoff/lugenda_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/lugenda_tile
@@ -129,21 +134,21 @@ own-checks: signoff-top
 	exit $$status
 
 # HAND-OFF VIEWS
-# What a chip team receives of each level: GDS, abstract, Liberty at each corner, netlist, parasitics and the
-# constraints of both modes.
+# What a chip team receives of each level, from the last sign-off runs and the layouts they judged: GDS, abstract,
+# Liberty at each corner, the sign-off run's netlist and its parasitics at each corner, and the constraints of both
+# modes. A missing file stops the target.
 HANDOFF = build/handoff
-
 
 handoff: route-tile views-tile route-top views-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lugenda_tile $(HANDOFF)/lugenda_cst
-	cp build/lugenda_tile/final/lugenda_tile.gds build/lugenda_tile/views/lugenda_tile.lef \
-	   build/lugenda_tile/views/lugenda_tile_*.lib build/lugenda_tile/eco/lugenda_tile.v \
-	   build/lugenda_tile/eco/lugenda_tile.spef constraints/lugenda_common.sdc constraints/lugenda_tile*.sdc \
-	   $(HANDOFF)/lugenda_tile/
-	cp build/lugenda_cst/final/lugenda_cst.gds build/lugenda_cst/views/lugenda_cst.lef \
-	   build/lugenda_cst/views/lugenda_cst_*.lib build/lugenda_cst/eco/lugenda_cst.v \
-	   build/lugenda_cst/eco/lugenda_cst.spef constraints/lugenda_common.sdc constraints/lugenda_cst*.sdc \
-	   $(HANDOFF)/lugenda_cst/
+	for level in lugenda_tile lugenda_cst; do \
+	    cp build/$$level/final/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
+	       constraints/lugenda_common.sdc constraints/$$level*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	    cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	    for corner in SS TT FF; do \
+	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	    done; \
+	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS

@@ -128,7 +128,11 @@ Hand-off views
 
 Two revisions are delivered, the base database and the ECO database (the
 revised aging guidance). Each has the views below, built by the Makefile
-from a clean checkout, together with the ECO scripts.
+from a clean checkout, together with the ECO scripts. ``make signoff``
+builds both levels, runs the sign-off of each and ends with ``make
+handoff``, which gathers the views of each level into ``build/handoff/``
+with a list of their checksums. The netlist and the parasitics are those of
+the sign-off runs, so they are the ones that were signed off.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +161,8 @@ from a clean checkout, together with the ECO scripts.
        32 at the top.
    * - SPEF
      - tile, top
-     - One file per extraction corner. For flat timing the tile's SPEF is
-       read once per instance.
+     - One file per extraction corner (SS, TT, FF), from the sign-off run.
+       For flat timing the tile's SPEF is read once per instance.
    * - SDC
      - tile, top
      - One per mode, ``func`` and ``shift``.

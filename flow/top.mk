@@ -44,10 +44,11 @@ $(TOP_TILE_LEF): $(TOP_TILE_ABSTRACT) flow/top/tile_abstract.py flow/top.mk
 	$(STREAM) flow/top/tile_abstract.py --lef $< --open M5:0.072 --out $@
 
 # SYNTHESIS
-# The tiles stay black boxes. Their slow view is read once it exists, so that paths to and from their pins are timed.
-TOP_BLOCK_LIBS = $(wildcard $(TOP_TILE_LIB))
+# The tiles stay black boxes, timed by their slow view, so that paths to and from their pins are timed. The view is a
+# prerequisite, so that a clean build synthesizes the top as a rebuild does.
+TOP_BLOCK_LIBS = $(TOP_TILE_LIB)
 
-$(TOP_SYNTH)/inputs.sha256: content-check
+$(TOP_SYNTH)/inputs.sha256: $(TOP_BLOCK_LIBS) content-check
 	$(call content_stamp,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_BLOCK_LIBS) $(TOOL_FILES),RTL=$(TOP_RTL_FILES))
 
 $(TOP_SYNTH)/lugenda_cst.v: $(TOP_SYNTH)/inputs.sha256
