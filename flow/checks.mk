@@ -151,3 +151,41 @@ scan-flush-%: $(CHECKS)/scan/cells.v
 	else \
 	    echo "FAIL scan_flush $*"; grep -hE "ERROR|FAIL" $(flush_dir)/flush.log | head -5; exit 1; \
 	fi
+
+# ECO READINESS
+# Per level and mode, from the sign-off runs' own extraction of the routed layouts: hold endpoints under 16 and 10 ps
+# at the fast corner (with FF parasitics) and signal nets between 100 and 150 ps at the slow corner (with SS
+# parasitics), against the ECO's budget of 4% of the instances. These are counts for planning, not checks.
+ECO_TILE_DB ?= build/lugenda_tile/eco/5_3_hold_eco.odb
+ECO_TOP_DB ?= build/lugenda_cst/eco/5_3_hold_eco.odb
+ECO_TOP_TILE_LIB_slow ?= build/lugenda_tile/views/lugenda_tile_slow.lib
+ECO_TOP_TILE_LIB_fast ?= build/lugenda_tile/views/lugenda_tile_fast.lib
+
+.PHONY: eco-readiness
+eco-readiness:
+	mkdir -p $(CHECKS)/eco
+	@for file in $(ECO_TILE_DB) $(ECO_TOP_DB) $(TILE_SIGNOFF)/parasitics/SS.spef $(TILE_SIGNOFF)/parasitics/FF.spef \
+	             $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SIGNOFF)/parasitics/FF.spef; do \
+	    [ -f $$file ] || { echo "eco readiness: missing $$file"; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	    for spef in SS FF; do \
+	        LAYOUT_DB=$(ECO_TILE_DB) SPEF=$(TILE_SIGNOFF)/parasitics/$$spef.spef SDC_FILE=constraints/lugenda_tile.$$mode.sdc \
+	        REPORT=$(CHECKS)/eco/tile_$${mode}_$$spef THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.timing.tcl \
+	            > $(CHECKS)/eco/tile_$${mode}_$$spef.log 2>&1 || { tail -5 $(CHECKS)/eco/tile_$${mode}_$$spef.log; exit 1; }; \
+	    done; \
+	    for corner in slow fast; do \
+	        spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	        tile_lib=$$( [ $$corner = slow ] && echo $(ECO_TOP_TILE_LIB_slow) || echo $(ECO_TOP_TILE_LIB_fast) ); \
+	        REPORT=$(CHECKS)/eco/top_$${mode}_$$spef MODE=$$mode CORNER=$$corner LAYOUT_DB=$(ECO_TOP_DB) \
+	        SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef SDC_FILE=constraints/lugenda_cst.$$mode.sdc TILE_LIB=$$tile_lib \
+	        THREADS=$(THREADS) $(LAYOUT) flow/top/routed_timing.tcl > $(CHECKS)/eco/top_$${mode}_$$spef.log 2>&1 \
+	            || { tail -5 $(CHECKS)/eco/top_$${mode}_$$spef.log; exit 1; }; \
+	    done; \
+	done
+	@for mode in func shift; do \
+	    echo "tile $$mode, hold at FF:"; grep "endpoints under" $(CHECKS)/eco/tile_$${mode}_FF.slack.rpt; \
+	    echo "tile $$mode, transitions at SS:"; cat $(CHECKS)/eco/tile_$${mode}_SS.eco.rpt; \
+	    echo "top $$mode, hold at FF:"; grep "endpoints under" $(CHECKS)/eco/top_$${mode}_FF.slack.rpt; \
+	    echo "top $$mode, transitions at SS:"; cat $(CHECKS)/eco/top_$${mode}_SS.eco.rpt; \
+	done | tee $(CHECKS)/eco/readiness.rpt

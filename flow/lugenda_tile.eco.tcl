@@ -4,9 +4,12 @@ source $flow_dir/corners.tcl
 
 # HOLD ECO
 # Hold is repaired on the routed tile to the 16 ps margin at the fast corner (DR-6), which repair on global routes
-# aimed at but detailed routing and extraction moved by a few ps. The repair works on extracted parasitics, routes the
-# new delay cells and extracts again. Scan enable stays free, so that the shift paths are repaired with the functional
-# ones. Filler cells come out first, to leave room for the delay cells, and go back after.
+# aimed at but detailed routing and extraction moved by a few ps. The repair works on the router's extracted
+# parasitics, routes the new delay cells and extracts again. Sign-off's own extraction at FF read the tile's hold
+# endpoints under 20 ps 0.5 ps worse at the median, 2.1 ps at the 99th percentile and 3.7 ps at worst (1,096
+# endpoints), so the repair aims 3.5 ps further, at 19.5 ps. Scan enable stays free, so that the shift paths are
+# repaired with the functional ones. Filler cells come out first, to leave room for the delay cells, and go back
+# after.
 read_db $::env(ROUTED_DB)
 source $flow_dir/parasitics.tcl
 read_spef $::env(SPEF)
@@ -27,7 +30,7 @@ foreach flavour {R L SL} {
 remove_fillers
 set logic_before [llength [[ord::get_db_block] getInsts]]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_routed_hold 16 $platform_dir/rcx_patterns.rules
+repair_routed_hold 19.5 $platform_dir/rcx_patterns.rules
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $logic_before}]
 filler_placement $fill_cells
 global_connect
