@@ -253,8 +253,9 @@ $(TOP_VIEWS)/lugenda_cst_fast.lib: $(TOP_VIEW_SDC)
 	$(call top_view,fast,$(TOP_TILE_FAST_LIB))
 
 # EARLY SIGN-OFF
-# Constraints and taps on the placed top, or on the synthesized netlist while the top is not placed.
+# Constraints and taps on the placed top, or on the synthesized netlist while the top is not placed. The run reads the
+# tile's views at every corner and the abstract that the configuration names.
 TOP_EARLY_INPUT = $(or $(wildcard $(TOP_PLACE)/3_5_detail_place.def),$(TOP_NETLIST))
 
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) views-tile $(TOP_TILE_LEF)
 	signoff run signoff/lugenda_cst.toml -j $(THREADS) --early $(TOP_EARLY_INPUT) --out build/signoff/early_cst
