@@ -138,3 +138,33 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1,320 beside the tiles
      - 010_top_clock_tree_route_signoff.rst
+   * - 012
+     - tile, hold ECO at 16 ps on the routed tile
+     - sign-off, whole (PASS), 62 endpoints under 16 ps
+     - +31.0 core
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 111 delay cells added
+     - 012_hold_eco_make_signoff.rst
+   * - 012
+     - tile, ``make signoff`` from a clean clone, hold ECO at 19.5 ps
+     - sign-off, whole (PASS), own checks pass
+     - +32.4 core
+     - 0
+     - +17.8
+     - 0
+     - 0
+     - 5,854 cells
+     - 012_hold_eco_make_signoff.rst
+   * - 012
+     - top, ``make signoff`` from a clean clone, hold ECO at 22 ps
+     - sign-off, whole (PASS), flat timing and own checks pass
+     - +52.0 core
+     - 0
+     - +13.8
+     - 0 (2 tracks over the adjusted capacity)
+     - 0 beyond the stock rules
+     - 1,315 beside the tiles
+     - 012_hold_eco_make_signoff.rst
