@@ -106,7 +106,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - First full pass hold report, per level and mode, counting endpoints
        under 16 ps and under 10 ps. The ECO run records its edits against
        4% and 2%.
-     - open
+     - partly: the tile passed (0 endpoints under 16 ps at sign-off,
+       +17.8 ps); at the top one scan link reads +13.8 ps, run 012
    * - DR-7
      - About 900 macro inputs each need 50 ps of hold, about five buffers
        each. With 1,500 scan-link buffers that makes 6,000 cells of
@@ -116,7 +117,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
        it, set after the tree. Hold repair may use delay cells.
      - Hold-buffer area script at each level, at the first full pass and at
        the ECO.
-     - open
+     - passed at the first full pass, run 012 (5.6% tile, 3.6% top); the ECO
+       is not run
    * - DR-8
      - The die height was derived as 440 = 2 x 207 + 2 x 12 + 2, which
        leaves a 2 um spine for about 1,860 um2 of top cells. Read the other
@@ -126,7 +128,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        two tiles and the spine high, 2 x 252 + 12 = 516 um at three
        engines.
      - Channel-width script on the top floorplan.
-     - open
+     - passed, run 012 (channels 11.66 um, spine 11.88 um)
    * - DR-9
      - Sign-off adds the specification's macro power to what a macro's
        Liberty states. The kit's register-file view alone gives about 4.5 mW
@@ -139,7 +141,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
        over their pad footprints.
      - Sign-off ``power`` and ``ir`` at each level, with the power of each
        macro instance in the run record.
-     - open
+     - passed, run 012 (tile 39.9 mW with 6 x 3.0 mW and 9 x 0.6 mW of
+       macros; IR drop 0.69% tile, 1.47% top)
    * - DR-10
      - When ``s_axi_aresetn`` falls while BVALID waits for BREADY, BVALID
        stays high for two or three control cycles through the synchronizer,
@@ -192,14 +195,14 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - Multipliers may take two stages.
      - Placement timing of the tile (run 004) and the top (run 005), which
        led to the gain multiply by nibble. The first full pass decides.
-     - open
+     - passed, run 012 (setup +32.4 ps tile, +52.0 ps top at sign-off)
    * - DR-S4
      - The port registers of the west and east groups at the top may see too
        much clock skew.
      - suspected
      - None in the plan. The measurement decides.
      - Sign-off ``clocks`` check on the top at the first full pass.
-     - open
+     - passed, run 012 (``clocks`` at the top, port skew 6.9 ps)
    * - R3-1
      - Revision for three engines. The scan ports were budgeted at 30% of the
        period in the functional mode too. A chain that ends in a column-3
@@ -211,7 +214,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        budget there. They keep 30% of the 10 ns period in the shift mode.
      - Top placement timing after the change, and the sign-off command's
        ``sdc`` and ``slack`` checks at the first full pass.
-     - open
+     - passed, run 012 (``sdc`` and ``slack`` at both levels)
    * - R3-2
      - Revision for three engines. With bands of 28 tracks the tile keeps
        1,288 of its 3,937 M6 tracks free for the top (32.7%), 25 short of a

@@ -484,6 +484,15 @@ the first full pass, so that the ECO's expected edits stay under half of its
 budget (about 470 per tile at the synthesis count). That pass reports both
 counts.
 
+The first full pass (runs/012) left no tile endpoint and one top endpoint
+under 16 ps at sign-off, none under 10 ps, and 14 tile nets and one top net
+between 100 and 150 ps, against budgets of 1,417 and 397 edits at the
+routed instance counts. The slew target of the base flow therefore stays at
+the 150 ps limit. Sign-off's extraction reads hold a few ps worse than the
+router's (up to 3.7 ps in the tile and 6.1 ps at the top, more where the
+clock trees differ), so the hold repair on the routed layouts aims at
+19.5 ps in the tile and 22 ps at the top.
+
 Clock trees, macros, pins, the power grid and all flops stay frozen in the
 ECO. One tile ECO serves all eight instances, and the top takes its own.
 

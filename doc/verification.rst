@@ -197,9 +197,12 @@ orientation, chains and routing layers).
 CI and sign-off runs
 --------------------
 
-Every landing runs the sign-off command on the lock, design and bench
-checks, the flow through global placement of the tile, the equivalence proof
-of that netlist, and the early sign-off run on every level. ``make signoff``
-rebuilds every level from a clean checkout to GDS, ECOs included, and runs
-the sign-off command and our scripts. It runs outside CI. Until it passes at
-every level, each miss stands in ``signoff/pending`` with its figure.
+Every landing runs the sign-off command on the lock, design, bench,
+coverage, mutant and fault checks, the tile's flow through placement with
+the equivalence proof of that netlist, the tile's routing, hold ECO and
+timing views, which the top's synthesis reads, and the early sign-off run
+on every level. ``make signoff`` rebuilds every level from a clean checkout
+to GDS, ECOs included, and runs the sign-off command and our scripts. It runs
+outside CI. Its first run (runs/012) gave SIGNOFF PASS at both levels, and
+our scripts passed. Each miss of a target that the command does not judge
+stands in ``signoff/pending`` with its figure.

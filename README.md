@@ -9,7 +9,7 @@ Galileo E5a, E5 AltBOC and E1 BOC(1,1) or CBOC), programmed over AXI4-Lite.
 The block is implemented in ASAP7 at 1.125 GHz as a hardened tile
 (`lugenda_tile`) placed eight times and a top (`lugenda_cst`).
 
-![placed tile](doc/images/lugenda_tile_placed.png)
+![routed tile](doc/images/lugenda_tile_routed.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan
 and clocking, the [interface](doc/interface.rst) with the register map and
@@ -25,28 +25,30 @@ tree; routed figures come from the sign-off command's own extraction at SS
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 011 |
-| sign-off, top | SIGNOFF PASS | not passed, see Status | 010 |
-| core clock, tile | 0.888 ns | setup +31.0 ps (SS), routed | 011 |
-| hold, tile | 5 ps uncertainty, base flow repaired to 16 ps | +12.4 ps (FF), 169 endpoints under 16 ps, none under 10 ps | 011 |
-| core clock, top | 0.888 ns | +11.9 ps placed (trial tree); routed figures in run 010 | 007, 010 |
-| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 006, 011 |
-| tile size | about 29,000 cells planned, corrected to 23,600 | 24,186 logic cells, 34,469 placed with taps and buffers | 011 |
-| tile outline | about 2:1, 50% utilization | 118.8 x 252.7 um, 1:2.13, 50.7% routed | 009, 011 |
-| top channels and spine | at most 12 um | 11.664 um channels, 11.880 um spine | 007, 009 |
-| SLVT share | at most 25% of cells | 6.3% tile, 22.0% top (routed) | 009 |
-| hold-buffer area | under 8% of cell area | 4.68% tile, 2.73% top | 009 |
-| clock transition | 75 ps at SS | 70.6 ps tile, 53.9 ps top | 009 |
-| static IR drop, tile | 1% | 0.69% (4.83 mV), macros counted once at 23.4 mW | 011 |
-| flat timing | both modes, SS and FF | setup +22.1 ps, hold +12.4 ps on the route stages' netlists and extraction | 009 |
-| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 95% | 008 |
-| coverage | 90% lines and branches | top 99.7% and 99.7%, tile 99.6% and 99.7% | 008 |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 012 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 012 |
+| core clock | 0.888 ns | setup +32.4 ps tile, +52.0 ps top (SS); flat across both levels +32.1 ps | 012 |
+| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.8 ps tile, +13.8 ps top (FF); one top endpoint under 16 ps, none under 10 ps | 012 |
+| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 006, 012 |
+| tile size | about 29,000 cells planned, corrected to 23,600 | 24,186 logic cells, 35,432 placed with taps and buffers | 012 |
+| tile outline | about 2:1, 50% utilization | 119.2 x 252.7 um, 1:2.12, 50.9% routed | 012 |
+| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 012 |
+| SLVT share | at most 25% of cells | 6.2% tile, 17.6% top | 012 |
+| hold-buffer area | under 8% of cell area | 5.59% tile, 3.64% top | 012 |
+| clock transition | 75 ps at SS | 71.5 ps tile, 60.0 ps top | 012 |
+| static IR drop | 1% tile, 2% top | 0.69% tile, 1.47% top, macros counted once | 012 |
+| power | reported, macros at the specification's figures | 39.9 mW a tile, 321.7 mW in all | 012 |
+| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 95% | 012 |
+| coverage | 90% lines and branches | top 99.7% and 99.7%, tile 99.6% and 99.7% | 012 |
 
 ## Status
 
-The figures above come from commit 5733a48 and the runs it names. The tile is
-signed off (SIGNOFF PASS, run 011); the top has reached GDS, and its whole
-sign-off run is not complete, so **the block is not signed off**.
+The figures above come from `make signoff` on a clean clone of commit
+74af0e8, brought to ad0b3ed (which changes only `signoff/pending`) before the
+top's run, and the runs it names. **Both levels give SIGNOFF PASS**, and the
+project's own checks pass on the netlists and parasitics of those runs. The
+sign-off runs' lock check had nothing to compare in the clone; run in this
+checkout it passes at both levels.
 
 **RTL freeze** is declared at commit f89c6e0, the last change to `rtl/`.
 After it, every RTL change names its reason: a report, a review finding or
@@ -58,29 +60,25 @@ Closed:
   all), the specification in `doc/`, the reference model, the review table
   and the self-checking testbench of eleven runs, which passes in Verilator
   and in the four-state simulator.
-- The sign-off command's lock, design, bench, coverage, mutant and fault
-  checks at both levels, in CI, with its early constraint checks.
-- The tile from synthesis to GDS, with its abstract and timing views from the
-  routed layout, and SIGNOFF PASS at the tile in every mode and check.
-- The top through clock tree and routing to a GDS with the tiles merged in,
-  meeting setup and hold at both corners after extraction.
-- The project's own checks (flat timing, SLVT share, hold-buffer area, clock
-  transition, M6 reservation, channel widths, four-state reset simulation,
-  scan flush), each seen to fail on a bad input, passing on the routed
-  layouts of both levels.
+- Both levels from synthesis through scan, clock tree, routing and a hold
+  ECO on the routed layout to GDS, with abstracts and timing views per
+  corner, whole sign-off runs that pass, and the hand-off views
+  (`make handoff`).
+- The project's own checks (flat timing in both modes at SS and FF, SLVT
+  share, hold-buffer area, clock transition, M6 reservation, outline,
+  channels, four-state reset simulation, scan flush of every routed chain),
+  each seen to fail on a bad input.
+- The ECO readiness counts: 0 tile and 1 top hold endpoints under 16 ps,
+  none under 10 ps, and 14 and 1 signal nets between 100 and 150 ps,
+  against budgets of 1,417 and 397 edits.
 
-Open:
+Open (`signoff/pending`):
 
-- The top's whole sign-off run, and the own checks on the sign-off command's
-  own netlists and parasitics (`signoff/pending` lists them).
-- `make signoff` from a clean checkout to GDS at both levels has not been run
-  in one piece.
-- Hold at the fast corner stops at +12.4 ps in the tile and +11.6 ps in the
-  top after extraction, under the base flow's 16 ps repair target (DR-6);
-  169 tile endpoints lie under 16 ps and none under 10 ps.
+- One top hold endpoint reads +13.8 ps at sign-off, under the base flow's
+  16 ps repair target (DR-6), because sign-off's extraction makes the clock
+  trees slower than the router's does.
 - Two locked limits state twice the requirements' planned sizes (tile 58,000
-  against 29,000 cells, top 24,000 against 12,000); they stand as pending
-  rows in `signoff/pending`.
+  against 29,000 cells, top 24,000 against 12,000).
 - The ECO revision (10 ps hold uncertainty, 100 ps transition) is not started.
 
 ## Using it
@@ -89,18 +87,24 @@ The test command, which CI runs (`.ci/run`):
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the code generator's unit bench, synthesis and the tile through
-placement, the equivalence check of the placed tile against the RTL, the
-sign-off command's early constraint checks at both levels, and the floorplan
-and scan check with its self-test. Other targets:
+It runs the sign-off command's lock, design, bench, coverage, mutant and
+fault checks at both levels, the code generator's unit bench, the tile's
+flow through routing, its hold ECO and its timing views (which the top's
+synthesis reads), the equivalence check of the placed tile against the RTL,
+the sign-off command's early constraint checks at both levels, and the
+floorplan and scan check with its self-test. Other targets:
 
 | target | what it does |
 |---|---|
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
-| `make synth-tile`, `make floorplan-tile`, `make place-tile` | tile synthesis, floorplan with scan swap, placement with scan stitching |
-| `make views-tile` | the placed tile's abstract and timing views for the top |
-| `make synth-top`, `make floorplan-top`, `make place-top` | the same for the top, with the tiles as hardened blocks |
+| `make synth-tile`, `make place-tile`, `make cts-tile`, `make route-tile`, `make eco-tile` | tile synthesis, placement with scan stitching, clock tree, routing to GDS, hold ECO on the routed tile |
+| `make views-tile`, `make views-top` | abstract and timing views of each corner, one corner a session |
+| `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make eco-top` | the same for the top, with the tiles as hardened blocks |
+| `make signoff-tile`, `make signoff-top` | one level's flow and whole sign-off run |
+| `make flat-timing`, `make check-targets`, `make reset-check`, `make scan-flush` | the own checks, on the sign-off runs' netlists and parasitics |
+| `make eco-readiness` | hold endpoints and slow nets that the ECO will meet, per level and mode |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
 | `make equivalence-tile` | proves the placed tile's netlist equal to the RTL |
 | `make early-tile`, `make early-top` | the sign-off command's early checks on the placed layouts |
 | `make check-floorplan` | floorplan and scan targets of the placed tile, and the check's self-test |
@@ -126,7 +130,7 @@ signed off.
 | `model/` | reference model and the generators of the bench vectors and the sine table |
 | `tests/cases/` | generated bench vectors; `tests/faults/` planted faults for the sign-off command |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, scan and check scripts, and their make fragments |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, hold ECO, view and check scripts, and their make fragments |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
