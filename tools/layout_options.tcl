@@ -27,3 +27,10 @@ proc routed_faults {report} {
     close $file
     return [list $markers [check_wiring]]
 }
+
+# Repair on a routed layout for the ECO: hold to the margin at the ends that miss it, transition and capacitance
+# limits, and setup, on extracted parasitics, routing and extracting again after each round.
+proc repair_routed_eco {hold_margin rules} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+        -hold_args [list -hold_missed_only]
+}
