@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 include flow/checks.mk
+include flow/aging.mk
 
 .PHONY: all test cases unit sim signoff-function function-top function-tile macro-views power-sources check-floorplan pictures help
 
@@ -114,9 +115,9 @@ sim:
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff-tile signoff-top own-checks handoff
+.PHONY: signoff signoff-tile signoff-top own-checks handoff signoff-aging-tile signoff-aging-top aging-checks
 
-signoff: own-checks
+signoff: own-checks aging-checks
 	$(MAKE) --no-print-directory handoff
 
 signoff-tile: macro-views route-tile views-tile
@@ -133,13 +134,39 @@ own-checks: signoff-top
 	done; \
 	exit $$status
 
+# AGING ECO
+# The revision for the revised aging guidance, on the signed-off databases: the tile's ECO and its run, then the top's
+# ECO with the revised tile and its run, and the own checks on the two runs' netlists and parasitics, with the ECO's
+# constraints.
+AGING_CHECKS = CHECKS=build/checks/aging TILE_SIGNOFF=build/signoff/lugenda_tile_aging \
+               TOP_SIGNOFF=build/signoff/lugenda_cst_aging TILE_ROUTED_DEF=build/lugenda_tile/aging/lugenda_tile.def \
+               TOP_ROUTED_DEF=build/lugenda_cst/aging/lugenda_cst.def \
+               CHECK_TILE_LIB=build/lugenda_tile/aging/views/lugenda_tile_slow.lib FLAT_SDC_DIR=constraints/aging \
+               RESET_RUNS=routed SCAN_RUNS="routed_tile routed_top"
+
+signoff-aging-tile: signoff-tile aging-tile views-aging-tile
+	signoff run signoff/lugenda_tile_aging.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
+	    --out build/signoff/lugenda_tile_aging
+
+signoff-aging-top: signoff-aging-tile signoff-top aging-top
+	signoff run signoff/lugenda_cst_aging.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
+	    --out build/signoff/lugenda_cst_aging
+
+aging-checks: signoff-aging-top
+	@status=0; \
+	for check in flat-timing check-targets reset-check scan-flush; do \
+	    $(MAKE) --no-print-directory $$check $(AGING_CHECKS) || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # What a chip team receives of each level, from the last sign-off runs and the layouts they judged: GDS, abstract,
 # Liberty at each corner, the sign-off run's netlist and its parasitics at each corner, and the constraints of both
-# modes. A missing file stops the target.
+# modes. The aging revision has the tile's views and both levels' GDS, netlist, parasitics and constraints. A missing
+# file stops the target.
 HANDOFF = build/handoff
 
-handoff: route-tile views-tile route-top views-top
+handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lugenda_tile $(HANDOFF)/lugenda_cst
 	for level in lugenda_tile lugenda_cst; do \
@@ -150,5 +177,17 @@ handoff: route-tile views-tile route-top views-top
 	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	    done; \
 	done
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	mkdir -p $(HANDOFF)/aging/lugenda_tile $(HANDOFF)/aging/lugenda_cst
+	cp build/lugenda_tile/aging/lugenda_tile.gds build/lugenda_tile/aging/views/lugenda_tile.lef \
+	   build/lugenda_tile/aging/views/lugenda_tile_*.lib constraints/aging/lugenda_tile*.sdc \
+	   $(HANDOFF)/aging/lugenda_tile/
+	cp build/lugenda_cst/aging/lugenda_cst.gds constraints/aging/lugenda_cst*.sdc $(HANDOFF)/aging/lugenda_cst/
+	for level in lugenda_tile lugenda_cst; do \
+	    cp build/signoff/$${level}_aging/layout/final.v $(HANDOFF)/aging/$$level/$$level.v || exit 1; \
+	    for corner in SS TT FF; do \
+	        cp build/signoff/$${level}_aging/parasitics/$$corner.spef $(HANDOFF)/aging/$$level/$${level}_$$corner.spef \
+	            || exit 1; \
+	    done; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS

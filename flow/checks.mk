@@ -5,7 +5,7 @@ endif
 # OWN CHECKS
 # What the sign-off command does not measure. Every check prints PASS and FAIL lines, and fails on a miss or on an
 # input that is missing, as it does before the routed databases exist.
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_SESSION = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit
 PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 PLATFORM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -17,6 +17,7 @@ TILE_ROUTED_DEF ?= build/lugenda_tile/eco/lugenda_tile.def
 TOP_ROUTED_DEF ?= build/lugenda_cst/eco/lugenda_cst.def
 CHECK_TILE_LEF ?= build/lugenda_cst/tile/lugenda_tile.lef
 CHECK_TILE_LIB ?= build/lugenda_tile/views/lugenda_tile_slow.lib
+FLAT_SDC_DIR ?= constraints
 
 .PHONY: flat-timing check-targets reset-check scan-flush
 
@@ -28,7 +29,7 @@ flat-timing:
 	for run in func_slow func_fast shift_slow shift_fast; do \
 	    corner=$${run#*_}; \
 	    process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
-	    MODE=$${run%_*} CORNER=$$corner REPORT=$(CHECKS)/flat/$$run.rpt THREADS=$(THREADS) \
+	    MODE=$${run%_*} CORNER=$$corner REPORT=$(CHECKS)/flat/$$run.rpt THREADS=$(THREADS) SDC_DIR=$(FLAT_SDC_DIR) \
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$process.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$process.spef \
 	    $(LAYOUT) flow/flat_timing.tcl > $(CHECKS)/flat/$$run.log 2>&1; \

@@ -71,7 +71,8 @@ if {[catch {
 # The port budgets count from the registers' mean clock arrival, here over the tiles' registers too. The top's
 # constraints name no macro, so the tiles' derate for the typical-only macro views is repeated here.
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/lugenda_cst.$mode.sdc
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$flow_dir/../constraints"}]
+read_sdc $sdc_dir/lugenda_cst.$mode.sdc
 set_propagated_clock [all_clocks]
 foreach macro {fakeram_256x128 fakeregfile_32x46} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
