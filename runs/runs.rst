@@ -168,3 +168,23 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1,315 beside the tiles
      - 012_hold_eco_make_signoff.rst
+   * - 013
+     - tile, aging ECO (10 ps hold uncertainty, 100 ps transition)
+     - sign-off, whole (PASS), 17 edits, 0 moved
+     - +32.4 core
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,854 cells
+     - 013_aging_eco.rst
+   * - 013
+     - top, aging ECO with the revised tiles
+     - sign-off, whole (PASS), 1 edit, 0 moved
+     - +52.0 core
+     - 0
+     - +8.8
+     - 0
+     - 0 beyond the stock rules
+     - 1,315 beside the tiles
+     - 013_aging_eco.rst
