@@ -107,7 +107,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
        under 16 ps and under 10 ps. The ECO run records its edits against
        4% and 2%.
      - partly: the tile passed (0 endpoints under 16 ps at sign-off,
-       +17.8 ps); at the top one scan link reads +13.8 ps, run 012
+       +17.8 ps); at the top one scan link reads +13.8 ps, run 012. The
+       ECO took 17 edits in the tile and 1 at the top, none moved, run 013
    * - DR-7
      - About 900 macro inputs each need 50 ps of hold, about five buffers
        each. With 1,500 scan-link buffers that makes 6,000 cells of
@@ -117,8 +118,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
        it, set after the tree. Hold repair may use delay cells.
      - Hold-buffer area script at each level, at the first full pass and at
        the ECO.
-     - passed at the first full pass, run 012 (5.6% tile, 3.6% top); the ECO
-       is not run
+     - passed at the first full pass, run 012, and after the ECO, run 013
+       (5.6% tile, 3.6% top)
    * - DR-8
      - The die height was derived as 440 = 2 x 207 + 2 x 12 + 2, which
        leaves a 2 um spine for about 1,860 um2 of top cells. Read the other

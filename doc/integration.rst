@@ -129,10 +129,14 @@ Hand-off views
 Two revisions are delivered, the base database and the ECO database (the
 revised aging guidance). Each has the views below, built by the Makefile
 from a clean checkout, together with the ECO scripts. ``make signoff``
-builds both levels, runs the sign-off of each and ends with ``make
-handoff``, which gathers the views of each level into ``build/handoff/``
-with a list of their checksums. The netlist and the parasitics are those of
-the sign-off runs, so they are the ones that were signed off.
+builds both levels and the aging ECO of each, runs the sign-off of each
+and ends with ``make handoff``, which gathers the views of each level into
+``build/handoff/`` and those of the ECO revision into
+``build/handoff/aging/``, with a list of their checksums. The netlist and
+the parasitics are those of the sign-off runs, so they are the ones that
+were signed off. The ECO revision carries the tile's GDS, abstract and
+timing views, and the top's GDS, with the netlists, parasitics and
+constraints of both levels.
 
 .. list-table::
    :header-rows: 1

@@ -496,6 +496,17 @@ clock trees differ), so the hold repair on the routed layouts aims at
 Clock trees, macros, pins, the power grid and all flops stay frozen in the
 ECO. One tile ECO serves all eight instances, and the top takes its own.
 
+The ECO is a script on each level's signed-off routed database
+(``flow/lugenda_tile.aging.tcl``, ``flow/top/aging.tcl``), with constraints
+in ``constraints/aging/`` that read the base ones and set the new hold
+uncertainty and transition limit. The script marks flops, clock gates, clock
+nets and their drivers, macros and tiles as not to be touched, so repair
+can only add buffers and resize combinational cells. Its sign-off
+configurations (``signoff/lugenda_tile_aging.toml``,
+``signoff/lugenda_cst_aging.toml``) keep the base limits, compare the result
+with the signed-off layout (ports, clock tree, logic, pins and outline), and
+hold the edits to 4% and the moved cells to 2% of the signed-off instances.
+
 Context write-back
 ~~~~~~~~~~~~~~~~~~
 

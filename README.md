@@ -40,15 +40,23 @@ tree; routed figures come from the sign-off command's own extraction at SS
 | power | reported, macros at the specification's figures | 39.9 mW a tile, 321.7 mW in all | 012 |
 | mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 95% | 012 |
 | coverage | 90% lines and branches | top 99.7% and 99.7%, tile 99.6% and 99.7% | 012 |
+| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS**, setup +32.4 ps, hold +10.8 ps | 013 |
+| aging ECO, top | the same | **SIGNOFF PASS**, setup +52.0 ps, hold +8.8 ps, with the revised tiles | 013 |
+| ECO edits | at most 4% added or resized, 2% moved | tile 17 of 1,417, 0 moved; top 1 of 397, 0 moved | 013 |
 
 ## Status
 
-The figures above come from `make signoff` on a clean clone of commit
+The base figures above come from `make signoff` on a clean clone of commit
 74af0e8, brought to ad0b3ed (which changes only `signoff/pending`) before the
 top's run, and the runs it names. **Both levels give SIGNOFF PASS**, and the
 project's own checks pass on the netlists and parasitics of those runs. The
-sign-off runs' lock check had nothing to compare in the clone; run in this
+base runs' lock check had nothing to compare in the clone; run in this
 checkout it passes at both levels.
+
+The aging ECO revision's figures come from its scripts at commit 82e62f2,
+run target by target on those databases (run 013). **It gives SIGNOFF PASS
+at both levels**, lock included, and the own checks pass on it. `make
+signoff` now includes the ECO, and has not yet been run whole with it.
 
 **RTL freeze** is declared at commit f89c6e0, the last change to `rtl/`.
 After it, every RTL change names its reason: a report, a review finding or
@@ -71,6 +79,11 @@ Closed:
 - The ECO readiness counts: 0 tile and 1 top hold endpoints under 16 ps,
   none under 10 ps, and 14 and 1 signal nets between 100 and 150 ps,
   against budgets of 1,417 and 397 edits.
+- The aging ECO (10 ps hold uncertainty, 100 ps transition) on both
+  signed-off databases, with its own sign-off configurations
+  (`signoff/*_aging.toml`): SIGNOFF PASS at both levels, 17 edits in the
+  tile and 1 at the top, no cell moved, and the own checks passing on the
+  revision.
 
 Open (`signoff/pending`):
 
@@ -79,7 +92,7 @@ Open (`signoff/pending`):
   trees slower than the router's does.
 - Two locked limits state twice the requirements' planned sizes (tile 58,000
   against 29,000 cells, top 24,000 against 12,000).
-- The ECO revision (10 ps hold uncertainty, 100 ps transition) is not started.
+- `make signoff` with the ECO included has not been run whole.
 
 ## Using it
 
