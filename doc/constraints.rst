@@ -70,9 +70,9 @@ Variation and design rules
   every output is loaded with 10 fF.
 
 Port budgets count from the mean clock arrival at the level's own registers.
-The files take the reference from the sign-off helper ``at_mean_arrival``,
-which gives the plain clock before the tree and a register at the mean
-arrival after it. Every ``-min`` delay is 0.
+The files take the reference from the sign-off command's SDC procedure
+``at_mean_arrival``, which gives the plain clock before the tree and a
+register at the mean arrival after it. Every ``-min`` delay is 0.
 
 Top ports
 ---------
