@@ -112,11 +112,11 @@ its valid signals while ``s_axi_aresetn`` is low, as the protocol requires.
      - cleared
      - kept
    * - ``rst_n`` (core)
-     - engine contexts, slot rotation, slot, tile and output sums, output
-       pipeline, ``GAIN`` (to 0x4000), active page (to page 0), swap arm and
-       swap pending
-     - parameter pages, memory-code and restart flags, LFSR start states,
-       code memories, everything on the control clock
+     - engine contexts, slot rotation (the engines stop until the next swap),
+       slot, tile and output sums, output pipeline, ``GAIN`` (to 0x4000),
+       active page (to page 0), swap arm and swap pending
+     - parameter pages, start records, signal types and restart flags,
+       reload states, code memories, everything on the control clock
    * - ``s_axi_aresetn`` (control)
      - AXI4-Lite slave, control bus, the tiles' bus slaves and code staging
        registers
@@ -125,7 +125,7 @@ its valid signals while ``s_axi_aresetn`` is low, as the protocol requires.
 While the core domain is in reset:
 
 - ``sample_valid`` is low, and ``epoch_strobe`` is ignored.
-- Parameter writes, start-state writes and code-memory writes are performed.
+- Parameter and start-record writes and code-memory writes are performed.
   A code word commits at once, because no engine reads the code memory.
   A commit already waiting when ``rst_n`` is asserted completes under the same
   rule.
@@ -143,10 +143,25 @@ is accepted. An access accepted within 16 core cycles before or after
 word committed at once or by its slot's turn, a ``GAIN`` or ``SWAP`` access
 performed or answered SLVERR).
 
-After ``rst_n`` rises, the rotation starts 7 cycles later (8 if the
-synchronizer takes the later edge), and the first ``sample_valid`` follows
-24 cycles after that. Samples are numbered from 0 at the first
-``sample_valid`` after a core reset.
+Starting the engines
+--------------------
+
+After a core reset the engines are *idle*. They take no turns, give no
+samples (``sample_valid`` stays low), hold their contexts at the reset
+values and read no code memory, and a code word commits at once, as in
+reset. The bus is used as usual: software writes the shadow page (page 1)
+and the start records, then arms a swap once ``rst_n`` has risen.
+
+The first swap after the core reset starts the engines. For its strobe high
+in cycle *E*, the first rotation's boundary is cycle *E* + 8, that rotation
+runs on the new page with its restarts, and its sample has ``sample_valid``
+high in cycle *E* + 32. Samples are numbered from 0 at that sample. A strobe
+with no swap armed leaves the engines idle.
+
+The start is timed from the strobe alone, not from the release of
+``rst_n``, so two subsystems that share ``rst_n`` and ``epoch_strobe`` and are
+started by the same strobe give their samples in the same cycles, whichever
+clock edge each synchronizer took the reset on.
 
 Sample stream
 -------------
@@ -159,6 +174,11 @@ gives one sample, and ``sample_valid`` is high 24 cycles after the boundary
 of the rotation that made it, so exactly every eighth cycle (140.77 MS/s).
 Slot *s* of engine *e* in tile *t* is channel ``8 ENGINES t + 8 e + s``, so the
 block has 64 ``ENGINES`` channels (192).
+
+Epoch strobes must come a whole number of rotations (a multiple of 8
+cycles) after the strobe that started the engines. Every swap then takes
+effect at the same point of the rotation, and two subsystems started by the
+same strobe take every later swap at the same sample.
 
 ``sample_data`` changes only in cycles in which ``sample_valid`` is high and
 holds its value otherwise. It is zero after a core reset until the first
@@ -173,21 +193,27 @@ Software writes the shadow page and arms a swap through ``SWAP``. The next
 ``epoch_strobe`` then makes the shadow page active in every tile at the same
 rotation boundary:
 
-- For a strobe high in cycle *E* with a swap armed, the new page applies to
-  every sample whose ``sample_valid`` is high in a cycle at or after
-  *E* + 32, and the old page to every earlier sample.
+- For a strobe high in cycle *E* with a swap armed, on the rotation grid,
+  the new page applies to every sample whose ``sample_valid`` is high in a
+  cycle at or after *E* + 32, and the old page to every earlier sample. A
+  strobe off the grid swaps at the first rotation boundary at or after
+  *E* + 8, so the new page applies from a sample between *E* + 32 and
+  *E* + 39.
 - The arm is cleared by that strobe. ``SWAP.pending`` stays set from the arming
-  write until the swap has taken effect in every tile, at most 24 cycles after
-  the strobe, and then the active-page bit changes.
-- While ``SWAP.pending`` is set, a write to a parameter register (words 0 to 5
-  of a slot) is answered with SLVERR and not performed.
+  write until the swap and its restarts have taken effect in every tile, at
+  most 40 cycles after the strobe, and then the active-page bit changes.
+- While ``SWAP.pending`` is set, a write to a slot register (a parameter row
+  or a start record) is answered with SLVERR and not performed.
 - A strobe with no swap armed has no effect. A second strobe while a swap is
   pending has no effect.
 - A strobe that comes while the arming write is in progress may or may not
   take it. A write whose response has been given is always taken.
 
-A slot whose ``CONTROL.restart`` bit is set in the new page is restarted in
-its first turn after the swap (see the turn below).
+A slot whose ``CONTROL.restart`` bit is set in the new page is restarted by
+its first two turns after the swap, from its start record (see the turn
+below). The start record is not paged. It is written between swaps and is
+read only by a restart, so a change of satellite, code phase or carrier
+phase takes effect exactly at the swap that restarts the slot.
 
 Turn of a slot
 --------------
@@ -196,7 +222,7 @@ Context
 ~~~~~~~
 
 Each slot has a context of 198 bits, held in flops and cleared by the core
-reset.
+reset, and four 14-bit reload states.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +254,11 @@ reset.
    * - ``chip_a``, ``chip_b``
      - 2
      - current chips of the two codes
+   * - ``reload0`` to ``reload3``
+     - 4 x 14
+     - states that a reload copies into ``lfsr0`` to ``lfsr3``, the PRN's
+       chip-0 states. Loaded only by a restart, kept through both resets
+       and undefined until the slot's first restart after power-up.
 
 Signal types
 ~~~~~~~~~~~~
@@ -321,8 +352,8 @@ Types 0, 5, 6 and the reserved types have *n* = 14 and no taps, so a step
 shifts in zeros. A step of an LFSR register *r* of length *n* forms *f* as
 the XOR of its stages at the taps, then sets ``r = {r[n-2:0], f}`` and
 clears bits [13:n].
-Its output is stage *n*, ``r[n-1]``. A reload copies the start state with
-bits [13:n] cleared. The PRN is chosen by the start states alone.
+Its output is stage *n*, ``r[n-1]``. A reload copies the reload state with
+bits [13:n] cleared. The PRN is chosen by the reload states alone.
 
 Secondary codes, first chip first:
 
@@ -348,22 +379,34 @@ A turn reads the slot's context and its row of the active page, writes the
 context back and gives one complex value *y*. Names with a prime are the
 values written back.
 
-1. Restart. If this is the slot's first turn after a swap and the new page
-   has ``restart`` set for it, the context is loaded instead: both phases,
-   ``chip`` and ``symbol`` are cleared, ``lfsr0`` to ``lfsr3`` are reloaded
-   from the start states, ``nav`` takes ``NAV_WORD``, ``chip_a`` and
-   ``chip_b`` take chip 0 of the E1-B and E1-C codes (memory types) or
-   else the outputs of the reloaded registers, ``out(lfsr0) ^ out(lfsr1)``
-   and ``out(lfsr2) ^ out(lfsr3)``. The turn gives *y* = 0. This happens whatever the
-   type, type 0 included.
+1. Restart. If the new page has ``restart`` set for the slot, its first two
+   turns after the swap load the context from the slot's start record
+   instead, and each gives *y* = 0. This happens whatever the type, type 0
+   included. The type (and with it *n*) is the new page's.
+
+   - First turn: ``chip`` takes ``START_CHIP``, ``lfsr0`` to ``lfsr3`` take
+     the ``START_LFSR`` states with bits [13:n] cleared, and ``reload0`` to
+     ``reload3`` take the ``RELOAD`` states. ``symbol``, ``nav``, ``chip_a``
+     and ``chip_b`` are held, and both phases become undefined.
+   - Second turn: ``code_phase`` takes ``START_PHASE`` * 4, ``carrier_phase``
+     takes ``START_CARRIER``, ``symbol`` takes ``START_SYMBOL`` and ``nav``
+     takes ``START_NAV``. ``chip_a`` and ``chip_b`` take chip ``chip`` of the
+     E1-B and E1-C codes (memory types, ``chip`` at most 4,091) or else the
+     outputs of the registers, ``out(lfsr0) ^ out(lfsr1)`` and
+     ``out(lfsr2) ^ out(lfsr3)``. ``chip`` and the LFSR registers are held.
+
+   The slot's third turn is its first ordinary turn, and adds its rates to
+   the start phases. For an LFSR code started at chip *k*, the ``START_LFSR``
+   states are the registers' states at chip *k* and the ``RELOAD`` states
+   those at chip 0.
 2. Off. For type 0 and the reserved types the context is held and *y* = 0.
 3. Phases. ``code_phase' + carry * 2^48 = code_phase + 4 * CODE_RATE`` and
    ``carrier_phase' = carrier_phase + CARRIER_RATE mod 2^32``.
 4. Code step, only when ``carry`` is 1. A *wrap* is a step with
    ``chip >= L - 1``.
 
-   - Wrap: ``chip' = 0``, every LFSR register is reloaded, and ``symbol`` is
-     updated (below).
+   - Wrap: ``chip' = 0``, every LFSR register is reloaded from its reload
+     state, and ``symbol`` is updated (below).
    - Other steps: ``chip' = chip + 1`` and every LFSR register steps.
      For type 2 only, when ``chip = 8189``, ``lfsr0`` and ``lfsr2`` are
      reloaded instead of stepped (the XA short cycle).
@@ -485,8 +528,8 @@ bus.
   that is active in that turn has a non-memory type (``CONTROL.type`` not 5
   or 6) for the slot. Then the write is answered OKAY. Otherwise nothing is
   written and the write is answered SLVERR.
-- While the core domain is in reset the commit is made at once and answered
-  OKAY.
+- While the core domain is in reset or the engines are idle, the commit is
+  made at once and answered OKAY.
 
 Software therefore loads a code while the slot is off or on an LFSR code in
 the active page, and then swaps it in.
@@ -506,15 +549,17 @@ Byte addresses, 20 bits. Every register is 32 bits wide.
      - top registers
    * - 0x80000 + 0x10000 *t* + 0x4000 *e*
      - tile *t* (0 to 7), engine *e* (0 to ``ENGINES`` - 1): slot
-       registers at offset 0x0000 + 0x20 *s* + 4 *w*, slot *s* (0 to 7),
-       word *w* (0 to 7)
+       registers at offset 0x100 *r* + 0x20 *s* + 4 *w*, row *r* (0 the
+       parameter row, 1 and 2 the start record), slot *s* (0 to 7), word
+       *w* (0 to 5, and 0 to 4 in row 2)
    * - same base + 0x2000
      - code memory: offset 0x2000 + 0x1000 *c* + 0x200 *s* + 0x10 *word* +
        4 *part*, code *c* (0 E1-B, 1 E1-C), slot *s*, word 0 to 31, part 0
        to 3
 
-Any other address, including an engine at or beyond ``ENGINES`` and slot
-register offsets with bits [12:8] set, is answered SLVERR with no effect.
+Any other address, including an engine at or beyond ``ENGINES``, slot
+register offsets with bits [12:10] set or row 3, and words 6 and 7 of every
+row and word 5 of row 2, is answered SLVERR with no effect.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -563,55 +608,93 @@ was accepted.
 Slot registers
 ~~~~~~~~~~~~~~
 
-Words 0 to 5 write the slot's row of the shadow page and read as zero.
-Words 6 and 7 are not paged, so a write applies to both pages.
+Every slot register is write-only and reads as zero. Row 0 writes the slot's
+row of the shadow page.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 10 64
+   :widths: 8 18 74
 
    * - word
      - name
-     - access
      - fields
    * - 0
      - ``CODE_RATE_LO``
-     - WO
      - [31:0] code rate bits [31:0]
    * - 1
      - ``CODE_RATE_HI``
-     - WO
      - [13:0] code rate bits [45:32]. The rate is chips per turn in units of
        2\ :sup:`-46`, so it stays below one chip per turn.
    * - 2
      - ``CARRIER_RATE``
-     - WO
      - [31:0] carrier phase step, 2\ :sup:`-32` cycle a unit
    * - 3
      - ``POWER``
-     - WO
      - [13:0] amplitude scale, unsigned
    * - 4
      - ``NAV_WORD``
-     - WO
      - [31:0] next navigation word, sent from bit 31 down
    * - 5
      - ``CONTROL``
-     - WO
      - [3:0] type, [4] restart
-   * - 6
-     - ``START01``
-     - RW
-     - [13:0] start state of ``lfsr0``, [29:16] start state of ``lfsr1``
-   * - 7
-     - ``START23``
-     - RW
-     - [13:0] start state of ``lfsr2``, [29:16] start state of ``lfsr3``
 
-The start states are reloaded at every wrap. A start-state write to a slot
-that is running an LFSR code may be taken at the next reload or at the one
-after it, so the order against a wrap is free. The start states are kept
-through both resets and are undefined after power-up, like the pages.
+Rows 1 and 2 hold the slot's start record, which a restart loads in its
+first and second turn. The record is kept through both resets and is
+undefined after power-up, like the pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 18 66
+
+   * - row
+     - word
+     - name
+     - fields
+   * - 1
+     - 0
+     - ``START_LFSR01``
+     - [13:0] ``lfsr0``, [29:16] ``lfsr1`` at the start chip
+   * - 1
+     - 1
+     - ``START_CHIP``
+     - [13:0] start value of ``chip``
+   * - 1
+     - 2
+     - ``START_LFSR23``
+     - [13:0] ``lfsr2``, [29:16] ``lfsr3`` at the start chip
+   * - 1
+     - 3
+     - ``RELOAD2``
+     - [13:0] ``reload2``
+   * - 1
+     - 4
+     - ``RELOAD01``
+     - [13:0] ``reload0``, [29:16] ``reload1``
+   * - 1
+     - 5
+     - ``RELOAD3``
+     - [13:0] ``reload3``
+   * - 2
+     - 0
+     - ``START_PHASE_LO``
+     - [31:0] ``START_PHASE`` bits [31:0]
+   * - 2
+     - 1
+     - ``START_PHASE_HI``
+     - [13:0] ``START_PHASE`` bits [45:32]. The code phase counts in
+       2\ :sup:`-46` chip, like the code rate.
+   * - 2
+     - 2
+     - ``START_CARRIER``
+     - [31:0] start carrier phase, 2\ :sup:`-32` cycle a unit
+   * - 2
+     - 3
+     - ``START_SYMBOL``
+     - [13:0] start value of ``symbol``
+   * - 2
+     - 4
+     - ``START_NAV``
+     - [31:0] start value of ``nav``
 
 Responses
 ---------
@@ -626,7 +709,7 @@ Responses
      - SLVERR, no effect, read data zero
    * - ``GAIN`` or ``SWAP`` while the core domain is in reset
      - SLVERR, no effect, read data zero
-   * - words 0 to 5 of a slot while ``SWAP.pending`` is set
+   * - a slot register write while ``SWAP.pending`` is set
      - SLVERR, not written
    * - code part 3 whose slot has a memory type in the active page
      - SLVERR, not written
@@ -685,8 +768,9 @@ are all on the south edge.
    * - ``cbus_resp_valid``
      - out
      - 1
-     - response, one control cycle high, with ``cbus_resp_error`` and
-       ``cbus_rdata[31:0]``, which are zero when ``cbus_resp_valid`` is low
+     - response, one control cycle high, with ``cbus_resp_error``, which is
+       zero when ``cbus_resp_valid`` is low. Every tile register is
+       write-only, so the top answers reads of a tile with data zero.
    * - ``epoch_swap``
      - in
      - 1
@@ -700,7 +784,8 @@ are all on the south edge.
      - 1, 4, 4
      - four scan chains
 
-A tile pages over at the first rotation boundary at least two cycles after
-``epoch_swap`` is high. The top answers the top registers itself, refuses
-parameter writes while a swap is pending, and sends every other access to
-the addressed tile.
+A running tile pages over at the first rotation boundary at least two cycles
+after ``epoch_swap`` is high. An idle tile starts with its first rotation
+boundary two cycles after ``epoch_swap``. The top answers the top registers
+itself, refuses slot register writes while a swap is pending, and sends
+every other access to the addressed tile.
