@@ -8,7 +8,7 @@
     "rtl/lugenda_sincos.sv",
     "rtl/lugenda_context_store.sv",
     "rtl/lugenda_page_flags.sv",
-    "rtl/lugenda_start_states.sv",
+    "rtl/lugenda_reload_states.sv",
     "rtl/lugenda_code_commit.sv",
     "rtl/lugenda_code_generator.sv",
     "rtl/lugenda_modulator.sv",
