@@ -40,8 +40,7 @@ module lugenda_axi_slave
   output logic [13:0]  request_addr,
   output logic [31:0]  request_wdata,
   input  logic         response_valid,
-  input  logic         response_error,
-  input  logic [31:0]  response_rdata
+  input  logic         response_error
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C43_0100;
@@ -113,7 +112,7 @@ module lugenda_axi_slave
   logic         core_register;
   logic         core_in_reset;
   logic         top_error;
-  logic         parameter_write;
+  logic         slot_write;
   logic         refused;
   logic [31:0]  top_rdata;
 
@@ -122,8 +121,8 @@ module lugenda_axi_slave
   assign top_mapped = address[18:5] == '0 && address[4:2] <= 3'd4;
   assign core_register = address[4:2] == 3'd3 || address[4:2] == 3'd4;
   assign top_error = !top_mapped || (core_register && core_in_reset);
-  assign parameter_write = request_write && !address[13] && address[4:2] <= 3'd5;
-  assign refused = !top_access && parameter_write && swap_pending;
+  assign slot_write = request_write && !address[13];
+  assign refused = !top_access && slot_write && swap_pending;
 
   always_comb begin
     case (address[4:2])
@@ -228,8 +227,9 @@ module lugenda_axi_slave
       slverr_q <= top_error || refused;
       rdata_q <= (request_write || top_error) ? '0 : top_rdata;
     end else begin
+      // Every tile register is write-only, so a tile read returns zero
       slverr_q <= response_error;
-      rdata_q <= request_write ? '0 : response_rdata;
+      rdata_q <= '0;
     end
   end
 

@@ -13,7 +13,6 @@ module lugenda_cbus_master (
   // RESPONSE TO THE SLAVE
   output logic              response_valid,
   output logic              response_error,
-  output logic [31:0]       response_rdata,
 
   // TILE SIDE, TILE k AND k+4 IN COLUMN k
   output logic [7:0]        tile_valid,
@@ -21,8 +20,7 @@ module lugenda_cbus_master (
   output logic [3:0][13:0]  column_addr,
   output logic [3:0][31:0]  column_wdata,
   input  logic [7:0]        tile_response_valid,
-  input  logic [7:0]        tile_response_error,
-  input  logic [7:0][31:0]  tile_response_rdata
+  input  logic [7:0]        tile_response_error
 );
 
   // REQUEST PIPELINE, ONE STAGE PER COLUMN
@@ -60,25 +58,21 @@ module lugenda_cbus_master (
   end
 
   // RESPONSE OR CHAIN, EAST TO WEST
-  // Tiles drive zero error and data when not answering, so the chain is a
-  // plain OR. Only the valid bit is cleared by reset.
+  // Tiles drive a zero error when not answering, so the chain is a plain OR.
+  // Only the valid bit is cleared by reset.
   logic [3:0]        chain_valid;
   logic [3:0]        chain_error;
-  logic [3:0][31:0]  chain_rdata;
 
   always_ff @(posedge clk_ctrl) begin
     chain_valid[3] <= (tile_response_valid[3] || tile_response_valid[7]) && column_reset_n[3];
     chain_error[3] <= tile_response_error[3] || tile_response_error[7];
-    chain_rdata[3] <= tile_response_rdata[3] | tile_response_rdata[7];
     for (int k = 0; k < 3; k++) begin
       chain_valid[k] <= (chain_valid[k+1] || tile_response_valid[k] || tile_response_valid[k+4]) && column_reset_n[k];
       chain_error[k] <= chain_error[k+1] || tile_response_error[k] || tile_response_error[k+4];
-      chain_rdata[k] <= chain_rdata[k+1] | tile_response_rdata[k] | tile_response_rdata[k+4];
     end
   end
 
   assign response_valid = chain_valid[0];
   assign response_error = chain_error[0];
-  assign response_rdata = chain_rdata[0];
 
 endmodule

@@ -2,7 +2,7 @@
 module lugenda_code_commit (
   input  logic         clk,
   input  logic         ctrl_clk,
-  input  logic         rst_core_n,
+  input  logic         engine_running,   // low in core reset and while idle
   input  logic         rst_ctrl_n,
   input  logic         scan_en,
 
@@ -60,8 +60,8 @@ module lugenda_code_commit (
   // COMMIT
   // The request and the part-3 address and data are held by the bus until
   // the response, so the commit reads them straight from the bus.
-  assign fire = commit_request && !commit_done && (!rst_core_n || (slot == target_slot));
-  assign refuse = rst_core_n && memory_code;
+  assign fire = commit_request && !commit_done && (!engine_running || (slot == target_slot));
+  assign refuse = engine_running && memory_code;
 
   assign commit_write = fire && !refuse;
   assign commit_code = bus_address[10];

@@ -1,7 +1,8 @@
 // Code step of one turn: LFSR or code pointer, wrap and reload, symbol and message update.
 module lugenda_code_generator (
   input  logic [3:0]       signal_type,
-  input  logic             restart,
+  input  logic             restart_first,    // first restart turn: chip and LFSRs
+  input  logic             restart_second,   // second restart turn: phases, symbol, message
   input  logic             carry,
 
   input  logic [47:0]      code_phase,       // already advanced
@@ -14,9 +15,13 @@ module lugenda_code_generator (
   input  logic             chip_b,
 
   input  logic [31:0]      nav_word,
-  input  logic [3:0][13:0] start_state,
-  input  logic             memory_chip_b,    // chip np of the E1-B code
-  input  logic             memory_chip_c,    // chip np of the E1-C code
+  input  logic [13:0]      start_chip,
+  input  logic [3:0][13:0] start_lfsr,
+  input  logic [13:0]      start_symbol,
+  input  logic [31:0]      start_nav,
+  input  logic [3:0][13:0] reload_state,
+  input  logic             memory_chip_b,    // chip of the E1-B code at the new index
+  input  logic             memory_chip_c,    // chip of the E1-C code at the new index
 
   output logic [47:0]      next_code_phase,
   output logic [31:0]      next_carrier_phase,
@@ -93,8 +98,11 @@ module lugenda_code_generator (
   assign wrap = (chip >= code_last);
   assign short_cycle = (signal_type == 4'd2) && (chip == L5_XA_SHORT);
 
+  logic [3:0][13:0] started;
+
   for (genvar index = 0; index < 4; index++) begin : g_lfsr
-    assign reload[index] = start_state[index] & length_mask;
+    assign reload[index] = reload_state[index] & length_mask;
+    assign started[index] = start_lfsr[index] & length_mask;
     assign stepped[index] = {lfsr[index][12:0], ^(lfsr[index] & taps[index])} & length_mask;
   end
 
@@ -140,13 +148,12 @@ module lugenda_code_generator (
     next_chip = chip;
     next_symbol = symbol;
     next_nav = nav;
-    if (restart) begin
-      next_code_phase = '0;
-      next_carrier_phase = '0;
-      next_lfsr = reload;
-      next_chip = '0;
-      next_symbol = '0;
-      next_nav = nav_word;
+    if (restart_first) begin
+      next_lfsr = started;
+      next_chip = start_chip;
+    end else if (restart_second) begin
+      next_symbol = start_symbol;
+      next_nav = start_nav;
     end else if (carry && wrap) begin
       next_lfsr = reload;
       next_chip = '0;
@@ -170,7 +177,7 @@ module lugenda_code_generator (
   assign lfsr_chip_b = (|(next_lfsr[2] & output_mask)) ^ (|(next_lfsr[3] & output_mask));
 
   always_comb begin
-    if (!(restart || carry)) begin
+    if (!(restart_second || carry)) begin
       next_chip_a = chip_a;
       next_chip_b = chip_b;
     end else if (memory) begin

@@ -110,7 +110,6 @@ module lugenda_cst
   logic [31:0]  request_wdata;
   logic         response_valid;
   logic         response_error;
-  logic [31:0]  response_rdata;
 
   lugenda_axi_slave u_axi_slave (
     .clk            (clk),
@@ -145,8 +144,7 @@ module lugenda_cst
     .request_addr   (request_addr),
     .request_wdata  (request_wdata),
     .response_valid (response_valid),
-    .response_error (response_error),
-    .response_rdata (response_rdata)
+    .response_error (response_error)
   );
 
   // CONTROL BUS
@@ -156,7 +154,6 @@ module lugenda_cst
   logic [3:0][31:0]  cbus_wdata;
   logic [7:0]        cbus_resp_valid;
   logic [7:0]        cbus_resp_error;
-  logic [7:0][31:0]  cbus_rdata;
 
   lugenda_cbus_master u_cbus_master (
     .clk_ctrl            (clk_ctrl),
@@ -168,14 +165,12 @@ module lugenda_cst
     .request_wdata       (request_wdata),
     .response_valid      (response_valid),
     .response_error      (response_error),
-    .response_rdata      (response_rdata),
     .tile_valid          (cbus_valid),
     .column_write        (cbus_write),
     .column_addr         (cbus_addr),
     .column_wdata        (cbus_wdata),
     .tile_response_valid (cbus_resp_valid),
-    .tile_response_error (cbus_resp_error),
-    .tile_response_rdata (cbus_rdata)
+    .tile_response_error (cbus_resp_error)
   );
 
   // EPOCH AND PAGE SWAP
@@ -212,7 +207,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[0]),
     .cbus_resp_valid (cbus_resp_valid[0]),
     .cbus_resp_error (cbus_resp_error[0]),
-    .cbus_rdata      (cbus_rdata[0]),
     .epoch_swap      (epoch_swap[0]),
     .tsum_valid      (tsum_valid),
     .tsum_i          (tsum_i[0]),
@@ -233,7 +227,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[1]),
     .cbus_resp_valid (cbus_resp_valid[1]),
     .cbus_resp_error (cbus_resp_error[1]),
-    .cbus_rdata      (cbus_rdata[1]),
     .epoch_swap      (epoch_swap[1]),
     .tsum_valid      (tsum_valid_unused[1]),
     .tsum_i          (tsum_i[1]),
@@ -254,7 +247,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[2]),
     .cbus_resp_valid (cbus_resp_valid[2]),
     .cbus_resp_error (cbus_resp_error[2]),
-    .cbus_rdata      (cbus_rdata[2]),
     .epoch_swap      (epoch_swap[2]),
     .tsum_valid      (tsum_valid_unused[2]),
     .tsum_i          (tsum_i[2]),
@@ -275,7 +267,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[3]),
     .cbus_resp_valid (cbus_resp_valid[3]),
     .cbus_resp_error (cbus_resp_error[3]),
-    .cbus_rdata      (cbus_rdata[3]),
     .epoch_swap      (epoch_swap[3]),
     .tsum_valid      (tsum_valid_unused[3]),
     .tsum_i          (tsum_i[3]),
@@ -296,7 +287,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[0]),
     .cbus_resp_valid (cbus_resp_valid[4]),
     .cbus_resp_error (cbus_resp_error[4]),
-    .cbus_rdata      (cbus_rdata[4]),
     .epoch_swap      (epoch_swap[0]),
     .tsum_valid      (tsum_valid_unused[4]),
     .tsum_i          (tsum_i[4]),
@@ -317,7 +307,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[1]),
     .cbus_resp_valid (cbus_resp_valid[5]),
     .cbus_resp_error (cbus_resp_error[5]),
-    .cbus_rdata      (cbus_rdata[5]),
     .epoch_swap      (epoch_swap[1]),
     .tsum_valid      (tsum_valid_unused[5]),
     .tsum_i          (tsum_i[5]),
@@ -338,7 +327,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[2]),
     .cbus_resp_valid (cbus_resp_valid[6]),
     .cbus_resp_error (cbus_resp_error[6]),
-    .cbus_rdata      (cbus_rdata[6]),
     .epoch_swap      (epoch_swap[2]),
     .tsum_valid      (tsum_valid_unused[6]),
     .tsum_i          (tsum_i[6]),
@@ -359,7 +347,6 @@ module lugenda_cst
     .cbus_wdata      (cbus_wdata[3]),
     .cbus_resp_valid (cbus_resp_valid[7]),
     .cbus_resp_error (cbus_resp_error[7]),
-    .cbus_rdata      (cbus_rdata[7]),
     .epoch_swap      (epoch_swap[3]),
     .tsum_valid      (tsum_valid_unused[7]),
     .tsum_i          (tsum_i[7]),

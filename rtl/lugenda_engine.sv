@@ -12,7 +12,6 @@ module lugenda_engine (
   input  logic        commit_request,    // code part 3, held until done
   input  logic [10:0] bus_address,
   input  logic [31:0] bus_write_data,
-  output logic [31:0] start_read_data,
   output logic        commit_done,
   output logic        commit_error,
 
@@ -26,62 +25,85 @@ module lugenda_engine (
   localparam logic [13:0] MEMORY_CHIP_LAST = 14'd4091;
 
   // BUS FIELDS
+  logic [1:0] register_row;     // 0 parameter row, 1 and 2 start record
   logic [2:0] register_slot;
   logic [2:0] register_word;
 
+  assign register_row = bus_address[7:6];
   assign register_slot = bus_address[5:3];
   assign register_word = bus_address[2:0];
 
   // S0 ROTATION AND PAGE
+  // An idle engine waits at the end of a rotation, so the swap that starts it
+  // begins the first rotation two cycles after epoch_swap, like any swap.
   logic [2:0] slot;
   logic       page;
+  logic       running;          // from the first swap after a core reset
+  logic       started;          // turns count from the first rotation
   logic       swap_pending;
-  logic       swap_rotation;    // first rotation on a new page
+  logic       swap_first;       // first rotation on a new page
+  logic       swap_second;      // second rotation on a new page
   logic       rotation_end;
 
-  assign rotation_end = (slot == 3'd7);
+  assign rotation_end = running && (slot == 3'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      slot <= '0;
+      slot <= 3'd7;
       page <= 1'b0;
+      running <= 1'b0;
+      started <= 1'b0;
       swap_pending <= 1'b0;
-      swap_rotation <= 1'b0;
+      swap_first <= 1'b0;
+      swap_second <= 1'b0;
     end else begin
-      slot <= slot + 3'd1;
+      running <= running || epoch_swap;
+      started <= running;
+      if (running) begin
+        slot <= slot + 3'd1;
+      end
       swap_pending <= epoch_swap || (swap_pending && !rotation_end);
       if (rotation_end) begin
         page <= page ^ swap_pending;
-        swap_rotation <= swap_pending;
+        swap_first <= swap_pending;
+        swap_second <= swap_first;
       end
     end
   end
 
   // S0 FLAGS
-  logic memory_s0;
-  logic restart_flag_s0;
-  logic restart_s0;
+  logic [2:0] type_s0;
+  logic       memory_s0;
+  logic       restart_flag_s0;
+  logic       restart_first_s0;
+  logic       restart_second_s0;
 
   lugenda_page_flags u_page_flags (
     .ctrl_clk      (ctrl_clk),
-    .write_enable  (register_write && (register_word == 3'd5)),
+    .write_enable  (register_write && (register_row == 2'd0) && (register_word == 3'd5)),
     .write_page    (!page),
     .write_slot    (register_slot),
     .write_type    (bus_write_data[3:0]),
     .write_restart (bus_write_data[4]),
     .read_page     (page),
     .read_slot     (slot),
+    .signal_type   (type_s0),
     .memory_code   (memory_s0),
     .restart       (restart_flag_s0)
   );
 
-  assign restart_s0 = swap_rotation && restart_flag_s0;
+  assign restart_first_s0 = swap_first && restart_flag_s0;
+  assign restart_second_s0 = swap_second && restart_flag_s0;
 
   // S0 CODE POINTER
+  // The second restart turn reads the chip that the slot starts on, every
+  // other turn the chip after the current one.
   logic [13:0] chip_s0;
   logic [11:0] next_pointer;
+  logic [11:0] read_pointer;
 
-  assign next_pointer = (restart_s0 || (chip_s0 >= MEMORY_CHIP_LAST)) ? 12'd0 : chip_s0[11:0] + 12'd1;
+  assign next_pointer = (chip_s0 >= MEMORY_CHIP_LAST) ? 12'd0 : chip_s0[11:0] + 12'd1;
+  assign read_pointer = restart_second_s0 ? chip_s0[11:0] : next_pointer;
 
   // CODE MEMORIES
   logic         commit_write;
@@ -98,7 +120,7 @@ module lugenda_engine (
   lugenda_code_commit u_code_commit (
     .clk            (clk),
     .ctrl_clk       (ctrl_clk),
-    .rst_core_n     (rst_core_n),
+    .engine_running (started),
     .rst_ctrl_n     (rst_ctrl_n),
     .scan_en        (scan_en),
     .stage_write    (stage_write),
@@ -115,10 +137,10 @@ module lugenda_engine (
     .commit_error   (commit_error)
   );
 
-  // A commit fires in a turn that reads no code, or in reset, where its
-  // write takes the port and the read is not used
-  assign read_code = memory_s0;
-  assign read_address = {slot, next_pointer[11:7]};
+  // A commit fires in a turn that reads no code, or while the engine is idle,
+  // where its write takes the port
+  assign read_code = started && memory_s0;
+  assign read_address = {slot, read_pointer[11:7]};
   assign write_e1b = commit_write && !commit_code;
   assign write_e1c = commit_write && commit_code;
 
@@ -140,32 +162,36 @@ module lugenda_engine (
     .read_data    (word_e1c)
   );
 
-  // PARAMETER PAGES
-  // Row page * 8 + slot. Macro 0 holds the code rate, macro 1 the carrier
-  // rate and power, macro 2 the navigation word and type.
+  // PARAMETER PAGES AND START RECORDS
+  // Rows 0 to 15 are the pages (page * 8 + slot), rows 16 to 23 the first
+  // and rows 24 to 31 the second row of each start record. Bus word w goes to
+  // macro w / 2, even words to bits [31:0] and odd words to bits [45:32].
   logic [4:0]  param_read_address;
   logic [4:0]  param_write_address;
   logic [45:0] param_write_data;
   logic [45:0] param_write_mask;
+  logic        control_write;
   logic [45:0] param_row_0;
   logic [45:0] param_row_1;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [45:0] param_row_2;    // [45:36] unused
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign param_read_address = {1'b0, page, slot};
-  assign param_write_address = {1'b0, !page, register_slot};
-  assign param_write_data = {bus_write_data[13:0], bus_write_data};
+  logic [45:0] param_row_2;
 
   always_comb begin
-    if (!register_word[0]) begin
-      param_write_mask = {14'd0, 32'hFFFF_FFFF};
-    end else if (register_word[2]) begin
-      param_write_mask = {10'd0, 4'hF, 32'd0};
+    if (restart_first_s0) begin
+      param_read_address = {2'b10, slot};
+    end else if (restart_second_s0) begin
+      param_read_address = {2'b11, slot};
     end else begin
-      param_write_mask = {14'h3FFF, 32'd0};
+      param_read_address = {1'b0, page, slot};
     end
   end
+
+  assign param_write_address = (register_row == 2'd0) ? {1'b0, !page, register_slot}
+                                                       : {1'b1, register_row[1], register_slot};
+  assign param_write_data = {bus_write_data[13:0], bus_write_data};
+  assign param_write_mask = register_word[0] ? {14'h3FFF, 32'd0} : {14'd0, 32'hFFFF_FFFF};
+
+  // The type and restart bit live in the page flags alone
+  assign control_write = (register_row == 2'd0) && (register_word == 3'd5);
 
   lugenda_param_ram u_param0 (
     .read_clk      (clk),
@@ -197,53 +223,42 @@ module lugenda_engine (
     .read_address  (param_read_address),
     .read_data     (param_row_2),
     .write_clk     (ctrl_clk),
-    .write_enable  (register_write && (register_word[2:1] == 2'd2)),
+    .write_enable  (register_write && (register_word[2:1] == 2'd2) && !control_write),
     .write_address (param_write_address),
     .write_data    (param_write_data),
     .write_mask    (param_write_mask)
   );
 
-  // LFSR START STATES
-  logic [2:0]       slot_s3;
-  logic [3:0][13:0] start_s3;
-
-  lugenda_start_states u_start_states (
-    .ctrl_clk     (ctrl_clk),
-    .scan_en      (scan_en),
-    .write_enable (register_write && (register_word[2:1] == 2'd3)),
-    .bus_slot     (register_slot),
-    .bus_upper    (register_word[0]),
-    .write_data   ({bus_write_data[29:16], bus_write_data[13:0]}),
-    .read_data    (start_read_data),
-    .core_slot    (slot_s3),
-    .core_start   (start_s3)
-  );
-
   // TURN VALID
-  // Turns that started in reset are marked invalid so that they neither
-  // write back a context nor end a sample.
+  // Turns of an idle engine or of one in reset are marked invalid so that
+  // they neither write back a context nor end a sample.
   logic [7:1] turn_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       turn_valid <= '0;
     end else begin
-      turn_valid <= {turn_valid[6:1], 1'b1};
+      turn_valid <= {turn_valid[6:1], started};
     end
   end
 
   // S1 STAGE
   logic [2:0]               slot_s1;
   logic [6:0]               pointer_bit_s1;
-  logic                     restart_s1;
+  logic [2:0]               type_s1;
+  logic                     restart_first_s1;
+  logic                     restart_second_s1;
   logic [CONTEXT_WIDTH-1:0] context_s1;
+  logic [2:0]               slot_s3;
   logic                     write_enable_s3;
   logic [CONTEXT_WIDTH-1:0] next_context_s3;
 
   always_ff @(posedge clk) begin
     slot_s1 <= slot;
-    pointer_bit_s1 <= next_pointer[6:0];
-    restart_s1 <= restart_s0;
+    pointer_bit_s1 <= read_pointer[6:0];
+    type_s1 <= type_s0;
+    restart_first_s1 <= restart_first_s0;
+    restart_second_s1 <= restart_second_s0;
   end
 
   lugenda_context_store #(
@@ -264,26 +279,33 @@ module lugenda_engine (
   );
 
   // S2 STAGE
+  // A restart turn adds its start-record row to cleared phases, so the two
+  // adders pass the row's first 78 bits to S3 unchanged.
   logic [2:0]               slot_s2;
-  logic                     restart_s2;
+  logic [2:0]               type_s2;
+  logic                     restart_first_s2;
+  logic                     restart_second_s2;
   logic [CONTEXT_WIDTH-1:0] context_s2;
   logic [45:0]              code_rate_s2;
   logic [31:0]              carrier_rate_s2;
   logic [13:0]              power_s2;
   logic [31:0]              nav_word_s2;
-  logic [3:0]               type_s2;
+  logic [13:0]              row_high_s2;
   logic                     memory_chip_b_s2;
   logic                     memory_chip_c_s2;
 
   always_ff @(posedge clk) begin
     slot_s2 <= slot_s1;
-    restart_s2 <= restart_s1;
-    context_s2 <= context_s1;
+    type_s2 <= type_s1;
+    restart_first_s2 <= restart_first_s1;
+    restart_second_s2 <= restart_second_s1;
+    context_s2[CONTEXT_WIDTH-1:80] <= context_s1[CONTEXT_WIDTH-1:80];
+    context_s2[79:0] <= (restart_first_s1 || restart_second_s1) ? 80'd0 : context_s1[79:0];
     code_rate_s2 <= param_row_0;
     carrier_rate_s2 <= param_row_1[31:0];
     power_s2 <= param_row_1[45:32];
     nav_word_s2 <= param_row_2[31:0];
-    type_s2 <= param_row_2[35:32];
+    row_high_s2 <= param_row_2[45:32];
     memory_chip_b_s2 <= word_e1b[pointer_bit_s1];
     memory_chip_c_s2 <= word_e1c[pointer_bit_s1];
   end
@@ -296,30 +318,59 @@ module lugenda_engine (
   assign carrier_phase_sum_s2 = context_s2[79:48] + carrier_rate_s2;
 
   // S3 STAGE
-  logic                     restart_s3;
+  logic                     restart_first_s3;
+  logic                     restart_second_s3;
   logic                     carry_s3;
   logic [47:0]              code_phase_s3;
   logic [31:0]              carrier_phase_s3;
   logic [CONTEXT_WIDTH-1:80] held_context_s3;
   logic [13:0]              power_s3;
   logic [31:0]              nav_word_s3;
-  logic [3:0]               type_s3;
+  logic [13:0]              row_high_s3;
+  logic [2:0]               type_s3;
   logic                     memory_chip_b_s3;
   logic                     memory_chip_c_s3;
 
   always_ff @(posedge clk) begin
     slot_s3 <= slot_s2;
-    restart_s3 <= restart_s2;
+    restart_first_s3 <= restart_first_s2;
+    restart_second_s3 <= restart_second_s2;
     carry_s3 <= code_phase_sum_s2[48];
     code_phase_s3 <= code_phase_sum_s2[47:0];
     carrier_phase_s3 <= carrier_phase_sum_s2;
     held_context_s3 <= context_s2[CONTEXT_WIDTH-1:80];
     power_s3 <= power_s2;
     nav_word_s3 <= nav_word_s2;
+    row_high_s3 <= row_high_s2;
     type_s3 <= type_s2;
     memory_chip_b_s3 <= memory_chip_b_s2;
     memory_chip_c_s3 <= memory_chip_c_s2;
   end
+
+  // START RECORD FIELDS
+  // First row: START_LFSR01 and START_CHIP in macro 0, START_LFSR23 and
+  // RELOAD2 in macro 1, RELOAD01 and RELOAD3 in macro 2. Second row:
+  // START_PHASE in macro 0, START_CARRIER and START_SYMBOL in macro 1,
+  // START_NAV in macro 2.
+  logic [13:0]      start_chip_s3;
+  logic [3:0][13:0] start_lfsr_s3;
+  logic [3:0][13:0] reload_load_s3;
+  logic [3:0][13:0] reload_s3;
+
+  assign start_chip_s3 = code_phase_s3[47:34];
+  assign start_lfsr_s3 = {carrier_phase_s3[29:16], carrier_phase_s3[13:0],
+                          code_phase_s3[31:18], code_phase_s3[15:2]};
+  assign reload_load_s3 = {row_high_s3, power_s3, nav_word_s3[29:16], nav_word_s3[13:0]};
+
+  lugenda_reload_states u_reload_states (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (turn_valid[3] && restart_first_s3),
+    .load_slot  (slot_s3),
+    .load_state (reload_load_s3),
+    .read_slot  (slot_s3),
+    .read_state (reload_s3)
+  );
 
   logic [47:0]      next_code_phase;
   logic [31:0]      next_carrier_phase;
@@ -332,8 +383,9 @@ module lugenda_engine (
   logic             active_s3;
 
   lugenda_code_generator u_code_generator (
-    .signal_type        (type_s3),
-    .restart            (restart_s3),
+    .signal_type        ({1'b0, type_s3}),
+    .restart_first      (restart_first_s3),
+    .restart_second     (restart_second_s3),
     .carry              (carry_s3),
     .code_phase         (code_phase_s3),
     .carrier_phase      (carrier_phase_s3),
@@ -344,7 +396,11 @@ module lugenda_engine (
     .chip_a             (held_context_s3[196]),
     .chip_b             (held_context_s3[197]),
     .nav_word           (nav_word_s3),
-    .start_state        (start_s3),
+    .start_chip         (start_chip_s3),
+    .start_lfsr         (start_lfsr_s3),
+    .start_symbol       (power_s3),
+    .start_nav          (nav_word_s3),
+    .reload_state       (reload_s3),
     .memory_chip_b      (memory_chip_b_s3),
     .memory_chip_c      (memory_chip_c_s3),
     .next_code_phase    (next_code_phase),
@@ -358,8 +414,8 @@ module lugenda_engine (
   );
 
   // Off and reserved types hold their context, so their bank stays gated
-  assign active_s3 = (type_s3 >= 4'd1) && (type_s3 <= 4'd6);
-  assign write_enable_s3 = turn_valid[3] && (restart_s3 || active_s3);
+  assign active_s3 = (type_s3 >= 3'd1) && (type_s3 <= 3'd6);
+  assign write_enable_s3 = turn_valid[3] && (restart_first_s3 || restart_second_s3 || active_s3);
   assign next_context_s3 = {next_chip_b, next_chip_a, next_nav, next_symbol, next_chip, next_lfsr,
                             next_carrier_phase, next_code_phase};
 
@@ -376,8 +432,8 @@ module lugenda_engine (
   logic [13:0] power_s4;
 
   always_ff @(posedge clk) begin
-    type_s4 <= type_s3;
-    silent_s4 <= restart_s3 || !active_s3;
+    type_s4 <= {1'b0, type_s3};
+    silent_s4 <= restart_first_s3 || restart_second_s3 || !active_s3;
     chip_a_s4 <= next_chip_a;
     chip_b_s4 <= next_chip_b;
     position_s4 <= next_symbol[8:0];

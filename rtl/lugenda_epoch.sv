@@ -11,8 +11,9 @@ module lugenda_epoch (
 
   // For a strobe high in cycle E the swap is issued in E+2 and reaches every
   // tile in E+6. The tiles page over at a rotation boundary between E+8 and
-  // E+15, and pending is held until E+24 to cover the bus path behind it.
-  localparam logic [4:0] SWAP_HOLD_CYCLES = 5'd22;
+  // E+15, and the restarts read their start records until E+31, so pending
+  // is held until E+32.
+  localparam logic [4:0] SWAP_HOLD_CYCLES = 5'd30;
 
   logic       reset_n;
   logic       strobe_q;

@@ -1,46 +1,41 @@
-// LFSR start states of the eight slots, written and read over the control bus.
-module lugenda_start_states (
-  input  logic            ctrl_clk,
-  input  logic            scan_en,
+// LFSR reload states of the eight slots, loaded by the first turn of a restart.
+module lugenda_reload_states (
+  input  logic             clk,
+  input  logic             scan_en,
 
-  input  logic            write_enable,
-  input  logic [2:0]      bus_slot,
-  input  logic            bus_upper,     // START23
-  input  logic [27:0]     write_data,    // {lfsr1 or lfsr3, lfsr0 or lfsr2}
-  output logic [31:0]     read_data,
+  input  logic             load,
+  input  logic [2:0]       load_slot,
+  input  logic [3:0][13:0] load_state,
 
-  input  logic [2:0]      core_slot,
-  output logic [3:0][13:0] core_start
+  input  logic [2:0]       read_slot,
+  output logic [3:0][13:0] read_state
 );
 
-  logic [7:0][1:0][27:0] states;
+  logic [7:0][3:0][13:0] states;
 
   // BANKS
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      logic state_enable;
-      logic state_clk;
-      logic [27:0] state;
+    logic             bank_enable;
+    logic             bank_clk;
+    logic [3:0][13:0] bank;
 
-      assign state_enable = write_enable && (bus_slot == slot) && (bus_upper == half);
+    assign bank_enable = load && (load_slot == slot);
 
-      lugenda_clock_gate u_state_gate (
-        .clk         (ctrl_clk),
-        .enable      (state_enable),
-        .test_enable (scan_en),
-        .gated_clk   (state_clk)
-      );
+    lugenda_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
 
-      always_ff @(posedge state_clk) begin
-        state <= write_data;
-      end
-
-      assign states[slot][half] = state;
+    always_ff @(posedge bank_clk) begin
+      bank <= load_state;
     end
+
+    assign states[slot] = bank;
   end
 
-  // READ PORTS
-  assign read_data = {2'b00, states[bus_slot][bus_upper][27:14], 2'b00, states[bus_slot][bus_upper][13:0]};
-  assign core_start = states[core_slot];
+  // READ PORT
+  assign read_state = states[read_slot];
 
 endmodule

@@ -14,7 +14,6 @@ module lugenda_tile #(
   input  logic [31:0]                  cbus_wdata,
   output logic                         cbus_resp_valid,
   output logic                         cbus_resp_error,
-  output logic [31:0]                  cbus_rdata,
 
   input  logic                         epoch_swap,
   output logic                         tsum_valid,
@@ -91,7 +90,6 @@ module lugenda_tile #(
   logic [ENGINES-1:0]       register_write;
   logic [ENGINES-1:0]       stage_write;
   logic [ENGINES-1:0]       commit_request;
-  logic [ENGINES-1:0][31:0] start_read_data;
   logic [ENGINES-1:0]       commit_done;
   logic [ENGINES-1:0]       commit_error;
 
@@ -105,11 +103,9 @@ module lugenda_tile #(
     .cbus_addr       (request_address),
     .cbus_resp_valid (cbus_resp_valid),
     .cbus_resp_error (cbus_resp_error),
-    .cbus_rdata      (cbus_rdata),
     .register_write  (register_write),
     .stage_write     (stage_write),
     .commit_request  (commit_request),
-    .start_read_data (start_read_data),
     .commit_done     (commit_done),
     .commit_error    (commit_error)
   );
@@ -134,7 +130,6 @@ module lugenda_tile #(
       .commit_request  (commit_request[engine]),
       .bus_address     (request_address[10:0]),
       .bus_write_data  (request_data),
-      .start_read_data (start_read_data[engine]),
       .commit_done     (commit_done[engine]),
       .commit_error    (commit_error[engine]),
       .sample_valid    (sample_valid[engine]),

@@ -12,44 +12,42 @@ module lugenda_tile_bus #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    cbus_resp_valid,
   output logic                    cbus_resp_error,
-  output logic [31:0]             cbus_rdata,
 
   output logic [ENGINES-1:0]      register_write,
   output logic [ENGINES-1:0]      stage_write,
   output logic [ENGINES-1:0]      commit_request,
-  input  logic [ENGINES-1:0][31:0] start_read_data,
   input  logic [ENGINES-1:0]      commit_done,
   input  logic [ENGINES-1:0]      commit_error
 );
 
   // DECODE
+  // Slot registers: row in [7:6], word in [2:0]. Rows 0 and 1 have words 0
+  // to 5, row 2 words 0 to 4.
   logic [1:0] engine;
   logic       code_region;
+  logic [1:0] row;
+  logic [2:0] word;
+  logic       register_hole;
   logic       decode_error;
-  logic       start_register;
   logic       last_part;
   logic       commit_start;
   logic       immediate;
 
   assign engine = cbus_addr[13:12];
   assign code_region = cbus_addr[11];
-  assign decode_error = (32'(engine) >= ENGINES) || (!code_region && (cbus_addr[10:6] != 5'd0));
-  assign start_register = !code_region && (cbus_addr[2:1] == 2'b11);
+  assign row = cbus_addr[7:6];
+  assign word = cbus_addr[2:0];
+  assign register_hole = (cbus_addr[10:8] != 3'd0) || (row == 2'd3) || (word >= 3'd6) || (row == 2'd2 && word == 3'd5);
+  assign decode_error = (32'(engine) >= ENGINES) || (!code_region && register_hole);
   assign last_part = code_region && (cbus_addr[1:0] == 2'd3);
   assign commit_start = cbus_valid && cbus_write && !decode_error && last_part;
   assign immediate = cbus_valid && !commit_start;
 
-  // STROBES AND READ DATA
-  logic [31:0] read_data;
-
+  // STROBES
   always_comb begin
-    read_data = '0;
     for (int index = 0; index < ENGINES; index++) begin
       register_write[index] = cbus_valid && cbus_write && !decode_error && !code_region && (engine == 2'(index));
       stage_write[index] = cbus_valid && cbus_write && !decode_error && code_region && !last_part && (engine == 2'(index));
-      if (engine == 2'(index)) begin
-        read_data = start_read_data[index];
-      end
     end
   end
 
@@ -79,11 +77,9 @@ module lugenda_tile_bus #(
     if (!rst_ctrl_n) begin
       cbus_resp_valid <= 1'b0;
       cbus_resp_error <= 1'b0;
-      cbus_rdata <= '0;
     end else begin
       cbus_resp_valid <= immediate || (|commit_finish);
       cbus_resp_error <= immediate ? decode_error : commit_refused;
-      cbus_rdata <= (immediate && !cbus_write && !decode_error && start_register) ? read_data : '0;
     end
   end
 
