@@ -19,7 +19,7 @@ set ctrl_inputs [get_ports {rst_ctrl_n cbus_valid cbus_write cbus_addr[*] cbus_w
 set_input_delay {*}$ctrl_clock -max 300 $ctrl_inputs
 set_input_delay {*}$ctrl_clock -min 0 $ctrl_inputs
 
-set ctrl_outputs [get_ports {cbus_resp_valid cbus_resp_error cbus_rdata[*]}]
+set ctrl_outputs [get_ports {cbus_resp_valid cbus_resp_error}]
 set_output_delay {*}$ctrl_clock -max 300 $ctrl_outputs
 set_output_delay {*}$ctrl_clock -min 0 $ctrl_outputs
 

@@ -205,7 +205,7 @@ save_stage 2_4_grid
 # PINS
 # Every pin is on the south edge, on M5, between the two southern code macros. The control bus takes the western
 # part, nearest the AXI4-Lite slave at the top, the tile sum the eastern part, and clock, resets, epoch and scan the
-# middle. The parts follow the pin counts (83, 13 and 39). The pins are placed after the grid and kept clear of its
+# middle. The parts follow the pin counts (51, 13 and 39). The pins are placed after the grid and kept clear of its
 # M5 straps, which reach the edge, because pins placed first lay under the straps.
 set pins_west $code_width
 set pins_east [expr {$core_width - $code_width}]
@@ -213,8 +213,7 @@ set span [expr {$pins_east - $pins_west}]
 set middle_west [expr {$pins_west + 0.55 * $span}]
 set middle_east [expr {$pins_west + 0.70 * $span}]
 foreach {from to patterns} [list \
-    $pins_west $middle_west {rst_ctrl_n cbus_valid cbus_write cbus_addr[*] cbus_wdata[*] cbus_resp_valid cbus_resp_error
-                             cbus_rdata[*]} \
+    $pins_west $middle_west {rst_ctrl_n cbus_valid cbus_write cbus_addr[*] cbus_wdata[*] cbus_resp_valid cbus_resp_error} \
     $middle_west $middle_east {clk rst_core_n ctrl_clk_en epoch_swap scan_en scan_in[*] scan_out[*]} \
     $middle_east $pins_east {tsum_valid tsum_i[*] tsum_q[*]}] {
     set names [lmap port [get_ports $patterns] { get_full_name $port }]

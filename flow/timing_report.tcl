@@ -101,7 +101,7 @@ proc report_clock_groups {file macro_pins} {
     set banks [get_cells -hierarchical -filter "ref_name =~ SDF*" *u_context.g_bank*.bank*]
     set write_back [get_fanin -to [get_pins -of_objects $banks -filter "name == D"] -startpoints_only -only_cells]
     set inputs [get_ports {rst_core_n rst_ctrl_n ctrl_clk_en epoch_swap cbus_valid cbus_write cbus_addr* cbus_wdata*}]
-    set outputs [get_ports {tsum_* cbus_resp_* cbus_rdata*}]
+    set outputs [get_ports {tsum_* cbus_resp_*}]
     set groups [list \
         "context banks" [clock_pins_of $banks] \
         "context write-back" [clock_pins_of $write_back] \

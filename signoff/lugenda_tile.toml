@@ -43,7 +43,7 @@ name = ["rst_core_n", "ctrl_clk_en", "epoch_swap", "rst_ctrl_n", "cbus_valid", "
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
-name = ["cbus_resp_*", "cbus_rdata*"]
+name = ["cbus_resp_*"]
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
