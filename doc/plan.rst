@@ -35,13 +35,19 @@ A slot's state is kept in three places:
   slot's bank is loaded through its own clock gate, so the store needs no
   feedback multiplexers.
 - The parameter memory holds, per slot and page, one 138-bit row with the
-  code rate, carrier rate, power, signal type and next navigation word. A
-  turn reads exactly one row, so every field that a turn can use lies in it.
-- Per-slot registers written from the bus hold what is used only at events:
-  four 14-bit LFSR start states, reloaded at each code wrap, and one
-  memory-code flag per page, written together with the signal type. The flag
-  tells S0 whether the slot reads the code memory before its parameter row
-  has arrived.
+  code rate, carrier rate, power and next navigation word. A turn reads
+  exactly one row, so every field that a turn can use lies in it. Rows 16
+  to 31 of the same macros hold each slot's start record, two rows that a
+  restart reads in the slot's first two turns after a swap (chip, LFSR
+  states at the start chip and reload states, then code and carrier phase,
+  symbol and navigation word). The record is not paged, because only a
+  restart reads it and writes are refused while a swap is pending.
+- Per-slot flops hold what S0 needs before the row arrives, and what wraps
+  need at any turn: the signal type and restart bit of each page, written
+  from the bus (the type tells S0 whether the slot reads the code memory),
+  and four 14-bit reload states, the PRN's chip-0 LFSR states, which the
+  first restart turn loads from the start record and every code wrap
+  copies into the LFSRs.
 
 LFSR codes (GPS C/A and L5, Galileo E5) are stepped by the code NCO's chip
 carry. Memory codes (Galileo E1-B and E1-C) are read as 128-chip words from
@@ -87,6 +93,13 @@ long as a slot advances by less than one chip per turn. The code rate counts
 in 2^-46 chip per turn (interface page), so every rate that its 46 bits can
 hold is below one chip per turn and legal.
 
+A restart turn runs through the same stages. S0 addresses the slot's start
+record instead of its page row, the S2 register takes cleared phases, so the
+two adders pass the row's first 78 bits to S3 unchanged, and S3 writes the
+record's fields into the context and the reload states. The second restart
+turn reads the code word of the start chip itself rather than of the chip
+after it, so the current chips are exact from the first ordinary turn.
+
 A slot gives at most 5,776 in magnitude on I or Q (interface page), so an
 engine sample stays within 8 x 5,776 = 46,208 < 2^16 and takes 17 bits. The
 tile sum is 17 + clog2(ENGINES) bits wide for I and for Q, 19 bits at three
@@ -99,11 +112,17 @@ At the top, data flows from west to east along the spine:
   per tile, registered once per tile column. Every tile registers the
   request again at its pins on its own control clock, so the bus reaches the
   engines and the code macros from registers inside the tile. Read data
-  returns through a registered OR chain. The slave handles one transaction
-  at a time and answers only after the tile has acted.
+  returns from the top registers only, since every tile register is
+  write-only, and the tiles' responses return through a registered OR chain.
+  The slave handles one transaction at a time and answers only after the
+  tile has acted.
 - ``epoch_strobe`` is registered at the west edge and reaches every tile as
   ``epoch_swap`` after the same number of stages, so all tiles swap
-  parameter pages at the same rotation boundary.
+  parameter pages at the same rotation boundary. After a core reset the
+  engines stay idle until the first swap, which starts their rotation two
+  cycles after ``epoch_swap``. The rotation is thus timed from the strobe,
+  and the chip's two subsystems, which share the strobe, give their samples
+  in the same cycles however their reset synchronizers resolve ``rst_n``.
 - The tile sums join an adder chain running east with one register stage
   per column. Each column adds its upper and lower tile, so the chain ends
   with 19 + 3 = 22 bits for eight tiles (8 x 138,624 = 1,108,992 < 2^21).
@@ -187,13 +206,15 @@ below state what a reset of one domain does while the other domain runs.
      - Engines and their pipelines, context store, rotation counters, tile
        sums, the adder chain and every register that shapes the sample
        stream (output gain, active page, swap arm). Reset values are given
-       on the interface page.
+       on the interface page. The engines stay idle after the release until
+       the first swap.
    * - kept
-     - Parameter pages and code memories, LFSR start states, memory-code and
-       restart flags (these registers have no reset, like the memories). The
-       whole control domain runs on.
+     - Parameter pages, start records and code memories, signal types and
+       restart flags, reload states (these registers have no reset, like the
+       memories). The whole control domain runs on.
    * - ``sample_valid``
-     - Low from the reset until the first full sample after its release.
+     - Low from the reset until the first sample after the first swap that
+       follows its release.
    * - ``epoch_strobe``
      - Ignored.
    * - AXI4-Lite
@@ -214,8 +235,8 @@ below state what a reset of one domain does while the other domain runs.
        staging registers. A code word written in part must be written again
        in full.
    * - kept
-     - The whole core domain, the parameter pages, code memories, start
-       states and memory-code and restart flags.
+     - The whole core domain, the parameter pages, start records, code
+       memories, signal types and restart flags.
    * - AXI4-Lite
      - Ready and valid outputs low from the cycle of assertion (raw reset)
        until the synchronized reset is released, a few control cycles after
