@@ -17,7 +17,10 @@ cases of DR-6 and DR-7 would fail by more than the figures below show. The
 revision of the plan for three engines (outline, die, 32 scan ports, the
 control bus and resets registered at the tile pins) was reviewed in the same
 way, from the requirements and the revised pages alone, and its findings are
-rows R3-1 to R3-5.
+rows R3-1 to R3-5. A second review of the whole plan, again from the
+requirements and the plan alone, gave rows R4-1 to R4-5. R4-1, R4-3 and
+R4-5 changed the start, restart and swap rules (interface page), and the
+design after them.
 
 Tests are named by the testbench's ``+test=`` plusarg. The unit bench is
 ``tb/unit/code_generator_tb.sv``. A row closes with the run that covers it,
@@ -255,4 +258,65 @@ recorded under ``runs/``. The bench rows passed in run 006.
        of a reset edge.
      - The bench accepts either outcome at reset edges (``test=core_reset``,
        ``test=ctrl_reset``, ``test=dr10_axi_reset``).
+     - open
+   * - R4-1
+     - After power-up the engines ran from the release of ``rst_n`` on page
+       0, which the bus never writes in reset, adding undefined rates to the
+       contexts until the first swap. A restart only cleared the phases, so
+       nothing set a channel's code or carrier phase, and the relative delays
+       of the channels stayed unknown.
+     - high
+     - The engines stay idle after a core reset until the first swap. A
+       restart loads chip, LFSR states, code and carrier phase, symbol and
+       navigation word from a per-slot start record, over the slot's first
+       two turns after the swap.
+     - ``test=r4_1_start_phase``: start records with chosen phases for
+       every type, strobes without a swap before and after the release, and
+       the stream from the starting swap compared with the reference model.
+     - open
+   * - R4-2
+     - The top's IR-drop run would leave out the tiles' current, because the
+       tile is an abstract whose timing model states no power and the top's
+       limits give no per-macro figure for it.
+     - medium
+     - None needed. The sign-off command counts each instance of a hardened
+       block at its own run's power when no figure is given.
+     - Sign-off ``power`` and ``ir`` at the top, run 012: each of the eight
+       tiles fed with 39.87 mW (its own run's total), 319.0 of the 321.7 mW.
+     - wrong, run 012
+   * - R4-3
+     - The LFSR start states were not paged and were reloaded at every wrap,
+       so a change of satellite written before the epoch took effect at the
+       next wrap, and one written after it ran with the old rates. The four
+       E5 states take two writes, and a wrap between them loaded a mixed set.
+     - high
+     - The reload states are part of the context, loaded only by a restart
+       from the unpaged start record, which is written between swaps and
+       refused while one is pending.
+     - ``test=r4_3_prn_change``: the next PRN's record written across
+       several wraps of the running slot, then a swap with restart that
+       changes PRN, rates and phase at one sample.
+     - open
+   * - R4-4
+     - The memory-code flags and LFSR start states shape the stream but were
+       listed as control-domain registers, so it was unclear whether a core
+       reset alone cleared them and whether they could be written in reset.
+     - medium
+     - Already settled on the interface page: both belong to the parameter
+       store, are kept through either reset and can be written while the
+       core is in reset. The start states are now the start record.
+     - ``test=r4_4_core_reset_store``: a slot on E1 across a core reset
+       alone, writes during the reset, and the page that still says E1
+       swapped back in with its code read and a commit to it refused.
+     - open
+   * - R4-5
+     - The two subsystems of the chip each synchronize ``rst_n`` and started
+       their rotation from its release, so they could run one core cycle
+       apart, and an epoch could then take effect one rotation apart in the
+       two, leaving a lasting phase difference between the RF outputs.
+     - high
+     - The rotation starts at a fixed delay from the first swap's strobe,
+       and strobes come a whole number of rotations apart.
+     - ``test=r4_5_two_subsystems``: two subsystems with their resets
+       released one cycle apart, compared cycle by cycle through two swaps.
      - open

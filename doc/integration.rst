@@ -39,7 +39,9 @@ Clock and reset hook-up
        (16 core cycles).
    * - ``epoch_strobe``
      - timing unit
-     - One core cycle high per sample epoch.
+     - One core cycle high per sample epoch. Strobes must be a multiple of
+       8 core cycles apart, and both subsystems of the chip must get the
+       same strobe in the same cycle.
    * - ``s_axi_*``
      - AXI4-Lite master on the chip's control clock
      - 32-bit whole-word accesses only (no WSTRB, no PROT).
@@ -59,6 +61,26 @@ valid outputs are the exception, since the raw ``s_axi_aresetn`` forces them
 low at once. Each domain may be reset alone. Software can load codes and
 parameters while ``rst_n`` is held, and a write to a core-domain register is
 answered with SLVERR until the core leaves reset.
+
+Starting the sample stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the engines are idle and ``sample_valid`` stays low. The
+first swap starts them, and its strobe times the rotation, so the two
+subsystems give their samples in the same cycles when both are started by
+the same strobe. Software starts a subsystem as follows:
+
+1. Hold ``rst_n`` and load the code memories, page 1 (the shadow page) and
+   the start record of every slot that runs, with ``CONTROL.restart`` set.
+2. Release ``rst_n``, arm a swap in both subsystems through ``SWAP`` and
+   wait for the next strobe.
+3. The first sample comes 32 cycles after that strobe. ``SWAP.pending``
+   clears when the restarts are done, and the next page can then be
+   written.
+
+A change of satellite or a jump of code or carrier phase is made the same
+way at any later swap, by writing the slot's start record and setting its
+restart bit in the shadow page.
 
 The phase of ``ctrl_clk_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
