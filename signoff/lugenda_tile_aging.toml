@@ -67,13 +67,13 @@ start = "build/lugenda_tile/eco/lugenda_tile.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "the ECO may only add buffers and resize cells on data nets of the signed-off tile"
 
-# The ECO may add or resize 4% of the 35,447 instances of the signed-off tile (taps and fill aside) and move 2%.
+# The ECO may add or resize 4% of the 37,369 instances of the signed-off tile (taps and fill aside) and move 2%.
 [[goal]]
 figure = "eco_edits"
 value = "cells_added + cells_resized"
-max = 1417
+max = 1494
 
 [[goal]]
 figure = "eco_moves"
 value = "cells_moved"
-max = 708
+max = 747
