@@ -8,11 +8,12 @@ SLOTS = 8
 CHANNELS = TILES * ENGINES * SLOTS
 CODE_WORDS = 32
 CODE_CHIPS = 4096
+MEMORY_CHIP_LAST = 4091
 
 MASK14 = (1 << 14) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
-RATE_SCALE = 4    # CODE_RATE counts in 2^-46 chip, the phase in 2^-48
+RATE_SCALE = 4    # CODE_RATE and START_PHASE count in 2^-46 chip, the phase in 2^-48
 
 ID_VALUE = 0x4C430100
 CONFIG_VALUE = TILES | (ENGINES << 4) | ((64 * ENGINES) << 8)
@@ -20,16 +21,35 @@ CONFIG_VALUE = TILES | (ENGINES << 4) | ((64 * ENGINES) << 8)
 OKAY = 0
 SLVERR = 2
 
-# slot register words
+# slot register rows and their word counts
+PARAMETER_ROW = 0
+START_ROW = 1
+START_PHASE_ROW = 2
+ROW_WORDS = (6, 6, 5)
+
+# row 0, the paged parameter row
 CODE_RATE_LO = 0
 CODE_RATE_HI = 1
 CARRIER_RATE = 2
 POWER = 3
 NAV_WORD = 4
 CONTROL = 5
-START01 = 6
-START23 = 7
 PAGED_WORDS = 6
+
+# row 1, the start record's chip and LFSR states
+START_LFSR01 = 0
+START_CHIP = 1
+START_LFSR23 = 2
+RELOAD2 = 3
+RELOAD01 = 4
+RELOAD3 = 5
+
+# row 2, the start record's phases, symbol and navigation word
+START_PHASE_LO = 0
+START_PHASE_HI = 1
+START_CARRIER = 2
+START_SYMBOL = 3
+START_NAV = 4
 
 # top register offsets
 REG_ID = 0x00
@@ -53,8 +73,8 @@ def place_of(channel):
 
 # ADDRESSES
 
-def slot_address(tile, engine, slot, word):
-    return 0x80000 + 0x10000 * tile + 0x4000 * engine + 0x20 * slot + 4 * word
+def slot_address(tile, engine, slot, word, row=PARAMETER_ROW):
+    return 0x80000 + 0x10000 * tile + 0x4000 * engine + 0x100 * row + 0x20 * slot + 4 * word
 
 
 def code_address(tile, engine, code, slot, word, part):
@@ -77,9 +97,11 @@ def decode(address):
         return ("unmapped",)
     offset = address & 0x3FFF
     if offset < 0x2000:
-        if offset & 0x1F00:
+        row = (offset >> 8) & 3
+        word = (offset >> 2) & 7
+        if offset & 0x1C00 or row >= len(ROW_WORDS) or word >= ROW_WORDS[row]:
             return ("unmapped",)
-        return ("slot", tile, engine, (offset >> 5) & 7, (offset >> 2) & 7)
+        return ("slot", tile, engine, (offset >> 5) & 7, row, word)
     return ("code", tile, engine, (offset >> 12) & 1, (offset >> 9) & 7, (offset >> 4) & 31,
             (offset >> 2) & 3)
 
@@ -96,10 +118,15 @@ def lfsr_taps(kind):
     return tables.TAPS.get(kind, ((), (), (), ()))
 
 
+_TAP_MASKS = {}
+
+
 def lfsr_step(register, taps, length):
-    feedback = 0
-    for tap in taps:
-        feedback ^= (register >> (tap - 1)) & 1
+    mask = _TAP_MASKS.get(taps)
+    if mask is None:
+        mask = sum(1 << (tap - 1) for tap in taps)
+        _TAP_MASKS[taps] = mask
+    feedback = bin(register & mask).count("1") & 1
     return ((register << 1) & ((1 << length) - 1)) | feedback
 
 
@@ -107,8 +134,50 @@ def lfsr_out(register, length):
     return (register >> (length - 1)) & 1
 
 
+def masked_states(states, kind):
+    """States with bits [13:n] cleared; None marks a state never written."""
+    mask = (1 << lfsr_length(kind)) - 1
+    return [None if state is None else state & mask for state in states]
+
+
+def stepped_registers(registers, reloads, kind, chip):
+    """LFSR registers after a code step from chip to chip + 1 that is not a wrap."""
+    taps = lfsr_taps(kind)
+    length = lfsr_length(kind)
+    stepped = [None if register is None else lfsr_step(register, taps[index], length)
+               for index, register in enumerate(registers)]
+    if kind == tables.TYPE_GPS_L5 and chip == tables.L5_XA_SHORT:
+        reloaded = masked_states(reloads, kind)
+        stepped[0] = reloaded[0]
+        stepped[2] = reloaded[2]
+    return stepped
+
+
+def registers_at_chip(kind, reloads, chip):
+    """LFSR registers of a code at a chip, stepped from its chip-0 states."""
+    registers = masked_states(reloads, kind)
+    for index in range(chip):
+        registers = stepped_registers(registers, reloads, kind, index)
+    return registers
+
+
+def register_outputs(registers, kind):
+    if any(register is None for register in registers):
+        return None, None
+    length = lfsr_length(kind)
+    return (lfsr_out(registers[0], length) ^ lfsr_out(registers[1], length),
+            lfsr_out(registers[2], length) ^ lfsr_out(registers[3], length))
+
+
 def secondary(code, index):
     return code[index] if index < len(code) else 0
+
+
+def memory_chip(words, chip):
+    word = words[chip >> 7]
+    if word is None:
+        raise UndefinedState("memory code chip %d read from an unwritten word" % chip)
+    return (word >> (chip & 127)) & 1
 
 
 # CONTEXT
@@ -161,57 +230,78 @@ class Row:
             self.kind = tables.TYPE_OFF
 
 
+def _field(word, shift, mask=MASK14):
+    return None if word is None else (word >> shift) & mask
+
+
+class StartRecord:
+    """One slot's start record, decoded from rows 1 and 2. None marks a field never written."""
+
+    __slots__ = ("lfsr", "chip", "reload", "phase", "carrier", "symbol", "nav")
+
+    def __init__(self, first, second):
+        self.lfsr = [_field(first[START_LFSR01], 0), _field(first[START_LFSR01], 16),
+                     _field(first[START_LFSR23], 0), _field(first[START_LFSR23], 16)]
+        self.chip = _field(first[START_CHIP], 0)
+        self.reload = [_field(first[RELOAD01], 0), _field(first[RELOAD01], 16),
+                       _field(first[RELOAD2], 0), _field(first[RELOAD3], 0)]
+        if second[START_PHASE_LO] is None or second[START_PHASE_HI] is None:
+            self.phase = None
+        else:
+            self.phase = second[START_PHASE_LO] | ((second[START_PHASE_HI] & MASK14) << 32)
+        self.carrier = _field(second[START_CARRIER], 0, MASK32)
+        self.symbol = _field(second[START_SYMBOL], 0)
+        self.nav = _field(second[START_NAV], 0, MASK32)
+
+
 def control_is_memory(control_word):
     return control_word is not None and (control_word & 0xF) in tables.MEMORY_TYPES
 
 
 # TURN
 
-def reload_states(starts, kind):
-    """LFSR registers after a reload; None marks a start state never written."""
-    mask = (1 << lfsr_length(kind)) - 1
-    return [None if start is None else start & mask for start in starts]
+def restart_first(context, reloads, kind, record):
+    """First restart turn: chip, LFSR registers and reload states from the start record."""
+    context.chip = record.chip
+    context.lfsr = masked_states(record.lfsr, kind)
+    reloads[:] = record.reload
+    context.code_phase = None
+    context.carrier_phase = None
 
 
-def register_outputs(registers, kind):
-    if any(register is None for register in registers):
-        return None, None
-    length = lfsr_length(kind)
-    return (lfsr_out(registers[0], length) ^ lfsr_out(registers[1], length),
-            lfsr_out(registers[2], length) ^ lfsr_out(registers[3], length))
-
-
-def memory_chip(words, chip):
-    word = words[chip >> 7]
-    if word is None:
-        raise UndefinedState("memory code chip %d read from an unwritten word" % chip)
-    return (word >> (chip & 127)) & 1
-
-
-def restart_turn(context, kind, nav_word, starts, code_b, code_c):
-    context.code_phase = 0
-    context.carrier_phase = 0
-    context.chip = 0
-    context.symbol = 0
-    context.nav = nav_word
-    context.lfsr = reload_states(starts, kind)
+def restart_second(context, kind, record, code_b, code_c):
+    """Second restart turn: phases, symbol, navigation buffer and current chips."""
+    context.code_phase = None if record.phase is None else RATE_SCALE * record.phase
+    context.carrier_phase = record.carrier
+    context.symbol = record.symbol
+    context.nav = record.nav
     if kind in tables.MEMORY_TYPES:
-        context.chip_a = memory_chip(code_b, 0)
-        context.chip_b = memory_chip(code_c, 0)
+        chip = context.chip
+        if chip is None or chip > MEMORY_CHIP_LAST:
+            context.chip_a = context.chip_b = None
+        else:
+            context.chip_a = memory_chip(code_b, chip)
+            context.chip_b = memory_chip(code_c, chip)
     else:
         context.chip_a, context.chip_b = register_outputs(context.lfsr, kind)
 
 
-def turn(context, row, starts, code_b, code_c, restart):
-    """One turn of a slot. Updates the context and returns (yI, yQ)."""
-    if restart:
-        restart_turn(context, row.kind, row.nav_word, starts, code_b, code_c)
-        return 0, 0
+def turn(context, reloads, row, record, code_b, code_c, restart=0):
+    """One turn of a slot. Updates the context and reload states and returns (yI, yQ).
+
+    restart is 1 or 2 in the first and second restart turn after a swap, else 0.
+    """
     kind = row.kind
+    if restart == 1:
+        restart_first(context, reloads, kind, record)
+        return 0, 0
+    if restart == 2:
+        restart_second(context, kind, record, code_b, code_c)
+        return 0, 0
     if kind == tables.TYPE_OFF:
         return 0, 0
     if context.code_phase is None or context.carrier_phase is None:
-        raise UndefinedState("active turn on a slot whose context is undefined")
+        raise UndefinedState("active turn on a slot whose phases are undefined")
     if row.code_rate is None or row.carrier_rate is None or row.power is None:
         raise UndefinedState("active turn with rates or power never written")
 
@@ -224,15 +314,16 @@ def turn(context, row, starts, code_b, code_c, restart):
     context.carrier_phase = carrier_phase
 
     # code step
-    length = tables.CODE_LENGTH[kind]
     if carry:
         chip = context.chip
         if chip is None:
             raise UndefinedState("code step on an undefined chip index")
-        if chip >= length - 1:
+        if chip >= tables.CODE_LENGTH[kind] - 1:
             context.chip = 0
-            context.lfsr = reload_states(starts, kind)
+            context.lfsr = masked_states(reloads, kind)
             symbol = context.symbol
+            if symbol is None:
+                raise UndefinedState("symbol update of an undefined symbol counter")
             period = symbol & 0x1FF
             bit = symbol >> 9
             period_next = 0 if period >= tables.CYCLE[kind] - 1 else period + 1
@@ -254,15 +345,7 @@ def turn(context, row, starts, code_b, code_c, restart):
             context.symbol = (bit << 9) | period_next
         else:
             context.chip = chip + 1
-            taps = lfsr_taps(kind)
-            length = lfsr_length(kind)
-            stepped = [None if register is None else lfsr_step(register, taps[index], length)
-                       for index, register in enumerate(context.lfsr)]
-            if kind == tables.TYPE_GPS_L5 and chip == tables.L5_XA_SHORT:
-                reloaded = reload_states(starts, kind)
-                stepped[0] = reloaded[0]
-                stepped[2] = reloaded[2]
-            context.lfsr = stepped
+            context.lfsr = stepped_registers(context.lfsr, reloads, kind, chip)
         if kind in tables.MEMORY_TYPES:
             context.chip_a = memory_chip(code_b, context.chip)
             context.chip_b = memory_chip(code_c, context.chip)
@@ -344,25 +427,26 @@ def output_word(sum_i, sum_q, gain):
 # CHIP
 
 class Lugenda:
-    """The whole subsystem at rotation resolution, with its register map."""
+    """The whole subsystem at rotation resolution, with its register map.
+
+    It starts at power-up with the core domain in reset, so the contexts hold their reset
+    values and the engines are idle.
+    """
 
     def __init__(self):
         self.pages = [[[None] * PAGED_WORDS for _ in range(CHANNELS)] for _ in range(2)]
-        self.starts = [[None] * 4 for _ in range(CHANNELS)]
+        self.records = [[[None] * ROW_WORDS[START_ROW], [None] * ROW_WORDS[START_PHASE_ROW]]
+                        for _ in range(CHANNELS)]
+        self.reloads = [[None] * 4 for _ in range(CHANNELS)]
         self.codes = [[[None] * CODE_WORDS for _ in range(2)] for _ in range(CHANNELS)]
         self.staging = [[[None] * 3 for _ in range(ENGINES)] for _ in range(TILES)]
-        self.contexts = [Context(known=False) for _ in range(CHANNELS)]
-        self.restart_due = [False] * CHANNELS
-        self.rows = None
-        self.active_page = 0
-        self.swap_pending = False
-        self.core_in_reset = True
-        self.gain = tables.GAIN_RESET
+        self.core_reset()
 
     def copy(self):
         other = Lugenda.__new__(Lugenda)
         other.pages = [[list(row) for row in page] for page in self.pages]
-        other.starts = [list(start) for start in self.starts]
+        other.records = [[list(row) for row in record] for record in self.records]
+        other.reloads = [list(states) for states in self.reloads]
         other.codes = [[list(code) for code in channel] for channel in self.codes]
         other.staging = [[list(engine) for engine in tile] for tile in self.staging]
         other.contexts = [context.copy() for context in self.contexts]
@@ -371,6 +455,7 @@ class Lugenda:
         other.active_page = self.active_page
         other.swap_pending = self.swap_pending
         other.core_in_reset = self.core_in_reset
+        other.running = self.running
         other.gain = self.gain
         return other
 
@@ -378,11 +463,12 @@ class Lugenda:
 
     def core_reset(self):
         self.contexts = [Context() for _ in range(CHANNELS)]
-        self.restart_due = [False] * CHANNELS
+        self.restart_due = [0] * CHANNELS
         self.active_page = 0
         self.swap_pending = False
         self.gain = tables.GAIN_RESET
         self.core_in_reset = True
+        self.running = False
         self.rows = None
 
     def core_release(self):
@@ -396,13 +482,26 @@ class Lugenda:
         self.contexts = [Context(known=False) for _ in range(CHANNELS)]
 
     def swap(self):
+        """Makes the shadow page active; the first swap after a core reset starts the engines."""
         self.active_page ^= 1
         self.swap_pending = False
-        self.restart_due = [True] * CHANNELS
+        self.running = True
         self.rows = None
+        for channel in range(CHANNELS):
+            control = self.pages[self.active_page][channel][CONTROL]
+            if control is not None and (control >> 4) & 1:
+                self.restart_due[channel] = 1
+                # The reload states follow at once: nothing reads them before the restart's
+                # first turn, which loads the same values.
+                self.reloads[channel] = list(self.start_record(channel).reload)
+            else:
+                self.restart_due[channel] = 0
 
     def shadow_page(self):
         return self.active_page ^ 1
+
+    def start_record(self, channel):
+        return StartRecord(*self.records[channel])
 
     def active_kind(self, channel):
         control = self.pages[self.active_page][channel][CONTROL]
@@ -415,17 +514,13 @@ class Lugenda:
 
     def _active_rows(self):
         if self.rows is None:
-            rows = []
-            for words in self.pages[self.active_page]:
-                if words[CONTROL] is not None and (words[CONTROL] & 0xF) not in tables.ACTIVE_TYPES:
-                    rows.append(None)
-                else:
-                    rows.append(Row(words))
-            self.rows = rows
+            self.rows = [Row(words) for words in self.pages[self.active_page]]
         return self.rows
 
     def rotation(self, per_channel=False):
         """Runs one rotation and returns its top sums (and each channel's y if asked)."""
+        if not self.running:
+            raise UndefinedState("rotation of idle engines")
         rows = self._active_rows()
         sum_i = 0
         sum_q = 0
@@ -433,19 +528,17 @@ class Lugenda:
         for channel in range(CHANNELS):
             row = rows[channel]
             restart = self.restart_due[channel]
-            self.restart_due[channel] = False
-            if row is None:
-                if restart:
-                    words = self.pages[self.active_page][channel]
-                    if (words[CONTROL] >> 4) & 1:
-                        restart_turn(self.contexts[channel], words[CONTROL] & 0xF, words[NAV_WORD],
-                                     self.starts[channel], None, None)
+            if restart:
+                self.restart_due[channel] = 2 if restart == 1 else 0
+                record = self.start_record(channel)
+            elif row.kind == tables.TYPE_OFF:
                 if per_channel:
                     values.append((0, 0))
                 continue
-            y_i, y_q = turn(self.contexts[channel], row, self.starts[channel],
-                            self.codes[channel][0], self.codes[channel][1],
-                            restart and row.restart)
+            else:
+                record = None
+            y_i, y_q = turn(self.contexts[channel], self.reloads[channel], row, record,
+                            self.codes[channel][0], self.codes[channel][1], restart)
             sum_i += y_i
             sum_q += y_q
             if per_channel:
@@ -476,27 +569,27 @@ class Lugenda:
                     self.swap_pending = True
             return OKAY
         if target[0] == "slot":
-            _, tile, engine, slot, word = target
+            _, tile, engine, slot, row, word = target
             channel = channel_of(tile, engine, slot)
-            if word < PAGED_WORDS:
-                if self.swap_pending:
-                    return SLVERR
+            if self.swap_pending:
+                return SLVERR
+            if row == PARAMETER_ROW:
                 self.pages[self.shadow_page()][channel][word] = data
                 self.rows = None
-                return OKAY
-            pair = 0 if word == START01 else 2
-            self.starts[channel][pair] = data & MASK14
-            self.starts[channel][pair + 1] = (data >> 16) & MASK14
+            else:
+                self.records[channel][row - 1][word] = data
             return OKAY
         _, tile, engine, code, slot, word, part = target
         if part < 3:
             self.staging[tile][engine][part] = data
             return OKAY
         channel = channel_of(tile, engine, slot)
-        if not self.core_in_reset and control_is_memory(self.pages[self.active_page][channel][CONTROL]):
-            return SLVERR
-        if not self.core_in_reset and self.pages[self.active_page][channel][CONTROL] is None:
-            raise UndefinedState("commit to channel %d with no type in the active page" % channel)
+        if self.running and not self.core_in_reset:
+            control = self.pages[self.active_page][channel][CONTROL]
+            if control is None:
+                raise UndefinedState("commit to channel %d with no type in the active page" % channel)
+            if control_is_memory(control):
+                return SLVERR
         parts = self.staging[tile][engine]
         if any(value is None for value in parts):
             raise UndefinedState("commit with an unwritten staging part")
@@ -521,15 +614,4 @@ class Lugenda:
             if offset == REG_SWAP:
                 return OKAY, (self.active_page << 1) | int(self.swap_pending)
             return OKAY, self.gain
-        if target[0] == "slot":
-            _, tile, engine, slot, word = target
-            if word < PAGED_WORDS:
-                return OKAY, 0
-            channel = channel_of(tile, engine, slot)
-            pair = 0 if word == START01 else 2
-            low = self.starts[channel][pair]
-            high = self.starts[channel][pair + 1]
-            if low is None or high is None:
-                raise UndefinedState("read of an unwritten start state")
-            return OKAY, low | (high << 16)
         return OKAY, 0

@@ -16,6 +16,7 @@ module lugenda_tb;
   localparam int OP_RESPOND = 10;
   localparam int OP_CONFIG = 11;
   localparam int OP_VARIABLE = 12;
+  localparam int OP_TWIN = 13;
 
   localparam int WAIT_MORE = 0;
   localparam int WAIT_SEGMENT = 1;
@@ -31,9 +32,13 @@ module lugenda_tb;
   localparam int STROBE_GRID = 0;
   localparam int STROBE_SEGMENT = 1;
   localparam int STROBE_NOW = 2;
+  localparam int STROBE_START = 4;
+  localparam int STROBE_START_AFTER_RELEASE = 5;
   localparam int STROBE_MAYBE = 1;
   localparam int STROBE_UNLESS_TAKEN = 2;
   localparam int NO_KIND = 'hFFFF;
+  localparam int TWIN_RECORD = 1;
+  localparam int TWIN_COMPARE = 2;
   localparam int COMMAND_WORDS = 6;
 
   localparam int MAX_COMMAND_WORDS = 1 << 17;
@@ -42,6 +47,7 @@ module lugenda_tb;
   localparam int MAX_SAMPLES = 1 << 16;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_EVENTS = 1024;
+  localparam int MAX_TWIN = 1 << 14;
   localparam int RESET_SETTLE = 16;
   localparam int BUS_LIMIT = 64;
 
@@ -155,6 +161,7 @@ module lugenda_tb;
   );
 
   // TEST DATA
+  string       test_list;
   string       test_name;
   logic [31:0] command_memory [MAX_COMMAND_WORDS];
   logic [31:0] kind_memory [MAX_KIND_WORDS];
@@ -162,7 +169,7 @@ module lugenda_tb;
 
   // RUN STATE
   int          errors;
-  int          watchdog_cycles;
+  int          watchdog_deadline;
   int          minimum_compared;
   int          tail_samples;
 
@@ -176,6 +183,8 @@ module lugenda_tb;
 
   int          core_assert_cycle;
   int          core_release_cycle;
+  logic        engines_idle;
+  int          start_sample_cycle;
   logic        awaiting_first_sample;
 
   int          segment_count;
@@ -201,6 +210,12 @@ module lugenda_tb;
   int          window_first;
   int          window_last;
 
+  int          twin_mode;
+  int          twin_cycles;
+  int          twin_origin;
+  int          twin_compared;
+  logic [32:0] twin_record [MAX_TWIN];
+
   task automatic fail(input string text);
     errors++;
     if (errors <= 40)
@@ -225,12 +240,16 @@ module lugenda_tb;
         fail($sformatf("sample_data %h in core reset", sample_data));
     end
 
-    if (stream_checked && rst_n === 1'b1 && awaiting_first_sample) begin
-      if (sample_valid === 1'b1 && cycle < core_release_cycle + 31)
-        fail($sformatf("first sample %0d cycles after the core reset release", cycle - core_release_cycle));
-      if (sample_valid !== 1'b1 && cycle >= core_release_cycle + 32)
-        fail("no sample 32 cycles after the core reset release");
+    // The engines stay idle after a core reset until the first swap, whose sample comes
+    // exactly 32 cycles after its strobe.
+    if (stream_checked && sample_valid === 1'b1 && (rst_n === 1'b1 || cycle - core_assert_cycle >= RESET_SETTLE)) begin
+      if (engines_idle)
+        fail("sample_valid high while the engines are idle");
+      else if (awaiting_first_sample && cycle < start_sample_cycle)
+        fail($sformatf("first sample %0d cycles after the starting strobe", cycle - start_sample_cycle + 32));
     end
+    if (stream_checked && awaiting_first_sample && cycle == start_sample_cycle && sample_valid !== 1'b1)
+      fail("no sample 32 cycles after the starting strobe");
 
     if (stream_checked && sample_valid !== 1'b1 && sample_valid !== 1'b0)
       fail("sample_valid unknown");
@@ -255,15 +274,32 @@ module lugenda_tb;
       fail("sample_data changed without sample_valid");
     end
     previous_sample_data = sample_data;
+
+    if (twin_mode != 0 && twin_origin >= 0 && cycle >= twin_origin)
+      twin_step(cycle - twin_origin);
   end
 
+  // TWIN STREAMS
+  // The stream from one starting strobe is recorded, and the stream from a later one must
+  // repeat it in every cycle, as a second subsystem on the same strobe would give it.
+  task automatic twin_step(input int offset);
+    if (twin_mode == TWIN_RECORD && offset < MAX_TWIN) begin
+      twin_record[offset] = {sample_valid, sample_data};
+    end else if (twin_mode == TWIN_COMPARE && offset < twin_cycles) begin
+      twin_compared++;
+      if ({sample_valid, sample_data} !== twin_record[offset])
+        fail($sformatf("%0d cycles after the starting strobe: sample_valid %b sample_data %h, the recorded stream had %b %h",
+                       offset, sample_valid, sample_data, twin_record[offset][32], twin_record[offset][31:0]));
+    end
+  endtask
+
   // WATCHDOG
-  initial begin
-    wait (watchdog_cycles > 0);
-    wait (cycle >= watchdog_cycles);
-    $display("ERROR: watchdog at cycle %0d, command list not finished", cycle);
-    $display("BENCH FAIL");
-    $finish;
+  always @(negedge clk) begin
+    if (watchdog_deadline > 0 && cycle >= watchdog_deadline) begin
+      $display("ERROR: watchdog at cycle %0d, command list %s not finished", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   // CONTROL CYCLE STEPS
@@ -508,6 +544,8 @@ module lugenda_tb;
     if (read_response !== field[27:26] || read_data !== read_expected)
       fail($sformatf("pair: read %h resp %0d, expected %h resp %0d", read_data, read_response,
                      read_expected, field[27:26]));
+    if (write_response === 2'd0 && (write_address & 20'hFFFFC) == 20'h00010)
+      add_gain(aw_edge + 1, b_edge - 1 + 8, write_data[15:0]);
   endtask
 
   task automatic axi_respond();
@@ -532,8 +570,12 @@ module lugenda_tb;
     int anchor;
     if ((flags & STROBE_UNLESS_TAKEN) && maybe_taken)
       return;
-    if (mode <= STROBE_SEGMENT && (awaiting_first_sample || last_valid_cycle < 0)) begin
+    if (mode <= STROBE_SEGMENT && (engines_idle || awaiting_first_sample || last_valid_cycle < 0)) begin
       fail("strobe on the sample grid before any sample");
+      return;
+    end
+    if (mode >= STROBE_START && (!engines_idle || kind == NO_KIND)) begin
+      fail("starting strobe while the engines run, or with no swap armed");
       return;
     end
     phase = (parameter_word >> 16) & 7;
@@ -549,7 +591,8 @@ module lugenda_tb;
         if (strobe < cycle + 2)
           fail($sformatf("strobe for sample %0d is late by %0d cycles", target, cycle + 2 - strobe));
       end
-      STROBE_NOW: strobe = cycle + parameter_word;
+      STROBE_NOW, STROBE_START: strobe = cycle + parameter_word;
+      STROBE_START_AFTER_RELEASE: strobe = core_release_cycle + parameter_word;
       default: strobe = last_strobe + parameter_word;
     endcase
     if (strobe < cycle + 2) begin
@@ -563,7 +606,14 @@ module lugenda_tb;
       end
     end
     last_strobe = strobe;
-    if (kind != NO_KIND) begin
+    if (mode >= STROBE_START) begin
+      segment_count--;
+      add_segment(-1, kind, 1'b1);
+      engines_idle = 1'b0;
+      awaiting_first_sample = 1'b1;
+      start_sample_cycle = strobe + 32;
+      twin_origin = strobe;
+    end else if (kind != NO_KIND) begin
       add_segment(first_sample_after(strobe), kind, (flags & STROBE_MAYBE) == 0);
       if (flags & STROBE_MAYBE)
         maybe_segment = segment_count - 1;
@@ -573,25 +623,29 @@ module lugenda_tb;
   endtask
 
   // RESETS
+  // The stream stops at a core reset; an idle segment stands until the starting strobe.
   task automatic assert_core_reset();
     rst_n <= 1'b0;
     core_assert_cycle = cycle;
     add_gain(cycle, 'h7FFFFFFF, 'h4000);
-    add_segment(MAX_SAMPLES, NO_KIND, 1'b1);
+    if (!engines_idle)
+      add_segment(MAX_SAMPLES, NO_KIND, 1'b1);
+    engines_idle = 1'b1;
+    awaiting_first_sample = 1'b0;
   endtask
 
-  task automatic core_reset(input int release_reset, input int kind);
+  // A release may come some core cycles after the control edge, as when a synchronizer takes a
+  // later edge.
+  task automatic core_reset(input int release_reset, input int delay);
     control_step();
     if (!release_reset) begin
       assert_core_reset();
     end else begin
+      repeat (delay) @(negedge clk);
       rst_n <= 1'b1;
       core_release_cycle = cycle;
       gain_sure[gain_count - 1] = cycle;
-      awaiting_first_sample = 1'b1;
       last_valid_cycle = -1;
-      segment_count--;
-      add_segment(-1, kind, 1'b1);
     end
   endtask
 
@@ -672,6 +726,12 @@ module lugenda_tb;
           axi_pair(a[19:0], b, c[19:0], d, e);
         OP_RESPOND:
           axi_respond();
+        OP_TWIN: begin
+          twin_mode = a;
+          twin_cycles = b;
+          twin_origin = -1;
+          twin_compared = 0;
+        end
         OP_VARIABLE: begin
           variable_id[variable_count] = a;
           variable_value[variable_count] = b;
@@ -679,7 +739,7 @@ module lugenda_tb;
           variable_count++;
         end
         OP_CONFIG: begin
-          watchdog_cycles = a;
+          watchdog_deadline = cycle + a;
           minimum_compared = b;
           tail_samples = c;
         end
@@ -781,16 +841,17 @@ module lugenda_tb;
       fail($sformatf("only %0d samples compared, %0d expected", compared, minimum_compared));
   endtask
 
-  // MAIN
-  initial begin
-    errors = 0;
-    watchdog_cycles = 0;
+  // LIST STATE
+  task automatic clear_list_state();
+    watchdog_deadline = 0;
     sample_count = 0;
     last_valid_cycle = -1;
     last_valid_index = -1;
     stream_checked = 1'b0;
-    core_assert_cycle = 0;
+    core_assert_cycle = cycle;
     core_release_cycle = 0;
+    engines_idle = 1'b1;
+    start_sample_cycle = -1;
     awaiting_first_sample = 1'b0;
     segment_count = 0;
     maybe_segment = -1;
@@ -800,11 +861,70 @@ module lugenda_tb;
     last_strobe = 0;
     window_first = -1;
     window_last = -1;
-    axi_monitor_enable = 1'b0;
+    twin_mode = 0;
+    twin_origin = -1;
+    twin_compared = 0;
     for (int slot = 0; slot < 4; slot++)
       strobe_cycle[slot] = -1;
     add_gain(0, 0, 'h4000);
     add_segment(0, NO_KIND, 1'b1);
+  endtask
+
+  // Both resets, held as at power-up, between two command lists of one run.
+  task automatic reset_between_lists();
+    control_step();
+    assert_ctrl_reset();
+    rst_n <= 1'b0;
+    core_assert_cycle = cycle;
+    repeat (RESET_SETTLE) @(negedge clk);
+  endtask
+
+  // ONE COMMAND LIST
+  task automatic run_list();
+    for (int index = 0; index < MAX_COMMAND_WORDS; index++)
+      command_memory[index] = 32'hFFFFFFFF;
+    $readmemh({"tests/cases/", test_name, ".cmd"}, command_memory);
+    $readmemh({"tests/cases/", test_name, ".kind"}, kind_memory);
+    $readmemh({"tests/cases/", test_name, ".vec"}, vector_memory);
+    if (command_memory[0] !== OP_CONFIG) begin
+      $display("ERROR: tests/cases/%s.cmd is missing or does not start with its limits", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    run_commands();
+    if (tail_samples > 0) begin
+      int target;
+      target = sample_count + tail_samples;
+      while (sample_count < target)
+        @(negedge clk);
+    end
+    watchdog_deadline = 0;
+    compare_stream();
+    if (twin_mode == TWIN_COMPARE) begin
+      $display("compared %0d cycles with the recorded stream", twin_compared);
+      if (twin_compared < twin_cycles)
+        fail($sformatf("only %0d of %0d cycles compared with the recorded stream", twin_compared, twin_cycles));
+    end
+
+    if (window_first >= 0 && window_last > window_first) begin
+      real span_ns;
+      span_ns = (sample_cycle[window_last] - sample_cycle[window_first]) * period_ns;
+      $display("FIGURE output_msps %0.3f", (window_last - window_first) * 1000.0 / span_ns);
+      $display("FIGURE stream_start_ns %0.1f", sample_cycle[window_first] * period_ns);
+      $display("FIGURE stream_end_ns %0.1f", sample_cycle[window_last] * period_ns);
+    end
+  endtask
+
+  // MAIN
+  // A run names one command list, or several joined by '+', which run one after another, each
+  // from both resets.
+  initial begin
+    int separator;
+    errors = 0;
+    axi_monitor_enable = 1'b0;
+    clear_list_state();
 
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -822,42 +942,26 @@ module lugenda_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("ERROR: no +test= given");
       $display("BENCH FAIL");
       $finish;
     end
-    for (int index = 0; index < MAX_COMMAND_WORDS; index++)
-      command_memory[index] = 32'hFFFFFFFF;
-    $readmemh({"tests/cases/", test_name, ".cmd"}, command_memory);
-    $readmemh({"tests/cases/", test_name, ".kind"}, kind_memory);
-    $readmemh({"tests/cases/", test_name, ".vec"}, vector_memory);
-    if (command_memory[0] !== OP_CONFIG) begin
-      $display("ERROR: tests/cases/%s.cmd is missing or does not start with its limits", test_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
-    $display("test %s, clock period %0.3f ns", test_name, period_ns);
 
     repeat (RESET_SETTLE) @(negedge clk);
     axi_monitor_enable = 1'b1;
-    run_commands();
-
-    if (tail_samples > 0) begin
-      int target;
-      target = sample_count + tail_samples;
-      while (sample_count < target)
-        @(negedge clk);
+    while (test_list.len() > 0) begin
+      separator = 0;
+      while (separator < test_list.len() && test_list.getc(separator) != "+")
+        separator++;
+      test_name = test_list.substr(0, separator - 1);
+      test_list = separator < test_list.len() ? test_list.substr(separator + 1, test_list.len() - 1) : "";
+      clear_list_state();
+      run_list();
+      if (test_list.len() > 0)
+        reset_between_lists();
     end
-    compare_stream();
 
-    if (window_first >= 0 && window_last > window_first) begin
-      real span_ns;
-      span_ns = (sample_cycle[window_last] - sample_cycle[window_first]) * period_ns;
-      $display("FIGURE output_msps %0.3f", (window_last - window_first) * 1000.0 / span_ns);
-      $display("FIGURE stream_start_ns %0.1f", sample_cycle[window_first] * period_ns);
-      $display("FIGURE stream_end_ns %0.1f", sample_cycle[window_last] * period_ns);
-    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && axi_errors == 0) begin
       $display("BENCH PASS");
