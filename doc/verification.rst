@@ -15,10 +15,13 @@ Reference model
 ---------------
 
 A Python reference model (``model/lugenda_model.py``) gives the bit-exact
-sample stream for a configuration (slot parameters, codes, gain and epoch
-times). ``model/gen_cases.py`` writes, for each top-level run, the bus
-accesses to apply, the segments of the stream and the expected sums into
-``tests/cases/``. ``model/gen_unit_cases.py`` writes the unit bench's
+sample stream for a configuration (slot parameters, start records, codes,
+gain and epoch times). Where the specification leaves state undefined (the
+phases in a first restart turn, reload states before a slot's first
+restart, a register never written), the model marks it so, and a case that
+would use it fails when it is generated. ``model/gen_cases.py`` writes, for
+each command list of the top-level bench, the bus accesses to apply, the
+segments of the stream and the expected sums into ``tests/cases/``. ``model/gen_unit_cases.py`` writes the unit bench's
 vectors there too. Configurations that we write ourselves are kept in
 ``tests/cases/``, and anything taken from elsewhere in ``tests/fixtures/``.
 
@@ -35,6 +38,12 @@ that meets a reset, an arming write that meets its strobe), the bench reads
 back which one was taken and compares the stream with the model's vectors
 for that outcome.
 
+The bench also checks the stream's start. After a core reset the engines are
+idle, so ``sample_valid`` must stay low through the release and through
+strobes with no swap armed. For the strobe of the first swap, high in cycle
+*E*, the first sample must come exactly in cycle *E* + 32, and every later
+one 8 cycles after the one before.
+
 An AXI4-Lite monitor (``tb/lugenda_axi_monitor.sv``) checks the port rules
 in every run:
 
@@ -47,59 +56,79 @@ in every run:
 - ``bvalid``, ``rvalid`` and their data hold until the handshake, and come
   only for an accepted transfer
 
-Each run is chosen by a ``+test=`` plusarg:
+Each command list has a name, and a run is chosen by a ``+test=`` plusarg.
+The sign-off command takes at most twelve runs, so a run may name several
+lists joined by ``+`` (``+test=dr3_lfsr_wraps+dr4_e1_words``). They run one
+after the other in one simulation, each from both resets held as at
+power-up, and each with its own checks and its own comparison with the
+model. Every list starts with the core held in reset, loads page 1 and the
+start records of the slots that restart, and starts the engines with a swap
+after the release.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - run
+   * - list
      - what it covers
    * - ``workload``
      - All 192 slots active, signal types 1 to 6 spread over the slots,
-       powers from 1,024 to 16,383, one ``GAIN`` write. It prints
-       ``FIGURE output_msps``, the rate measured at ``sample_valid`` over a
-       window of the stream, which the top's limits hold to at least
-       140.625, and gives the activity for the power analysis.
+       powers from 1,024 to 16,383, random start records, one ``GAIN``
+       write. It prints ``FIGURE output_msps``, the rate measured at
+       ``sample_valid`` over a window of the stream, which the top's limits
+       hold to at least 140.625, and gives the activity for the power
+       analysis.
    * - ``core_reset``
      - ``rst_n`` asserted alone in mid-traffic, while a code-word commit to a
        memory-code slot waits for its turn. In reset, ``GAIN`` and ``SWAP``
-       are answered SLVERR and shadow-page writes are performed. After the
-       release, accesses follow at once (``POWER``, ``STATUS``, ``GAIN`` at
-       its reset value, ``SWAP``), the stream restarts from cleared contexts
-       on page 0, and a swap follows.
+       are answered SLVERR, and shadow-page and start-record writes are
+       performed. After the release, accesses follow at once (``POWER``,
+       ``STATUS``, ``GAIN`` at its reset value, ``SWAP``). A strobe with no
+       swap armed leaves the engines idle, the starting swap runs page 1
+       from the reset contexts, and a second swap follows.
    * - ``ctrl_reset``
      - ``s_axi_aresetn`` asserted alone while a read waits for its data. The
        sample stream runs on unchanged. The first access after the release
-       commits a code word from the cleared staging register.
+       commits a code word from the cleared staging register, which a slot
+       then reads from its start chip.
    * - ``meet``
-     - Requests that meet on one address or resource: a write and a read
-       presented together in several orders and delays, the staging
+     - Requests that meet on one address or resource: a ``GAIN`` write and
+       read presented together in several orders and delays, the staging
        register written for other slots, codes and engines between the
        parts of a word, a commit to a slot with an active memory code,
-       parameter writes while ``SWAP.pending`` is set, strobes with no swap
-       armed and while one is pending, and an arming write that meets its
-       strobe. Also the top registers, unmapped addresses and write-only
-       words.
+       parameter and start-record writes while ``SWAP.pending`` is set
+       (among them the record of a slot that restarts at that swap),
+       strobes with no swap armed and while one is pending, and an arming
+       write that meets its strobe. Also the top registers, unmapped
+       addresses and the read-as-zero slot registers. Writes to the holes
+       around the slot registers of one slot in every engine (words 6 and 7,
+       word 5 of row 2, row 3, offsets with bits [12:10] set) are answered
+       SLVERR, and the restarts and samples that follow show that none of
+       them reached a register.
    * - ``dr1_commit_phases``
-     - A code word to every slot of every engine in tiles 0, 3, 4 and 7, so
-       every rotation phase, with each B response checked. The words come
-       back in the E1 samples after a swap.
+     - A start record for every slot and word 0 of both codes, written in
+       reset, then a code word to every slot of every engine after each of
+       four swaps, so every rotation phase, with each B response checked.
+       The words come back in the E1 samples after a swap.
    * - ``dr2_swap_commit``
      - Timed code commits around 28 swaps, at seven offsets from 20 cycles
-       before the epoch strobe to 6 after it, to a slot that a swap moves
-       from C/A to E1 and to one moved from E1 to C/A. The response and the
-       samples are checked.
+       before the epoch strobe to 6 after it and at every strobe phase, to a
+       slot that a swap moves from C/A to E1 and to one moved from E1 to
+       C/A. Both restart within code word 0. The response and the samples
+       are checked.
    * - ``dr3_lfsr_wraps``
-     - L5, E5a and E5 slots near one chip per turn across two 10,230-chip
-       wraps and the XA short cycle at chip 8,189, slower slots of every LFSR
-       type, one C/A slot up to its first navigation step and an E1 slot
-       through every code word. A swap without restart then changes two
-       slots' types with their chip index kept and stops one slot.
+     - L5, E5a and E5 slots near one chip per turn, started a few hundred to
+       3,100 chips before the XA short cycle at chip 8,189 or the
+       10,230-chip wrap, slower slots of every LFSR type, a C/A slot that
+       takes a navigation step at its first wrap, an E1 slot through every
+       code word, and E1 pairs with opposite navigation words that take two
+       navigation steps, the second loading ``NAV_WORD``. A swap without
+       restart then changes two slots' types with their chip index kept and
+       stops one slot.
    * - ``dr4_e1_words``
      - Six E1 slots (BOC(1,1) and CBOC) at 0.06 to 0.25 chip per turn over
        several code words, then a swap without restart in which one of them
-       goes on as C/A.
+       goes on as C/A until its first wrap reloads its registers.
    * - ``dr5_ctrl_phase``
      - 110 accesses of every kind, some with ``bready`` or ``rready`` held
        low for a few cycles, all checked by the monitor. With
@@ -110,11 +139,57 @@ Each run is chosen by a ``+test=`` plusarg:
        ``bready``, with read data waiting for ``rready``, with a commit
        waiting for its slot and with a read accepted but not answered, and
        in place of the accepting edge of a write and of a read, neither of
-       which is taken. Accesses follow each release.
+       which is taken. Accesses follow each release, and ``GAIN`` read back
+       shows which writes were performed.
    * - ``dr11_load_in_reset``
-     - Codes and parameters loaded with ``rst_n`` held, core registers and
-       strobes in reset, a core reset that clears an armed swap, the release
-       and the samples compared with the model.
+     - Codes, parameters and start records loaded with ``rst_n`` held, core
+       registers and strobes in reset, the release and the start, and a
+       second core reset that clears an armed swap. The codes of the page
+       that runs after it are loaded in that reset, and the samples of both
+       swaps after the release are compared with the model.
+   * - ``r4_1_start_phase``
+     - Power-up with the core held in reset. Page 1 and the start records
+       are written with chosen start values for every type: a code at its
+       last chip with a phase that carries in the first ordinary turn, at
+       the end of its secondary-code cycle and navigation bit 31, so that
+       the first wrap loads ``NAV_WORD``, L5 at chips 8,188 and 8,189, codes
+       at chip 0 and at random chips, type 0 and a reserved type with a
+       restart, and two slots without one, which run from the reset
+       contexts. Strobes with no swap armed come before and after the
+       release, and no sample may appear. The stream from *E* + 32 of the
+       starting strobe is compared with the model. Page 0 is never written.
+   * - ``r4_3_prn_change``
+     - A C/A slot wraps twice and an E5 slot once while the next PRN's start
+       record is written in parts across those wraps (the E5 slot's reload
+       states over four accesses, two of them after its wrap). Both slots
+       must keep their old PRN at every wrap. One swap with restart then
+       changes PRN, rates and code phase of both at the same sample, and
+       moves one slot from L5 to E1 and another from E1 to E5a.
+   * - ``r4_4_core_reset_store``
+     - A slot on E1 in the active page 0, where a commit to it is refused.
+       A core reset alone follows. In reset, ``CONTROL`` of other slots (one
+       of them set to E1) and start records are written and answered OKAY.
+       After the release, the starting swap makes page 1 active, where a
+       commit to the slot that page 1 has on E1 is refused and one to the
+       slot that it has off is made. A second swap back to page 0, which
+       still has the slot on E1, restarts it: it reads its code memory,
+       including the word just committed, and a commit to it is refused.
+   * - ``r4_5_two_subsystems``
+     - Two subsystems on one strobe whose reset synchronizers resolve the
+       release of ``rst_n`` one cycle apart. The sign-off command allows the
+       top only once in the bench, so the run plays both in turn on the one
+       instance: it releases ``rst_n`` at a control edge, starts the engines
+       with a strobe 120 cycles later and records ``sample_valid`` and
+       ``sample_data`` in every cycle through a second swap; after a core
+       reset it releases ``rst_n`` one core cycle later against the same
+       strobe timing, and every cycle from the strobe through the second
+       swap must repeat the record. Each stream is also compared with the
+       model.
+
+The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
+``ctrl_reset+dr10_axi_reset``, ``meet``, ``dr1_commit_phases``,
+``dr2_swap_commit``, ``dr3_lfsr_wraps+dr4_e1_words``, ``dr5_ctrl_phase`` and
+the four ``r4_`` lists, each alone.
 
 Runs are kept short, because the sign-off command repeats them for gate
 simulation and mutants. The deep counters of the code generator (the
@@ -127,21 +202,24 @@ Unit bench of the code generator
 --------------------------------
 
 ``tb/unit/code_generator_tb.sv`` drives ``lugenda_code_generator`` alone,
-one turn per vector, with the context, the row fields, the start states and
-the memory chips of the turn, and compares every output (phases, LFSR
-registers, chip, symbol, navigation buffer and current chips) with the
-model. The vectors (``tests/cases/unit_code_generator.vec``) hold:
+one turn per vector, with the context, the row fields, the start record,
+the reload states and the memory chips of the turn, and compares every
+output (phases, LFSR registers, chip, symbol, navigation buffer and current
+chips) with the model. The phases written back in the first restart turn
+are undefined and are not compared. A restart turn adds nothing to cleared
+phases, so the vectors give it no carry, as the engine does. The vectors
+(``tests/cases/unit_code_generator.vec``) hold:
 
 - 10,000 single turns from random contexts, weighted towards the limits of
   each counter (the chip before a wrap, chip 8,189 of L5, chip 4,091 of E1,
-  the end of the secondary-code cycle, navigation bit 31) and including
-  restarts of every type, the reserved types among them
+  the end of the secondary-code cycle, navigation bit 31), among them first
+  and second restart turns of every type, the reserved types included
 - 20 chains of 40 consecutive turns for each active type, at rates near one
-  chip per turn, from random states near those limits
+  chip per turn, half of them from a random state near those limits and
+  half from the two restart turns
 
-The bench counts the wraps, restarts and navigation reloads that it saw. It
-is still being written and has not been run. It runs in the simulator on its
-own. The sign-off command's bench, coverage and mutants use only the
+The bench counts the wraps, restart turns and navigation reloads that it
+saw. It runs on its own with ``make unit``. The sign-off command's bench, coverage and mutants use only the
 top-level testbench, so the unit bench does not count there.
 
 
@@ -154,13 +232,15 @@ the first landing whose bench passes, and a surviving mutant leads to a
 better top-level test first. A survivor in the deep counters is checked
 against the unit bench as well, and the run record names it.
 
-Coverage runs in CI. The lines and branches of the code generator that only
-the deep counters reach are the ones left in ``coverage/uncovered.txt``: a
-restart clears the context and the bus cannot set it, so a top-level run
-reaches such a limit only by running up to it. Run 008 left two of them
-(the secondary-position wrap and navigation bit 31), which the unit bench
-reaches, and measured 99.7% of lines and branches at the top and 99.6% and
-99.7% at the tile, so no branch is excluded.
+Coverage runs in CI. Run 008 left two lines of the code generator
+uncovered, both in the deep counters (the secondary-position wrap and
+navigation bit 31), which the unit bench reaches, and measured 99.7% of
+lines and branches at the top and 99.6% and 99.7% at the tile, so no branch
+is excluded. A restart then cleared the context, so a top-level run reached
+such a limit only by running up to it. The start record now sets the symbol
+counter and the navigation buffer, and ``r4_1_start_phase`` and
+``dr3_lfsr_wraps`` start slots at the end of the secondary-code cycle and at
+navigation bits 30 and 31.
 
 
 Equivalence

@@ -2,12 +2,13 @@
 module code_generator_tb;
 
   localparam int MAX_VECTORS = 1 << 16;
-  localparam int VALID_BIT = 511;
+  localparam int VALID_BIT = 639;
   localparam int REPORT_LIMIT = 20;
 
   // DUT PORTS
   logic [3:0]       signal_type;
-  logic             restart;
+  logic             restart_first;
+  logic             restart_second;
   logic             carry;
   logic [47:0]      code_phase;
   logic [31:0]      carrier_phase;
@@ -18,7 +19,11 @@ module code_generator_tb;
   logic             chip_a;
   logic             chip_b;
   logic [31:0]      nav_word;
-  logic [3:0][13:0] start_state;
+  logic [13:0]      start_chip;
+  logic [3:0][13:0] start_lfsr;
+  logic [13:0]      start_symbol;
+  logic [31:0]      start_nav;
+  logic [3:0][13:0] reload_state;
   logic             memory_chip_b;
   logic             memory_chip_c;
   logic [47:0]      next_code_phase;
@@ -32,7 +37,8 @@ module code_generator_tb;
 
   lugenda_code_generator dut (
     .signal_type        (signal_type),
-    .restart            (restart),
+    .restart_first      (restart_first),
+    .restart_second     (restart_second),
     .carry              (carry),
     .code_phase         (code_phase),
     .carrier_phase      (carrier_phase),
@@ -43,7 +49,11 @@ module code_generator_tb;
     .chip_a             (chip_a),
     .chip_b             (chip_b),
     .nav_word           (nav_word),
-    .start_state        (start_state),
+    .start_chip         (start_chip),
+    .start_lfsr         (start_lfsr),
+    .start_symbol       (start_symbol),
+    .start_nav          (start_nav),
+    .reload_state       (reload_state),
     .memory_chip_b      (memory_chip_b),
     .memory_chip_c      (memory_chip_c),
     .next_code_phase    (next_code_phase),
@@ -66,16 +76,19 @@ module code_generator_tb;
   logic             expected_chip_a;
   logic             expected_chip_b;
 
-  logic [511:0] vectors [MAX_VECTORS];
+  logic [639:0] vectors [MAX_VECTORS];
   string        path;
   int           count;
   int           errors;
   int           wraps;
   int           nav_reloads;
-  int           restarts;
+  int           first_restarts;
+  int           second_restarts;
 
+  // The phases written back in the first restart turn are undefined.
   function automatic logic outputs_match();
-    return next_code_phase === expected_code_phase && next_carrier_phase === expected_carrier_phase
+    return (restart_first
+            || (next_code_phase === expected_code_phase && next_carrier_phase === expected_carrier_phase))
            && next_lfsr === expected_lfsr && next_chip === expected_chip
            && next_symbol === expected_symbol && next_nav === expected_nav
            && next_chip_a === expected_chip_a && next_chip_b === expected_chip_b;
@@ -85,8 +98,8 @@ module code_generator_tb;
     errors++;
     if (errors > REPORT_LIMIT)
       return;
-    $display("ERROR: turn %0d: type %0d restart %0b carry %0b chip %0d symbol %h nav %h lfsr %h",
-             index, signal_type, restart, carry, chip, symbol, nav, lfsr);
+    $display("ERROR: turn %0d: type %0d restart %0b%0b carry %0b chip %0d symbol %h nav %h lfsr %h",
+             index, signal_type, restart_first, restart_second, carry, chip, symbol, nav, lfsr);
     $display("  got      phase %h carrier %h lfsr %h chip %0d symbol %h nav %h chips %b%b",
              next_code_phase, next_carrier_phase, next_lfsr, next_chip, next_symbol, next_nav,
              next_chip_a, next_chip_b);
@@ -99,7 +112,8 @@ module code_generator_tb;
     errors = 0;
     wraps = 0;
     nav_reloads = 0;
-    restarts = 0;
+    first_restarts = 0;
+    second_restarts = 0;
     if (!$value$plusargs("vectors=%s", path))
       path = "tests/cases/unit_code_generator.vec";
     for (int index = 0; index < MAX_VECTORS; index++)
@@ -108,24 +122,26 @@ module code_generator_tb;
 
     count = 0;
     while (count < MAX_VECTORS && vectors[count][VALID_BIT] === 1'b1) begin
-      {signal_type, restart, carry, code_phase, carrier_phase, lfsr, chip, symbol, nav, chip_a,
-       chip_b, nav_word, start_state, memory_chip_b, memory_chip_c,
+      {signal_type, restart_first, restart_second, carry, code_phase, carrier_phase, lfsr, chip,
+       symbol, nav, chip_a, chip_b, nav_word, start_chip, start_lfsr, start_symbol, start_nav,
+       reload_state, memory_chip_b, memory_chip_c,
        expected_code_phase, expected_carrier_phase, expected_lfsr, expected_chip, expected_symbol,
-       expected_nav, expected_chip_a, expected_chip_b} = vectors[count][491:0];
+       expected_nav, expected_chip_a, expected_chip_b} = vectors[count][608:0];
       #1;
       if (!outputs_match())
         report(count);
-      restarts += restart;
-      if (!restart && carry && expected_chip == 14'd0)
+      first_restarts += restart_first;
+      second_restarts += restart_second;
+      if (!restart_first && !restart_second && carry && expected_chip == 14'd0)
         wraps++;
-      if (!restart && carry && expected_chip == 14'd0 && symbol[13:9] == 5'd31
-          && expected_symbol[13:9] == 5'd0)
+      if (!restart_first && !restart_second && carry && expected_chip == 14'd0
+          && symbol[13:9] == 5'd31 && expected_symbol[13:9] == 5'd0)
         nav_reloads++;
       count++;
     end
 
-    $display("%0d turns from %s: %0d restarts, %0d wraps, %0d navigation reloads, %0d mismatches",
-             count, path, restarts, wraps, nav_reloads, errors);
+    $display("%0d turns from %s: %0d first and %0d second restart turns, %0d wraps, %0d navigation reloads, %0d mismatches",
+             count, path, first_restarts, second_restarts, wraps, nav_reloads, errors);
     if (count == 0) begin
       $display("ERROR: no vectors in %s", path);
       errors++;
