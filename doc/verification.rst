@@ -73,8 +73,11 @@ after the release.
      - what it covers
    * - ``workload``
      - All 192 slots active, signal types 1 to 6 spread over the slots,
-       powers from 1,024 to 16,383, random start records, one ``GAIN``
-       write. It prints ``FIGURE output_msps``, the rate measured at
+       powers from 1,024 to 16,383, one ``GAIN`` write. Every slot starts
+       close enough to the end of its code to wrap within the measured
+       window, so every slot's reload states and symbol counter are used,
+       and rows and start records are written in a random word order. It
+       prints ``FIGURE output_msps``, the rate measured at
        ``sample_valid`` over a window of the stream, which the top's limits
        hold to at least 140.625, and gives the activity for the power
        analysis.

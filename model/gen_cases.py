@@ -233,21 +233,27 @@ class Case:
 
     # REGISTER HELPERS
 
-    def set_row(self, channel, words):
+    def set_row(self, channel, words, shuffle=False):
         tile, engine, slot = place_of(channel)
-        for word, value in enumerate(words):
-            response = self.write(slot_address(tile, engine, slot, word), value)
+        order = list(range(len(words)))
+        if shuffle:
+            self.rng.shuffle(order)
+        for word in order:
+            response = self.write(slot_address(tile, engine, slot, word), words[word])
             assert response == OKAY
 
     def set_control(self, channel, control):
         tile, engine, slot = place_of(channel)
         assert self.write(slot_address(tile, engine, slot, CONTROL), control) == OKAY
 
-    def set_record(self, channel, record, words=None):
+    def set_record(self, channel, record, words=None, shuffle=False):
         """Writes a start record's rows 1 and 2, or only the (row, word) pairs given."""
         tile, engine, slot = place_of(channel)
         if words is None:
             words = [(row, word) for row in (START_ROW, START_PHASE_ROW) for word in range(ROW_WORDS[row])]
+        if shuffle:
+            words = list(words)
+            self.rng.shuffle(words)
         for row, word in words:
             value = record[row - 1][word]
             assert self.write(slot_address(tile, engine, slot, word, row), value) == OKAY
@@ -525,7 +531,7 @@ def load_memory(case, channel, words):
 
 
 def program_slot(case, channel, kind, samples, words=None, restart=None, record=None,
-                 load_codes=True):
+                 load_codes=True, shuffle=False):
     """Writes a slot's shadow row and what its type reads: its start record and code words.
 
     A restarting slot keeps a start record that is already written and fits the type, else it
@@ -539,7 +545,7 @@ def program_slot(case, channel, kind, samples, words=None, restart=None, record=
             fastest = min(fastest, 126 / samples)
         words = random_words(rng, kind, 1 if restart is None else restart, slowest=fastest / 8,
                              fastest=fastest)
-    case.set_row(channel, words)
+    case.set_row(channel, words, shuffle)
     if not (words[CONTROL] >> 4) & 1:
         if kind in tables.MEMORY_TYPES and load_codes:
             load_memory(case, channel, code_words_needed(words, samples))
@@ -553,7 +559,7 @@ def program_slot(case, channel, kind, samples, words=None, restart=None, record=
         if not fits:
             record = random_record(rng, kind)
     if record is not None:
-        case.set_record(channel, record)
+        case.set_record(channel, record, shuffle=shuffle)
     chip = StartRecord(*case.model.records[channel]).chip
     if kind in tables.MEMORY_TYPES and load_codes:
         load_memory(case, channel, memory_words(chip, code_rate_of(words), samples))
@@ -570,7 +576,7 @@ def load_code_staged_once(case, channel):
             assert case.write(code_address(tile, engine, code, slot, word, 3), rng.getrandbits(32)) == OKAY
 
 
-def define_page(case, actives, samples, records=None, load_codes=True):
+def define_page(case, actives, samples, records=None, load_codes=True, shuffle=False):
     """Writes every row of the shadow page: the active slots given, the others off."""
     records = records or {}
     rows = {}
@@ -582,7 +588,8 @@ def define_page(case, actives, samples, records=None, load_codes=True):
             else:
                 kind, words = setting
             rows[channel] = program_slot(case, channel, kind, samples, words,
-                                         record=records.get(channel), load_codes=load_codes)
+                                         record=records.get(channel), load_codes=load_codes,
+                                         shuffle=shuffle)
         else:
             case.set_control(channel, 0)
     return rows
@@ -622,15 +629,18 @@ def unmapped_addresses():
     return holes
 
 
-def slot_holes(channel):
-    """Holes around one slot's registers, each next to a word that the slot uses."""
+def slot_holes(channel, aliasing=False):
+    """Holes around one slot's registers, each next to a word that the slot uses. The aliasing
+    ones differ from a used word in one row or offset bit alone."""
     tile, engine, slot = place_of(channel)
-    holes = [slot_address(tile, engine, slot, 6), slot_address(tile, engine, slot, 7),
-             slot_address(tile, engine, slot, 6, START_ROW), slot_address(tile, engine, slot, 7, START_ROW),
-             slot_address(tile, engine, slot, 5, START_PHASE_ROW),
-             slot_address(tile, engine, slot, 6, START_PHASE_ROW),
-             slot_address(tile, engine, slot, 7, START_PHASE_ROW)]
-    holes += [slot_address(tile, engine, slot, word, 3) for word in range(8)]
+    holes = []
+    if not aliasing:
+        holes += [slot_address(tile, engine, slot, 6), slot_address(tile, engine, slot, 7),
+                  slot_address(tile, engine, slot, 6, START_ROW), slot_address(tile, engine, slot, 7, START_ROW),
+                  slot_address(tile, engine, slot, 5, START_PHASE_ROW),
+                  slot_address(tile, engine, slot, 6, START_PHASE_ROW),
+                  slot_address(tile, engine, slot, 7, START_PHASE_ROW)]
+    holes += [slot_address(tile, engine, slot, word, 3) for word in range(5 if aliasing else 8)]
     for shift in range(3):
         holes.append(slot_address(tile, engine, slot, CARRIER_RATE) + (0x400 << shift))
         holes.append(slot_address(tile, engine, slot, START_CARRIER, START_PHASE_ROW) + (0x400 << shift))
@@ -649,13 +659,23 @@ def core_registers_in_reset(case):
 # RUNS
 
 def workload(case):
+    rng = case.rng
     samples = 320
     start_up(case)
+
+    # every slot starts close enough to the end of its code to wrap in the window, so that
+    # every slot's reload states and symbol counter are used; rows and records are written
+    # in a random word order
     actives = {}
+    records = {}
     for channel in range(CHANNELS):
         tile, engine, slot = place_of(channel)
-        actives[channel] = 1 + (slot + 3 * engine + tile) % 6
-    define_page(case, actives, samples + 40)
+        kind = 1 + (slot + 3 * engine + tile) % 6
+        words = random_words(rng, kind, slowest=0.05)
+        chips = (code_rate_of(words) * rng.randrange(20, samples - 40)) >> RATE_BITS
+        actives[channel] = (kind, words)
+        records[channel] = random_record(rng, kind, chip=tables.CODE_LENGTH[kind] - 1 - chips)
+    define_page(case, actives, samples + 40, records, shuffle=True)
     release_and_start(case)
     case.write(REG_GAIN, 0x2C00)
     case.read(REG_GAIN, 0x2C00)
@@ -790,8 +810,7 @@ def meet(case):
     # a write to a hole of the slot registers is refused and changes none of the slot's words,
     # which the restart of the first swap and the samples after it show
     for channel in neighbours:
-        holes = slot_holes(channel)
-        for address in rng.sample(holes, 3):
+        for address in slot_holes(channel, aliasing=True):
             assert case.write(address, rng.getrandbits(32)) == SLVERR
     for address in slot_holes(staged_slot):
         assert case.write(address, rng.getrandbits(32)) == SLVERR
