@@ -63,16 +63,17 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=ctrl_reset",
+      "+test=core_reset+dr11_load_in_reset",
+      "+test=ctrl_reset+dr10_axi_reset",
       "+test=meet",
       "+test=dr1_commit_phases",
       "+test=dr2_swap_commit",
-      "+test=dr3_lfsr_wraps",
-      "+test=dr4_e1_words",
+      "+test=dr3_lfsr_wraps+dr4_e1_words",
       "+test=dr5_ctrl_phase",
-      "+test=dr10_axi_reset",
-      "+test=dr11_load_in_reset"
+      "+test=r4_1_start_phase",
+      "+test=r4_3_prn_change",
+      "+test=r4_4_core_reset_store",
+      "+test=r4_5_two_subsystems"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

@@ -22,7 +22,9 @@ requirements and the plan alone, gave rows R4-1 to R4-5. R4-1, R4-3 and
 R4-5 changed the start, restart and swap rules (interface page), and the
 design after them.
 
-Tests are named by the testbench's ``+test=`` plusarg. The unit bench is
+Tests are named by the testbench's command lists. A ``+test=`` run may
+play several lists one after another (``+test=core_reset+dr11_load_in_reset``),
+each from both resets. The unit bench is
 ``tb/unit/code_generator_tb.sv``. A row closes with the run that covers it,
 recorded under ``runs/``. The bench rows passed in run 006.
 
@@ -317,6 +319,9 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - high
      - The rotation starts at a fixed delay from the first swap's strobe,
        and strobes come a whole number of rotations apart.
-     - ``test=r4_5_two_subsystems``: two subsystems with their resets
-       released one cycle apart, compared cycle by cycle through two swaps.
+     - ``test=r4_5_two_subsystems``: the same start played twice on one
+       instance, the second time with ``rst_n`` released one cycle later
+       against the same strobes. Both passes must give the same
+       ``sample_valid`` and ``sample_data`` in every cycle through a second
+       swap (the sign-off command's bench takes one instance only).
      - open

@@ -104,4 +104,4 @@ reason = "the core reset from outside the block, synchronized by u_sync_core_res
 [[crossing]]
 scheme = "other"
 from = ["s_axi_aresetn"]
-reason = "the control reset from outside the block, synchronized by u_sync_ctrl_reset; it also forces the AXI4-Lite ready and valid outputs low at once, as AXI requires, which the bench checks (test=dr10_axi_reset)"
+reason = "the control reset from outside the block, synchronized by u_sync_ctrl_reset; it also forces the AXI4-Lite ready and valid outputs low at once, as AXI requires, which the bench checks (the dr10_axi_reset list of test=ctrl_reset+dr10_axi_reset)"
