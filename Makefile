@@ -135,20 +135,21 @@ own-checks: signoff-top
 	exit $$status
 
 # AGING ECO
-# The revision for the revised aging guidance, on the signed-off databases: the tile's ECO and its run, then the top's
-# ECO with the revised tile and its run, and the own checks on the two runs' netlists and parasitics, with the ECO's
-# constraints.
+# The revision for the revised aging guidance, on the base databases: the tile's ECO and its run, then the top's ECO
+# with the revised tile and its run, and the own checks on the two runs' netlists and parasitics, with the ECO's
+# constraints. The revision's runs need only the ECO's databases, so under make -j they go side by side with the
+# base's runs.
 AGING_CHECKS = CHECKS=build/checks/aging TILE_SIGNOFF=build/signoff/lugenda_tile_aging \
                TOP_SIGNOFF=build/signoff/lugenda_cst_aging TILE_ROUTED_DEF=build/lugenda_tile/aging/lugenda_tile.def \
                TOP_ROUTED_DEF=build/lugenda_cst/aging/lugenda_cst.def \
                CHECK_TILE_LIB=build/lugenda_tile/aging/views/lugenda_tile_slow.lib FLAT_SDC_DIR=constraints/aging \
                RESET_RUNS=routed SCAN_RUNS="routed_tile routed_top"
 
-signoff-aging-tile: signoff-tile aging-tile views-aging-tile
+signoff-aging-tile: macro-views aging-tile views-aging-tile
 	signoff run signoff/lugenda_tile_aging.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	    --out build/signoff/lugenda_tile_aging
 
-signoff-aging-top: signoff-aging-tile signoff-top aging-top
+signoff-aging-top: signoff-aging-tile aging-top
 	signoff run signoff/lugenda_cst_aging.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	    --out build/signoff/lugenda_cst_aging
 
