@@ -166,8 +166,13 @@ after the release.
        record is written in parts across those wraps (the E5 slot's reload
        states over four accesses, two of them after its wrap). Both slots
        must keep their old PRN at every wrap. One swap with restart then
-       changes PRN, rates and code phase of both at the same sample, and
-       moves one slot from L5 to E1 and another from E1 to E5a.
+       changes PRN, rates and code phase of both at the same sample, each
+       wrapping soon after on its new reload states, and moves one slot from
+       L5 to E1 and another from E1 to E5a. The L5 slot and two background
+       slots wrap before the swap. The other slots of tile 0, and every slot
+       that the workload has on E1, start on E5a or E5 a few chips before
+       the end of their code, so that nearly every chip they send comes from
+       their reload states.
    * - ``r4_4_core_reset_store``
      - A slot on E1 in the active page 0, where a commit to it is refused.
        A core reset alone follows. In reset, ``CONTROL`` of other slots (one
@@ -188,6 +193,14 @@ after the release.
        strobe timing, and every cycle from the strobe through the second
        swap must repeat the record. Each stream is also compared with the
        model.
+
+Every slot's reload states are loaded by a restart and used at a wrap,
+in ``workload`` for the slots that it has on an LFSR code and in
+``r4_3_prn_change`` for the others and for all of tile 0. For each of these
+slots the generator runs the slot alone as if its restart had loaded no
+reload states, another slot's, the old PRN's or one of them inverted, and
+stops unless an output word of the run changes. A missing or wrong load of
+any slot's reload states thus fails a run at the top and at the tile.
 
 The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``ctrl_reset+dr10_axi_reset``, ``meet``, ``dr1_commit_phases``,
