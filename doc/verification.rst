@@ -7,8 +7,8 @@ by the top-level testbench. One unit inside the engine, the code generator,
 also has a unit bench, because its deep counters advance too slowly for the
 top-level runs. This page is the plan. It holds no results, because a figure
 appears only with the run that made it, in the run table and run records
-under ``runs/``. No bench run has a record there yet, so nothing below has
-passed.
+under ``runs/``. The bench's results are recorded in runs 006, 008 and 012,
+and for the runs as they now stand in run 014.
 
 
 Reference model
