@@ -188,3 +188,25 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1,315 beside the tiles
      - 013_aging_eco.rst
+   * - 014
+     - tile, start record and strobe-timed start, ``make signoff`` from a
+       clean clone with the aging ECO
+     - sign-off, whole (PASS) for the base and the revision, own checks pass
+     - +50.6 core
+     - 0
+     - +17.2 (+12.2 revision)
+     - 0 short of tracks (5 over the adjusted capacity)
+     - 0
+     - 6,002 um2 of cells, 37,354 placed
+     - 014_start_record_make_signoff.rst
+   * - 014
+     - top, the same run
+     - sign-off, whole (PASS) for the base and the revision, flat timing
+       and own checks pass
+     - +71.5 core
+     - 0
+     - +17.6 (+12.6 revision)
+     - 0 short of tracks (17 over the adjusted capacity)
+     - 0 beyond the stock rules
+     - 1,218 beside the tiles
+     - 014_start_record_make_signoff.rst
