@@ -509,7 +509,9 @@ The first full pass (runs/012) left no tile endpoint and one top endpoint
 under 16 ps at sign-off, none under 10 ps, and 14 tile nets and one top net
 between 100 and 150 ps, against budgets of 1,417 and 397 edits at the
 routed instance counts. The slew target of the base flow therefore stays at
-the 150 ps limit. Sign-off's extraction reads hold a few ps worse than the
+the 150 ps limit. After the start-record change (runs/014) the counts are no
+endpoint under 16 ps at either level, and 11 tile nets and one top net,
+against budgets of 1,494 and 364 edits. Sign-off's extraction reads hold a few ps worse than the
 router's (up to 3.7 ps in the tile and 6.1 ps at the top, more where the
 clock trees differ), so the hold repair on the routed layouts aims at
 19.5 ps in the tile and 22 ps at the top.

@@ -25,49 +25,49 @@ tree; routed figures come from the sign-off command's own extraction at SS
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 012 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 012 |
-| core clock | 0.888 ns | setup +32.4 ps tile, +52.0 ps top (SS); flat across both levels +32.1 ps | 012 |
-| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.8 ps tile, +13.8 ps top (FF); one top endpoint under 16 ps, none under 10 ps | 012 |
-| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 006, 012 |
-| tile size | about 29,000 cells planned, corrected to 23,600 | 24,186 logic cells, 35,432 placed with taps and buffers | 012 |
-| tile outline | about 2:1, 50% utilization | 119.2 x 252.7 um, 1:2.12, 50.9% routed | 012 |
-| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 012 |
-| SLVT share | at most 25% of cells | 6.2% tile, 17.6% top | 012 |
-| hold-buffer area | under 8% of cell area | 5.59% tile, 3.64% top | 012 |
-| clock transition | 75 ps at SS | 71.5 ps tile, 60.0 ps top | 012 |
-| static IR drop | 1% tile, 2% top | 0.69% tile, 1.47% top, macros counted once | 012 |
-| power | reported, macros at the specification's figures | 39.9 mW a tile, 321.7 mW in all | 012 |
-| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 95% | 012 |
-| coverage | 90% lines and branches | top 99.7% and 99.7%, tile 99.6% and 99.7% | 012 |
-| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS**, setup +32.4 ps, hold +10.8 ps | 013 |
-| aging ECO, top | the same | **SIGNOFF PASS**, setup +52.0 ps, hold +8.8 ps, with the revised tiles | 013 |
-| ECO edits | at most 4% added or resized, 2% moved | tile 17 of 1,417, 0 moved; top 1 of 397, 0 moved | 013 |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 014 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 014 |
+| core clock | 0.888 ns | setup +50.6 ps tile, +71.5 ps top (SS); flat across both levels +50.3 ps | 014 |
+| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.2 ps tile, +17.6 ps top (FF); no endpoint under 16 ps | 014 |
+| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 014 |
+| tile size | about 29,000 cells planned, corrected to 23,600 | 24,501 logic cells, 37,354 placed with taps and buffers | 014 |
+| tile outline | about 2:1, 50% utilization | 119.2 x 252.7 um, 1:2.11, 51.2% routed | 014 |
+| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 014 |
+| SLVT share | at most 25% of cells | 6.3% tile, 18.6% top | 014 |
+| hold-buffer area | under 8% of cell area | 6.87% tile, 2.77% top | 014 |
+| clock transition | 75 ps at SS | 61.9 ps tile, 54.6 ps top | 014 |
+| static IR drop | 1% tile, 2% top | 0.78% tile, 1.44% top, macros counted once, each tile at its own run's power | 014 |
+| power | reported, macros at the specification's figures | 40.3 mW a tile, 324.8 mW in all | 014 |
+| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 93% and 90% | 014 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 014 |
+| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS**, setup +50.6 ps, hold +12.2 ps | 014 |
+| aging ECO, top | the same | **SIGNOFF PASS**, setup +71.5 ps, hold +12.6 ps, with the revised tiles | 014 |
+| ECO edits | at most 4% added or resized, 2% moved | tile 12 of 1,494, 0 moved; top 3 of 364, 0 moved | 014 |
 
 ## Status
 
-The base figures above come from `make signoff` on a clean clone of commit
-74af0e8, brought to ad0b3ed (which changes only `signoff/pending`) before the
-top's run, and the runs it names. **Both levels give SIGNOFF PASS**, and the
-project's own checks pass on the netlists and parasitics of those runs. The
-base runs' lock check had nothing to compare in the clone; run in this
-checkout it passes at both levels.
+The figures above come from one `make signoff` on a clean clone of commit
+612cd8f (run 014), which rebuilt both levels, ran the aging ECO on them,
+ran the whole sign-off run of each level and revision, and the project's
+own checks. **Every level gives SIGNOFF PASS in both revisions**, the lock
+check included, and the own checks pass.
 
-The aging ECO revision's figures come from its scripts at commit 82e62f2,
-run target by target on those databases (run 013). **It gives SIGNOFF PASS
-at both levels**, lock included, and the own checks pass on it. `make
-signoff` now includes the ECO, and has not yet been run whole with it.
-
-**RTL freeze** is declared at commit f89c6e0, the last change to `rtl/`.
-After it, every RTL change names its reason: a report, a review finding or
-a failing test.
+**RTL freeze** is declared at commit c16ccb4, the last change to `rtl/`.
+It follows the second review of the plan (rows R4-1 to R4-5 of the review
+table), which changed how the engines start after a reset, how a restart
+loads a slot and how the rotation is timed. After the freeze, every RTL
+change names its reason: a report, a review finding or a failing test.
 
 Closed:
 
 - The full-size RTL of both levels (three engines, 15 macros a tile, 120 in
   all), the specification in `doc/`, the reference model, the review table
-  and the self-checking testbench of eleven runs, which passes in Verilator
+  and the self-checking testbench of twelve runs, which passes in Verilator
   and in the four-state simulator.
+- Per-slot start records: a channel starts at a chosen chip, code phase,
+  carrier phase, symbol and navigation word, and changes satellite exactly
+  at a swap. The engines start at the first swap after a core reset, timed
+  from its strobe, so the chip's two subsystems run in step.
 - Both levels from synthesis through scan, clock tree, routing and a hold
   ECO on the routed layout to GDS, with abstracts and timing views per
   corner, whole sign-off runs that pass, and the hand-off views
@@ -76,23 +76,18 @@ Closed:
   share, hold-buffer area, clock transition, M6 reservation, outline,
   channels, four-state reset simulation, scan flush of every routed chain),
   each seen to fail on a bad input.
-- The ECO readiness counts: 0 tile and 1 top hold endpoints under 16 ps,
-  none under 10 ps, and 14 and 1 signal nets between 100 and 150 ps,
-  against budgets of 1,417 and 397 edits.
-- The aging ECO (10 ps hold uncertainty, 100 ps transition) on both
-  signed-off databases, with its own sign-off configurations
-  (`signoff/*_aging.toml`): SIGNOFF PASS at both levels, 17 edits in the
-  tile and 1 at the top, no cell moved, and the own checks passing on the
-  revision.
+- The ECO readiness counts: no hold endpoint under 16 ps at either level,
+  and 11 and 1 signal nets between 100 and 150 ps, against budgets of 1,494
+  and 364 edits.
+- The aging ECO (10 ps hold uncertainty, 100 ps transition) on both base
+  databases, with its own sign-off configurations (`signoff/*_aging.toml`):
+  SIGNOFF PASS at both levels, 12 edits in the tile and 3 at the top, no
+  cell moved, and the own checks passing on the revision.
 
 Open (`signoff/pending`):
 
-- One top hold endpoint reads +13.8 ps at sign-off, under the base flow's
-  16 ps repair target (DR-6), because sign-off's extraction makes the clock
-  trees slower than the router's does.
 - Two locked limits state twice the requirements' planned sizes (tile 58,000
   against 29,000 cells, top 24,000 against 12,000).
-- `make signoff` with the ECO included has not been run whole.
 
 ## Using it
 
