@@ -275,7 +275,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``test=r4_1_start_phase``: start records with chosen phases for
        every type, strobes without a swap before and after the release, and
        the stream from the starting swap compared with the reference model.
-     - open
+     - passed, run 014
    * - R4-2
      - The top's IR-drop run would leave out the tiles' current, because the
        tile is an abstract whose timing model states no power and the top's
@@ -283,9 +283,10 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - medium
      - None needed. The sign-off command counts each instance of a hardened
        block at its own run's power when no figure is given.
-     - Sign-off ``power`` and ``ir`` at the top, run 012: each of the eight
-       tiles fed with 39.87 mW (its own run's total), 319.0 of the 321.7 mW.
-     - wrong, run 012
+     - Sign-off ``power`` and ``ir`` at the top: each of the eight tiles fed
+       with its own run's total, 39.87 mW in run 012 and 40.26 mW in run 014
+       (322.1 of the top's 324.8 mW).
+     - wrong, runs 012 and 014
    * - R4-3
      - The LFSR start states were not paged and were reloaded at every wrap,
        so a change of satellite written before the epoch took effect at the
@@ -298,7 +299,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``test=r4_3_prn_change``: the next PRN's record written across
        several wraps of the running slot, then a swap with restart that
        changes PRN, rates and phase at one sample.
-     - open
+     - passed, run 014
    * - R4-4
      - The memory-code flags and LFSR start states shape the stream but were
        listed as control-domain registers, so it was unclear whether a core
@@ -310,7 +311,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``test=r4_4_core_reset_store``: a slot on E1 across a core reset
        alone, writes during the reset, and the page that still says E1
        swapped back in with its code read and a commit to it refused.
-     - open
+     - passed, run 014
    * - R4-5
      - The two subsystems of the chip each synchronize ``rst_n`` and started
        their rotation from its release, so they could run one core cycle
@@ -324,4 +325,4 @@ recorded under ``runs/``. The bench rows passed in run 006.
        against the same strobes. Both passes must give the same
        ``sample_valid`` and ``sample_data`` in every cycle through a second
        swap (the sign-off command's bench takes one instance only).
-     - open
+     - passed, run 014
