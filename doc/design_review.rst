@@ -111,9 +111,10 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - First full pass hold report, per level and mode, counting endpoints
        under 16 ps and under 10 ps. The ECO run records its edits against
        4% and 2%.
-     - partly: the tile passed (0 endpoints under 16 ps at sign-off,
-       +17.8 ps); at the top one scan link reads +13.8 ps, run 012. The
-       ECO took 17 edits in the tile and 1 at the top, none moved, run 013
+     - passed, run 014: no endpoint under 16 ps at sign-off at either
+       level (+17.2 ps tile, +17.6 ps top), and the ECO took 12 edits in
+       the tile and 3 at the top, none moved. In run 012 one top scan link
+       read +13.8 ps.
    * - DR-7
      - About 900 macro inputs each need 50 ps of hold, about five buffers
        each. With 1,500 scan-link buffers that makes 6,000 cells of
