@@ -158,7 +158,7 @@ of every gate stays even (two at the top and two in the tile), and that one
 wire runs the length of the spine with the same 300 ps budget. It takes each tile output into a register of
 the same column: the tile sums into the adder chain, which has one stage per
 column and adds the column's two tiles to the sum from the west, and the
-response and read data into the registered OR chain.
+response into the registered OR chain.
 
 The longest wire on the top's side runs from a register anywhere in the
 column's stretch of spine to a pin anywhere on the tile's 119 um edge, about
@@ -220,7 +220,7 @@ less the setup uncertainty.
      -
      - 450
      - 411
-   * - ``cbus_resp_valid``, ``cbus_resp_error``, ``cbus_rdata``
+   * - ``cbus_resp_valid``, ``cbus_resp_error``
      - ``clk_ctrl``
      - 204
      -

@@ -410,8 +410,8 @@ of the tracks. The part periods at the south and north edges hold no band.
 The tile's abstract shows these bands open.
 
 The top needs about 190 long east-west wires across a column boundary (the
-control bus, the read return, the 22-bit adder chain, resets, epoch and up to
-48 scan wires to the columns further east), well inside the 1,288 reserved
+control bus, the response return, the 22-bit adder chain, resets, epoch and
+up to 48 scan wires to the columns further east), well inside the 1,288 reserved
 tracks over each row of tiles and the 187 M6 tracks of the spine. Without
 the upper third of M6, the tile's own long wires run on M4 and M5.
 
