@@ -309,8 +309,8 @@ The tile's placement run, recorded in ``runs/``, gives the measured outline.
   119 um. The outline is about 119 x 252 um, 1:2.1.
 
 All tile pins are on the south edge, on M5, between the two code macros of
-the southern band, which stand on that edge. The 135 pins share
-119 - 2 x 16.72 = 85.6 um, one per 0.63 um (13 M5 tracks).
+the southern band, which stand on that edge. The 103 pins share
+119 - 2 x 16.72 = 85.6 um, one per 0.83 um (17 M5 tracks).
 
 Each engine owns a horizontal band the height of a code macro, 84 um. Its
 E1-B macro stands at the west edge, mirrored so that its pins face east, and
