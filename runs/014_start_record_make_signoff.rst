@@ -131,6 +131,13 @@ commit 612cd8f under the workspace, so the lock check compared the limits.
      - 99.6% and 99.7%, 99.7% and 99.7%
      - 100% and 100% at both
 
+The verdicts, from the run's log::
+
+    SIGNOFF PASS lugenda_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS lugenda_tile_aging: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lugenda_cst: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS lugenda_cst_aging: 31 passed; not applicable: antenna, rebuilt, record
+
 The tile's hold ECO added 1,220 delay cells (963 in run 012), and the aging
 ECO 1 cell and 11 resized in the tile, none moved.
 
