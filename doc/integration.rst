@@ -68,19 +68,41 @@ Starting the sample stream
 After a core reset the engines are idle and ``sample_valid`` stays low. The
 first swap starts them, and its strobe times the rotation, so the two
 subsystems give their samples in the same cycles when both are started by
-the same strobe. Software starts a subsystem as follows:
+the same strobe. The two subsystems are armed by two bus writes, and a
+strobe can fall between them. The later subsystem then starts one epoch
+late, from start records written for the earlier strobe, so its output lags
+by one epoch. ``SWAP.armed`` and ``EPOCH`` show which strobe took each arm.
+Software starts the two subsystems A and B as follows:
 
 1. Hold ``rst_n`` and load the code memories, page 1 (the shadow page) and
    the start record of every slot that runs, with ``CONTROL.restart`` set.
-2. Release ``rst_n``, arm a swap in both subsystems through ``SWAP`` and
-   wait for the next strobe.
-3. The first sample comes 32 cycles after that strobe. ``SWAP.pending``
-   clears when the restarts are done, and the next page can then be
-   written.
+   The start records hold the state at the strobe that is meant to take the
+   arm.
+2. Release ``rst_n``, and wait until ``STATUS`` shows the core domain out of
+   reset in both subsystems.
+3. Arm A and B through ``SWAP``, and wait until ``SWAP.armed`` reads 0 in
+   both.
+4. Read ``EPOCH`` of A, then of B, then of A again. If A's count has changed,
+   a strobe came between the reads: read again. The start was in step if
+   ``count - swap`` is equal in A and B.
+5. If it differs, the subsystem with the smaller difference started late.
+   Wait until ``SWAP.pending`` reads 0 in both, write new start records for
+   a later strobe into every running slot of both, set ``CONTROL.restart``
+   in both shadow pages, and go back to step 3. The restarts of that swap
+   set every slot of both subsystems from its start record at the same
+   sample, so the outputs are in step again.
+6. The first sample comes 32 cycles after the strobe that took the arms.
+   ``SWAP.pending`` clears when the restarts are done, and the next page can
+   then be written.
+
+A single subsystem checks its own start the same way. Software reads
+``EPOCH.count`` before the arming write, and the arm was taken by the strobe
+it was meant for if ``EPOCH.swap`` is one more. Otherwise it restarts as in
+step 5.
 
 A change of satellite or a jump of code or carrier phase is made the same
 way at any later swap, by writing the slot's start record and setting its
-restart bit in the shadow page.
+restart bit in the shadow page, and checked the same way through ``EPOCH``.
 
 The phase of ``ctrl_clk_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

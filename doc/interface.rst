@@ -114,7 +114,7 @@ its valid signals while ``s_axi_aresetn`` is low, as the protocol requires.
    * - ``rst_n`` (core)
      - engine contexts, slot rotation (the engines stop until the next swap),
        slot, tile and output sums, output pipeline, ``GAIN`` (to 0x4000),
-       active page (to page 0), swap arm and swap pending
+       active page (to page 0), swap arm and swap pending, ``EPOCH``
      - parameter pages, start records, signal types and restart flags,
        reload states, code memories, everything on the control clock
    * - ``s_axi_aresetn`` (control)
@@ -129,8 +129,8 @@ While the core domain is in reset:
   A code word commits at once, because no engine reads the code memory.
   A commit already waiting when ``rst_n`` is asserted completes under the same
   rule.
-- An access to a core-domain register (``GAIN``, ``SWAP``) is answered with
-  SLVERR and has no effect. A read returns zero.
+- An access to a core-domain register (``GAIN``, ``SWAP``, ``EPOCH``) is
+  answered with SLVERR and has no effect. A read returns zero.
 
 While the control domain is in reset, the slave accepts nothing and gives no
 response. A write in progress when ``s_axi_aresetn`` is asserted may or may
@@ -140,7 +140,7 @@ The rules for the core domain in reset apply to an access by the state of
 the reset when the access reaches the addressed logic, a few cycles after it
 is accepted. An access accepted within 16 core cycles before or after
 ``rst_n`` rises or falls may therefore be answered under either rule (a code
-word committed at once or by its slot's turn, a ``GAIN`` or ``SWAP`` access
+word committed at once or by its slot's turn, a ``GAIN``, ``SWAP`` or ``EPOCH`` access
 performed or answered SLVERR).
 
 Starting the engines
@@ -171,7 +171,8 @@ one slot per cycle. A *rotation* is eight consecutive cycles in which slots 0
 to 7 of every engine take one *turn* each, all engines and all tiles in
 lockstep. The first cycle of a rotation is its *boundary*. Every rotation
 gives one sample, and ``sample_valid`` is high 24 cycles after the boundary
-of the rotation that made it, so exactly every eighth cycle (140.77 MS/s).
+of the rotation that made it, so exactly every eighth cycle (140.625 MS/s at
+1.125 GHz).
 Slot *s* of engine *e* in tile *t* is channel ``8 ENGINES t + 8 e + s``, so the
 block has 64 ``ENGINES`` channels (192).
 
@@ -208,6 +209,20 @@ rotation boundary:
   pending has no effect.
 - A strobe that comes while the arming write is in progress may or may not
   take it. A write whose response has been given is always taken.
+- ``SWAP.armed`` is set by the arming write and cleared by the strobe that
+  takes the arm, in the cycle after that strobe.
+
+``EPOCH.count`` counts the strobes that the core domain has seen since the
+core reset, with or without an arm, on the grid or off it. A strobe in the
+first 16 cycles after ``rst_n`` rises may or may not be counted.
+``EPOCH.swap`` holds the count of the strobe that took the last arm, and is
+zero until the first swap. Both change in the cycle after the strobe, and
+both are read in one word, so ``EPOCH.count - EPOCH.swap`` (modulo
+2\ :sup:`16`) is the number of strobes since the last swap. Two subsystems
+that share ``rst_n`` and ``epoch_strobe`` read the same difference at the
+same time exactly when the same strobe took their last arms, whatever their
+counts. Software also learns which strobe took its own arm by reading
+``EPOCH.count`` before the arming write.
 
 A slot whose ``CONTROL.restart`` bit is set in the new page is restarted by
 its first two turns after the swap, from its start record (see the turn
@@ -594,7 +609,13 @@ Top registers
      - RW
      - core
      - write: [0] = 1 arms a swap (no effect while one is pending).
-       Read: [0] pending, [1] active page
+       Read: [0] pending, [1] active page, [2] armed
+   * - 0x14
+     - ``EPOCH``
+     - RO
+     - core
+     - [15:0] ``count``, strobes since the core reset, [31:16] ``swap``,
+       the count of the strobe that took the last arm
    * - 0x10
      - ``GAIN``
      - RW
@@ -707,7 +728,7 @@ Responses
      - response
    * - unmapped address
      - SLVERR, no effect, read data zero
-   * - ``GAIN`` or ``SWAP`` while the core domain is in reset
+   * - ``GAIN``, ``SWAP`` or ``EPOCH`` while the core domain is in reset
      - SLVERR, no effect, read data zero
    * - a slot register write while ``SWAP.pending`` is set
      - SLVERR, not written
