@@ -29,7 +29,10 @@ module lugenda_axi_slave
 
   // CORE-DOMAIN REGISTERS
   input  logic         swap_pending,
+  input  logic         swap_armed,
   input  logic         active_page,
+  input  logic [15:0]  strobe_count,
+  input  logic [15:0]  swap_strobe,
   output logic         arm_write,         // one control cycle
   output logic [15:0]  gain,
 
@@ -118,8 +121,8 @@ module lugenda_axi_slave
 
   assign core_in_reset = !core_reset_n;
   assign top_access = !address[19];
-  assign top_mapped = address[18:5] == '0 && address[4:2] <= 3'd4;
-  assign core_register = address[4:2] == 3'd3 || address[4:2] == 3'd4;
+  assign top_mapped = address[18:5] == '0 && address[4:2] <= 3'd5;
+  assign core_register = address[4:2] >= 3'd3;
   assign top_error = !top_mapped || (core_register && core_in_reset);
   assign slot_write = request_write && !address[13];
   assign refused = !top_access && slot_write && swap_pending;
@@ -129,8 +132,9 @@ module lugenda_axi_slave
       3'd0:    top_rdata = ID_VALUE;
       3'd1:    top_rdata = CONFIG_VALUE;
       3'd2:    top_rdata = {31'd0, core_in_reset};
-      3'd3:    top_rdata = {30'd0, active_page, swap_pending};
+      3'd3:    top_rdata = {29'd0, swap_armed, active_page, swap_pending};
       3'd4:    top_rdata = {16'd0, gain};
+      3'd5:    top_rdata = {swap_strobe, strobe_count};
       default: top_rdata = '0;
     endcase
   end

@@ -100,7 +100,10 @@ module lugenda_cst
   end
 
   logic         swap_pending;
+  logic         swap_armed;
   logic         active_page;
+  logic [15:0]  strobe_count;
+  logic [15:0]  swap_strobe;
   logic         arm_write;
   logic [15:0]  gain;
   logic         request;
@@ -135,7 +138,10 @@ module lugenda_cst
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rdata    (s_axi_rdata),
     .swap_pending   (swap_pending),
+    .swap_armed     (swap_armed),
     .active_page    (active_page),
+    .strobe_count   (strobe_count),
+    .swap_strobe    (swap_strobe),
     .arm_write      (arm_write),
     .gain           (gain),
     .request        (request),
@@ -182,7 +188,10 @@ module lugenda_cst
     .epoch_strobe   (epoch_strobe),
     .arm_write      (arm_write),
     .swap_pending   (swap_pending),
+    .swap_armed     (swap_armed),
     .active_page    (active_page),
+    .strobe_count   (strobe_count),
+    .swap_strobe    (swap_strobe),
     .column_swap    (epoch_swap)
   );
 

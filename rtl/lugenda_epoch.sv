@@ -5,7 +5,10 @@ module lugenda_epoch (
   input  logic       epoch_strobe,
   input  logic       arm_write,       // SWAP write with bit 0 set, from the control side
   output logic       swap_pending,
+  output logic       swap_armed,
   output logic       active_page,
+  output logic [15:0] strobe_count,   // strobes seen since the core reset
+  output logic [15:0] swap_strobe,    // count of the strobe that took the last swap
   output logic [3:0] column_swap      // to the tiles of each column
 );
 
@@ -55,6 +58,23 @@ module lugenda_epoch (
       if (hold_count == 5'd1) begin
         swap_pending <= 1'b0;
         active_page <= !active_page;
+      end
+    end
+  end
+
+  assign swap_armed = armed;
+
+  // STROBE COUNT
+  // Software compares strobe_count - swap_strobe between subsystems to see
+  // whether one strobe took every arm, so both are read in one word.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      strobe_count <= '0;
+      swap_strobe <= '0;
+    end else if (strobe_q) begin
+      strobe_count <= strobe_count + 16'd1;
+      if (armed) begin
+        swap_strobe <= strobe_count + 16'd1;
       end
     end
   end
