@@ -160,9 +160,10 @@ matters only to whoever rebuilds the top:
 
 - Signal pins lie on the south edge on M5, between the two code macros that
   stand on that edge, and supply pins are the M6 straps.
-- The obstructions cover M1 to M6 except 46 horizontal M6 bands of 28 tracks
-  (1.79 um), one in each 5.4 um strap period, 32.7% of the tracks. These
-  bands are open for the top's wiring and hold nothing of the tile.
+- The obstructions cover M1 to M6 except 46 horizontal M6 bands of 29
+  tracks (1.86 um), one in each 5.4 um strap period. The tile's grid step
+  reports them as 85.38 um of the tile's 252.72 um (33.8%). These bands are
+  open for the top's wiring and hold nothing of the tile.
 - A tile is placed R0 in the upper row and MX in the lower row, so that its
   pins face the spine. No other orientation is planned or timed.
 
