@@ -23,8 +23,9 @@ Each tile holds ``ENGINES`` engines, three since the first synthesis
 (see the last section). An engine serves eight
 channel slots in rotation, one slot per core cycle, so each slot has one turn
 every 8 cycles and the engine gives one complex sample every 8 cycles. At
-the core period of 0.888 ns (1.1261 GHz) that is 1.1261 GHz / 8 =
-140.77 MS/s, above the required 140.625 MS/s (1.125 GHz / 8). The channel
+the required 1.125 GHz that is exactly 140.625 MS/s. The constraints use a
+period of 0.888 ns (1.1261 GHz), so the bench, which runs at that period,
+measures 140.77 MS/s. The channel
 count is 8 tiles x 3 engines x 8 slots = 192, 24 per tile.
 
 A slot's state is kept in three places:
@@ -279,8 +280,9 @@ estimate.
      - 6.08 x 16.8
      - 3
      - read ``clk_core``, write ``clk_ctrl``
-     - Parameter pages. 2 pages x 8 slots = 16 rows of 3 x 46 = 138 bits,
-       rows 16 to 31 unused.
+     - Parameter pages, 2 pages x 8 slots = 16 rows of 3 x 46 = 138 bits,
+       in rows 0 to 15. Rows 16 to 31 hold the start records, two rows a
+       slot.
 
 A tile at three engines holds 6 + 9 = 15 macros and the block 120. The code
 macro's single port is shared by the engine's read and the bus commit, which
@@ -306,7 +308,9 @@ The tile's placement run, recorded in ``runs/``, gives the measured outline.
   rectangle of that area would be 122.5 x 245 um, less than the height of
   the three engine bands. The bands therefore set the height,
   3 x 84 = 252 um, and the width follows from the area, 30,004 / 252 =
-  119 um. The outline is about 119 x 252 um, 1:2.1.
+  119 um. The outline is about 119 x 252 um, 1:2.1. Since the RTL freeze
+  the specification holds the tile's die to at most 30,700 um2, the
+  standard cells and macros of the frozen tile at 50% utilization.
 
 All tile pins are on the south edge, on M5, between the two code macros of
 the southern band, which stand on that edge. The 103 pins share
@@ -350,7 +354,8 @@ Top
 The die holds two mirrored rows of four tiles about a horizontal spine.
 Column k (0 west to 3 east) holds ``u_tile{k}`` in the upper row, placed R0,
 and ``u_tile{k+4}`` in the lower row, placed MX, so every tile's pins face the
-spine. The die follows from the tile outline (*estimate*).
+spine. The die follows from the tile outline (*estimate*). Since the RTL
+freeze the specification holds it to at most 280,500 um2.
 
 - Width: 10 + 4 x 119 + 3 x 12 + 10 = 532 um. The 12 um channels between
   neighbouring tiles are at the limit, and the 10 um strips at the west and
@@ -358,12 +363,14 @@ spine. The die follows from the tile outline (*estimate*).
 - Height: 2 x 252 + 12 = 516 um. The spine is the one channel between the
   rows and is 12 um wide. The tiles reach the north and south edges, which
   carry no ports, so the die needs no margin there.
-- The spine has 532 x 12 = 6,384 um2. The top's own 12,000 cells take about
-  12,000 x 0.181 = 2,172 um2 at the tile's area per cell (4,265 um2 over
-  23,561 cells). The scan swap of its 1,150 flops adds 1,150 x 0.0729 =
-  84 um2, and the tree and repair bring the total to (2,172 + 84) x 1.15 =
-  2,594 um2, a density of 41% in the spine alone (*estimate*). The channels
-  and port strips add room.
+- The spine has 532 x 12 = 6,384 um2. The specification estimated about
+  12,000 cells for the top's own logic. With its whole function in place,
+  the top synthesizes to 4,958 cells of 760 um2 (the synthesis report less
+  the eight tiles' Liberty area), because its adder chain, gain and bus are
+  narrow. We correct the planned top to about 5,000 cells. The scan swap of
+  its 1,226 flops adds 1,226 x 0.0729 = 89 um2, and the tree and repair
+  bring the total to (760 + 89) x 1.15 = 976 um2, a density of 15% in the
+  spine alone (*estimate*). The channels and port strips add room.
 - AXI4-Lite, ``clk``, ``ctrl_clk_en``, the resets, ``epoch_strobe`` and scan
   sit on the west edge within 40 um of the spine, 188 pins on 80 um, one per
   0.43 um (about 9 M4 tracks). The 33 sample output pins sit on the east edge
@@ -403,15 +410,16 @@ Layers and the M6 reservation
 
 M6 runs horizontally at a 0.064 um pitch, which gives 252 / 0.064 = 3,937
 tracks over a tile. The tile's M6 straps repeat every 5.4 um (20 rows), and
-between two strap pairs the tile keeps one band of 28 tracks (1.79 um, a
-third of the period's 84 tracks) free of its own wiring and grid. A 252 um
-tile holds 46 such bands, 46 x 28 = 1,288 tracks or 82.4 um, which is 32.7%
-of the tracks. The part periods at the south and north edges hold no band.
-The tile's abstract shows these bands open.
+between two strap pairs the tile keeps one band free of its own wiring and
+grid. A band is a third of the period (1.8 um) rounded up to whole tracks,
+29 tracks or 1.86 um, so that the 46 bands of a 252 um tile still make a
+third although the part periods at the south and north edges hold none.
+The tile's grid step reports the result, 85.38 um of 252.72 um (33.8%),
+46 x 29 = 1,334 tracks. The tile's abstract shows these bands open.
 
 The top needs about 190 long east-west wires across a column boundary (the
 control bus, the response return, the 22-bit adder chain, resets, epoch and
-up to 48 scan wires to the columns further east), well inside the 1,288 reserved
+up to 48 scan wires to the columns further east), well inside the 1,334 reserved
 tracks over each row of tiles and the 187 M6 tracks of the spine. Without
 the upper third of M6, the tile's own long wires run on M4 and M5.
 
@@ -456,9 +464,9 @@ The top therefore has one scan input and one scan output for every tile
 chain, 8 x 4 = 32 of each. Chain i of ``u_tile{t}`` runs between
 ``scan_in[4t+i]`` and ``scan_out[4t+i]``.
 
-The top's own flops, about 1,150, are stitched ahead of the tile chains,
-1,150 / 32 = 36 per chain. Each top chain then holds about
-2,230 + 36 = 2,270 flops (*estimate*), 730 under the limit, and a load takes
+The top's own flops, 1,226 at synthesis, are stitched ahead of the tile
+chains, 1,226 / 32 = 39 per chain. Each top chain then holds about
+2,230 + 39 = 2,270 flops (*estimate*), 730 under the limit, and a load takes
 2,270 x 10 ns, about 23 us.
 
 No chain ends on a synchronizer's first stage. A scan shift simulation
@@ -592,8 +600,10 @@ scan ports and the budgets above were derived again for three engines.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f89c6e0, after the placement runs of both levels
-and the review of the three-engine revision called for the last changes (pin
-registers for the resets, the gain multiply by nibble, the slave's reset
-stage). After it, every change to ``rtl/`` names its reason, a report, a
-review finding or a failing test, in its commit message.
+The RTL is frozen at commit c16ccb4, after the second review of the plan
+changed how the engines start after a reset, how a restart loads a slot and
+how the rotation is timed (rows R4-1 to R4-5 of the review table). After
+it, every change to ``rtl/`` names its reason, a report, a review finding or
+a failing test, in its commit message. The one change since then is
+``SWAP.armed`` and the ``EPOCH`` register at the top (review finding R5-1),
+which leaves the tile unchanged.

@@ -54,3 +54,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_output_msps"
 min = 140.625
+
+# Outline from the tile's: four tiles of at most 30,700 um2 at 252.72 um height, three 12 um channels and two
+# 10.4 um port strips across, two tile rows and a 12 um spine high
+[[goal]]
+figure = "die_area_um2"
+max = 280500

@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 3.0
 fakeregfile_32x46 = 0.6
+
+# Outline at 50% utilization: standard cells 6,002 um2 and macros 9,346 um2 at the RTL freeze, over 0.50
+[[goal]]
+figure = "die_area_um2"
+max = 30700
