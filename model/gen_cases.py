@@ -8,7 +8,7 @@ import random
 import tables
 from lugenda_model import (
     CHANNELS, CODE_RATE_HI, CODE_RATE_LO, CARRIER_RATE, CONTROL, ENGINES, MASK32, MEMORY_CHIP_LAST,
-    NAV_WORD, OKAY, POWER, REG_CONFIG, REG_GAIN, REG_ID, REG_STATUS, REG_SWAP, RELOAD01, RELOAD2,
+    NAV_WORD, OKAY, POWER, REG_CONFIG, REG_EPOCH, REG_GAIN, REG_ID, REG_STATUS, REG_SWAP, RELOAD01, RELOAD2,
     RELOAD3, ROW_WORDS, SLVERR, SLOTS, START_CARRIER, START_CHIP, START_LFSR01, START_LFSR23,
     START_NAV, START_PHASE_HI, START_PHASE_ROW, START_ROW, TILES,
     MASK14, Lugenda, Row, StartRecord, channel_of, code_address, lfsr_length, masked_states, output_word,
@@ -343,6 +343,7 @@ class Case:
     def start(self, kind, lead=40):
         """The strobe of the first swap after a core reset, which starts the engines."""
         self.strobe_estimate = self.clock + lead
+        self.model.epoch_strobe()
         self.model.swap()
         self.open_segment(kind, self.strobe_estimate + 32)
         self.command(OP_STROBE, STROBE_START, lead, kind, 0)
@@ -350,6 +351,7 @@ class Case:
     def start_after_release(self, kind, offset):
         """Starting strobe a fixed number of cycles after the last release of rst_n."""
         self.strobe_estimate = max(self.clock, self.release_clock + offset)
+        self.model.epoch_strobe()
         self.model.swap()
         self.open_segment(kind, self.strobe_estimate + 32)
         self.command(OP_STROBE, STROBE_START_AFTER_RELEASE, offset, kind, 0)
@@ -357,6 +359,7 @@ class Case:
     def strobe(self, kind, lead=48, phase=0):
         """Epoch strobe on the sample grid; kind is the new segment's, or None for no swap."""
         self.strobe_estimate = self.clock + lead + 8
+        self.model.epoch_strobe()
         if kind is not None:
             self.model.swap()
             self.open_segment(kind, self.strobe_estimate + 40)
@@ -369,6 +372,7 @@ class Case:
         self.clock = max(self.clock, self.strobe_estimate + 40)
 
     def strobe_at_segment(self, index, phase, kind):
+        self.model.epoch_strobe()
         self.model.swap()
         start = self.segment[1] + 8 * index
         self.strobe_estimate = start - 40
@@ -382,12 +386,15 @@ class Case:
     def strobe_now(self, offset):
         """Strobe with no swap armed, or while one is pending: no effect."""
         self.strobe_estimate = self.clock + offset
+        self.model.epoch_strobe()
         self.command(OP_STROBE, STROBE_NOW, offset, NO_KIND, 0)
 
     def strobe_maybe(self, offset, kind):
         """Strobe that meets the arming write; the SWAP read after it tells whether it was taken."""
         self.strobe_estimate = self.clock + offset
         self.open_segment(kind, self.strobe_estimate + 40)
+        # whether this strobe or the next takes the arm is seen only by the bench
+        self.model.strobe_count = None
         self.command(OP_STROBE, STROBE_NOW, offset, kind, 1)
 
     def strobe_unless_taken(self, kind, lead=48, phase=0):
@@ -396,6 +403,7 @@ class Case:
         self.command(OP_STROBE, STROBE_GRID, lead | (phase << 16), kind, 2)
 
     def strobe_after_last(self, offset):
+        self.model.epoch_strobe()
         self.command(OP_STROBE, STROBE_AFTER_LAST, offset, NO_KIND)
 
     def set_variable(self, name, value):
@@ -626,7 +634,7 @@ def release_and_start(case, lead=40, variables=()):
 
 def unmapped_addresses():
     """Holes of the register map: past the top registers, engines that do not exist, slot offsets."""
-    holes = [0x14, 0x18, 0x1C, 0x20, 0x40, 0x7FFFC]
+    holes = [0x18, 0x1C, 0x20, 0x40, 0x7FFFC]
     for tile, engine in ((0, ENGINES), (3, 3), (7, ENGINES)):
         if engine < 4:
             base = 0x80000 + 0x10000 * tile + 0x4000 * engine
@@ -661,6 +669,8 @@ def core_registers_in_reset(case):
     case.write(REG_GAIN, 0x1234, response=SLVERR)
     case.write(REG_SWAP, 1, response=SLVERR)
     case.read(REG_SWAP, 0, response=SLVERR)
+    case.read(REG_EPOCH, 0, response=SLVERR)
+    case.write(REG_EPOCH, 0xFFFFFFFF, response=SLVERR)
 
 
 # RELOAD-STATE CHECKS
@@ -902,6 +912,7 @@ def meet(case):
     case.start(case.start_kind(), 48)
     case.settle()
     case.wait_segment(6)
+    case.read(REG_EPOCH, 0x00010001)
     case.strobe_now(20)
 
     # top registers, read-only writes, word-aligned decoding
@@ -911,12 +922,13 @@ def meet(case):
     case.read(REG_STATUS, 0)
     case.read(REG_SWAP, 2)
     case.read(REG_GAIN, 0x4000)
-    for register in (REG_ID, REG_CONFIG, REG_STATUS):
+    for register in (REG_ID, REG_CONFIG, REG_STATUS, REG_EPOCH):
         case.write(register, 0xFFFFFFFF)
     case.read(REG_ID)
     case.read(REG_CONFIG)
     case.write(REG_SWAP, 0)
     case.read(REG_SWAP, 2)
+    case.read(REG_EPOCH, 0x00010002)
 
     # unmapped addresses
     for address in unmapped_addresses():
@@ -971,7 +983,7 @@ def meet(case):
     # requests during SWAP.pending: slot registers of every row are refused, among them the
     # start record of a slot that restarts at this swap, and code words are not
     case.arm()
-    case.read(REG_SWAP, 3)
+    case.read(REG_SWAP, 7)
     case.write(REG_SWAP, 1)
     tile, engine, slot = place_of(staged_slot)
     case.write(slot_address(tile, engine, slot, CONTROL), 0, response=SLVERR)

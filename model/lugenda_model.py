@@ -57,6 +57,7 @@ REG_CONFIG = 0x04
 REG_STATUS = 0x08
 REG_SWAP = 0x0C
 REG_GAIN = 0x10
+REG_EPOCH = 0x14
 
 
 class UndefinedState(Exception):
@@ -86,7 +87,7 @@ def decode(address):
     """Returns the target of a byte address as a tuple, ('unmapped',) if none."""
     address &= 0xFFFFC
     if address < 0x20:
-        if address <= REG_GAIN:
+        if address <= REG_EPOCH:
             return ("top", address)
         return ("unmapped",)
     if address < 0x80000:
@@ -454,6 +455,9 @@ class Lugenda:
         other.rows = None
         other.active_page = self.active_page
         other.swap_pending = self.swap_pending
+        other.armed = self.armed
+        other.strobe_count = self.strobe_count
+        other.swap_strobe = self.swap_strobe
         other.core_in_reset = self.core_in_reset
         other.running = self.running
         other.gain = self.gain
@@ -466,6 +470,9 @@ class Lugenda:
         self.restart_due = [0] * CHANNELS
         self.active_page = 0
         self.swap_pending = False
+        self.armed = False
+        self.strobe_count = 0
+        self.swap_strobe = 0
         self.gain = tables.GAIN_RESET
         self.core_in_reset = True
         self.running = False
@@ -481,10 +488,19 @@ class Lugenda:
         """Marks every context undefined, so that a run depends on restarts alone."""
         self.contexts = [Context(known=False) for _ in range(CHANNELS)]
 
+    def epoch_strobe(self):
+        """Counts a strobe that the core domain sees; one that finds a swap armed takes it."""
+        if self.core_in_reset or self.strobe_count is None:
+            return
+        self.strobe_count = (self.strobe_count + 1) & 0xFFFF
+        if self.armed:
+            self.swap_strobe = self.strobe_count
+
     def swap(self):
         """Makes the shadow page active; the first swap after a core reset starts the engines."""
         self.active_page ^= 1
         self.swap_pending = False
+        self.armed = False
         self.running = True
         self.rows = None
         for channel in range(CHANNELS):
@@ -560,13 +576,14 @@ class Lugenda:
             return SLVERR
         if target[0] == "top":
             offset = target[1]
-            if offset in (REG_SWAP, REG_GAIN):
+            if offset in (REG_SWAP, REG_GAIN, REG_EPOCH):
                 if self.core_in_reset:
                     return SLVERR
                 if offset == REG_GAIN:
                     self.gain = data & 0xFFFF
-                elif data & 1 and not self.swap_pending:
+                elif offset == REG_SWAP and data & 1 and not self.swap_pending:
                     self.swap_pending = True
+                    self.armed = True
             return OKAY
         if target[0] == "slot":
             _, tile, engine, slot, row, word = target
@@ -612,6 +629,10 @@ class Lugenda:
             if self.core_in_reset:
                 return SLVERR, 0
             if offset == REG_SWAP:
-                return OKAY, (self.active_page << 1) | int(self.swap_pending)
+                return OKAY, (int(self.armed) << 2) | (self.active_page << 1) | int(self.swap_pending)
+            if offset == REG_EPOCH:
+                if self.strobe_count is None:
+                    raise UndefinedState("EPOCH read after a strobe that may or may not have taken the arm")
+                return OKAY, (self.swap_strobe << 16) | self.strobe_count
             return OKAY, self.gain
         return OKAY, 0

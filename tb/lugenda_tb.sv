@@ -455,14 +455,14 @@ module lugenda_tb;
       return;
     end
     if (data[0] === 1'b0) begin
-      if (data[1] !== expected[1])
-        fail($sformatf("SWAP %h after a taken swap, expected page %0d", data, expected[1]));
+      if (data[1] !== expected[1] || data[2] !== 1'b0)
+        fail($sformatf("SWAP %h after a taken swap, expected page %0d and no arm", data, expected[1]));
       segment_open[maybe_segment] = 1'b1;
       maybe_taken = 1'b1;
       $display("strobe during the arming write: taken");
     end else begin
-      if (data[1] === expected[1])
-        fail($sformatf("SWAP %h: pending, but the page changed", data));
+      if (data[1] === expected[1] || data[2] !== 1'b1)
+        fail($sformatf("SWAP %h: pending, but the page changed or the arm is gone", data));
       if (maybe_segment == segment_count - 1)
         segment_count--;
       else
