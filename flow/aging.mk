@@ -122,3 +122,39 @@ $(TOP_AGING)/lugenda_cst.gds: $(TOP_AGING)/6_1_aging.odb $(TILE_AGING)/lugenda_t
 	    $(addprefix --shared ,$(TOP_CELL_GDS)) --out $@ >> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	rm $(@D)/lugenda_cst_cells.gds
 	tail -3 $(@D)/stream.log
+
+# Timing views and abstract of the revised top, written by the base top's rule from the ECO's database, one corner a
+# session, with the revised tile's view of the same corner and copies of the ECO's constraints without the inputs'
+# driving cell.
+TOP_AGING_VIEWS = $(TOP_AGING)/views
+TOP_AGING_DB = $(TOP_AGING)/6_1_aging.odb
+TOP_AGING_SPEF = $(TOP_AGING)/lugenda_cst.spef
+TOP_AGING_VIEW_SDC = $(TOP_AGING_VIEWS)/constraints/aging/lugenda_cst.func.sdc
+TOP_AGING_TILE_TYPICAL_LIB = $(TILE_AGING_VIEWS)/lugenda_tile_typical.lib
+
+.PHONY: views-aging-top
+
+views-aging-top: $(TOP_AGING_VIEWS)/lugenda_cst.lef $(TOP_AGING_VIEWS)/lugenda_cst_slow.lib \
+                 $(TOP_AGING_VIEWS)/lugenda_cst_typical.lib $(TOP_AGING_VIEWS)/lugenda_cst_fast.lib
+
+$(TOP_AGING_VIEWS)/inputs.sha256: $(TOP_AGING_DB) $(TOP_AGING_TILE_LIB) $(TOP_AGING_TILE_TYPICAL_LIB) \
+                                  $(TOP_AGING_TILE_FAST_LIB) content-check
+	$(call content_stamp,$(TOP_AGING_DB) $(TOP_AGING_SPEF) $(TOP_SDC_FILES) constraints/aging/lugenda_cst.func.sdc \
+	    $(TOP_AGING_TILE_LIB) $(TOP_AGING_TILE_TYPICAL_LIB) $(TOP_AGING_TILE_FAST_LIB) flow/top/views.tcl tools/tools.mk)
+
+$(TOP_AGING_VIEW_SDC): $(TOP_AGING_VIEWS)/inputs.sha256
+	mkdir -p $(@D)
+	for file in lugenda_common.sdc lugenda_cst.sdc lugenda_cst.func.sdc; do \
+	    sed '/set_driving_cell/d' constraints/$$file > $(@D)/../$$file || exit 1; \
+	done
+	cp constraints/aging/lugenda_cst.func.sdc $@
+	! grep -q set_driving_cell $(@D)/../*.sdc $@
+
+$(TOP_AGING_VIEWS)/lugenda_cst.lef $(TOP_AGING_VIEWS)/lugenda_cst_slow.lib &: $(TOP_AGING_VIEW_SDC)
+	$(call top_view,$(TOP_AGING_VIEWS),$(TOP_AGING_DB),$(TOP_AGING_SPEF),$(TOP_AGING_VIEW_SDC),slow,$(TOP_AGING_TILE_LIB))
+
+$(TOP_AGING_VIEWS)/lugenda_cst_typical.lib: $(TOP_AGING_VIEW_SDC)
+	$(call top_view,$(TOP_AGING_VIEWS),$(TOP_AGING_DB),$(TOP_AGING_SPEF),$(TOP_AGING_VIEW_SDC),typical,$(TOP_AGING_TILE_TYPICAL_LIB))
+
+$(TOP_AGING_VIEWS)/lugenda_cst_fast.lib: $(TOP_AGING_VIEW_SDC)
+	$(call top_view,$(TOP_AGING_VIEWS),$(TOP_AGING_DB),$(TOP_AGING_SPEF),$(TOP_AGING_VIEW_SDC),fast,$(TOP_AGING_TILE_FAST_LIB))

@@ -234,23 +234,25 @@ $(TOP_VIEW_SDC): $(TOP_VIEWS)/inputs.sha256
 	done
 	! grep -q set_driving_cell $(@D)/*.sdc
 
-# $(1) corner, $(2) the tile's view of that corner
+# $(1) views folder, $(2) database, $(3) its parasitics, $(4) constraints, $(5) corner, $(6) the tile's view of that
+# corner. The aging revision's views use the same rule.
 define top_view
-	rm -f $(TOP_VIEWS)/lugenda_cst_$(1).lib
-	RESULTS_DIR=$(TOP_VIEWS) CORNER=$(1) TILE_LIB=$(2) LAYOUT_DB=$(TOP_ECO)/5_3_hold_eco.odb \
-	SPEF=$(TOP_ECO)/lugenda_cst.spef VIEW_SDC=$(TOP_VIEW_SDC) \
-	THREADS=$(THREADS) $(LAYOUT) flow/top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+	rm -f $(1)/lugenda_cst_$(5).lib
+	RESULTS_DIR=$(1) CORNER=$(5) TILE_LIB=$(6) LAYOUT_DB=$(2) SPEF=$(3) VIEW_SDC=$(4) \
+	THREADS=$(THREADS) $(LAYOUT) flow/top/views.tcl > $(1)/$(5).log 2>&1 || { tail -20 $(1)/$(5).log; exit 1; }
 endef
 
+TOP_VIEW_DB = $(TOP_ECO)/5_3_hold_eco.odb
+TOP_VIEW_SPEF = $(TOP_ECO)/lugenda_cst.spef
+
 $(TOP_VIEWS)/lugenda_cst.lef $(TOP_VIEWS)/lugenda_cst_slow.lib &: $(TOP_VIEW_SDC)
-	$(call top_view,slow,$(TOP_TILE_LIB))
+	$(call top_view,$(TOP_VIEWS),$(TOP_VIEW_DB),$(TOP_VIEW_SPEF),$(TOP_VIEW_SDC),slow,$(TOP_TILE_LIB))
 
 $(TOP_VIEWS)/lugenda_cst_typical.lib: $(TOP_VIEW_SDC)
-	$(call top_view,typical,$(TOP_TILE_TYPICAL_LIB))
+	$(call top_view,$(TOP_VIEWS),$(TOP_VIEW_DB),$(TOP_VIEW_SPEF),$(TOP_VIEW_SDC),typical,$(TOP_TILE_TYPICAL_LIB))
 
 $(TOP_VIEWS)/lugenda_cst_fast.lib: $(TOP_VIEW_SDC)
-	$(call top_view,fast,$(TOP_TILE_FAST_LIB))
+	$(call top_view,$(TOP_VIEWS),$(TOP_VIEW_DB),$(TOP_VIEW_SPEF),$(TOP_VIEW_SDC),fast,$(TOP_TILE_FAST_LIB))
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed top, or on the synthesized netlist while the top is not placed. The run reads the
