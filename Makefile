@@ -161,34 +161,56 @@ aging-checks: signoff-aging-top
 	exit $$status
 
 # HAND-OFF VIEWS
-# What a chip team receives of each level, from the last sign-off runs and the layouts they judged: GDS, abstract,
-# Liberty at each corner, the sign-off run's netlist and its parasitics at each corner, and the constraints of both
-# modes. The aging revision has the tile's views and both levels' GDS, netlist, parasitics and constraints. A missing
-# file stops the target.
+# What a chip team receives of each revision, base and aging: for each level the GDS, the abstract, Liberty at each
+# corner, the sign-off run's netlist and its parasitics at each corner, and the constraints of both modes, and the ECO
+# scripts that made the revision with the constraints that they read. The netlist and parasitics must come from a
+# sign-off run that judged the same GDS. A run that judged another, or a missing file, stops the target. MANIFEST
+# holds the commit, whether the checkout had changes, each run's verdict and every file's checksum.
 HANDOFF = build/handoff
+HANDOFF_TILE_SDC = constraints/lugenda_common.sdc constraints/lugenda_tile.sdc constraints/lugenda_tile.func.sdc \
+                   constraints/lugenda_tile.shift.sdc
+HANDOFF_TOP_SDC = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc constraints/lugenda_cst.func.sdc \
+                  constraints/lugenda_cst.shift.sdc
+HANDOFF_AGING_TILE_SDC = $(HANDOFF_TILE_SDC) constraints/aging/lugenda_tile.func.sdc \
+                         constraints/aging/lugenda_tile.shift.sdc
+HANDOFF_AGING_TOP_SDC = $(HANDOFF_TOP_SDC) constraints/aging/lugenda_cst.func.sdc \
+                        constraints/aging/lugenda_cst.shift.sdc
+HANDOFF_BASE_ECO = $(sort $(TILE_ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) tools/layout_options.tcl $(HANDOFF_TILE_SDC) \
+                       $(HANDOFF_TOP_SDC))
+HANDOFF_AGING_ECO = $(sort $(TILE_AGING_SCRIPTS) $(TOP_AGING_SCRIPTS) tools/layout_options.tcl \
+                        $(HANDOFF_AGING_TILE_SDC) $(HANDOFF_AGING_TOP_SDC))
 
-handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lugenda_tile $(HANDOFF)/lugenda_cst
-	for level in lugenda_tile lugenda_cst; do \
-	    cp build/$$level/final/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
-	       constraints/lugenda_common.sdc constraints/$$level*.sdc $(HANDOFF)/$$level/ || exit 1; \
-	    cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	    for corner in SS TT FF; do \
-	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-	    done; \
+# $(1) revision, $(2) level, $(3) folder of its GDS, $(4) views folder, $(5) sign-off run, $(6) constraints. The
+# constraints keep their folders, because the aging files read the base ones beside them.
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/$(2).gds $(4)/$(2).lef $(4)/$(2)_slow.lib $(4)/$(2)_typical.lib $(4)/$(2)_fast.lib $(HANDOFF)/$(1)/$(2)/
+	cp build/signoff/$(5)/layout/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	for corner in SS TT FF; do \
+	    cp build/signoff/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; \
 	done
-	mkdir -p $(HANDOFF)/aging/lugenda_tile $(HANDOFF)/aging/lugenda_cst
-	cp build/lugenda_tile/aging/lugenda_tile.gds build/lugenda_tile/aging/views/lugenda_tile.lef \
-	   build/lugenda_tile/aging/views/lugenda_tile_*.lib constraints/aging/lugenda_tile*.sdc \
-	   $(HANDOFF)/aging/lugenda_tile/
-	cp build/lugenda_cst/aging/lugenda_cst.gds constraints/aging/lugenda_cst*.sdc $(HANDOFF)/aging/lugenda_cst/
-	for level in lugenda_tile lugenda_cst; do \
-	    cp build/signoff/$${level}_aging/layout/final.v $(HANDOFF)/aging/$$level/$$level.v || exit 1; \
-	    for corner in SS TT FF; do \
-	        cp build/signoff/$${level}_aging/parasitics/$$corner.spef $(HANDOFF)/aging/$$level/$${level}_$$corner.spef \
-	            || exit 1; \
-	    done; \
-	done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
+	cp --parents $(6) $(HANDOFF)/$(1)/$(2)/
+	grep -qF "\"$(3)/$(2).gds\": \"$$(sha256sum $(3)/$(2).gds | cut -d ' ' -f 1)\"" build/signoff/$(5)/report.json \
+	    || { echo "build/signoff/$(5) judged another $(3)/$(2).gds"; exit 1; }
+	verdict=$$(sed -n 's/^ *"verdict": "\([A-Z]*\)",*$$/\1/p' build/signoff/$(5)/report.json); \
+	[ -n "$$verdict" ] || { echo "build/signoff/$(5) gives no verdict"; exit 1; }; \
+	echo "# $(1) $(2): sign-off run $(5), SIGNOFF $$verdict on this GDS" >> $(HANDOFF)/MANIFEST
+endef
+
+handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top views-aging-top
+	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
+	rm -rf $(HANDOFF); \
+	mkdir -p $(HANDOFF); \
+	{ echo "# commit $$commit"; \
+	  if [ -z "$$changes" ]; then echo "# checkout clean"; else echo "# checkout with changes:"; \
+	      echo "$$changes" | sed 's/^/#   /'; fi; \
+	  echo "# written $$(date -u '+%Y-%m-%d %H:%M UTC')"; } > $(HANDOFF)/MANIFEST
+	$(call handoff_level,base,lugenda_tile,$(TILE_FINAL),$(TILE_VIEWS),lugenda_tile,$(HANDOFF_TILE_SDC))
+	$(call handoff_level,base,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),lugenda_cst,$(HANDOFF_TOP_SDC))
+	$(call handoff_level,aging,lugenda_tile,$(TILE_AGING),$(TILE_AGING_VIEWS),lugenda_tile_aging,$(HANDOFF_AGING_TILE_SDC))
+	$(call handoff_level,aging,lugenda_cst,$(TOP_AGING),$(TOP_AGING_VIEWS),lugenda_cst_aging,$(HANDOFF_AGING_TOP_SDC))
+	mkdir -p $(HANDOFF)/base/eco $(HANDOFF)/aging/eco
+	cp --parents $(HANDOFF_BASE_ECO) $(HANDOFF)/base/eco/
+	cp --parents $(HANDOFF_AGING_ECO) $(HANDOFF)/aging/eco/
+	cd $(HANDOFF) && find base aging -type f | sort | xargs sha256sum >> MANIFEST
+	cat $(HANDOFF)/MANIFEST
