@@ -69,40 +69,48 @@ After a core reset the engines are idle and ``sample_valid`` stays low. The
 first swap starts them, and its strobe times the rotation, so the two
 subsystems give their samples in the same cycles when both are started by
 the same strobe. The two subsystems are armed by two bus writes, and a
-strobe can fall between them. The later subsystem then starts one epoch
-late, from start records written for the earlier strobe, so its output lags
-by one epoch. ``SWAP.armed`` and ``EPOCH`` show which strobe took each arm.
-Software starts the two subsystems A and B as follows:
+strobe can fall between them or before both. A subsystem whose arm is taken
+by a later strobe than the one its start records were written for starts
+one epoch late, and its output lags by one epoch. ``SWAP.armed`` and
+``EPOCH`` show which strobe took each arm. Software starts the two
+subsystems A and B for the strobe *T* of its own time base as follows, and
+issues every access only after the previous one has been answered:
 
-1. Hold ``rst_n`` and load the code memories, page 1 (the shadow page) and
-   the start record of every slot that runs, with ``CONTROL.restart`` set.
-   The start records hold the state at the strobe that is meant to take the
-   arm.
+1. Hold ``rst_n``. Load the code memories and, for every slot of page 1
+   (the shadow page), the whole parameter row, with ``CONTROL.restart`` set
+   for the slots that run and type 0 for the others. Write the start record
+   of every running slot with its state at strobe *T*.
 2. Release ``rst_n``, and wait until ``STATUS`` shows the core domain out of
    reset in both subsystems.
-3. Arm A and B through ``SWAP``, and wait until ``SWAP.armed`` reads 0 in
-   both.
-4. Read ``EPOCH`` of A, then of B, then of A again. If A's count has changed,
-   a strobe came between the reads: read again. The start was in step if
-   ``count - swap`` is equal in A and B.
-5. If it differs, the subsystem with the smaller difference started late.
-   Wait until ``SWAP.pending`` reads 0 in both, write new start records for
-   a later strobe into every running slot of both, set ``CONTROL.restart``
-   in both shadow pages, and go back to step 3. The restarts of that swap
-   set every slot of both subsystems from its start record at the same
-   sample, so the outputs are in step again.
+3. Poll ``EPOCH`` of A until its count changes at the strobe before *T*.
+   Then read ``EPOCH.count`` of A and of B (*cA* and *cB*), and arm A and B
+   through ``SWAP``. Each arming write must be answered OKAY.
+4. Wait until ``SWAP.armed`` reads 0 in both. Subsystem A started from
+   strobe *T* exactly when its ``EPOCH.swap`` equals *cA* + 1 (modulo
+   2\ :sup:`16`), and B likewise with *cB* + 1.
+5. If either differs, pick a later strobe *T*, wait until ``SWAP.pending``
+   reads 0 in both, and write every running slot's start record for the new
+   *T* in both subsystems. Write the whole row of every slot into both
+   shadow pages as in step 1, since the shadow page is now one that may
+   never have been written. Then go back to step 3. The restarts of that
+   swap set every running slot of both subsystems from its record at the
+   same sample, so the outputs are in step again.
 6. The first sample comes 32 cycles after the strobe that took the arms.
    ``SWAP.pending`` clears when the restarts are done, and the next page can
    then be written.
 
-A single subsystem checks its own start the same way. Software reads
-``EPOCH.count`` before the arming write, and the arm was taken by the strobe
-it was meant for if ``EPOCH.swap`` is one more. Otherwise it restarts as in
-step 5.
+Steps 3 and 4 read and write five times between two strobes. At most 64
+control cycles per access, that needs strobes more than 640 core cycles
+apart, and the epochs of the timing unit are far longer. Step 3 arms just
+after a strobe, so a strobe falls between the two arms only if the bus is
+held up for a whole epoch, and step 4 then finds it.
 
-A change of satellite or a jump of code or carrier phase is made the same
-way at any later swap, by writing the slot's start record and setting its
-restart bit in the shadow page, and checked the same way through ``EPOCH``.
+A single subsystem checks its own start with steps 3 to 5 alone. A change of
+satellite or a jump of code or carrier phase is made the same way at any
+later swap, by writing the slot's start record and setting its restart bit
+in the shadow page, and is checked in the same way. A restart bit stays set
+in its page, so software writes ``CONTROL`` with the bit clear into every
+page that carried a restart before that page is swapped in again.
 
 The phase of ``ctrl_clk_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -202,11 +202,13 @@ rotation boundary:
   *E* + 39.
 - The arm is cleared by that strobe. ``SWAP.pending`` stays set from the arming
   write until the swap and its restarts have taken effect in every tile, at
-  most 40 cycles after the strobe, and then the active-page bit changes.
+  most 40 cycles after the strobe. The active-page bit changes in the cycle
+  in which pending clears.
 - While ``SWAP.pending`` is set, a write to a slot register (a parameter row
   or a start record) is answered with SLVERR and not performed.
-- A strobe with no swap armed has no effect. A second strobe while a swap is
-  pending has no effect.
+- A strobe with no swap armed, or a second strobe while a swap is pending,
+  has no effect other than counting in ``EPOCH.count``. An arming write
+  while a swap is pending is answered OKAY and has no effect.
 - A strobe that comes while the arming write is in progress may or may not
   take it. A write whose response has been given is always taken.
 - ``SWAP.armed`` is set by the arming write and cleared by the strobe that
@@ -214,9 +216,11 @@ rotation boundary:
 
 ``EPOCH.count`` counts the strobes that the core domain has seen since the
 core reset, with or without an arm, on the grid or off it. A strobe in the
-first 16 cycles after ``rst_n`` rises may or may not be counted.
-``EPOCH.swap`` holds the count of the strobe that took the last arm, and is
-zero until the first swap. Both change in the cycle after the strobe, and
+first 16 cycles after ``rst_n`` rises may or may not be counted, but a
+strobe that takes an arm is always counted. ``EPOCH.swap`` holds the count
+of the strobe that took the last arm, and is zero until the first swap.
+Software therefore arms the first swap after a core reset with a count
+below 0xFFFF, so that a taken arm never leaves ``EPOCH.swap`` at zero. Both change in the cycle after the strobe, and
 both are read in one word, so ``EPOCH.count - EPOCH.swap`` (modulo
 2\ :sup:`16`) is the number of strobes since the last swap. Two subsystems
 that share ``rst_n`` and ``epoch_strobe`` read the same difference at the
@@ -226,7 +230,8 @@ counts. Software also learns which strobe took its own arm by reading
 
 A slot whose ``CONTROL.restart`` bit is set in the new page is restarted by
 its first two turns after the swap, from its start record (see the turn
-below). The start record is not paged. It is written between swaps and is
+below). The bit stays set in that page until software writes ``CONTROL``
+again, so every later swap to the same page restarts the slot again. The start record is not paged. It is written between swaps and is
 read only by a restart, so a change of satellite, code phase or carrier
 phase takes effect exactly at the swap that restarts the slot.
 
@@ -560,7 +565,7 @@ Byte addresses, 20 bits. Every register is 32 bits wide.
 
    * - address
      - region
-   * - 0x00000 to 0x00010
+   * - 0x00000 to 0x00014
      - top registers
    * - 0x80000 + 0x10000 *t* + 0x4000 *e*
      - tile *t* (0 to 7), engine *e* (0 to ``ENGINES`` - 1): slot
@@ -603,24 +608,26 @@ Top registers
      - ``STATUS``
      - RO
      - control
-     - [0] core domain in reset
+     - [0] core domain in reset. Once it has read 0, every later access
+       to ``SWAP``, ``GAIN`` and ``EPOCH`` is performed, until ``rst_n`` is
+       asserted again.
    * - 0x0C
      - ``SWAP``
      - RW
      - core
      - write: [0] = 1 arms a swap (no effect while one is pending).
        Read: [0] pending, [1] active page, [2] armed
+   * - 0x10
+     - ``GAIN``
+     - RW
+     - core
+     - [15:0] output gain, unsigned, reset 0x4000
    * - 0x14
      - ``EPOCH``
      - RO
      - core
      - [15:0] ``count``, strobes since the core reset, [31:16] ``swap``,
        the count of the strobe that took the last arm
-   * - 0x10
-     - ``GAIN``
-     - RW
-     - core
-     - [15:0] output gain, unsigned, reset 0x4000
 
 A new ``GAIN`` applies to every sample whose ``sample_valid`` is high 8 or
 more cycles after ``bvalid`` of the write, and to no sample before the write
