@@ -16,5 +16,6 @@ tile, hardened once and placed eight times, and a top.
    interface
    constraints
    integration
+   handoff
    design_review
    verification

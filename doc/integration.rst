@@ -179,55 +179,7 @@ matters only to whoever rebuilds the top:
 Hand-off views
 --------------
 
-Two revisions are delivered, the base database and the ECO database (the
-revised aging guidance). Each has the views below, built by the Makefile
-from a clean checkout, together with the ECO scripts. ``make signoff``
-builds both levels and the aging ECO of each, runs the sign-off of each
-and ends with ``make handoff``, which gathers the views of each level into
-``build/handoff/`` and those of the ECO revision into
-``build/handoff/aging/``, with a list of their checksums. The netlist and
-the parasitics are those of the sign-off runs, so they are the ones that
-were signed off. The ECO revision carries the tile's GDS, abstract and
-timing views, and the top's GDS, with the netlists, parasitics and
-constraints of both levels.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 28 58
-
-   * - view
-     - levels
-     - notes
-   * - GDS
-     - tile, top
-     - The top's GDS contains the tiles.
-   * - LEF
-     - tile, top
-     - The tile's LEF shows the reserved M6 bands open.
-   * - Liberty
-     - tile, top
-     - One file per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C),
-       each written with that corner alone loaded and from an SDC without a
-       driving cell on the clock port. Macro arcs rest on typical-only
-       models and are estimates. The tile registers its control-bus inputs
-       at its pins on its own control clock, so their arcs are setup and
-       hold checks at those registers.
-   * - netlist
-     - tile, top
-     - Final Verilog with the scan chains stitched, four in each tile and
-       32 at the top.
-   * - SPEF
-     - tile, top
-     - One file per extraction corner (SS, TT, FF), from the sign-off run.
-       For flat timing the tile's SPEF is read once per instance.
-   * - SDC
-     - tile, top
-     - One per mode, ``func`` and ``shift``.
-
-A top timed only with the tile's Liberty leaves out the paths inside the
-tiles. We check flat timing across both levels with our own script, and a
-chip team that times the block flat should read each level's netlist and
-SPEF the same way.
+The files handed over for each revision are described on the hand-off page.
 
 
 What the chip must not do
