@@ -32,6 +32,7 @@ OP_RESPOND = 10
 OP_CONFIG = 11
 OP_VARIABLE = 12
 OP_TWIN = 13
+OP_CHECK = 14
 
 RESPONSE_ANY = 3
 FLAG_HOLD = 1 << 2
@@ -40,6 +41,8 @@ FLAG_DETACH = 1 << 4
 FLAG_CORE_RESET = 1 << 5
 FLAG_CTRL_RESET = 1 << 6
 FLAG_RESOLVE = 1 << 8
+FLAG_CAPTURE = 1 << 9
+FLAG_FROM_RELEASE = 1 << 10
 
 STROBE_GRID = 0
 STROBE_SEGMENT = 1
@@ -47,6 +50,8 @@ STROBE_NOW = 2
 STROBE_AFTER_LAST = 3
 STROBE_START = 4
 STROBE_START_AFTER_RELEASE = 5
+STROBE_AFTER_RELEASE = 6
+STROBE_ORIGIN = 4
 NO_KIND = 0xFFFF
 
 WAIT_MORE = 0
@@ -58,6 +63,10 @@ MARK_WINDOW_END = 2
 
 TWIN_RECORD = 1
 TWIN_COMPARE = 2
+
+CHECK_SPLIT = 1
+CHECK_TAKEN = 2
+CHECK_STEADY = 3
 
 # Estimated core cycles of one bus access, used only to size the expected vectors and to place
 # strobes that must come after a list of accesses. The specification leaves the bus latency
@@ -102,8 +111,12 @@ class Case:
     def command(self, op, a=0, b=0, c=0, d=0, e=0, note=""):
         self.commands.append(([op, a, b, c, d, e], note))
         if op in (OP_WRITE, OP_READ):
-            if op == OP_WRITE and c & FLAG_TIMED:
-                self.clock = max(self.clock, self.strobe_estimate + (d if d < 1 << 31 else d - (1 << 32)))
+            offset = d if op == OP_WRITE else e
+            offset = offset if offset < 1 << 31 else offset - (1 << 32)
+            if c & FLAG_TIMED and c & FLAG_FROM_RELEASE:
+                self.clock = max(self.clock, self.release_clock + offset)
+            elif op == OP_WRITE and c & FLAG_TIMED:
+                self.clock = max(self.clock, self.strobe_estimate + offset)
             self.clock += ACCESS_CYCLES
         elif op == OP_PAIR:
             self.clock += 3 * ACCESS_CYCLES
@@ -122,7 +135,7 @@ class Case:
             self.floor = (max(b, reached), self.clock)
 
     def write(self, address, data, response=None, timed=None, hold=False, detach=False,
-              variable=None, core_reset=False, ctrl_reset=False):
+              variable=None, core_reset=False, ctrl_reset=False, after_release=None, capture=None):
         if ctrl_reset:
             response = OKAY
         if response is None:
@@ -132,6 +145,11 @@ class Case:
         if timed is not None:
             flags |= FLAG_TIMED
             offset = timed & 0xFFFFFFFF
+        if after_release is not None:
+            flags |= FLAG_TIMED | FLAG_FROM_RELEASE
+            offset = after_release & 0xFFFFFFFF
+        if capture is not None:
+            flags |= FLAG_CAPTURE | (capture << 24)
         if hold:
             flags |= FLAG_HOLD
         if detach:
@@ -153,7 +171,7 @@ class Case:
         return response
 
     def read(self, address, expect=None, mask=0xFFFFFFFF, response=None, hold=False,
-             detach=False, resolve=False, ctrl_reset=False):
+             detach=False, resolve=False, ctrl_reset=False, after_release=None, capture=None):
         if ctrl_reset:
             expect, response = 0, OKAY
         if expect is None or response is None:
@@ -171,8 +189,14 @@ class Case:
             flags |= FLAG_RESOLVE
         if ctrl_reset:
             flags |= FLAG_CTRL_RESET
+        offset = 0
+        if after_release is not None:
+            flags |= FLAG_TIMED | FLAG_FROM_RELEASE
+            offset = after_release & 0xFFFFFFFF
+        if capture is not None:
+            flags |= FLAG_CAPTURE | (capture << 24)
         self.access_count += 1
-        self.command(OP_READ, address, expect & 0xFFFFFFFF, flags, mask, 0)
+        self.command(OP_READ, address, expect & 0xFFFFFFFF, flags, mask, offset)
         if ctrl_reset:
             self.control_reset_begun()
 
@@ -203,9 +227,14 @@ class Case:
     def mark(self, code):
         self.command(OP_MARK, code)
 
-    def twin(self, mode, cycles):
-        """Records the stream from the next starting strobe, or compares it with the record."""
-        self.command(OP_TWIN, mode, cycles)
+    def twin(self, mode, cycles, split=0, shift=0, first=0):
+        """Records the stream from the next starting or origin strobe, or compares it with the
+        record: cycles before split with the record shifted by shift, and from first on."""
+        self.command(OP_TWIN, mode, cycles, split, shift, first)
+
+    def check(self, kind, first, second, expected):
+        """A start check on two captured EPOCH reads; expected is 1 where it must find a fault."""
+        self.command(OP_CHECK, kind, first, second, 0, int(expected))
 
     def core_reset(self):
         self.model.core_reset()
@@ -401,6 +430,17 @@ class Case:
         self.model.swap()
         self.strobe_estimate = self.clock + lead + 8
         self.command(OP_STROBE, STROBE_GRID, lead | (phase << 16), kind, 2)
+
+    def strobe_after_release(self, offset, kind=None, origin=False):
+        """Strobe a fixed number of cycles after the last release of rst_n, with or without a
+        swap armed; a swap must then fall on the rotation grid of the running engines."""
+        self.strobe_estimate = max(self.clock, self.release_clock + offset)
+        self.model.epoch_strobe()
+        if kind is not None:
+            self.model.swap()
+            self.open_segment(kind, self.strobe_estimate + 40)
+        self.command(OP_STROBE, STROBE_AFTER_RELEASE, offset, NO_KIND if kind is None else kind,
+                     STROBE_ORIGIN if origin else 0)
 
     def strobe_after_last(self, offset):
         self.model.epoch_strobe()
@@ -1746,6 +1786,111 @@ def r4_5_two_subsystems(case):
     return 2 * change
 
 
+def r5_1_split_start(case):
+    rng = case.rng
+    start_up(case)
+    running = spread([1, 2, 3, 4, 5, 6], [channel_of(tile, (tile + 1) % ENGINES, (3 * tile + 2) % 8)
+                                          for tile in range(TILES)])
+    rows = {channel: random_words(rng, kind, slowest=0.05, fastest=0.2) for channel, kind in running.items()}
+    meant = {channel: random_record(rng, kind, chip=rng.randrange(3000)) for channel, kind in running.items()}
+    later = {channel: random_record(rng, kind, chip=rng.randrange(3000)) for channel, kind in running.items()}
+    samples = 2400
+    window = 160
+
+    # every cycle is counted from the release of rst_n, the same in both passes: a strobe with
+    # no arm, the strobe meant to take the arms, one epoch later, and the strobe of the recovery
+    first_strobe = 60
+    meant_strobe = 200
+    epoch = 512
+    recovery = meant_strobe + epoch + 8000
+    split = recovery - meant_strobe + 32
+
+    # the code words of both start records are loaded in reset, because a running memory-code
+    # slot refuses commits
+    for channel, kind in running.items():
+        if kind in tables.MEMORY_TYPES:
+            for record in (meant, later):
+                load_memory(case, channel, memory_words(record_chip(record[channel]), code_rate_of(rows[channel]),
+                                                        samples))
+
+    # pass A is armed before the meant strobe and starts from it; pass B is armed after it and
+    # starts one epoch later from the same start records
+    for late in (False, True):
+        base = 5 * int(late)
+
+        # step 1: page 1 and the start records for the meant strobe, in reset
+        for channel, kind in running.items():
+            case.set_row(channel, rows[channel])
+            case.set_record(channel, meant[channel])
+        if not late:
+            for channel in range(CHANNELS):
+                if channel not in running:
+                    case.set_control(channel, 0)
+
+        # step 2: release, and the core out of reset
+        case.core_release()
+        case.wait_cycles(RELEASE_SETTLE)
+        case.strobe_after_release(first_strobe)
+        case.read(REG_STATUS, 0)
+
+        # step 3: EPOCH before arming, the arm, and SWAP.armed after the meant strobe
+        case.read(REG_EPOCH, after_release=meant_strobe - 70, capture=base)
+        if late:
+            case.twin(TWIN_COMPARE, split + 8 * window, split, epoch, epoch)
+            case.strobe_after_release(meant_strobe, origin=True)
+            case.write(REG_SWAP, 1, after_release=meant_strobe + 8)
+            kind = case.start_kind()
+            case.read(REG_SWAP, after_release=meant_strobe + 40)
+            case.start_after_release(kind, meant_strobe + epoch)
+        else:
+            case.write(REG_SWAP, 1, after_release=meant_strobe - 40)
+            case.twin(TWIN_RECORD, 0)
+            case.start_after_release(case.start_kind(), meant_strobe)
+            case.read(REG_SWAP, after_release=meant_strobe + 40)
+            case.strobe_after_release(meant_strobe + epoch)
+        case.read(REG_SWAP, after_release=meant_strobe + epoch + 40)
+
+        # step 4: EPOCH of A, of B, and of A again
+        if late:
+            case.read(REG_EPOCH, after_release=meant_strobe + epoch + 90, capture=3)
+            case.check(CHECK_STEADY, 2, 4, False)
+            case.check(CHECK_SPLIT, 2, 3, True)
+            case.check(CHECK_TAKEN, 0, 2, False)
+            case.check(CHECK_TAKEN, 5, 3, True)
+        else:
+            case.read(REG_EPOCH, after_release=meant_strobe + epoch + 60, capture=2)
+            case.read(REG_EPOCH, after_release=meant_strobe + epoch + 120, capture=4)
+
+        # step 5: pending clear in both, new start records for a later strobe and restart set in
+        # both shadow pages, and a new arm in both
+        case.read(REG_SWAP, after_release=meant_strobe + epoch + 150)
+        if not late:
+            for channel in range(CHANNELS):
+                if channel not in running:
+                    case.set_control(channel, 0)
+        for channel, kind in running.items():
+            case.set_row(channel, rows[channel])
+            case.set_record(channel, later[channel])
+        case.read(REG_EPOCH, after_release=recovery - 100, capture=6 + base)
+        case.write(REG_SWAP, 1, after_release=recovery - 60)
+        case.strobe_after_release(recovery, case.swap_kind())
+        case.read(REG_SWAP, after_release=recovery + 40)
+        if late:
+            case.read(REG_EPOCH, after_release=recovery + 90, capture=9)
+            case.check(CHECK_STEADY, 8, 10, False)
+            case.check(CHECK_SPLIT, 8, 9, False)
+            case.check(CHECK_TAKEN, 6, 8, False)
+            case.check(CHECK_TAKEN, 11, 9, False)
+        else:
+            case.read(REG_EPOCH, after_release=recovery + 60, capture=8)
+            case.read(REG_EPOCH, after_release=recovery + 120, capture=10)
+        case.wait_segment(window + 8)
+        if not late:
+            case.core_reset()
+            case.wait_cycles(30)
+    return 2 * window
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -1762,6 +1907,7 @@ RUNS = {
     "r4_3_prn_change": r4_3_prn_change,
     "r4_4_core_reset_store": r4_4_core_reset_store,
     "r4_5_two_subsystems": r4_5_two_subsystems,
+    "r5_1_split_start": r5_1_split_start,
 }
 
 

@@ -17,6 +17,7 @@ module lugenda_tb;
   localparam int OP_CONFIG = 11;
   localparam int OP_VARIABLE = 12;
   localparam int OP_TWIN = 13;
+  localparam int OP_CHECK = 14;
 
   localparam int WAIT_MORE = 0;
   localparam int WAIT_SEGMENT = 1;
@@ -29,16 +30,23 @@ module lugenda_tb;
   localparam int FLAG_CORE_RESET = 32;
   localparam int FLAG_CTRL_RESET = 64;
   localparam int FLAG_RESOLVE = 256;
+  localparam int FLAG_CAPTURE = 512;
+  localparam int FLAG_FROM_RELEASE = 1024;
   localparam int STROBE_GRID = 0;
   localparam int STROBE_SEGMENT = 1;
   localparam int STROBE_NOW = 2;
   localparam int STROBE_START = 4;
   localparam int STROBE_START_AFTER_RELEASE = 5;
+  localparam int STROBE_AFTER_RELEASE = 6;
   localparam int STROBE_MAYBE = 1;
   localparam int STROBE_UNLESS_TAKEN = 2;
+  localparam int STROBE_ORIGIN = 4;
   localparam int NO_KIND = 'hFFFF;
   localparam int TWIN_RECORD = 1;
   localparam int TWIN_COMPARE = 2;
+  localparam int CHECK_SPLIT = 1;
+  localparam int CHECK_TAKEN = 2;
+  localparam int CHECK_STEADY = 3;
   localparam int COMMAND_WORDS = 6;
 
   localparam int MAX_COMMAND_WORDS = 1 << 17;
@@ -47,7 +55,8 @@ module lugenda_tb;
   localparam int MAX_SAMPLES = 1 << 16;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_EVENTS = 1024;
-  localparam int MAX_TWIN = 1 << 14;
+  localparam int MAX_TWIN = 1 << 15;
+  localparam int MAX_CAPTURES = 256;
   localparam int RESET_SETTLE = 16;
   localparam int BUS_LIMIT = 64;
 
@@ -185,6 +194,7 @@ module lugenda_tb;
   int          core_release_cycle;
   logic        engines_idle;
   int          start_sample_cycle;
+  int          start_strobe_cycle;
   logic        awaiting_first_sample;
 
   int          segment_count;
@@ -214,7 +224,14 @@ module lugenda_tb;
   int          twin_cycles;
   int          twin_origin;
   int          twin_compared;
+  int          twin_from;
+  int          twin_split;
+  int          twin_shift;
   logic [32:0] twin_record [MAX_TWIN];
+
+  logic        capture_taken [MAX_CAPTURES];
+  logic [1:0]  capture_response [MAX_CAPTURES];
+  logic [31:0] capture_data [MAX_CAPTURES];
 
   task automatic fail(input string text);
     errors++;
@@ -281,15 +298,19 @@ module lugenda_tb;
 
   // TWIN STREAMS
   // The stream from one starting strobe is recorded, and the stream from a later one must
-  // repeat it in every cycle, as a second subsystem on the same strobe would give it.
+  // repeat it in every cycle, as a second subsystem on the same strobe would give it. Before
+  // the split point the later stream may be compared with the record shifted, as that of a
+  // subsystem that started some epochs late.
   task automatic twin_step(input int offset);
+    int source;
     if (twin_mode == TWIN_RECORD && offset < MAX_TWIN) begin
       twin_record[offset] = {sample_valid, sample_data};
-    end else if (twin_mode == TWIN_COMPARE && offset < twin_cycles) begin
+    end else if (twin_mode == TWIN_COMPARE && offset >= twin_from && offset < twin_cycles) begin
+      source = offset < twin_split ? offset - twin_shift : offset;
       twin_compared++;
-      if ({sample_valid, sample_data} !== twin_record[offset])
-        fail($sformatf("%0d cycles after the starting strobe: sample_valid %b sample_data %h, the recorded stream had %b %h",
-                       offset, sample_valid, sample_data, twin_record[offset][32], twin_record[offset][31:0]));
+      if ({sample_valid, sample_data} !== twin_record[source])
+        fail($sformatf("%0d cycles after the origin strobe: sample_valid %b sample_data %h, the recorded stream had %b %h %0d cycles after it",
+                       offset, sample_valid, sample_data, twin_record[source][32], twin_record[source][31:0], source));
     end
   endtask
 
@@ -339,6 +360,26 @@ module lugenda_tb;
   endfunction
 
   // AXI4-LITE MASTER
+  // A timed access starts at the first control step at or after its cycle, counted from the
+  // last strobe or from the last release of rst_n. One timed from the release must not start
+  // late, because two passes compare what they read at the same cycles.
+  task automatic wait_timed(input int flags, input int offset);
+    int target;
+    target = ((flags & FLAG_FROM_RELEASE) ? core_release_cycle : last_strobe) + offset;
+    if ((flags & FLAG_FROM_RELEASE) && cycle > target)
+      fail($sformatf("access timed for cycle %0d starts %0d cycles late", target, cycle - target));
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  task automatic capture(input int flags, input logic [1:0] response, input logic [31:0] data);
+    int index;
+    index = (flags >> 24) & (MAX_CAPTURES - 1);
+    capture_taken[index] = 1'b1;
+    capture_response[index] = response;
+    capture_data[index] = data;
+  endtask
+
   task automatic axi_write(input logic [19:0] address, input logic [31:0] data, input int flags,
                            input int offset, input int variable);
     int start;
@@ -346,10 +387,8 @@ module lugenda_tb;
     int answer;
     int steps;
     logic [1:0] response;
-    if (flags & FLAG_TIMED) begin
-      while (cycle < last_strobe + offset)
-        @(negedge clk);
-    end
+    if (flags & FLAG_TIMED)
+      wait_timed(flags, offset);
     control_step();
     start = cycle;
     s_axi_awaddr <= address;
@@ -386,6 +425,8 @@ module lugenda_tb;
     end
     answer = cycle - 1;
     response = s_axi_bresp;
+    if (flags & FLAG_CAPTURE)
+      capture(flags, response, data);
     if (!response_matches(response, flags & 3))
       fail($sformatf("write %h data %h: bresp %0d, expected %0d", address, data, response, flags & 3));
     if (response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
@@ -402,11 +443,13 @@ module lugenda_tb;
   endtask
 
   task automatic axi_read(input logic [19:0] address, input logic [31:0] expected, input int flags,
-                          input logic [31:0] mask);
+                          input logic [31:0] mask, input int offset);
     int steps;
     int start;
     logic [1:0] response;
     logic [31:0] data;
+    if (flags & FLAG_TIMED)
+      wait_timed(flags, offset);
     control_step();
     start = cycle;
     s_axi_araddr <= address;
@@ -437,6 +480,8 @@ module lugenda_tb;
     end
     response = s_axi_rresp;
     data = s_axi_rdata;
+    if (flags & FLAG_CAPTURE)
+      capture(flags, response, data);
     if (!response_matches(response, flags & 3))
       fail($sformatf("read %h: rresp %0d, expected %0d", address, response, flags & 3));
     if (flags & FLAG_RESOLVE) begin
@@ -574,7 +619,7 @@ module lugenda_tb;
       fail("strobe on the sample grid before any sample");
       return;
     end
-    if (mode >= STROBE_START && (!engines_idle || kind == NO_KIND)) begin
+    if ((mode == STROBE_START || mode == STROBE_START_AFTER_RELEASE) && (!engines_idle || kind == NO_KIND)) begin
       fail("starting strobe while the engines run, or with no swap armed");
       return;
     end
@@ -592,28 +637,41 @@ module lugenda_tb;
           fail($sformatf("strobe for sample %0d is late by %0d cycles", target, cycle + 2 - strobe));
       end
       STROBE_NOW, STROBE_START: strobe = cycle + parameter_word;
-      STROBE_START_AFTER_RELEASE: strobe = core_release_cycle + parameter_word;
+      STROBE_START_AFTER_RELEASE, STROBE_AFTER_RELEASE: strobe = core_release_cycle + parameter_word;
       default: strobe = last_strobe + parameter_word;
     endcase
     if (strobe < cycle + 2) begin
       fail("strobe scheduled in the past");
       strobe = cycle + 2;
     end
-    for (int slot = 0; slot < 4; slot++) begin
-      if (strobe_cycle[slot] < cycle) begin
-        strobe_cycle[slot] = strobe;
-        break;
+    begin
+      logic placed;
+      placed = 1'b0;
+      for (int slot = 0; slot < 4 && !placed; slot++) begin
+        if (strobe_cycle[slot] < cycle) begin
+          strobe_cycle[slot] = strobe;
+          placed = 1'b1;
+        end
       end
+      if (!placed)
+        fail("more than four strobes scheduled ahead");
     end
     last_strobe = strobe;
-    if (mode >= STROBE_START) begin
+    if (flags & STROBE_ORIGIN)
+      twin_origin = strobe;
+    if (mode == STROBE_START || mode == STROBE_START_AFTER_RELEASE) begin
       segment_count--;
       add_segment(-1, kind, 1'b1);
       engines_idle = 1'b0;
       awaiting_first_sample = 1'b1;
       start_sample_cycle = strobe + 32;
-      twin_origin = strobe;
+      start_strobe_cycle = strobe;
+      if (twin_origin < 0)
+        twin_origin = strobe;
     end else if (kind != NO_KIND) begin
+      if (mode == STROBE_AFTER_RELEASE && ((strobe - start_strobe_cycle) % 8) != 0)
+        fail($sformatf("strobe for a swap %0d cycles after the starting strobe, off the rotation grid",
+                       strobe - start_strobe_cycle));
       add_segment(first_sample_after(strobe), kind, (flags & STROBE_MAYBE) == 0);
       if (flags & STROBE_MAYBE)
         maybe_segment = segment_count - 1;
@@ -668,6 +726,50 @@ module lugenda_tb;
       s_axi_aresetn <= 1'b1;
   endtask
 
+  // START CHECKS
+  // Software's start procedure on values read from EPOCH: count - swap is the number of strobes
+  // since the last swap, and an arm was taken by the strobe meant for it when swap is one more
+  // than the count read before the arming write.
+  function automatic logic [15:0] since_swap(input int index);
+    return capture_data[index][15:0] - capture_data[index][31:16];
+  endfunction
+
+  task automatic check_captures(input int check, input int first, input int second, input int expected);
+    logic result;
+    string text;
+    if (!capture_taken[first] || !capture_taken[second]
+        || capture_response[first] !== 2'd0 || capture_response[second] !== 2'd0) begin
+      fail($sformatf("check %0d needs reads %0d and %0d, which were not both answered OKAY", check, first, second));
+      return;
+    end
+    case (check)
+      CHECK_SPLIT: begin
+        result = since_swap(first) != since_swap(second);
+        text = $sformatf("count - swap %0d and %0d", since_swap(first), since_swap(second));
+        text = {text, result ? ": split start" : ": in step"};
+      end
+      CHECK_TAKEN: begin
+        result = capture_data[second][31:16] != capture_data[first][15:0] + 16'd1;
+        text = $sformatf("count %0d before arming, swap %0d", capture_data[first][15:0],
+                         capture_data[second][31:16]);
+        text = {text, result ? ": taken by another strobe" : ": taken as meant"};
+      end
+      CHECK_STEADY: begin
+        result = capture_data[first][15:0] != capture_data[second][15:0];
+        text = $sformatf("count %0d, then %0d", capture_data[first][15:0], capture_data[second][15:0]);
+        text = {text, result ? ": a strobe came between the reads" : ": no strobe between the reads"};
+      end
+      default: begin
+        fail($sformatf("unknown check %0d", check));
+        return;
+      end
+    endcase
+    $display("start check: %s", text);
+    if (result != expected[0])
+      fail($sformatf("start check %0d on reads %0d and %0d: %s, expected the other outcome", check, first,
+                     second, text));
+  endtask
+
   // COMMAND LIST
   task automatic run_commands();
     int pc;
@@ -692,7 +794,7 @@ module lugenda_tb;
         OP_WRITE:
           axi_write(a[19:0], b, c, d, e);
         OP_READ:
-          axi_read(a[19:0], b, c, d);
+          axi_read(a[19:0], b, c, d, e);
         OP_STROBE:
           schedule_strobe(a, b, c, d);
         OP_WAIT_SAMPLES: begin
@@ -729,9 +831,14 @@ module lugenda_tb;
         OP_TWIN: begin
           twin_mode = a;
           twin_cycles = b;
+          twin_split = c;
+          twin_shift = d;
+          twin_from = e;
           twin_origin = -1;
           twin_compared = 0;
         end
+        OP_CHECK:
+          check_captures(a, b, c, e);
         OP_VARIABLE: begin
           variable_id[variable_count] = a;
           variable_value[variable_count] = b;
@@ -864,6 +971,12 @@ module lugenda_tb;
     twin_mode = 0;
     twin_origin = -1;
     twin_compared = 0;
+    twin_from = 0;
+    twin_split = 0;
+    twin_shift = 0;
+    start_strobe_cycle = 0;
+    for (int index = 0; index < MAX_CAPTURES; index++)
+      capture_taken[index] = 1'b0;
     for (int slot = 0; slot < 4; slot++)
       strobe_cycle[slot] = -1;
     add_gain(0, 0, 'h4000);
@@ -904,8 +1017,9 @@ module lugenda_tb;
     compare_stream();
     if (twin_mode == TWIN_COMPARE) begin
       $display("compared %0d cycles with the recorded stream", twin_compared);
-      if (twin_compared < twin_cycles)
-        fail($sformatf("only %0d of %0d cycles compared with the recorded stream", twin_compared, twin_cycles));
+      if (twin_compared < twin_cycles - twin_from)
+        fail($sformatf("only %0d of %0d cycles compared with the recorded stream", twin_compared,
+                       twin_cycles - twin_from));
     end
 
     if (window_first >= 0 && window_last > window_first) begin
