@@ -180,6 +180,7 @@ module lugenda_tb;
   int          errors;
   int          watchdog_deadline;
   int          minimum_compared;
+  logic        saturation_required;
   int          tail_samples;
 
   int          sample_count;
@@ -849,6 +850,7 @@ module lugenda_tb;
           watchdog_deadline = cycle + a;
           minimum_compared = b;
           tail_samples = c;
+          saturation_required = d[0];
         end
         default: begin
           fail($sformatf("unknown command %0d at %0d", op, pc / COMMAND_WORDS));
@@ -906,10 +908,12 @@ module lugenda_tb;
     int value;
     int position;
     int length;
+    int saturated [4];
     logic signed [31:0] sum_i;
     logic signed [31:0] sum_q;
     compared = 0;
     mismatches = 0;
+    saturated = '{0, 0, 0, 0};
     segment = -1;
     for (int index = 0; index < sample_count && index < MAX_SAMPLES; index++) begin
       while (segment + 1 < segment_count && segment_first[segment + 1] >= 0
@@ -937,6 +941,10 @@ module lugenda_tb;
       offset = kind_memory[8 * kind + 4 + combination];
       {sum_i, sum_q} = vector_memory[offset + position];
       compared++;
+      saturated[0] += sample_word[index][31:16] == 16'h7FFF;
+      saturated[1] += sample_word[index][31:16] == 16'h8000;
+      saturated[2] += sample_word[index][15:0] == 16'h7FFF;
+      saturated[3] += sample_word[index][15:0] == 16'h8000;
       if (!gain_allows(index, sum_i, sum_q, sample_word[index])) begin
         mismatches++;
         fail($sformatf("sample %0d (kind %0d, %0d after its start, cycle %0d): got %h, expected sums %0d %0d",
@@ -944,6 +952,12 @@ module lugenda_tb;
       end
     end
     $display("compared %0d samples with the model, %0d mismatches", compared, mismatches);
+    if (saturation_required) begin
+      $display("saturated samples: I %0d high and %0d low, Q %0d high and %0d low", saturated[0], saturated[1],
+               saturated[2], saturated[3]);
+      if (saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0 || saturated[3] == 0)
+        fail("the output did not saturate both ways in I and in Q");
+    end
     if (compared < minimum_compared)
       fail($sformatf("only %0d samples compared, %0d expected", compared, minimum_compared));
   endtask
@@ -951,6 +965,7 @@ module lugenda_tb;
   // LIST STATE
   task automatic clear_list_state();
     watchdog_deadline = 0;
+    saturation_required = 1'b0;
     sample_count = 0;
     last_valid_cycle = -1;
     last_valid_index = -1;
