@@ -43,6 +43,7 @@ FLAG_CTRL_RESET = 1 << 6
 FLAG_RESOLVE = 1 << 8
 FLAG_CAPTURE = 1 << 9
 FLAG_FROM_RELEASE = 1 << 10
+FLAG_WINDOW = 1 << 11
 
 STROBE_GRID = 0
 STROBE_SEGMENT = 1
@@ -67,6 +68,7 @@ TWIN_COMPARE = 2
 CHECK_SPLIT = 1
 CHECK_TAKEN = 2
 CHECK_STEADY = 3
+CHECK_WINDOW = 4
 
 # Estimated core cycles of one bus access, used only to size the expected vectors and to place
 # strobes that must come after a list of accesses. The specification leaves the bus latency
@@ -136,7 +138,8 @@ class Case:
             self.floor = (max(b, reached), self.clock)
 
     def write(self, address, data, response=None, timed=None, hold=False, detach=False,
-              variable=None, core_reset=False, ctrl_reset=False, after_release=None, capture=None):
+              variable=None, core_reset=False, ctrl_reset=False, after_release=None, capture=None,
+              window=False):
         if ctrl_reset:
             response = OKAY
         if response is None:
@@ -151,6 +154,8 @@ class Case:
             offset = after_release & 0xFFFFFFFF
         if capture is not None:
             flags |= FLAG_CAPTURE | (capture << 24)
+        if window:
+            flags |= FLAG_WINDOW
         if hold:
             flags |= FLAG_HOLD
         if detach:
@@ -236,6 +241,10 @@ class Case:
     def check(self, kind, first, second, expected):
         """A start check on two captured EPOCH reads; expected is 1 where it must find a fault."""
         self.command(OP_CHECK, kind, first, second, 0, int(expected))
+
+    def check_window(self, first, last, shown):
+        """Every control cycle from first to last after the strobes holds an accepted slot write."""
+        self.command(OP_CHECK, CHECK_WINDOW, first & 0xFFFFFFFF, last & 0xFFFFFFFF, shown & 0xFFFFFFFF)
 
     def core_reset(self):
         self.model.core_reset()
@@ -341,9 +350,16 @@ class Case:
         machine.swap()
         return self.add_kind(machine, variables)
 
-    def chained_kind(self, previous, offset):
+    def chained_kind(self, previous, offset, variables=()):
         """Kind that continues a kind after a swap at a fixed sample offset from its start."""
         machine = self.kinds[previous]["machine"].copy()
+        # a POWER that is a variable scales the slot's output alone, so either value gives the
+        # contexts at the swap
+        for name in self.kinds[previous]["variables"]:
+            entry = self.variables[name]
+            assert entry[0] == "page" and entry[3] == POWER
+            machine.pages[entry[1]][entry[2]][POWER] = entry[4][0]
+        machine.rows = None
         machine.run(offset)
         machine.pages = [[list(row) for row in page] for page in self.model.pages]
         # Commits and start-record writes during the segment only reach slots that do not read
@@ -353,7 +369,7 @@ class Case:
         machine.rows = None
         machine.swap()
         self.kinds[previous]["exact"] = offset
-        return self.add_kind(machine)
+        return self.add_kind(machine, variables)
 
     def wrap_samples(self, kind, channel, count, first=0):
         """Sample indexes of a kind at which a slot's code wraps, from the model."""
@@ -456,6 +472,12 @@ class Case:
         self.variable_words.add((channel, code, word))
         self.model.codes[channel][code][word] = None
 
+    def page_variable(self, name, page, channel, word, values):
+        """A word of a parameter row whose value the bench learns from a write's response."""
+        self.variables[name] = ("page", page, channel, word, values)
+        self.model.pages[page][channel][word] = None
+        self.model.rows = None
+
     # OUTPUT
 
     def finish(self, tail):
@@ -472,8 +494,14 @@ class Case:
             for combination in range(1 << len(names)):
                 trial = kind["machine"].copy()
                 for index, name in enumerate(names):
-                    channel, code, word, values = self.variables[name]
-                    trial.codes[channel][code][word] = values[(combination >> index) & 1]
+                    entry = self.variables[name]
+                    if entry[0] == "page":
+                        _, page, channel, word, values = entry
+                        trial.pages[page][channel][word] = values[(combination >> index) & 1]
+                        trial.rows = None
+                    else:
+                        channel, code, word, values = entry
+                        trial.codes[channel][code][word] = values[(combination >> index) & 1]
                 offsets.append(len(vectors))
                 vectors.extend(trial.run(length))
             offsets += [0] * (4 - len(offsets))
@@ -1993,6 +2021,78 @@ def ds2_full_power(case):
     return change + 250
 
 
+def ds1_swap_window(case):
+    rng = case.rng
+    start_up(case)
+    lower, upper = 7, 3                       # the tiles of column 3
+    refused = channel_of(lower, 0, 1)         # written while the swap is surely pending
+    performed = channel_of(upper, 1, 6)       # written once it has surely cleared
+    before = channel_of(lower, 2, 3)          # written just before the arm
+    between = [channel_of(upper, 0, 2), channel_of(lower, 1, 0), channel_of(upper, 2, 5),
+               channel_of(lower, 2, 7), channel_of(upper, 1, 4)]
+    running = [refused, performed, before] + between + [channel_of(0, 0, 5), channel_of(5, 1, 2)]
+    actives = {channel: (kind, slot_words(kind, rate_of(rng.uniform(0.05, 0.25)), rng.getrandbits(32),
+                                          rng.randrange(2048, 6000), rng.getrandbits(32)))
+               for channel, kind in spread([1, 2, 3, 4], running).items()}
+    define_page(case, actives, 3000)
+    previous = release_and_start(case)
+
+    # page 0: the same rows without restart, every other slot off
+    for channel in range(CHANNELS):
+        if channel in actives:
+            words = list(case.model.pages[1][channel])
+            words[CONTROL] &= 0xF
+            case.set_row(channel, words)
+        else:
+            case.set_control(channel, 0)
+
+    # Each repeat writes a slot row of column 3 every 10 cycles from the arm, 40 cycles before
+    # the strobe, to 70 cycles after it, starting 2 cycles later than the repeat before, so that
+    # five repeats accept a write in every control cycle of the window from the first one that
+    # can follow the arm. A write surely refused
+    # goes to one slot, one that may be refused or performed to a slot of its own per repeat,
+    # whose page is seen at the next swap, and one surely performed to a third.
+    repeats = 5
+    for repeat in range(repeats + 1):
+        if repeat >= 3:
+            channel = between[repeat - 3]
+            tile, engine, slot = place_of(channel)
+            case.write(slot_address(tile, engine, slot, POWER), rng.randrange(2048, 6000))
+        tile, engine, slot = place_of(before)
+        value = rng.randrange(2048, 6000)
+        assert case.model.write(slot_address(tile, engine, slot, POWER), value) == OKAY
+        change = case.samples_ahead()
+        seen = (20 + repeat - 1,) if repeat >= 1 else ()
+        previous = case.chained_kind(previous, change, seen)
+        case.strobe_at_segment(change, 0, previous)
+        case.write(slot_address(tile, engine, slot, POWER), value, response=OKAY, timed=-70)
+        case.write(REG_SWAP, 1, response=OKAY, timed=-40)
+        if repeat == repeats:
+            break
+        name = 20 + repeat
+        channel = between[repeat]
+        old = case.model.pages[case.model.shadow_page()][channel][POWER]
+        new = rng.randrange(2048, 6000)
+        case.set_variable(name, 0)
+        case.page_variable(name, case.model.shadow_page(), channel, POWER, [old, new])
+        for offset in range(-36 + 2 * repeat, 71, 10):
+            if offset <= 16:
+                tile, engine, slot = place_of(refused)
+                case.write(slot_address(tile, engine, slot, POWER), rng.randrange(2048, 6000),
+                           response=SLVERR, timed=offset, window=True)
+            elif offset < 50:
+                tile, engine, slot = place_of(channel)
+                case.write(slot_address(tile, engine, slot, POWER), new, response=RESPONSE_ANY,
+                           timed=offset, window=True, variable=(name, 1))
+            else:
+                tile, engine, slot = place_of(performed)
+                case.write(slot_address(tile, engine, slot, POWER), rng.randrange(2048, 6000), timed=offset,
+                           window=True)
+    case.wait_segment(60)
+    case.check_window(-30, 24, 72)
+    return 8 * repeats
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -2011,6 +2111,7 @@ RUNS = {
     "r4_5_two_subsystems": r4_5_two_subsystems,
     "r5_1_split_start": r5_1_split_start,
     "ds2_full_power": ds2_full_power,
+    "ds1_swap_window": ds1_swap_window,
 }
 
 

@@ -32,6 +32,7 @@ module lugenda_tb;
   localparam int FLAG_RESOLVE = 256;
   localparam int FLAG_CAPTURE = 512;
   localparam int FLAG_FROM_RELEASE = 1024;
+  localparam int FLAG_WINDOW = 2048;
   localparam int STROBE_GRID = 0;
   localparam int STROBE_SEGMENT = 1;
   localparam int STROBE_NOW = 2;
@@ -47,6 +48,7 @@ module lugenda_tb;
   localparam int CHECK_SPLIT = 1;
   localparam int CHECK_TAKEN = 2;
   localparam int CHECK_STEADY = 3;
+  localparam int CHECK_WINDOW = 4;
   localparam int COMMAND_WORDS = 6;
 
   localparam int MAX_COMMAND_WORDS = 1 << 17;
@@ -57,6 +59,13 @@ module lugenda_tb;
   localparam int MAX_EVENTS = 1024;
   localparam int MAX_TWIN = 1 << 15;
   localparam int MAX_CAPTURES = 256;
+  localparam int WINDOW_SPAN = 128;
+
+  // Slot writes after an arming write, by their accept cycle from the strobe: refused while the
+  // swap is surely pending, performed once it has surely cleared (at most 40 cycles after the
+  // strobe, and the decision a control cycle after the accept), either between.
+  localparam int WINDOW_REFUSED_LAST = 24;
+  localparam int WINDOW_PERFORMED_FIRST = 48;
   localparam int RESET_SETTLE = 16;
   localparam int BUS_LIMIT = 64;
 
@@ -230,6 +239,7 @@ module lugenda_tb;
   int          twin_shift;
   logic [32:0] twin_record [MAX_TWIN];
 
+  byte         window_outcome [2 * WINDOW_SPAN];
   logic        capture_taken [MAX_CAPTURES];
   logic [1:0]  capture_response [MAX_CAPTURES];
   logic [31:0] capture_data [MAX_CAPTURES];
@@ -381,6 +391,16 @@ module lugenda_tb;
     capture_data[index] = data;
   endtask
 
+  function automatic int window_response(input int offset, input logic [1:0] response);
+    if (offset > -WINDOW_SPAN && offset < WINDOW_SPAN)
+      window_outcome[offset + WINDOW_SPAN] = response === 2'd0 ? "O" : response === 2'd2 ? "S" : "X";
+    if (offset <= WINDOW_REFUSED_LAST)
+      return 2;
+    if (offset >= WINDOW_PERFORMED_FIRST)
+      return 0;
+    return RESPONSE_ANY;
+  endfunction
+
   task automatic axi_write(input logic [19:0] address, input logic [31:0] data, input int flags,
                            input int offset, input int variable);
     int start;
@@ -428,6 +448,10 @@ module lugenda_tb;
     response = s_axi_bresp;
     if (flags & FLAG_CAPTURE)
       capture(flags, response, data);
+    if (flags & FLAG_WINDOW)
+      flags = (flags & ~3) | window_response(accept - last_strobe, response);
+    else if (address == 20'h0000C && data[0] && accept - last_strobe > -WINDOW_SPAN && accept - last_strobe < 0)
+      window_outcome[accept - last_strobe + WINDOW_SPAN] = "A";
     if (!response_matches(response, flags & 3))
       fail($sformatf("write %h data %h: bresp %0d, expected %0d", address, data, response, flags & 3));
     if (response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
@@ -735,6 +759,23 @@ module lugenda_tb;
     return capture_data[index][15:0] - capture_data[index][31:16];
   endfunction
 
+  // Every control cycle between the offsets given must hold an accepted write. The map shows the
+  // arming write (A) and the response (S or O) at each accept offset from the strobe.
+  task automatic window_check(input int first, input int last, input int shown);
+    string map;
+    int missing;
+    map = "";
+    missing = 0;
+    for (int offset = first - 8; offset <= shown; offset++)
+      map = {map, window_outcome[offset + WINDOW_SPAN] == 0 ? "." : string'(window_outcome[offset + WINDOW_SPAN])};
+    for (int offset = first; offset <= last; offset += 2)
+      if (window_outcome[offset + WINDOW_SPAN] == 0 && window_outcome[offset + 1 + WINDOW_SPAN] == 0)
+        missing++;
+    $display("slot writes around the arm, by accept cycle from the strobe, %0d to %0d: %s", first - 8, shown, map);
+    if (missing > 0)
+      fail($sformatf("%0d control cycles from %0d to %0d with no write accepted", missing, first, last));
+  endtask
+
   task automatic check_captures(input int check, input int first, input int second, input int expected);
     logic result;
     string text;
@@ -838,8 +879,12 @@ module lugenda_tb;
           twin_origin = -1;
           twin_compared = 0;
         end
-        OP_CHECK:
-          check_captures(a, b, c, e);
+        OP_CHECK: begin
+          if (a == CHECK_WINDOW)
+            window_check(b, c, d);
+          else
+            check_captures(a, b, c, e);
+        end
         OP_VARIABLE: begin
           variable_id[variable_count] = a;
           variable_value[variable_count] = b;
@@ -992,6 +1037,8 @@ module lugenda_tb;
     start_strobe_cycle = 0;
     for (int index = 0; index < MAX_CAPTURES; index++)
       capture_taken[index] = 1'b0;
+    for (int index = 0; index < 2 * WINDOW_SPAN; index++)
+      window_outcome[index] = 0;
     for (int slot = 0; slot < 4; slot++)
       strobe_cycle[slot] = -1;
     add_gain(0, 0, 'h4000);
