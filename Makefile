@@ -158,6 +158,7 @@ aging-checks: signoff-aging-top
 	for check in flat-timing check-targets reset-check scan-flush; do \
 	    $(MAKE) --no-print-directory $$check $(AGING_CHECKS) || { echo "$$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-disturbance-top || { echo "eco-disturbance-top failed"; status=1; }; \
 	exit $$status
 
 # HAND-OFF VIEWS

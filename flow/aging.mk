@@ -158,3 +158,21 @@ $(TOP_AGING_VIEWS)/lugenda_cst_typical.lib: $(TOP_AGING_VIEW_SDC)
 
 $(TOP_AGING_VIEWS)/lugenda_cst_fast.lib: $(TOP_AGING_VIEW_SDC)
 	$(call top_view,$(TOP_AGING_VIEWS),$(TOP_AGING_DB),$(TOP_AGING_SPEF),$(TOP_AGING_VIEW_SDC),fast,$(TOP_AGING_TILE_FAST_LIB))
+
+# ECO DISTURBANCE OF THE TOP
+# Stands in for the sign-off command's frozen check on the top's revision, which stops when the ECO changed nothing
+# ("frozen.start is the final layout itself"). The revised top is compared with the signed-off one: edits and moves
+# within 4% and 2%, nothing removed, clock-net cells, pins and outline unchanged. A copy with a clock buffer resized
+# and moved must fail.
+.PHONY: eco-disturbance-top
+eco-disturbance-top: aging-top
+	mkdir -p build/checks/aging/disturbance
+	$(PYTHON) flow/eco_disturbance.py --start $(TOP_ECO)/lugenda_cst.def --final $(TOP_AGING)/lugenda_cst.def \
+	    > build/checks/aging/disturbance/top.log || { cat build/checks/aging/disturbance/top.log; exit 1; }
+	cat build/checks/aging/disturbance/top.log
+	sed -e '0,/^\( *- clkbuf_0_[^ ]* \)BUFx[^ ]*\(.*PLACED ( \)\([0-9]*\)/s//\1BUFx24_ASAP7_75t_SL\21\3/' \
+	    $(TOP_AGING)/lugenda_cst.def > build/checks/aging/disturbance/bad.def
+	! $(PYTHON) flow/eco_disturbance.py --start $(TOP_ECO)/lugenda_cst.def \
+	    --final build/checks/aging/disturbance/bad.def > build/checks/aging/disturbance/bad.log
+	grep -q "FAIL clock tree" build/checks/aging/disturbance/bad.log
+	@echo "the check fails the resized and moved clock buffer"

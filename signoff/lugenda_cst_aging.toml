@@ -115,13 +115,13 @@ start = "build/lugenda_cst/eco/lugenda_cst.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "the ECO may only add buffers and resize cells on data nets of the signed-off top"
 
-# The ECO may add or resize 4% of the 9,111 instances of the signed-off top (taps and fill aside) and move 2%.
+# The ECO may add or resize 4% of the 9,453 instances of the signed-off top (taps and fill aside) and move 2%.
 [[goal]]
 figure = "eco_edits"
 value = "cells_added + cells_resized"
-max = 364
+max = 378
 
 [[goal]]
 figure = "eco_moves"
 value = "cells_moved"
-max = 182
+max = 189
