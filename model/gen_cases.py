@@ -33,6 +33,7 @@ OP_CONFIG = 11
 OP_VARIABLE = 12
 OP_TWIN = 13
 OP_CHECK = 14
+OP_EDGE = 15
 
 RESPONSE_ANY = 3
 FLAG_HOLD = 1 << 2
@@ -44,6 +45,16 @@ FLAG_RESOLVE = 1 << 8
 FLAG_CAPTURE = 1 << 9
 FLAG_FROM_RELEASE = 1 << 10
 FLAG_WINDOW = 1 << 11
+FLAG_DEPENDS = 1 << 12
+FLAG_MAY_BE_CUT = 1 << 13
+
+EDGE_CORE_ASSERT = 1
+EDGE_CORE_RELEASE = 2
+EDGE_CTRL_ASSERT = 3
+EDGE_CTRL_RELEASE = 4
+ACCESS_WRITE = 1
+ACCESS_READ = 2
+EDGE_LEAD_CYCLES = 24
 
 STROBE_GRID = 0
 STROBE_SEGMENT = 1
@@ -123,6 +134,8 @@ class Case:
             self.clock += ACCESS_CYCLES
         elif op == OP_PAIR:
             self.clock += 3 * ACCESS_CYCLES
+        elif op == OP_EDGE:
+            self.clock += EDGE_LEAD_CYCLES + ACCESS_CYCLES
         elif op == OP_RESPOND:
             self.clock += 4
         elif op == OP_WAIT_CYCLES:
@@ -177,7 +190,8 @@ class Case:
         return response
 
     def read(self, address, expect=None, mask=0xFFFFFFFF, response=None, hold=False,
-             detach=False, resolve=False, ctrl_reset=False, after_release=None, capture=None):
+             detach=False, resolve=False, ctrl_reset=False, after_release=None, capture=None,
+             depends=None):
         if ctrl_reset:
             expect, response = 0, OKAY
         if expect is None or response is None:
@@ -201,8 +215,42 @@ class Case:
             offset = after_release & 0xFFFFFFFF
         if capture is not None:
             flags |= FLAG_CAPTURE | (capture << 24)
+        if depends is not None:
+            flags |= FLAG_DEPENDS
+            offset = depends
         self.access_count += 1
         self.command(OP_READ, address, expect & 0xFFFFFFFF, flags, mask, offset)
+
+    def read_after_edge(self, address, index, performed, untouched):
+        """A read that shows whether the access at a reset edge was performed."""
+        self.read(address, performed, untouched, response=OKAY, depends=index)
+
+    def edge(self, edge, access, offset, address, data, index, response=RESPONSE_ANY, may_be_cut=False,
+             variable=None):
+        """An access whose accept cycle lies offset cycles after a reset edge (its valid, at a
+        control release); the bench drives the edge. A read's data is the register's value if
+        it is performed."""
+        flags = response | (index << 24)
+        if may_be_cut:
+            flags |= FLAG_MAY_BE_CUT
+        variable_field = 0
+        if variable is not None:
+            identity, value = variable
+            variable_field = (1 << 31) | (value << 8) | identity
+        if edge == EDGE_CORE_ASSERT:
+            self.model.core_reset()
+            self.close_segment(self.clock + 40)
+        elif edge == EDGE_CORE_RELEASE:
+            self.model.core_release()
+        elif edge == EDGE_CTRL_ASSERT:
+            self.model.control_reset()
+        self.access_count += 1
+        self.command(OP_EDGE, edge | (access << 4) | ((offset & 0xFFFF) << 16), address, data & MASK32, flags,
+                     variable_field)
+        if edge == EDGE_CORE_RELEASE:
+            self.release_clock = self.clock
+        elif edge == EDGE_CTRL_ASSERT:
+            self.reset_start = self.clock
         if ctrl_reset:
             self.control_reset_begun()
 
@@ -2093,6 +2141,166 @@ def ds1_swap_window(case):
     return 8 * repeats
 
 
+def assert_variable_shown(case, kind, name, samples):
+    """Asserts that the two values of a variable give different output words within the samples
+    given, so that the samples tell which one the bench saw."""
+    streams = []
+    for value in case.variables[name][-1]:
+        trial = case.kinds[kind]["machine"].copy()
+        entry = case.variables[name]
+        if entry[0] == "page":
+            trial.pages[entry[1]][entry[2]][entry[3]] = value
+            trial.rows = None
+        else:
+            trial.codes[entry[0]][entry[1]][entry[2]] = value
+        streams.append([output_word(sum_i, sum_q, tables.GAIN_RESET) for sum_i, sum_q in trial.run(samples)])
+    assert streams[0] != streams[1], "%s: variable %d does not show in the samples" % (case.name, name)
+
+
+def r3_5_reset_edges(case):
+    rng = case.rng
+    start_up(case)
+    far = channel_of(7, 2, 6)           # the lower tile of column 3, whose bus requests come last
+    memory = channel_of(6, 1, 4)        # E1, whose code words take the commits at core reset
+    background = {channel_of(0, 0, 3): 2, channel_of(4, 2, 1): 4, channel_of(2, 1, 7): 1}
+    actives = dict(background)
+    actives[far] = (3, slot_words(3, rate_of(0.17), rng.getrandbits(32), 4000, rng.getrandbits(32)))
+    define_page(case, actives, 400)
+    previous = release_and_start(case)
+    for channel in range(CHANNELS):
+        if channel in actives:
+            words = list(case.model.pages[1][channel])
+            words[CONTROL] &= 0xF
+            case.set_row(channel, words)
+        else:
+            case.set_control(channel, 0)
+    tile, engine, slot = place_of(far)
+    far_power = slot_address(tile, engine, slot, POWER)
+    index = 0
+
+    # CONTROL RESET
+    # A write accepted 1 to 16 cycles before s_axi_aresetn falls, to GAIN at the top or to a
+    # slot row in the far tile, may be answered or not; one answered is performed, and one cut
+    # off is shown by a GAIN read or by the samples after the next swap. The first access after
+    # each release raises valid 0 to 16 cycles after it.
+    gain = 0x4000
+    for repeat in range(32):
+        offset = -1 - repeat // 2
+        release_offset = repeat % 17
+        if repeat % 2 == 0:
+            earlier = rng.randrange(0x3000, 0x5000)
+            case.write(REG_GAIN, earlier)
+            gain = rng.randrange(0x3000, 0x5000)
+            case.edge(EDGE_CTRL_ASSERT, ACCESS_WRITE, offset, REG_GAIN, gain, index, OKAY, may_be_cut=True)
+            case.wait_cycles(20)
+            case.edge(EDGE_CTRL_RELEASE, ACCESS_READ, release_offset, REG_ID, 0x4C430100, 255, OKAY)
+            case.read_after_edge(REG_GAIN, index, gain, earlier)
+        else:
+            shadow = case.model.shadow_page()
+            known = rng.randrange(2048, 6000)
+            case.write(far_power, known)
+            name = 40 + repeat
+            new = known ^ 0x800
+            case.set_variable(name, 0)
+            case.page_variable(name, shadow, far, POWER, [known, new])
+            case.edge(EDGE_CTRL_ASSERT, ACCESS_WRITE, offset, far_power, new, index, OKAY, may_be_cut=True,
+                      variable=(name, 1))
+            case.wait_cycles(20)
+            case.edge(EDGE_CTRL_RELEASE, ACCESS_READ, release_offset, REG_ID, 0x4C430100, 255, OKAY)
+            case.arm()
+            change = case.samples_ahead()
+            previous = case.chained_kind(previous, change, (name,))
+            assert_variable_shown(case, previous, name, 12)
+            case.strobe_at_segment(change, 0, previous)
+            case.settle()
+            case.wait_segment(12)
+        index += 1
+    case.write(REG_GAIN, 0x4000)
+
+    # CORE RESET, CODE COMMITS AND GAIN WRITES
+    # A commit accepted within 16 cycles of rst_n falling, to a word of the running E1 slot, is
+    # refused at the slot's turn or made at once in reset; the slot restarts in that word after
+    # the release, so the samples show which. The word before is written back in reset. A GAIN write within 16 cycles of the release is
+    # performed or refused, as a read shows.
+    case.core_reset()
+    case.wait_cycles(20)
+    case.write(far_power, 4000)
+    words = slot_words(5, rate_of(0.02), rng.getrandbits(32), 9000, rng.getrandbits(32))
+    case.set_row(memory, words)
+    case.set_record(memory, random_record(rng, 5, chip=100))
+    tile, engine, slot = place_of(memory)
+    staged = rng.getrandbits(96)
+    case.stage(tile, engine, staged)
+    baseline = {}
+    for code in range(2):
+        for word in range(32):
+            part = rng.getrandbits(32)
+            baseline[(code, word)] = part
+            assert case.write(code_address(tile, engine, code, slot, word, 3), part) == OKAY
+    case.core_release()
+    case.wait_cycles(RELEASE_SETTLE)
+    case.arm()
+    case.start(case.start_kind(), 40)
+    case.settle()
+    case.wait_segment(4)
+    for repeat in range(33):
+        offset = repeat - 16
+        code, word = (0, repeat) if repeat < 32 else (1, 0)
+        name = 100 + repeat
+        part = baseline[(code, word)]
+        case.set_variable(name, 0)
+        case.variable(name, memory, code, word, [staged | (part << 96), staged | ((part ^ MASK32) << 96)])
+        case.edge(EDGE_CORE_ASSERT, ACCESS_WRITE, offset, code_address(tile, engine, code, slot, word, 3),
+                  part ^ MASK32, index, variable=(name, 1))
+        if repeat > 0:
+            assert case.write(code_address(tile, engine, 0, slot, repeat - 1, 3), baseline[(0, repeat - 1)]) == OKAY
+        case.write(slot_address(tile, engine, slot, START_CHIP, START_ROW), 128 * word + 100)
+        value = rng.randrange(0x3000, 0x5000)
+        case.edge(EDGE_CORE_RELEASE, ACCESS_WRITE, offset, REG_GAIN, value, index + 1)
+        case.wait_cycles(RELEASE_SETTLE)
+        case.read_after_edge(REG_GAIN, index + 1, value, 0x4000)
+        case.arm()
+        kind = case.start_kind((name,))
+        assert_variable_shown(case, kind, name, 8)
+        case.start(kind, 40)
+        case.settle()
+        case.wait_segment(8)
+        index += 2
+
+    # CORE RESET, REGISTER READS AND THE ARM
+    # Reads of GAIN and EPOCH within 16 cycles of rst_n falling give the value or SLVERR with
+    # zero, and an arming write within 16 cycles of the release arms or is refused, as SWAP shows.
+    for repeat in range(66):
+        offset = repeat % 33 - 16
+        if repeat == 33:
+            case.core_reset()
+            case.wait_cycles(10)
+            case.core_release()
+            case.wait_cycles(RELEASE_SETTLE)
+        if repeat < 33:
+            value = rng.randrange(0x3000, 0x5000)
+            case.write(REG_GAIN, value)
+            case.edge(EDGE_CORE_ASSERT, ACCESS_READ, offset, REG_GAIN, value, index)
+            case.wait_cycles(10)
+            case.edge(EDGE_CORE_RELEASE, ACCESS_WRITE, offset, REG_SWAP, 1, index + 1)
+            case.wait_cycles(RELEASE_SETTLE)
+            case.read_after_edge(REG_SWAP, index + 1, 5, 0)
+        else:
+            case.strobe_now(4)
+            case.wait_cycles(8)
+            case.edge(EDGE_CORE_ASSERT, ACCESS_READ, offset, REG_EPOCH, 1, index)
+            case.wait_cycles(10)
+            case.edge(EDGE_CORE_RELEASE, ACCESS_READ, offset, REG_EPOCH, 0, index + 1)
+            case.wait_cycles(RELEASE_SETTLE)
+        index = (index + 2) % 250
+    assert case.write(code_address(tile, engine, 1, slot, 0, 3), baseline[(1, 0)]) == OKAY
+    case.arm()
+    case.start(case.start_kind(), 40)
+    case.settle()
+    case.wait_segment(8)
+    return 33 * 6
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -2112,6 +2320,7 @@ RUNS = {
     "r5_1_split_start": r5_1_split_start,
     "ds2_full_power": ds2_full_power,
     "ds1_swap_window": ds1_swap_window,
+    "r3_5_reset_edges": r3_5_reset_edges,
 }
 
 

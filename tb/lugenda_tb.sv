@@ -18,6 +18,7 @@ module lugenda_tb;
   localparam int OP_VARIABLE = 12;
   localparam int OP_TWIN = 13;
   localparam int OP_CHECK = 14;
+  localparam int OP_EDGE = 15;
 
   localparam int WAIT_MORE = 0;
   localparam int WAIT_SEGMENT = 1;
@@ -33,6 +34,17 @@ module lugenda_tb;
   localparam int FLAG_CAPTURE = 512;
   localparam int FLAG_FROM_RELEASE = 1024;
   localparam int FLAG_WINDOW = 2048;
+  localparam int FLAG_DEPENDS = 4096;
+  localparam int FLAG_MAY_BE_CUT = 8192;
+
+  localparam int EDGE_CORE_ASSERT = 1;
+  localparam int EDGE_CORE_RELEASE = 2;
+  localparam int EDGE_CTRL_ASSERT = 3;
+  localparam int EDGE_CTRL_RELEASE = 4;
+  localparam int ACCESS_WRITE = 1;
+  localparam int ACCESS_READ = 2;
+  localparam int EDGE_LEAD = 12;
+  localparam int VALUE_EITHER = 2;
   localparam int STROBE_GRID = 0;
   localparam int STROBE_SEGMENT = 1;
   localparam int STROBE_NOW = 2;
@@ -243,6 +255,9 @@ module lugenda_tb;
   logic        capture_taken [MAX_CAPTURES];
   logic [1:0]  capture_response [MAX_CAPTURES];
   logic [31:0] capture_data [MAX_CAPTURES];
+  logic        capture_answered [MAX_CAPTURES];
+  int          capture_accept [MAX_CAPTURES];
+  logic [19:0] capture_address [MAX_CAPTURES];
 
   task automatic fail(input string text);
     errors++;
@@ -387,6 +402,7 @@ module lugenda_tb;
     int index;
     index = (flags >> 24) & (MAX_CAPTURES - 1);
     capture_taken[index] = 1'b1;
+    capture_answered[index] = 1'b1;
     capture_response[index] = response;
     capture_data[index] = data;
   endtask
@@ -473,7 +489,7 @@ module lugenda_tb;
     int start;
     logic [1:0] response;
     logic [31:0] data;
-    if (flags & FLAG_TIMED)
+    if ((flags & FLAG_TIMED) && !(flags & FLAG_DEPENDS))
       wait_timed(flags, offset);
     control_step();
     start = cycle;
@@ -511,6 +527,8 @@ module lugenda_tb;
       fail($sformatf("read %h: rresp %0d, expected %0d", address, response, flags & 3));
     if (flags & FLAG_RESOLVE) begin
       resolve_maybe(data, expected);
+    end else if (flags & FLAG_DEPENDS) begin
+      resolve_effect(offset, data, expected, mask);
     end else if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("read %h: data %h, expected %h mask %h", address, data, expected, mask));
     end
@@ -541,6 +559,177 @@ module lugenda_tb;
       $display("strobe during the arming write: not taken");
     end
     maybe_segment = -1;
+  endtask
+
+  // A register read after an access at a reset edge shows whether that access was performed: it
+  // must agree with the access's response, and decides an access that got none.
+  task automatic resolve_effect(input int index, input logic [31:0] data, input logic [31:0] performed,
+                                input logic [31:0] untouched);
+    logic took;
+    if (!capture_taken[index]) begin
+      fail($sformatf("read after access %0d, which was never made", index));
+      return;
+    end
+    if (data !== performed && data !== untouched) begin
+      fail($sformatf("read after access %0d: %h, neither the written %h nor the earlier %h", index, data,
+                     performed, untouched));
+      return;
+    end
+    took = data === performed;
+    if (capture_answered[index] && took != (capture_response[index] === 2'd0))
+      fail($sformatf("access %0d answered %0d, but the register shows it %0s", index, capture_response[index],
+                     took ? "performed" : "not performed"));
+    if (!capture_answered[index]) begin
+      if (took)
+        $display("edge access %0d, cut off before its response: performed", index);
+      else
+        $display("edge access %0d, cut off before its response: not performed", index);
+      if (took && (capture_address[index] & 20'hFFFFC) == 20'h00010)
+        add_gain(capture_accept[index] + 1, cycle, performed[15:0]);
+    end
+  endtask
+
+  // ACCESSES AT RESET EDGES
+  // The reset edge is placed at a fixed offset from the accept cycle of one access (from the
+  // cycle that raises valid at a control reset's release, where the slave takes it later).
+  task automatic edge_reset(input int reset_edge);
+    case (reset_edge)
+      EDGE_CORE_ASSERT:
+        assert_core_reset();
+      EDGE_CORE_RELEASE: begin
+        rst_n <= 1'b1;
+        core_release_cycle = cycle;
+        gain_sure[gain_count - 1] = cycle;
+        last_valid_cycle = -1;
+      end
+      EDGE_CTRL_ASSERT:
+        assert_ctrl_reset();
+      default:
+        s_axi_aresetn <= 1'b1;
+    endcase
+  endtask
+
+  task automatic edge_access(input logic [31:0] field, input logic [19:0] address, input logic [31:0] data,
+                             input int flags, input int variable);
+    int reset_edge;
+    int access;
+    int offset;
+    int start;
+    int edge_cycle;
+    int accept;
+    int steps;
+    int index;
+    logic answered;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    string outcome;
+    string edge_name;
+    string access_name;
+    reset_edge = field[3:0];
+    access = field[7:4];
+    offset = $signed(field[31:16]);
+    index = (flags >> 24) & (MAX_CAPTURES - 1);
+    control_step();
+    start = cycle + 2 * EDGE_LEAD;
+    edge_cycle = reset_edge == EDGE_CTRL_RELEASE ? start - offset : start + 2 - offset;
+    accept = -1;
+    answered = 1'b0;
+    response = 2'd3;
+    read_data = '0;
+    fork
+      begin
+        while (cycle < edge_cycle)
+          @(negedge clk);
+        edge_reset(reset_edge);
+      end
+      begin
+        while (cycle < start)
+          @(negedge clk);
+        if (access == ACCESS_WRITE) begin
+          s_axi_awaddr <= address;
+          s_axi_wdata <= data;
+          s_axi_awvalid <= 1'b1;
+          s_axi_wvalid <= 1'b1;
+          s_axi_bready <= 1'b1;
+        end else begin
+          s_axi_araddr <= address;
+          s_axi_arvalid <= 1'b1;
+          s_axi_rready <= 1'b1;
+        end
+        steps = 0;
+        while (accept < 0 && steps <= BUS_LIMIT) begin
+          control_step();
+          steps++;
+          if (access == ACCESS_WRITE ? (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : s_axi_arready === 1'b1)
+            accept = cycle;
+        end
+        control_step();
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_arvalid <= 1'b0;
+        while (accept >= 0 && !answered && steps <= BUS_LIMIT && s_axi_aresetn === 1'b1) begin
+          if (access == ACCESS_WRITE ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1) begin
+            answered = 1'b1;
+            response = access == ACCESS_WRITE ? s_axi_bresp : s_axi_rresp;
+            read_data = s_axi_rdata;
+          end else begin
+            control_step();
+            steps++;
+          end
+        end
+      end
+    join
+
+    if (accept < 0) begin
+      fail($sformatf("edge access %0d to %h never accepted", index, address));
+      return;
+    end
+    capture_taken[index] = 1'b1;
+    capture_answered[index] = answered;
+    capture_response[index] = response;
+    capture_data[index] = read_data;
+    capture_accept[index] = accept;
+    capture_address[index] = address;
+    if (!answered)
+      outcome = "no response";
+    else if (response === 2'd0)
+      outcome = "OKAY";
+    else if (response === 2'd2)
+      outcome = "SLVERR";
+    else
+      outcome = "unknown";
+    if (access == ACCESS_READ && answered)
+      outcome = {outcome, $sformatf(" %h", read_data)};
+    case (reset_edge)
+      EDGE_CORE_ASSERT: edge_name = "rst_n falling";
+      EDGE_CORE_RELEASE: edge_name = "rst_n rising";
+      EDGE_CTRL_ASSERT: edge_name = "s_axi_aresetn falling";
+      default: edge_name = "s_axi_aresetn rising";
+    endcase
+    if (access == ACCESS_WRITE)
+      access_name = "write";
+    else
+      access_name = "read";
+    $display("edge access %0d: %s of %h accepted %0d cycles after %s, valid raised %0d after it: %s", index,
+             access_name, address, accept - edge_cycle, edge_name, start - edge_cycle, outcome);
+
+    // outcomes that the interface page allows
+    if (!answered && !(flags & FLAG_MAY_BE_CUT))
+      fail($sformatf("edge access %0d got no response", index));
+    if (answered && !response_matches(response, flags & 3))
+      fail($sformatf("edge access %0d answered %0d, expected %0d", index, response, flags & 3));
+    if (access == ACCESS_READ && answered && response === 2'd0 && read_data !== data)
+      fail($sformatf("edge access %0d read %h with OKAY, the register holds %h", index, read_data, data));
+    if (access == ACCESS_READ && answered && response === 2'd2 && read_data !== '0)
+      fail($sformatf("edge access %0d read %h with SLVERR", index, read_data));
+    if (access == ACCESS_WRITE && variable[31]) begin
+      variable_id[variable_count] = variable[7:0];
+      variable_value[variable_count] = !answered ? VALUE_EITHER : response === 2'd0 ? variable[8] : !variable[8];
+      variable_cycle[variable_count] = accept;
+      variable_count++;
+    end
+    if (access == ACCESS_WRITE && answered && response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
+      add_gain(accept + 1, cycle - 1 + 8, data[15:0]);
   endtask
 
   // A write and a read offered with their own delays, in control cycles.
@@ -879,6 +1068,8 @@ module lugenda_tb;
           twin_origin = -1;
           twin_compared = 0;
         end
+        OP_EDGE:
+          edge_access(a, b[19:0], c, d, e);
         OP_CHECK: begin
           if (a == CHECK_WINDOW)
             window_check(b, c, d);
@@ -943,6 +1134,66 @@ module lugenda_tb;
     return 1'b0;
   endfunction
 
+  // A variable set by a write that a control reset cut off before its response may hold either
+  // value; the segment's samples choose it.
+  function automatic int segment_end(input int segment);
+    for (int next = segment + 1; next < segment_count; next++)
+      if (segment_first[next] >= 0)
+        return segment_first[next];
+    return sample_count;
+  endfunction
+
+  function automatic int segment_mismatches(input int segment, input int combination);
+    int kind;
+    int offset;
+    int count;
+    logic signed [31:0] sum_i;
+    logic signed [31:0] sum_q;
+    kind = segment_kind[segment];
+    offset = kind_memory[8 * kind + 4 + combination];
+    count = 0;
+    for (int index = segment_first[segment]; index < segment_end(segment) && index < MAX_SAMPLES; index++) begin
+      if (index - segment_first[segment] >= kind_memory[8 * kind])
+        break;
+      {sum_i, sum_q} = vector_memory[offset + index - segment_first[segment]];
+      count += !gain_allows(index, sum_i, sum_q, sample_word[index]);
+    end
+    return count;
+  endfunction
+
+  task automatic segment_combination(input int segment, input int index, output int combination);
+    int kind;
+    int value;
+    int either;
+    kind = segment_kind[segment];
+    combination = 0;
+    either = 0;
+    for (int slot = 0; slot < kind_memory[8 * kind + 1]; slot++) begin
+      value = resolve_variable(kind_memory[8 * kind + 2 + slot], sample_cycle[segment_first[segment]] - 24);
+      if (value < 0) begin
+        fail($sformatf("variable %0d has no value at sample %0d", kind_memory[8 * kind + 2 + slot], index));
+        value = 0;
+      end
+      if (value == VALUE_EITHER)
+        either |= 1 << slot;
+      else
+        combination |= value << slot;
+    end
+    if (either == 0)
+      return;
+    for (int trial = 0; trial < 4; trial++) begin
+      if ((trial & ~either) == 0 && segment_mismatches(segment, combination | trial) == 0) begin
+        for (int slot = 0; slot < kind_memory[8 * kind + 1]; slot++)
+          if (either & (1 << slot))
+            $display("variable %0d, left open by its write, is %0d in the samples from %0d on",
+                     kind_memory[8 * kind + 2 + slot], (trial >> slot) & 1, segment_first[segment]);
+        combination |= trial;
+        return;
+      end
+    end
+    $display("variable left open by its write: no value gives the samples from %0d on", segment_first[segment]);
+  endtask
+
   task automatic compare_stream();
     int segment;
     int compared;
@@ -960,7 +1211,10 @@ module lugenda_tb;
     mismatches = 0;
     saturated = '{0, 0, 0, 0};
     segment = -1;
+    combination = 0;
     for (int index = 0; index < sample_count && index < MAX_SAMPLES; index++) begin
+      int entered;
+      entered = segment;
       while (segment + 1 < segment_count && segment_first[segment + 1] >= 0
              && segment_first[segment + 1] <= index)
         segment++;
@@ -973,16 +1227,8 @@ module lugenda_tb;
         fail($sformatf("sample %0d is past the %0d expected sums of kind %0d", index, length, kind));
         break;
       end
-      combination = 0;
-      for (int slot = 0; slot < kind_memory[8 * kind + 1]; slot++) begin
-        value = resolve_variable(kind_memory[8 * kind + 2 + slot],
-                                 sample_cycle[segment_first[segment]] - 24);
-        if (value < 0) begin
-          fail($sformatf("variable %0d has no value at sample %0d", kind_memory[8 * kind + 2 + slot], index));
-          value = 0;
-        end
-        combination |= value << slot;
-      end
+      if (segment != entered || index == 0)
+        segment_combination(segment, index, combination);
       offset = kind_memory[8 * kind + 4 + combination];
       {sum_i, sum_q} = vector_memory[offset + position];
       compared++;
