@@ -1879,7 +1879,7 @@ def r5_1_split_start(case):
     first_strobe = 60
     meant_strobe = 200
     epoch = 512
-    recovery = meant_strobe + epoch + 8000
+    recovery = meant_strobe + epoch + 4000
     split = recovery - meant_strobe + 32
 
     # the code words of both start records are loaded in reset, because a running memory-code
@@ -1890,6 +1890,21 @@ def r5_1_split_start(case):
                 load_memory(case, channel, memory_words(record_chip(record[channel]), code_rate_of(rows[channel]),
                                                         samples))
 
+    # a first start makes page 0 the shadow page, so that the rows of the slots that do not run
+    # are written off in both pages once; the pages keep them through both passes
+    for channel in range(CHANNELS):
+        if channel in running:
+            case.set_row(channel, rows[channel])
+            case.set_record(channel, meant[channel])
+        else:
+            case.set_control(channel, 0)
+    release_and_start(case)
+    for channel in range(CHANNELS):
+        if channel not in running:
+            case.set_control(channel, 0)
+    case.core_reset()
+    case.wait_cycles(30)
+
     # pass A is armed before the meant strobe and starts from it; pass B is armed after it and
     # starts one epoch later from the same start records
     for late in (False, True):
@@ -1899,10 +1914,6 @@ def r5_1_split_start(case):
         for channel, kind in running.items():
             case.set_row(channel, rows[channel])
             case.set_record(channel, meant[channel])
-        if not late:
-            for channel in range(CHANNELS):
-                if channel not in running:
-                    case.set_control(channel, 0)
 
         # step 2: release, and the core out of reset
         case.core_release()
@@ -1941,10 +1952,6 @@ def r5_1_split_start(case):
         # step 5: pending clear in both, new start records for a later strobe and restart set in
         # both shadow pages, and a new arm in both
         case.read(REG_SWAP, after_release=meant_strobe + epoch + 150)
-        if not late:
-            for channel in range(CHANNELS):
-                if channel not in running:
-                    case.set_control(channel, 0)
         for channel, kind in running.items():
             case.set_row(channel, rows[channel])
             case.set_record(channel, later[channel])
@@ -1976,7 +1983,7 @@ def r5_1_split_start(case):
 FULL_POWER = (1 << 14) - 1
 PEAK_Y = (722 * FULL_POWER) >> tables.POWER_SHIFT
 PEAK_WORDS = (CODE_RATE_LO, CODE_RATE_HI, CARRIER_RATE, POWER, CONTROL)
-PEAK_RECORD_WORDS = [(START_ROW, START_LFSR01), (START_ROW, START_CHIP), (START_ROW, START_LFSR23)] + [
+PEAK_RECORD_WORDS = [(START_ROW, START_LFSR01), (START_ROW, START_LFSR23)] + [
     (START_PHASE_ROW, word) for word in range(ROW_WORDS[START_PHASE_ROW])]
 
 
@@ -2009,7 +2016,8 @@ def ds2_full_power(case):
     carrier = rng.getrandbits(32)
 
     # in reset, every slot on L5 or E5a at full power with a start record at its peak; only the
-    # words that the run uses are written, so no slot may wrap or take a navigation step
+    # words that the run uses are written, so no slot may step its code, which leaves the chip
+    # index and the navigation word unused
     rows = {}
     for channel in range(CHANNELS):
         tile, engine, slot = place_of(channel)
@@ -2032,30 +2040,28 @@ def ds2_full_power(case):
     case.start(kind, 40)
     case.settle()
 
-    # page 0 keeps only the tile in column 3 of the lower row running, without a restart
+    # page 0 restarts only the tile in column 3 of the lower row from the same start records
     lone = 7
     for channel in range(CHANNELS):
         tile, engine, slot = place_of(channel)
         if tile == lone:
-            words = list(rows[channel])
-            words[CONTROL] &= 0xF
             for word in PEAK_WORDS:
-                assert case.write(slot_address(tile, engine, slot, word), words[word]) == OKAY
+                assert case.write(slot_address(tile, engine, slot, word), rows[channel][word]) == OKAY
         else:
             case.set_control(channel, 0)
+    first_segment = case.samples_ahead(0)
     case.write(REG_GAIN, 0x4000)
-    case.wait_samples(300)
+    case.wait_samples(200)
     tile_gain = 0x0F1E
     case.write(REG_GAIN, tile_gain)
     case.arm()
-    change = case.samples_ahead()
-    lone_kind = case.chained_kind(kind, change)
-    case.strobe_at_segment(change, 0, lone_kind)
+    lone_kind = case.swap_kind()
+    case.strobe(lone_kind, 40)
     case.wait_segment(270)
 
     # the model's sums reach the peaks, and stay within the widths of the specification
-    sums = case.kinds[kind]["machine"].copy().run(change)
-    tile_sums = case.kinds[lone_kind]["machine"].copy().run(300)
+    sums = case.kinds[kind]["machine"].copy().run(first_segment)
+    tile_sums = case.kinds[lone_kind]["machine"].copy().run(270)
     peak = CHANNELS * PEAK_Y
     for index in (0, 1):
         assert max(pair[index] for pair in sums) == peak
@@ -2066,7 +2072,7 @@ def ds2_full_power(case):
     assert output_word(peak, 0, low_gain) >> 16 < 0x7FFF
     assert output_word(SLOTS * ENGINES * PEAK_Y, 0, tile_gain) >> 16 < 0x7FFF
     case.saturation_shown = True
-    return change + 250
+    return first_segment + 250
 
 
 def ds1_swap_window(case):
@@ -2166,14 +2172,8 @@ def r3_5_reset_edges(case):
     actives = dict(background)
     actives[far] = (3, slot_words(3, rate_of(0.17), rng.getrandbits(32), 4000, rng.getrandbits(32)))
     define_page(case, actives, 400)
-    previous = release_and_start(case)
-    for channel in range(CHANNELS):
-        if channel in actives:
-            words = list(case.model.pages[1][channel])
-            words[CONTROL] &= 0xF
-            case.set_row(channel, words)
-        else:
-            case.set_control(channel, 0)
+    case.core_release()
+    case.wait_cycles(RELEASE_SETTLE)
     tile, engine, slot = place_of(far)
     far_power = slot_address(tile, engine, slot, POWER)
     index = 0
@@ -2181,9 +2181,8 @@ def r3_5_reset_edges(case):
     # CONTROL RESET
     # A write accepted 1 to 16 cycles before s_axi_aresetn falls, to GAIN at the top or to a
     # slot row in the far tile, may be answered or not; one answered is performed, and one cut
-    # off is shown by a GAIN read or by the samples after the next swap. The first access after
-    # each release raises valid 0 to 16 cycles after it.
-    gain = 0x4000
+    # off is shown by a GAIN read or by the samples after the swap that starts the engines. The
+    # first access after each release raises valid 0 to 16 cycles after it.
     for repeat in range(32):
         offset = -1 - repeat // 2
         release_offset = repeat % 17
@@ -2196,32 +2195,34 @@ def r3_5_reset_edges(case):
             case.edge(EDGE_CTRL_RELEASE, ACCESS_READ, release_offset, REG_ID, 0x4C430100, 255, OKAY)
             case.read_after_edge(REG_GAIN, index, gain, earlier)
         else:
-            shadow = case.model.shadow_page()
             known = rng.randrange(2048, 6000)
             case.write(far_power, known)
             name = 40 + repeat
             new = known ^ 0x800
             case.set_variable(name, 0)
-            case.page_variable(name, shadow, far, POWER, [known, new])
+            case.page_variable(name, case.model.shadow_page(), far, POWER, [known, new])
             case.edge(EDGE_CTRL_ASSERT, ACCESS_WRITE, offset, far_power, new, index, OKAY, may_be_cut=True,
                       variable=(name, 1))
             case.wait_cycles(20)
             case.edge(EDGE_CTRL_RELEASE, ACCESS_READ, release_offset, REG_ID, 0x4C430100, 255, OKAY)
             case.arm()
-            change = case.samples_ahead()
-            previous = case.chained_kind(previous, change, (name,))
-            assert_variable_shown(case, previous, name, 12)
-            case.strobe_at_segment(change, 0, previous)
+            kind = case.start_kind((name,))
+            assert_variable_shown(case, kind, name, 12)
+            case.start(kind, 40)
             case.settle()
             case.wait_segment(12)
+            case.core_reset()
+            case.wait_cycles(10)
+            case.core_release()
+            case.wait_cycles(RELEASE_SETTLE)
         index += 1
     case.write(REG_GAIN, 0x4000)
 
     # CORE RESET, CODE COMMITS AND GAIN WRITES
     # A commit accepted within 16 cycles of rst_n falling, to a word of the running E1 slot, is
     # refused at the slot's turn or made at once in reset; the slot restarts in that word after
-    # the release, so the samples show which. The word before is written back in reset. A GAIN write within 16 cycles of the release is
-    # performed or refused, as a read shows.
+    # the release, so the samples show which, and the word before is written back in reset. A
+    # GAIN write within 16 cycles of the release is performed or refused, as a read shows.
     case.core_reset()
     case.wait_cycles(20)
     case.write(far_power, 4000)

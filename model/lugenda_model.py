@@ -383,9 +383,6 @@ def turn(context, reloads, row, record, code_b, code_c, restart=0):
     fraction = code_phase >> 40
     boc1 = -1 if code_phase >> 47 else 1
     boc6 = -1 if ((fraction * 12) >> 8) & 1 else 1
-    quarter = (2 * (context.chip & 1) + ((fraction * 6) >> 8)) % 4
-    alt_cos = 1 if quarter in (0, 3) else -1
-    alt_sin = 1 if quarter in (0, 1) else -1
 
     # baseband
     if kind == tables.TYPE_GPS_CA:
@@ -395,6 +392,12 @@ def turn(context, reloads, row, record, code_b, code_c, restart=0):
         base_i = tables.UNIT * level_a
         base_q = tables.UNIT * level_b
     elif kind == tables.TYPE_E5_ALTBOC:
+        # the chip index is read only here, so a slot that never steps its code may leave it unset
+        if context.chip is None:
+            raise UndefinedState("AltBOC subcarrier from an undefined chip index")
+        quarter = (2 * (context.chip & 1) + ((fraction * 6) >> 8)) % 4
+        alt_cos = 1 if quarter in (0, 3) else -1
+        alt_sin = 1 if quarter in (0, 1) else -1
         base_i = tables.HALF_UNIT * alt_cos * (level_a + level_b)
         base_q = tables.HALF_UNIT * alt_sin * (level_b - level_a)
     elif kind == tables.TYPE_E1_BOC:

@@ -617,6 +617,7 @@ module lugenda_tb;
     int start;
     int edge_cycle;
     int accept;
+    int answer;
     int steps;
     int index;
     logic answered;
@@ -670,6 +671,7 @@ module lugenda_tb;
         while (accept >= 0 && !answered && steps <= BUS_LIMIT && s_axi_aresetn === 1'b1) begin
           if (access == ACCESS_WRITE ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1) begin
             answered = 1'b1;
+            answer = cycle - 1;
             response = access == ACCESS_WRITE ? s_axi_bresp : s_axi_rresp;
             read_data = s_axi_rdata;
           end else begin
@@ -729,7 +731,7 @@ module lugenda_tb;
       variable_count++;
     end
     if (access == ACCESS_WRITE && answered && response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
-      add_gain(accept + 1, cycle - 1 + 8, data[15:0]);
+      add_gain(accept + 1, answer + 8, data[15:0]);
   endtask
 
   // A write and a read offered with their own delays, in control cycles.
