@@ -1368,6 +1368,20 @@ def dr3_lfsr_wraps(case):
     first[switcher] = (1, random_words(rng, 1, slowest=0.55, fastest=0.6))
     first[shortened] = (2, random_words(rng, 2, slowest=0.9, fastest=0.95))
     records[shortened] = random_record(rng, 2, chip=3000 + rng.randrange(1000))
+
+    # two E1 slots in the last engine of tile 0 wrap near one chip per turn, as in the code
+    # generator's unit bench, and take two navigation steps that both shift the buffer, so that
+    # the bit that the first shift moves to position 30 is sent; it is 0 in one and 1 in the other
+    shifting = [channel for channel in (channel_of(0, ENGINES - 1, slot) for slot in range(SLOTS))
+                if channel not in first][:2]
+    for index, channel in enumerate(shifting):
+        kind = tables.MEMORY_TYPES[index]
+        load_code_staged_once(case, channel)
+        first[channel] = (kind, random_words(rng, kind, slowest=0.9995, fastest=0.99999))
+        nav = (rng.getrandbits(32) & ~(1 << 29)) | (index << 29)
+        records[channel] = random_record(rng, kind, chip=4091 - rng.randrange(3),
+                                         phase=(1 << RATE_BITS) - 1 - rng.randrange(rate_of(0.5)),
+                                         symbol=(rng.randrange(29) << 9) | rng.randrange(25), nav=nav)
     define_page(case, first, length, records)
     kind = release_and_start(case)
     case.write(REG_GAIN, random_gain(rng))
@@ -1390,7 +1404,18 @@ def dr3_lfsr_wraps(case):
     case.arm()
     change = max(2600, case.samples_ahead())
     assert case.wrap_samples(kind, channel_of(4, 0, 6), 2)[1] < change
-    case.strobe_at_segment(change, 3, case.chained_kind(kind, change))
+    changed = case.chained_kind(kind, change)
+    case.strobe_at_segment(change, 3, changed)
+
+    # the second step of each shifting slot comes after the swap and shows the bit it brings
+    machine = case.kinds[changed]["machine"]
+    right = [output_word(sum_i, sum_q, tables.GAIN_RESET) for sum_i, sum_q in machine.copy().run(length - change - 8)]
+    for channel in shifting:
+        assert case.wrap_samples(kind, channel, 1)[0] < change
+        trial = machine.copy()
+        trial.contexts[channel].nav ^= 1 << 30
+        wrong = [output_word(sum_i, sum_q, tables.GAIN_RESET) for sum_i, sum_q in trial.run(length - change - 8)]
+        assert wrong != right, "the second navigation step of channel %d is not seen" % channel
 
     # gains with every bit of both bytes in use, so that rounding sees each partial product
     for point in range(change + 300, length - 200, 600):
