@@ -284,9 +284,10 @@ module lugenda_tb;
     end
 
     // The engines stay idle after a core reset until the first swap, whose sample comes
-    // exactly 32 cycles after its strobe.
+    // exactly 32 cycles after its strobe. A reset driven at this falling edge, which may run
+    // before or after this block, has not yet reached the sample seen here.
     if (stream_checked && sample_valid === 1'b1 && (rst_n === 1'b1 || cycle - core_assert_cycle >= RESET_SETTLE)) begin
-      if (engines_idle)
+      if (engines_idle && cycle != core_assert_cycle)
         fail("sample_valid high while the engines are idle");
       else if (awaiting_first_sample && cycle < start_sample_cycle)
         fail($sformatf("first sample %0d cycles after the starting strobe", cycle - start_sample_cycle + 32));
