@@ -67,13 +67,13 @@
       "+test=ctrl_reset+dr10_axi_reset",
       "+test=meet",
       "+test=dr1_commit_phases",
-      "+test=dr2_swap_commit",
+      "+test=dr2_swap_commit+ds1_swap_window",
       "+test=dr3_lfsr_wraps+dr4_e1_words",
       "+test=dr5_ctrl_phase",
-      "+test=r4_1_start_phase",
+      "+test=r4_1_start_phase+ds2_full_power",
       "+test=r4_3_prn_change",
-      "+test=r4_4_core_reset_store",
-      "+test=r4_5_two_subsystems"
+      "+test=r4_4_core_reset_store+r3_5_reset_edges",
+      "+test=r4_5_two_subsystems+r5_1_split_start"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

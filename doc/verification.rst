@@ -44,6 +44,28 @@ strobes with no swap armed. For the strobe of the first swap, high in cycle
 *E*, the first sample must come exactly in cycle *E* + 32, and every later
 one 8 cycles after the one before.
 
+Some lists need more than a fixed expected response:
+
+- An access can be timed from the last strobe or from the release of
+  ``rst_n``. One timed from the release fails if it starts late, so two
+  passes of a list read registers at the same cycles.
+- The bench keeps the ``EPOCH`` words that a list reads and plays the start
+  procedure of the integration notes on them: ``count - swap`` compared
+  between two passes, the arm's strobe against the count read before
+  arming, and an unchanged count between two reads of one pass.
+- For slot writes after an arming write, the expected response follows from
+  the accept cycle counted from the strobe: SLVERR up to 24 cycles after it,
+  OKAY from 48 cycles on, where ``SWAP.pending`` has surely cleared, and
+  either between. The bench prints which response came at each accept
+  cycle and fails when a control cycle of the window had no accepted write.
+- For an access at a reset edge, the bench drives the edge at a chosen
+  offset from the access's accept cycle and checks that the outcome is one
+  that the interface page allows. A read gives the register's value with
+  OKAY or zero with SLVERR. A write's effect is shown by a later register
+  read, which must agree with its response, or by the samples. A write that
+  a control reset cuts off before its response may have either effect, and
+  the samples or the read decide which.
+
 An AXI4-Lite monitor (``tb/lugenda_axi_monitor.sv``) checks the port rules
 in every run:
 
@@ -102,12 +124,14 @@ after the release.
        parameter and start-record writes while ``SWAP.pending`` is set
        (among them the record of a slot that restarts at that swap),
        strobes with no swap armed and while one is pending, and an arming
-       write that meets its strobe. Also the top registers, unmapped
-       addresses and the read-as-zero slot registers. Writes to the holes
-       around the slot registers of one slot in every engine (words 6 and 7,
-       word 5 of row 2, row 3, offsets with bits [12:10] set) are answered
-       SLVERR, and the restarts and samples that follow show that none of
-       them reached a register.
+       write that meets its strobe, where ``SWAP.armed`` must agree with the
+       page. Also the top registers (``EPOCH`` after the start and after a
+       strobe with no swap armed, and written as a read-only register, and
+       ``SWAP`` with its arm bit), unmapped addresses and the read-as-zero
+       slot registers. Writes to the holes around the slot registers of one
+       slot in every engine (words 6 and 7, word 5 of row 2, row 3, offsets
+       with bits [12:10] set) are answered SLVERR, and the restarts and
+       samples that follow show that none of them reached a register.
    * - ``dr1_commit_phases``
      - A start record for every slot and word 0 of both codes, written in
        reset, then a code word to every slot of every engine after each of
@@ -125,9 +149,13 @@ after the release.
        10,230-chip wrap, slower slots of every LFSR type, a C/A slot that
        takes a navigation step at its first wrap, an E1 slot through every
        code word, and E1 pairs with opposite navigation words that take two
-       navigation steps, the second loading ``NAV_WORD``. A swap without
-       restart then changes two slots' types with their chip index kept and
-       stops one slot.
+       navigation steps, the second loading ``NAV_WORD``. Two E1 slots in
+       the last engine of tile 0 run at 0.9995 to 0.99999 chip per turn, the
+       rates of the unit bench, and take two navigation steps that both
+       shift the buffer, so that the bit moved to position 30 by the first
+       is sent after the second (a 0 in one slot and a 1 in the other). A
+       swap without restart then changes two slots' types with their chip
+       index kept and stops one slot.
    * - ``dr4_e1_words``
      - Six E1 slots (BOC(1,1) and CBOC) at 0.06 to 0.25 chip per turn over
        several code words, then a swap without restart in which one of them
@@ -193,6 +221,61 @@ after the release.
        strobe timing, and every cycle from the strobe through the second
        swap must repeat the record. Each stream is also compared with the
        model.
+   * - ``r5_1_split_start``
+     - The chip's two subsystems armed on either side of a strobe, played
+       as two passes on the one instance at the same cycles after the
+       release of ``rst_n``. A first start writes the rows of the idle slots
+       in both pages. Pass A's arming write is accepted 36 cycles before the
+       strobe meant for it, and A starts from that strobe. Pass B's is
+       accepted 12 cycles after it, so B starts one epoch (512 cycles) later
+       from the same start records. Both passes read ``SWAP`` and ``EPOCH``
+       at the same cycles, and the bench plays the start procedure on the
+       words read. It must find the split (``count - swap`` 1 in A and 0 in
+       B), A's arm taken by the strobe after its count read before arming
+       and B's by a later one, and no strobe between A's two reads. Both
+       passes then write new start records for a later strobe with
+       ``CONTROL.restart`` set in the shadow page and arm again, and
+       ``count - swap`` must then be equal. From that swap on the two passes
+       must give the same ``sample_valid`` and ``sample_data`` in every
+       cycle, and before it pass B must repeat pass A one epoch late. Every
+       sample is also compared with the model.
+   * - ``ds1_swap_window``
+     - Slot writes to the tiles of column 3 in every control cycle around
+       five swaps without restart. Each repeat writes a slot's ``POWER``
+       every 10 cycles from the first write that can follow the arm, 40
+       cycles before the strobe, to 70 cycles after it, each repeat 2 cycles
+       later than the one before. The bench takes each expected response from
+       the accept cycle and fails when a control cycle from 30 cycles before
+       the strobe to 24 after it had no accepted write. Writes surely refused
+       go to one slot, writes that may be refused or performed to a slot of
+       their own in each repeat, whose row the next swap shows, and writes
+       surely performed to a third. A write just before the arm is answered
+       OKAY and seen after the swap.
+   * - ``ds2_full_power``
+     - All 192 slots on L5 or E5a at ``POWER`` 16,383, with start records
+       whose chips, secondary-code position, navigation bit and carrier
+       phase put every slot at its largest output (722 before power
+       scaling) in the same turn, half of them with the opposite data and a
+       carrier half a cycle on. The carrier turns one table step a sample,
+       so every tile sum passes +138,600 and -138,624 and the top sum
+       +1,108,800 and -1,108,992, in I and in Q. ``GAIN`` 0x01D0 keeps the
+       top sum within 16 bits, and ``GAIN`` 0x4000 saturates it, where the
+       bench requires saturated samples at both limits in I and in Q. A
+       restart then leaves the lower tile of column 3 alone at its peak, at a
+       gain that keeps it unsaturated. Every sample is compared with the
+       model, whose sums stay within the specification's widths.
+   * - ``r3_5_reset_edges``
+     - Accesses at every core-cycle offset within 16 cycles of each reset
+       edge, one access per edge. Accepted 1 to 16 cycles before
+       ``s_axi_aresetn`` falls, a ``GAIN`` write and a ``POWER`` write to
+       the lower tile of column 3 while the engines are idle, whose row the
+       swap that starts them shows, each followed by a read whose valid
+       rises 0 to 16 cycles after the release. Accepted from 16 cycles
+       before to 16 after ``rst_n`` falls, a code-word commit to a running
+       E1 slot, which restarts in that word after the release, and reads of
+       ``GAIN`` and ``EPOCH``. Around ``rst_n`` rising, a ``GAIN`` write, an
+       arming write and an ``EPOCH`` read. The bench prints the outcome at
+       each offset, and the samples or a read check every effect.
 
 Every slot's reload states are loaded by a restart and used at a wrap,
 in ``workload`` for the slots that it has on an LFSR code and in
@@ -204,8 +287,10 @@ any slot's reload states thus fails a run at the top and at the tile.
 
 The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``ctrl_reset+dr10_axi_reset``, ``meet``, ``dr1_commit_phases``,
-``dr2_swap_commit``, ``dr3_lfsr_wraps+dr4_e1_words``, ``dr5_ctrl_phase`` and
-the four ``r4_`` lists, each alone.
+``dr2_swap_commit+ds1_swap_window``, ``dr3_lfsr_wraps+dr4_e1_words``,
+``dr5_ctrl_phase``, ``r4_1_start_phase+ds2_full_power``,
+``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
+``r4_5_two_subsystems+r5_1_split_start``.
 
 Runs are kept short, because the sign-off command repeats them for gate
 simulation and mutants. The deep counters of the code generator (the
