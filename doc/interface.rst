@@ -212,26 +212,29 @@ rotation boundary:
 - A strobe that comes while the arming write is in progress may or may not
   take it. A write whose response has been given is always taken.
 - ``SWAP.armed`` is set by the arming write and cleared by the strobe that
-  takes the arm, in the cycle after that strobe.
+  takes the arm. For a strobe high in cycle *E* it reads 0 from cycle
+  *E* + 2.
 
 ``EPOCH.count`` counts the strobes that the core domain has seen since the
 core reset, with or without an arm, on the grid or off it. A strobe in the
 first 16 cycles after ``rst_n`` rises may or may not be counted, but a
 strobe that takes an arm is always counted. ``EPOCH.swap`` holds the count
 of the strobe that took the last arm, and is zero until the first swap.
-Software therefore arms the first swap after a core reset with a count
-below 0xFFFF, so that a taken arm never leaves ``EPOCH.swap`` at zero. Both change in the cycle after the strobe, and
-both are read in one word, so ``EPOCH.count - EPOCH.swap`` (modulo
-2\ :sup:`16`) is the number of strobes since the last swap. Two subsystems
-that share ``rst_n`` and ``epoch_strobe`` read the same difference at the
-same time exactly when the same strobe took their last arms, whatever their
-counts. Software also learns which strobe took its own arm by reading
-``EPOCH.count`` before the arming write.
+Both change in cycle *E* + 2 for a strobe high in cycle *E*, and both are
+read in one word, so ``EPOCH.count - EPOCH.swap`` (modulo 2\ :sup:`16`) is
+the number of strobes since the last swap. Two subsystems that share
+``rst_n`` and ``epoch_strobe`` read the same difference at the same time
+exactly when the same strobe took their last arms, whatever their counts.
+Software also learns which strobe took its own arm by reading
+``EPOCH.count`` before the arming write. It arms the first swap after a
+core reset at a count below 0xFFFF, so that a taken arm never leaves
+``EPOCH.swap`` at zero.
 
 A slot whose ``CONTROL.restart`` bit is set in the new page is restarted by
 its first two turns after the swap, from its start record (see the turn
 below). The bit stays set in that page until software writes ``CONTROL``
-again, so every later swap to the same page restarts the slot again. The start record is not paged. It is written between swaps and is
+again, so every later swap to the same page restarts the slot again. The
+start record is not paged. It is written between swaps and is
 read only by a restart, so a change of satellite, code phase or carrier
 phase takes effect exactly at the swap that restarts the slot.
 
