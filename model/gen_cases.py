@@ -34,6 +34,8 @@ OP_VARIABLE = 12
 OP_TWIN = 13
 OP_CHECK = 14
 OP_EDGE = 15
+OP_POLL = 16
+OP_PROBE = 17
 
 RESPONSE_ANY = 3
 FLAG_HOLD = 1 << 2
@@ -47,6 +49,7 @@ FLAG_FROM_RELEASE = 1 << 10
 FLAG_WINDOW = 1 << 11
 FLAG_DEPENDS = 1 << 12
 FLAG_MAY_BE_CUT = 1 << 13
+FLAG_UNTIL_CHANGE = 1 << 14
 
 EDGE_CORE_ASSERT = 1
 EDGE_CORE_RELEASE = 2
@@ -64,6 +67,7 @@ STROBE_START = 4
 STROBE_START_AFTER_RELEASE = 5
 STROBE_AFTER_RELEASE = 6
 STROBE_ORIGIN = 4
+STROBE_QUIET = 8
 NO_KIND = 0xFFFF
 
 WAIT_MORE = 0
@@ -78,8 +82,8 @@ TWIN_COMPARE = 2
 
 CHECK_SPLIT = 1
 CHECK_TAKEN = 2
-CHECK_STEADY = 3
 CHECK_WINDOW = 4
+CHECK_PROBES = 5
 
 # Estimated core cycles of one bus access, used only to size the expected vectors and to place
 # strobes that must come after a list of accesses. The specification leaves the bus latency
@@ -131,6 +135,8 @@ class Case:
                 self.clock = max(self.clock, self.release_clock + offset)
             elif op == OP_WRITE and c & FLAG_TIMED:
                 self.clock = max(self.clock, self.strobe_estimate + offset)
+            self.clock += ACCESS_CYCLES
+        elif op in (OP_POLL, OP_PROBE):
             self.clock += ACCESS_CYCLES
         elif op == OP_PAIR:
             self.clock += 3 * ACCESS_CYCLES
@@ -220,6 +226,29 @@ class Case:
             offset = depends
         self.access_count += 1
         self.command(OP_READ, address, expect & 0xFFFFFFFF, flags, mask, offset)
+
+    def poll(self, address, expect=0, mask=0xFFFFFFFF, until_change=False, capture=None, limit=2048):
+        """Reads a register until its masked value is the one given, or differs from the first read."""
+        flags = OKAY
+        if until_change:
+            flags |= FLAG_UNTIL_CHANGE
+        if capture is not None:
+            flags |= FLAG_CAPTURE | (capture << 24)
+        self.access_count += 1
+        self.command(OP_POLL, address, expect & MASK32, flags, mask, limit)
+
+    def probe(self, address, before, after, lead, boundary, free_from=None, mask=0xFFFFFFFF):
+        """A read started lead cycles after the last strobe, whose value is before up to boundary
+        cycles after the strobe and after from then on, either between free_from and boundary."""
+        free_from = boundary if free_from is None else free_from
+        field = ((lead & 0xFFFF) << 16) | ((free_from & 0xFF) << 8) | (boundary & 0xFF)
+        self.access_count += 1
+        self.clock = max(self.clock, self.strobe_estimate + lead)
+        self.command(OP_PROBE, address, before & MASK32, after & MASK32, mask, field)
+
+    def check_probes(self, address, first, last):
+        """Every control cycle from first to last after the strobes was sampled by a probe."""
+        self.command(OP_CHECK, CHECK_PROBES, address, first & MASK32, last & MASK32)
 
     def read_after_edge(self, address, index, performed, untouched):
         """A read that shows whether the access at a reset edge was performed."""
@@ -507,9 +536,11 @@ class Case:
         self.command(OP_STROBE, STROBE_AFTER_RELEASE, offset, NO_KIND if kind is None else kind,
                      STROBE_ORIGIN if origin else 0)
 
-    def strobe_after_last(self, offset):
+    def strobe_after_last(self, offset, quiet=False):
+        """Strobe with no swap, a fixed number of cycles after the last one; a quiet strobe leaves
+        the accesses timed from that one."""
         self.model.epoch_strobe()
-        self.command(OP_STROBE, STROBE_AFTER_LAST, offset, NO_KIND)
+        self.command(OP_STROBE, STROBE_AFTER_LAST, offset, NO_KIND, STROBE_QUIET if quiet else 0)
 
     def set_variable(self, name, value):
         """The word behind a variable holds the value given from now on."""
@@ -1888,115 +1919,224 @@ def r4_5_two_subsystems(case):
     return 2 * change
 
 
+def write_rows(case, rows):
+    for channel in range(CHANNELS):
+        case.set_row(channel, rows[channel])
+
+
+def swap_word(model, pending=None, armed=None, page=None):
+    pending = model.swap_pending if pending is None else pending
+    armed = model.armed if armed is None else armed
+    page = model.active_page if page is None else page
+    return (int(armed) << 2) | (page << 1) | int(pending)
+
+
+def epoch_word(model):
+    return (model.swap_strobe << 16) | model.strobe_count
+
+
+def assert_restart_shown(case, previous, offset, kind, length=64):
+    """The samples of a swap at a fixed offset into a kind differ from those that the opposite
+    restart decision, for every running slot, would give."""
+    machine = case.kinds[previous]["machine"].copy()
+    machine.rows = None
+    machine.run(offset)
+    machine.pages = [[list(row) for row in page] for page in case.model.pages]
+    machine.records = [[list(row) for row in record] for record in case.model.records]
+    machine.rows = None
+    machine.swap()
+    for channel in range(CHANNELS):
+        if machine.restart_due[channel]:
+            machine.restart_due[channel] = 0
+        elif machine.active_kind(channel) != tables.TYPE_OFF:
+            machine.restart_due[channel] = 1
+            machine.reloads[channel] = list(machine.start_record(channel).reload)
+    expected = case.kinds[kind]["machine"].copy().run(length)
+    assert machine.run(length) != expected, "the restart decision does not show in the samples"
+
+
 def r5_1_split_start(case):
     rng = case.rng
     start_up(case)
     running = spread([1, 2, 3, 4, 5, 6], [channel_of(tile, (tile + 1) % ENGINES, (3 * tile + 2) % 8)
                                           for tile in range(TILES)])
-    rows = {channel: random_words(rng, kind, slowest=0.05, fastest=0.2) for channel, kind in running.items()}
-    meant = {channel: random_record(rng, kind, chip=rng.randrange(3000)) for channel, kind in running.items()}
-    later = {channel: random_record(rng, kind, chip=rng.randrange(3000)) for channel, kind in running.items()}
-    samples = 2400
+    rows = {channel: random_words(rng, 0, restart=0) for channel in range(CHANNELS)}
+    for channel, kind in running.items():
+        fastest = 0.05 if kind in tables.MEMORY_TYPES else 0.2
+        rows[channel] = random_words(rng, kind, slowest=fastest / 4, fastest=fastest)
+
+    # which of the two subsystems arms after the strobe T of each try: B alone, both, neither
+    tries = [(False, True), (True, True), (False, False)]
+    records = [{channel: random_record(rng, kind, chip=rng.randrange(3000)) for channel, kind in running.items()}
+               for _ in tries]
+    samples = 6400
     window = 160
-
-    # every cycle is counted from the release of rst_n, the same in both passes: a strobe with
-    # no arm, the strobe meant to take the arms, one epoch later, and the strobe of the recovery
-    first_strobe = 60
-    meant_strobe = 200
     epoch = 512
-    recovery = meant_strobe + epoch + 4000
-    split = recovery - meant_strobe + 32
 
-    # the code words of both start records are loaded in reset, because a running memory-code
-    # slot refuses commits
+    # code words of every try, once in reset: the instance keeps them through the core reset
+    # between the passes, and a running memory-code slot refuses commits
     for channel, kind in running.items():
         if kind in tables.MEMORY_TYPES:
-            for record in (meant, later):
+            for record in records:
                 load_memory(case, channel, memory_words(record_chip(record[channel]), code_rate_of(rows[channel]),
                                                         samples))
 
-    # a first start makes page 0 the shadow page, so that the rows of the slots that do not run
-    # are written off in both pages once; the pages keep them through both passes
-    for channel in range(CHANNELS):
-        if channel in running:
-            case.set_row(channel, rows[channel])
-            case.set_record(channel, meant[channel])
-        else:
-            case.set_control(channel, 0)
-    release_and_start(case)
-    for channel in range(CHANNELS):
-        if channel not in running:
-            case.set_control(channel, 0)
-    case.core_reset()
-    case.wait_cycles(30)
+    # Subsystems A and B are played as two passes on the one instance, every strobe at the same
+    # cycle from the release of rst_n. Where the procedure interleaves accesses to A and B, each
+    # pass makes its own access and a read in place of the other's. Cycles found in pass A are
+    # kept for pass B.
+    cycles = {}
+    captures = {}
+    for subsystem in range(2):
+        def at(name, value):
+            if name not in cycles:
+                cycles[name] = value
+            return cycles[name]
 
-    # pass A is armed before the meant strobe and starts from it; pass B is armed after it and
-    # starts one epoch later from the same start records
-    for late in (False, True):
-        base = 5 * int(late)
+        # step 1: every row of page 1 and the start records for T, in reset
+        write_rows(case, rows)
+        for channel in running:
+            case.set_record(channel, records[0][channel])
 
-        # step 1: page 1 and the start records for the meant strobe, in reset
-        for channel, kind in running.items():
-            case.set_row(channel, rows[channel])
-            case.set_record(channel, meant[channel])
-
-        # step 2: release, and the core out of reset
+        # step 2: release, and the core domain out of reset
         case.core_release()
-        case.wait_cycles(RELEASE_SETTLE)
-        case.strobe_after_release(first_strobe)
-        case.read(REG_STATUS, 0)
+        case.poll(REG_STATUS, 0, limit=64)
 
-        # step 3: EPOCH before arming, the arm, and SWAP.armed after the meant strobe
-        case.read(REG_EPOCH, after_release=meant_strobe - 70, capture=base)
-        if late:
-            case.twin(TWIN_COMPARE, split + 8 * window, split, epoch, epoch)
-            case.strobe_after_release(meant_strobe, origin=True)
-            case.write(REG_SWAP, 1, after_release=meant_strobe + 8)
-            kind = case.start_kind()
-            case.read(REG_SWAP, after_release=meant_strobe + 40)
-            case.start_after_release(kind, meant_strobe + epoch)
-        else:
-            case.write(REG_SWAP, 1, after_release=meant_strobe - 40)
-            case.twin(TWIN_RECORD, 0)
-            case.start_after_release(case.start_kind(), meant_strobe)
-            case.read(REG_SWAP, after_release=meant_strobe + 40)
-            case.strobe_after_release(meant_strobe + epoch)
-        case.read(REG_SWAP, after_release=meant_strobe + epoch + 40)
+        # strobes before the start only count; EPOCH is sampled one cycle after the first and two
+        # after the second, which come at the two phases of the control clock
+        first_idle = at("idle", (case.clock - case.release_clock + 40) | 1)
+        for offset, lead in ((first_idle, -3), (first_idle + 41, -2)):
+            case.strobe_after_release(offset)
+            count = case.model.strobe_count
+            case.probe(REG_EPOCH, count - 1, count, lead, 2)
+        case.read(REG_SWAP, swap_word(case.model))
 
-        # step 4: EPOCH of A, of B, and of A again
-        if late:
-            case.read(REG_EPOCH, after_release=meant_strobe + epoch + 90, capture=3)
-            case.check(CHECK_STEADY, 2, 4, False)
-            case.check(CHECK_SPLIT, 2, 3, True)
-            case.check(CHECK_TAKEN, 0, 2, False)
-            case.check(CHECK_TAKEN, 5, 3, True)
-        else:
-            case.read(REG_EPOCH, after_release=meant_strobe + epoch + 60, capture=2)
-            case.read(REG_EPOCH, after_release=meant_strobe + epoch + 120, capture=4)
+        if subsystem == 1:
+            case.twin(TWIN_COMPARE, cycles["compare"], cycles["split"], epoch, epoch)
+        strobe = at("before 0", (case.clock - case.release_clock + 80) & ~7)
+        for attempt, late_pair in enumerate(tries):
+            late = late_pair[subsystem]
+            either = any(late_pair)
+            meant = strobe + epoch
+            index = 10 * attempt + 4 * subsystem
 
-        # step 5: pending clear in both, new start records for a later strobe and restart set in
-        # both shadow pages, and a new arm in both
-        case.read(REG_SWAP, after_release=meant_strobe + epoch + 150)
-        for channel, kind in running.items():
-            case.set_row(channel, rows[channel])
-            case.set_record(channel, later[channel])
-        case.read(REG_EPOCH, after_release=recovery - 100, capture=6 + base)
-        case.write(REG_SWAP, 1, after_release=recovery - 60)
-        case.strobe_after_release(recovery, case.swap_kind())
-        case.read(REG_SWAP, after_release=recovery + 40)
-        if late:
-            case.read(REG_EPOCH, after_release=recovery + 90, capture=9)
-            case.check(CHECK_STEADY, 8, 10, False)
-            case.check(CHECK_SPLIT, 8, 9, False)
-            case.check(CHECK_TAKEN, 6, 8, False)
-            case.check(CHECK_TAKEN, 11, 9, False)
-        else:
-            case.read(REG_EPOCH, after_release=recovery + 60, capture=8)
-            case.read(REG_EPOCH, after_release=recovery + 120, capture=10)
+            # step 3: EPOCH polled until the strobe before T, then EPOCH of A and of B, and the arms;
+            # a held bus lets T come before both arms, or between them
+            case.strobe_after_release(strobe)
+            case.poll(REG_EPOCH, mask=0xFFFF, until_change=True)
+            for reader in range(2):
+                case.read(REG_EPOCH, epoch_word(case.model), capture=index if reader == subsystem else None)
+            if attempt == 0 and subsystem == 0:
+                case.twin(TWIN_RECORD, 0)
+            taken = False
+            for armer in range(2):
+                if late_pair[armer] and not taken:
+                    taken = True
+                    if late:
+                        case.strobe_after_release(meant, origin=attempt == 0 and subsystem == 1)
+                    elif attempt == 0:
+                        case.start_after_release(case.start_kind(), meant)
+                    else:
+                        case.strobe_after_release(meant, case.swap_kind())
+                timed = meant + 8 + 16 * armer if late_pair[armer] else None
+                if armer == subsystem:
+                    case.write(REG_SWAP, 1, after_release=timed)
+                else:
+                    case.read(REG_EPOCH, epoch_word(case.model), after_release=timed)
+            before = swap_word(case.model)
+            if late and attempt == 0:
+                case.start_after_release(case.start_kind(), meant + epoch)
+            elif late:
+                case.strobe_after_release(meant + epoch, case.swap_kind())
+            elif not taken:
+                case.strobe_after_release(meant, case.swap_kind())
+            if not either:
+                case.probe(REG_SWAP, before, before & ~4, -4, 2, mask=7)
+
+            # step 4: SWAP.armed clear in both, and EPOCH of both
+            case.poll(REG_SWAP, 0, mask=4)
+            if either and not late:
+                case.strobe_after_release(meant + epoch)
+            checked = (meant + epoch if either else meant) + 64
+            case.read(REG_EPOCH, epoch_word(case.model), capture=index + 1, after_release=checked)
+            case.check(CHECK_TAKEN, index, index + 1, late)
+            if subsystem == 1:
+                case.check(CHECK_SPLIT, index - 4 + 1, index + 1, late_pair[0] != late_pair[1])
+            if attempt == len(tries) - 1:
+                break
+
+            # step 5: SWAP.pending clear in both, start records for a later T and every row of the
+            # shadow page, which the first try's swap left unwritten
+            case.poll(REG_SWAP, 0, mask=1)
+            writes_start = case.clock
+            for channel in running:
+                case.set_record(channel, records[attempt + 1][channel])
+            write_rows(case, rows)
+
+            # slot writes take longer while the engines read the parameter pages
+            case.clock += (case.clock - writes_start) // 3
+            strobe = at("before %d" % (attempt + 1), meant + 8 * ((case.clock - case.release_clock - meant + 200) // 8))
+            if attempt == 1:
+                at("split", meant + epoch - cycles["before 0"] - epoch + 32)
+        origin = cycles["before 0"] + epoch
+        at("compare", meant - origin + 32 + 8 * window)
         case.wait_segment(window + 8)
-        if not late:
-            case.core_reset()
-            case.wait_cycles(30)
+        if subsystem == 1:
+            break
+        kind = case.segment[0]
+
+        # swaps after the start: the restart bits stay set in both pages, so every swap restarts
+        # the running slots; an arming write and a second strobe while the first swap is pending
+        # have no effect, nor has a later strobe; probes sample SWAP around the end of pending
+        change = case.samples_ahead()
+        restarted = case.swap_kind()
+        case.write(REG_SWAP, 1)
+        case.strobe_at_segment(change, 0, restarted)
+        old_page = case.model.active_page ^ 1
+        case.probe(REG_SWAP, (1 << 2) | (old_page << 1) | 1, (old_page << 1) | 1, -2, 2, mask=7)
+        case.strobe_after_last(16, quiet=True)
+        case.model.swap_pending = True
+        case.write(REG_SWAP, 1)
+        case.model.swap_pending = False
+        for lead in (22, 28, 34):
+            case.probe(REG_SWAP, (old_page << 1) | 1, (old_page ^ 1) << 1, lead, 41, free_from=8, mask=7)
+        case.read(REG_SWAP, swap_word(case.model))
+        case.read(REG_EPOCH, epoch_word(case.model))
+        case.strobe(None)
+        case.probe(REG_EPOCH, epoch_word(case.model) - 1, epoch_word(case.model), -2, 2)
+        case.read(REG_SWAP, swap_word(case.model))
+
+        # back to the first page, whose restart bits restart the slots again
+        previous = restarted
+        offset = case.samples_ahead()
+        restarted = case.swap_kind()
+        case.write(REG_SWAP, 1)
+        before = epoch_word(case.model)
+        case.strobe_at_segment(offset, 0, restarted)
+        assert_restart_shown(case, previous, offset, restarted)
+        old_page = case.model.active_page ^ 1
+        case.probe(REG_EPOCH, before, epoch_word(case.model), -4, 2)
+        for lead in (24, 30, 36):
+            case.probe(REG_SWAP, (old_page << 1) | 1, (old_page ^ 1) << 1, lead, 41, free_from=8, mask=7)
+
+        # CONTROL written with the restart bit clear: the next swap keeps the slots running
+        for channel in running:
+            case.set_control(channel, rows[channel][CONTROL] & 0xF)
+        offset = case.samples_ahead()
+        case.write(REG_SWAP, 1)
+        continued = case.chained_kind(restarted, offset)
+        case.strobe_at_segment(offset, 0, continued)
+        assert_restart_shown(case, restarted, offset, continued)
+        old_page = case.model.active_page ^ 1
+        for lead in (26, 32, 38):
+            case.probe(REG_SWAP, (old_page << 1) | 1, (old_page ^ 1) << 1, lead, 41, free_from=8, mask=7)
+        case.read(REG_EPOCH, epoch_word(case.model))
+        case.wait_segment(48)
+        case.check_probes(REG_EPOCH, 0, 3)
+        case.check_probes(REG_SWAP, 0, 3)
+        case.check_probes(REG_SWAP, 26, 41)
+        case.core_reset()
+        case.wait_cycles(30)
     return 2 * window
 
 

@@ -19,6 +19,8 @@ module lugenda_tb;
   localparam int OP_TWIN = 13;
   localparam int OP_CHECK = 14;
   localparam int OP_EDGE = 15;
+  localparam int OP_POLL = 16;
+  localparam int OP_PROBE = 17;
 
   localparam int WAIT_MORE = 0;
   localparam int WAIT_SEGMENT = 1;
@@ -36,6 +38,7 @@ module lugenda_tb;
   localparam int FLAG_WINDOW = 2048;
   localparam int FLAG_DEPENDS = 4096;
   localparam int FLAG_MAY_BE_CUT = 8192;
+  localparam int FLAG_UNTIL_CHANGE = 16384;
 
   localparam int EDGE_CORE_ASSERT = 1;
   localparam int EDGE_CORE_RELEASE = 2;
@@ -54,13 +57,14 @@ module lugenda_tb;
   localparam int STROBE_MAYBE = 1;
   localparam int STROBE_UNLESS_TAKEN = 2;
   localparam int STROBE_ORIGIN = 4;
+  localparam int STROBE_QUIET = 8;
   localparam int NO_KIND = 'hFFFF;
   localparam int TWIN_RECORD = 1;
   localparam int TWIN_COMPARE = 2;
   localparam int CHECK_SPLIT = 1;
   localparam int CHECK_TAKEN = 2;
-  localparam int CHECK_STEADY = 3;
   localparam int CHECK_WINDOW = 4;
+  localparam int CHECK_PROBES = 5;
   localparam int COMMAND_WORDS = 6;
 
   localparam int MAX_COMMAND_WORDS = 1 << 17;
@@ -69,7 +73,7 @@ module lugenda_tb;
   localparam int MAX_SAMPLES = 1 << 16;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_EVENTS = 1024;
-  localparam int MAX_TWIN = 1 << 15;
+  localparam int MAX_TWIN = 1 << 17;
   localparam int MAX_CAPTURES = 256;
   localparam int WINDOW_SPAN = 128;
 
@@ -252,6 +256,7 @@ module lugenda_tb;
   logic [32:0] twin_record [MAX_TWIN];
 
   byte         window_outcome [2 * WINDOW_SPAN];
+  byte         probe_outcome [2][2 * WINDOW_SPAN];
   logic        capture_taken [MAX_CAPTURES];
   logic [1:0]  capture_response [MAX_CAPTURES];
   logic [31:0] capture_data [MAX_CAPTURES];
@@ -735,6 +740,142 @@ module lugenda_tb;
       add_gain(accept + 1, answer + 8, data[15:0]);
   endtask
 
+  // POLLS AND PROBES
+  // A top register read is answered at the control edge after its accept, with the register's
+  // value in the core cycle before that edge, two cycles before the falling edge at which the
+  // master sees rvalid.
+  task automatic read_once(input logic [19:0] address, output logic [1:0] response, output logic [31:0] data,
+                           output int sampled);
+    int steps;
+    control_step();
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+    steps = 1;
+    response = 2'd3;
+    data = '0;
+    sampled = -1;
+    while (s_axi_arready !== 1'b1) begin
+      control_step();
+      if (++steps > BUS_LIMIT) begin
+        fail($sformatf("read %h not accepted", address));
+        return;
+      end
+    end
+    control_step();
+    s_axi_arvalid <= 1'b0;
+    while (s_axi_rvalid !== 1'b1) begin
+      control_step();
+      if (++steps > BUS_LIMIT) begin
+        fail($sformatf("read %h not answered within %0d control cycles", address, BUS_LIMIT));
+        return;
+      end
+    end
+    response = s_axi_rresp;
+    data = s_axi_rdata;
+    sampled = cycle - 2;
+  endtask
+
+  // Reads a register until the masked value equals the one given, or differs from the first read.
+  task automatic axi_poll(input logic [19:0] address, input logic [31:0] expected, input int flags,
+                          input logic [31:0] mask, input int limit);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] first;
+    int sampled;
+    int reads;
+    logic done;
+    done = 1'b0;
+    for (reads = 1; reads <= limit && !done; reads++) begin
+      read_once(address, response, data, sampled);
+      if (response !== 2'd0) begin
+        fail($sformatf("poll of %h: rresp %0d", address, response));
+        return;
+      end
+      if (reads == 1)
+        first = data;
+      if (flags & FLAG_UNTIL_CHANGE)
+        done = (data & mask) !== (first & mask);
+      else
+        done = (data & mask) === (expected & mask);
+    end
+    if (!done) begin
+      fail($sformatf("poll of %h: %h after %0d reads", address, data, limit));
+      return;
+    end
+    if (flags & FLAG_CAPTURE)
+      capture(flags, response, data);
+    $display("poll of %h: %h after %0d reads, sampled %0d cycles after the last strobe", address, data,
+             reads - 1, sampled - last_strobe);
+  endtask
+
+  // A read timed from the last strobe whose value changes at a given cycle offset from it, or
+  // anywhere from a first offset to that one.
+  task automatic axi_probe(input logic [19:0] address, input logic [31:0] old_value, input logic [31:0] new_value,
+                           input logic [31:0] mask, input logic [31:0] field);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic changed;
+    int sampled;
+    int offset;
+    int boundary;
+    int free_from;
+    int target;
+    boundary = $signed(field[7:0]);
+    free_from = $signed(field[15:8]);
+    target = last_strobe + $signed(field[31:16]);
+    while (cycle < target)
+      @(negedge clk);
+    read_once(address, response, data, sampled);
+    offset = sampled - last_strobe;
+    changed = (data & mask) === (new_value & mask);
+    if (response !== 2'd0 || !changed && (data & mask) !== (old_value & mask)
+        || offset < free_from && changed || offset >= boundary && !changed) begin
+      fail($sformatf("probe of %h sampled %0d cycles after the strobe: %h resp %0d, expected %h before cycle %0d and %h from cycle %0d, mask %h",
+                     address, offset, data, response, old_value, free_from, new_value, boundary, mask));
+      return;
+    end
+    if (offset > -WINDOW_SPAN && offset < WINDOW_SPAN)
+      probe_outcome[address == 20'h0000C][offset + WINDOW_SPAN] = changed ? "n" : "o";
+    if ($test$plusargs("trace"))
+      $display("probe %h sampled %0d cycles after the strobe: %h", address, offset, data);
+  endtask
+
+  // Every control cycle from first to last after a strobe was sampled by some probe of the
+  // register, and no probe saw the old value after one saw the new. The map shows the old (o) and
+  // new (n) value at each sampled offset.
+  task automatic probe_check(input logic [19:0] address, input int first, input int last);
+    string map;
+    int missing;
+    int index;
+    int first_new;
+    int last_old;
+    index = address == 20'h0000C;
+    map = "";
+    missing = 0;
+    first_new = WINDOW_SPAN;
+    last_old = -WINDOW_SPAN;
+    for (int offset = first; offset <= last; offset++) begin
+      byte outcome;
+      outcome = probe_outcome[index][offset + WINDOW_SPAN];
+      map = {map, outcome == 0 ? "." : string'(outcome)};
+      if (outcome == "n" && first_new == WINDOW_SPAN)
+        first_new = offset;
+      if (outcome == "o")
+        last_old = offset;
+    end
+    for (int offset = first; offset <= last; offset += 2)
+      if (probe_outcome[index][offset + WINDOW_SPAN] == 0 && probe_outcome[index][offset + 1 + WINDOW_SPAN] == 0)
+        missing++;
+    $display("probes of %h by sampled cycle after the strobe, %0d to %0d: %s (last old %0d, first new %0d)",
+             address, first, last, map, last_old, first_new);
+    if (missing > 0)
+      fail($sformatf("%0d control cycles from %0d to %0d with no probe of %h", missing, first, last, address));
+    if (last_old > first_new)
+      fail($sformatf("a probe of %h saw the old value %0d cycles after the strobe, after the new one at %0d",
+                     address, last_old, first_new));
+  endtask
+
   // A write and a read offered with their own delays, in control cycles.
   task automatic axi_pair(input logic [19:0] write_address, input logic [31:0] write_data,
                           input logic [19:0] read_address, input int field, input logic [31:0] read_expected);
@@ -873,7 +1014,8 @@ module lugenda_tb;
       if (!placed)
         fail("more than four strobes scheduled ahead");
     end
-    last_strobe = strobe;
+    if (!(flags & STROBE_QUIET))
+      last_strobe = strobe;
     if (flags & STROBE_ORIGIN)
       twin_origin = strobe;
     if (mode == STROBE_START || mode == STROBE_START_AFTER_RELEASE) begin
@@ -988,11 +1130,6 @@ module lugenda_tb;
                          capture_data[second][31:16]);
         text = {text, result ? ": taken by another strobe" : ": taken as meant"};
       end
-      CHECK_STEADY: begin
-        result = capture_data[first][15:0] != capture_data[second][15:0];
-        text = $sformatf("count %0d, then %0d", capture_data[first][15:0], capture_data[second][15:0]);
-        text = {text, result ? ": a strobe came between the reads" : ": no strobe between the reads"};
-      end
       default: begin
         fail($sformatf("unknown check %0d", check));
         return;
@@ -1073,9 +1210,15 @@ module lugenda_tb;
         end
         OP_EDGE:
           edge_access(a, b[19:0], c, d, e);
+        OP_POLL:
+          axi_poll(a[19:0], b, c, d, e);
+        OP_PROBE:
+          axi_probe(a[19:0], b, c, d, e);
         OP_CHECK: begin
           if (a == CHECK_WINDOW)
             window_check(b, c, d);
+          else if (a == CHECK_PROBES)
+            probe_check(b[19:0], c, d);
           else
             check_captures(a, b, c, e);
         end
@@ -1286,8 +1429,11 @@ module lugenda_tb;
     start_strobe_cycle = 0;
     for (int index = 0; index < MAX_CAPTURES; index++)
       capture_taken[index] = 1'b0;
-    for (int index = 0; index < 2 * WINDOW_SPAN; index++)
+    for (int index = 0; index < 2 * WINDOW_SPAN; index++) begin
       window_outcome[index] = 0;
+      probe_outcome[0][index] = 0;
+      probe_outcome[1][index] = 0;
+    end
     for (int slot = 0; slot < 4; slot++)
       strobe_cycle[slot] = -1;
     add_gain(0, 0, 'h4000);
