@@ -50,9 +50,10 @@ Some lists need more than a fixed expected response:
   ``rst_n``. One timed from the release fails if it starts late, so two
   passes of a list read registers at the same cycles.
 - The bench keeps the ``EPOCH`` words that a list reads and plays the start
-  procedure of the integration notes on them: ``count - swap`` compared
-  between two passes, the arm's strobe against the count read before
-  arming, and an unchanged count between two reads of one pass.
+  procedure of the integration notes on them: each arm's strobe against
+  the count read before arming, and ``count - swap`` compared between two
+  passes. Where the procedure waits, the bench polls a register until a
+  field has a value or changes.
 - For slot writes after an arming write, the expected response follows from
   the accept cycle counted from the strobe: SLVERR up to 24 cycles after it,
   OKAY from 48 cycles on, where ``SWAP.pending`` has surely cleared, and
@@ -222,23 +223,29 @@ after the release.
        swap must repeat the record. Each stream is also compared with the
        model.
    * - ``r5_1_split_start``
-     - The chip's two subsystems armed on either side of a strobe, played
-       as two passes on the one instance at the same cycles after the
-       release of ``rst_n``. A first start writes the rows of the idle slots
-       in both pages. Pass A's arming write is accepted 36 cycles before the
-       strobe meant for it, and A starts from that strobe. Pass B's is
-       accepted 12 cycles after it, so B starts one epoch (512 cycles) later
-       from the same start records. Both passes read ``SWAP`` and ``EPOCH``
-       at the same cycles, and the bench plays the start procedure on the
-       words read. It must find the split (``count - swap`` 1 in A and 0 in
-       B), A's arm taken by the strobe after its count read before arming
-       and B's by a later one, and no strobe between A's two reads. Both
-       passes then write new start records for a later strobe with
-       ``CONTROL.restart`` set in the shadow page and arm again, and
-       ``count - swap`` must then be equal. From that swap on the two passes
-       must give the same ``sample_valid`` and ``sample_data`` in every
-       cycle, and before it pass B must repeat pass A one epoch late. Every
-       sample is also compared with the model.
+     - The start procedure of the integration notes, steps 1 to 6, for
+       the chip's two subsystems, played as two passes on the one instance
+       with every strobe at the same cycle after the release of ``rst_n``.
+       Where the procedure interleaves accesses to A and B, each pass makes
+       its own access and an ``EPOCH`` read in place of the other's. Each
+       pass writes every row of page 1 in reset, polls ``STATUS``, polls
+       ``EPOCH`` until the strobe before *T*, reads the counts, arms, polls
+       ``SWAP.armed`` and reads ``EPOCH``. It makes three tries: B's arm
+       alone held past *T* (a split, ``count - swap`` 1 in A and 0 in B),
+       both arms held past *T* (``count - swap`` equal, found only by each
+       subsystem's own ``EPOCH.swap`` against its count plus one), and both
+       in time. Each recovery polls ``SWAP.pending``, writes the new start
+       records and every row of the shadow page. Until both start from the
+       same strobe, pass B must repeat pass A one epoch late, and from then
+       on in every cycle. Every sample is also compared with the model.
+       Pass A then swaps three times: twice with the restart bits left set
+       in both pages, so each swap restarts the running slots again, and
+       once after ``CONTROL`` is rewritten with the bit clear, where they
+       run on. The generator stops unless the opposite restart decision
+       would change the samples. In the first of these swaps an arming
+       write and a second strobe come while the swap is pending, and a
+       later strobe must then find no arm. Strobes with no arm before the
+       start and after it count in ``EPOCH.count`` alone.
    * - ``ds1_swap_window``
      - Slot writes to the tiles of column 3 in every control cycle around
        five swaps without restart. Each repeat writes a slot's ``POWER``
@@ -291,6 +298,19 @@ The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``dr5_ctrl_phase``, ``r4_1_start_phase+ds2_full_power``,
 ``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
 ``r4_5_two_subsystems+r5_1_split_start``.
+
+The bench reads a top register's value as the slave samples it, in the
+core cycle before ``rvalid`` rises, so a read started a chosen number of
+cycles after a strobe samples a known cycle. Such probes in
+``r5_1_split_start`` check that ``EPOCH`` changes in cycle *E* + 2 (old
+at *E* + 0 and *E* + 1, new at *E* + 2, from strobes at both phases of the
+control clock) and ``SWAP.armed`` at *E* + 2 (old at *E* + 0, new at
+*E* + 2). The bench samples ``SWAP`` every control cycle from *E* + 26 to
+*E* + 42 over three swaps, and requires the page bit to change with
+``pending`` in every sample. Swaps fall on the rotation grid, so these
+samples are every second core cycle. They show ``pending`` and the page
+changing together between *E* + 30 and *E* + 32, but they cannot show the
+cycle in between.
 
 Runs are kept short, because the sign-off command repeats them for gate
 simulation and mutants. The deep counters of the code generator (the
