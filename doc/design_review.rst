@@ -20,7 +20,11 @@ way, from the requirements and the revised pages alone, and its findings are
 rows R3-1 to R3-5. A second review of the whole plan, again from the
 requirements and the plan alone, gave rows R4-1 to R4-5. R4-1, R4-3 and
 R4-5 changed the start, restart and swap rules (interface page), and the
-design after them.
+design after them. A review of the start-record revision gave rows R5-1 to
+R5-3. R5-1 added ``SWAP.armed``, the ``EPOCH`` register and a start
+procedure in the integration notes, and those pages were reviewed once more
+from the requirements, the plan, the interface page and the integration
+notes alone, which gave rows R6-1 to R6-9. No R6 finding changed the RTL.
 
 Tests are named by the testbench's command lists. A ``+test=`` run may
 play several lists one after another (``+test=core_reset+dr11_load_in_reset``),
@@ -181,20 +185,28 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - suspected
      - The SLVERR window for parameter writes lasts until the swap has taken
        effect in every tile.
-     - ``test=meet``: parameter writes while ``SWAP.pending`` is set,
-       answered SLVERR. No run yet writes in each cycle of the window up to
-       the page change in the last tile.
-     - open
+     - ``test=ds1_swap_window``: parameter writes to the column-3 tiles,
+       which take the swap last, so that across five repeats every control
+       cycle from 30 cycles before the strobe to 24 after it holds an
+       accepted write. Writes are answered SLVERR up to E + 30 and OKAY
+       from E + 32, and all 1,317 samples match the reference model. The
+       run fails when the epoch unit's hold is cut to 3 cycles.
+     - passed in the function check of commit 668cf8f
    * - DR-S2
      - An 18-bit tile sum overflows at three engines.
      - suspected
      - Sum widths follow ``ENGINES`` (17 + clog2(ENGINES) bits for the tile
        sum), 19 bits for the tile sum and 22 for the top sum at three
        engines.
-     - ``test=workload``: all 192 slots active at three engines, every
-       sample compared with the reference model. Its powers are drawn from
-       1,024 to 16,383, so no run yet drives every slot at full power.
-     - open
+     - ``test=ds2_full_power``: all 192 slots at power 16,383, each at its
+       largest output, with the phases set from the start records so that
+       every channel peaks at once, in both signs. Tile sums reach
+       +138,600 and -138,624 (beyond 18 bits, within 19) and the top sum
+       +1,108,800 and -1,108,992 (within 22). No sum wraps, all 1,350
+       samples match the reference model, and the output saturates high
+       and low in I and Q. The types with subcarriers (peaks 511 and 487)
+       are not driven at full power there.
+     - passed in the function check of commit 668cf8f
    * - DR-S3
      - The 16-bit gain multiply or the power scaling may not fit in one
        stage.
@@ -259,9 +271,16 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - low
      - The interface page states both outcomes as free within 16 core cycles
        of a reset edge.
-     - The bench accepts either outcome at reset edges (``test=core_reset``,
-       ``test=ctrl_reset``, ``test=dr10_axi_reset``).
-     - open
+     - ``test=r3_5_reset_edges``: a code commit, ``GAIN`` and ``EPOCH``
+       accesses and an arming write at every core-cycle offset from -16 to
+       +16 of each ``rst_n`` edge, and ``GAIN`` and tile writes across the
+       ``s_axi_aresetn`` edges. Each outcome is one that the page allows,
+       with response and effect agreeing (at ``rst_n`` rising, SLVERR with
+       no effect up to +6 and OKAY performed from +7). Not shown: the
+       effect of writes at ``rst_n`` falling, which the reset erases, a
+       commit by its slot's turn at a reset edge, and reads cut off by the
+       control reset.
+     - passed in the function check of commit 668cf8f
    * - R4-1
      - After power-up the engines ran from the release of ``rst_n`` on page
        0, which the bus never writes in reset, adding undefined rates to the
@@ -327,3 +346,124 @@ recorded under ``runs/``. The bench rows passed in run 006.
        ``sample_valid`` and ``sample_data`` in every cycle through a second
        swap (the sign-off command's bench takes one instance only).
      - passed, run 014
+   * - R5-1
+     - The chip's two subsystems are armed by two writes. A strobe between
+       them starts one subsystem an epoch after the other, from start
+       records written for the earlier strobe, and ``SWAP.pending`` reads
+       the same while armed and while restarting, so software cannot see it.
+       A single subsystem can likewise start one strobe late unreported.
+     - high
+     - ``SWAP.armed`` and the read-only ``EPOCH`` register (strobe count and
+       the count of the strobe that took the last arm, in one word), and a
+       start procedure in the integration notes that checks each
+       subsystem's arm and restarts both when one was late.
+     - ``test=r5_1_split_start``: two passes on one instance, the second
+       armed after the strobe. The procedure finds the split through
+       ``EPOCH``, restarts both, and the samples after the recovery are
+       equal in both passes and to the reference model. It failed on the
+       RTL before the change.
+     - passed in the function check of commit 668cf8f
+   * - R5-2
+     - The plan's memory table still called rows 16 to 31 of the parameter
+       macros unused, though the start records fill them.
+     - low
+     - The table gives the start records.
+     - Document only.
+     - closed
+   * - R5-3
+     - Plan and integration notes gave M6 bands of 28 tracks (32.7%) though
+       the flow reserves 29 (33.8%) since R3-2.
+     - low
+     - Both quote the tile grid step's report, 85.38 um of 252.72 um
+       (33.8%).
+     - ``m6_bands`` of the floorplan check, which prints the same figure.
+     - closed
+   * - R6-1
+     - The first procedure compared the two subsystems only with each
+       other, so a start that both took one strobe late passed unseen. Two
+       arming writes that both landed while a swap was pending did the
+       same.
+     - high
+     - Each subsystem's ``EPOCH.count`` is read just after the strobe before
+       the meant one, and its arm is accepted only if ``EPOCH.swap`` is one
+       more.
+     - ``test=r5_1_split_start``, second try: both arms after the meant
+       strobe. The two subsystems agree with each other, and only the
+       per-subsystem check finds the late start, which the recovery mends.
+     - passed in the function check of commit 668cf8f
+   * - R6-2
+     - The address map gave the top registers as 0x00000 to 0x00010, so
+       ``EPOCH`` at 0x14 read as unmapped.
+     - medium
+     - The map runs to 0x00014, and the table is in address order.
+     - The bench's reads of ``EPOCH`` at 0x14 (``test=r5_1_split_start``).
+     - closed
+   * - R6-3
+     - Nothing bounded the procedure's loops. With strobes closer together
+       than the procedure's accesses, every attempt split again.
+     - medium
+     - Step 3 waits for a strobe and arms at once. The notes derive the
+       shortest strobe interval that the procedure needs (640 core cycles).
+     - ``test=r5_1_split_start``: every try polls ``EPOCH`` for the strobe
+       before the meant one and arms at once.
+     - passed in the function check of commit 668cf8f
+   * - R6-4
+     - The recovery swap made page 0 active, which nothing had written since
+       power-up, so its rates and types were undefined.
+     - medium
+     - The recovery writes the whole row of every slot into the shadow
+       page.
+     - ``test=r5_1_split_start``: each recovery polls ``SWAP.pending`` and
+       writes every row of the shadow page, and the samples after it match
+       the reference model.
+     - passed in the function check of commit 668cf8f
+   * - R6-5
+     - A restart bit stays set in its page, so a later swap back to that
+       page restarted every such slot from a stale start record.
+     - medium
+     - Documented on the interface page and in the procedure. Software
+       clears the bit in a page before it is swapped in again. The RTL is
+       unchanged.
+     - ``test=r5_1_split_start``: two swaps back to pages with the bit
+       left set restart the slots again, and a third after ``CONTROL`` is
+       rewritten with the bit clear lets them run on, all compared with the
+       reference model.
+     - passed in the function check of commit 668cf8f
+   * - R6-6
+     - Nothing said when ``STATUS`` allows the core registers, and an arm
+       refused in the reset window looked like a taken one.
+     - low
+     - Once ``STATUS[0]`` has read 0, every later access to ``SWAP``,
+       ``GAIN`` and ``EPOCH`` is performed. The procedure checks each arming
+       write's response and then ``EPOCH.swap``.
+     - ``test=r5_1_split_start``: ``STATUS`` polled before the first arm,
+       every arming write answered OKAY, and an arming write while pending
+       answered OKAY without effect. ``test=r3_5_reset_edges`` places
+       arming writes at each offset of the ``rst_n`` edges.
+     - passed in the function check of commit 668cf8f
+   * - R6-7
+     - Reads issued back to back to the two subsystems could return out of
+       order and hide a split.
+     - low
+     - The procedure issues each access after the previous one is answered.
+     - Document only.
+     - closed
+   * - R6-8
+     - ``EPOCH.swap`` of zero meant both "no swap yet" and a swap at the
+       count's wrap, so a lost first arm at count 0xFFFF looked taken.
+     - low
+     - A strobe that takes an arm is always counted, and the first arm after
+       a core reset is given at a count below 0xFFFF.
+     - Document only.
+     - closed
+   * - R6-9
+     - The page said an idle strobe has no effect, though ``EPOCH.count``
+       counts it, and gave no cycle for the page bit's change.
+     - low
+     - Idle strobes count and do nothing else. The page bit changes in the
+       cycle in which ``SWAP.pending`` clears.
+     - ``test=r5_1_split_start``: idle strobes and a strobe while pending
+       counted and nothing else, and ``SWAP`` sampled at every even offset
+       from E + 26 to E + 42 of three swaps, pending and page bit changing
+       together at E + 32. Odd cycles cannot be sampled from the bus.
+     - passed in the function check of commit 668cf8f
