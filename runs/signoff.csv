@@ -3,38 +3,38 @@ lugenda_cst,bench_cycles,97068
 lugenda_cst,bench_output_msps,140.766
 lugenda_cst,bench_stream_end_ns,86167.1
 lugenda_cst,bench_stream_start_ns,83929.3
-lugenda_cst,cell_area_um2,1217.5
+lugenda_cst,cell_area_um2,1254.13
 lugenda_cst,core_area_um2,276448
 lugenda_cst,die_area_um2,276448
 lugenda_cst,excepted_endpoints,38
 lugenda_cst,exceptions,7
-lugenda_cst,hold_slack_ns,0.017581
+lugenda_cst,hold_slack_ns,0.017752
 lugenda_cst,max_delays_ns,2.664
 lugenda_cst,period_ns,0.888
-lugenda_cst,power_mw,324.808
-lugenda_cst,setup_slack_ns,0.07152
-lugenda_cst,synth_cells,4758
-lugenda_cst,timed_endpoints,5870
-lugenda_cst,wire_length_um,125769
+lugenda_cst,power_mw,324.871
+lugenda_cst,setup_slack_ns,0.051284
+lugenda_cst,synth_cells,4950
+lugenda_cst,timed_endpoints,6018
+lugenda_cst,wire_length_um,127336
 lugenda_cst_aging,bench_cycles,97068
 lugenda_cst_aging,bench_output_msps,140.766
 lugenda_cst_aging,bench_stream_end_ns,86167.1
 lugenda_cst_aging,bench_stream_start_ns,83929.3
-lugenda_cst_aging,cell_area_um2,1217.59
+lugenda_cst_aging,cell_area_um2,1254.13
 lugenda_cst_aging,core_area_um2,276448
 lugenda_cst_aging,die_area_um2,276448
 lugenda_cst_aging,eco_edits,3
 lugenda_cst_aging,eco_moves,0
 lugenda_cst_aging,excepted_endpoints,38
 lugenda_cst_aging,exceptions,7
-lugenda_cst_aging,hold_slack_ns,0.012581
+lugenda_cst_aging,hold_slack_ns,0.012752
 lugenda_cst_aging,max_delays_ns,2.664
 lugenda_cst_aging,period_ns,0.888
 lugenda_cst_aging,power_mw,324.808
-lugenda_cst_aging,setup_slack_ns,0.07152
-lugenda_cst_aging,synth_cells,4758
-lugenda_cst_aging,timed_endpoints,5870
-lugenda_cst_aging,wire_length_um,125769
+lugenda_cst_aging,setup_slack_ns,0.051284
+lugenda_cst_aging,synth_cells,4950
+lugenda_cst_aging,timed_endpoints,6018
+lugenda_cst_aging,wire_length_um,127336
 lugenda_tile,bench_cycles,97068
 lugenda_tile,bench_output_msps,140.766
 lugenda_tile,bench_stream_end_ns,86167.1
