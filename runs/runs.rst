@@ -210,3 +210,25 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1,218 beside the tiles
      - 014_start_record_make_signoff.rst
+   * - 015
+     - tile, unchanged RTL, ``make signoff`` from a clean clone with the
+       aging ECO and the outline goals
+     - sign-off, whole (PASS) for the base and the revision, own checks pass
+     - +50.6 core
+     - 0
+     - +17.2 (+12.2 revision)
+     - 0 short of tracks
+     - 0
+     - 6,002 um2 of cells, 37,354 placed
+     - 015_epoch_make_signoff.rst
+   * - 015
+     - top, ``SWAP.armed`` and ``EPOCH``, the same run
+     - sign-off, whole (PASS); revision OPEN on the frozen check
+       (``tool:`` rows), flat timing and own checks pass
+     - +51.3 core
+     - 0
+     - +17.8 (+12.8 revision, no ECO edit)
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 1,254 beside the tiles
+     - 015_epoch_make_signoff.rst

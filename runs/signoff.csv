@@ -23,14 +23,12 @@ lugenda_cst_aging,bench_stream_start_ns,83929.3
 lugenda_cst_aging,cell_area_um2,1254.13
 lugenda_cst_aging,core_area_um2,276448
 lugenda_cst_aging,die_area_um2,276448
-lugenda_cst_aging,eco_edits,3
-lugenda_cst_aging,eco_moves,0
 lugenda_cst_aging,excepted_endpoints,38
 lugenda_cst_aging,exceptions,7
 lugenda_cst_aging,hold_slack_ns,0.012752
 lugenda_cst_aging,max_delays_ns,2.664
 lugenda_cst_aging,period_ns,0.888
-lugenda_cst_aging,power_mw,324.808
+lugenda_cst_aging,power_mw,324.872
 lugenda_cst_aging,setup_slack_ns,0.051284
 lugenda_cst_aging,synth_cells,4950
 lugenda_cst_aging,timed_endpoints,6018
