@@ -87,7 +87,9 @@ The views in detail:
   (see below).
 - **Netlist.** The sign-off run's final Verilog, with the scan chains
   stitched, four in each tile and 32 at the top.
-- **SPEF.** The sign-off run's extraction at SS, TT and FF.
+- **SPEF.** The sign-off run's extraction at SS, TT and FF. The kit has
+  one set of extraction rules for every corner, so the three files of a
+  level are the same.
 - **SDC.** One file per mode and level, with the files it reads, in the
   folders they read them from. The aging files in ``constraints/aging/``
   read the base files one folder up and add the revised hold uncertainty
@@ -101,8 +103,12 @@ The views in detail:
   that it sources, the constraints that it reads and the router's option
   procedures (``tools/layout_options.tcl``). The make rules that run them
   are in ``flow/flow.mk``, ``flow/top.mk`` and ``flow/aging.mk`` of the
-  same commit. In run 014 the aging ECO changed 12 instances of the tile,
-  against 1,494 allowed, and 3 of the top, against 364, and moved none.
+  same commit. In run 015 the aging ECO changed 12 instances of
+  the tile, against 1,494 allowed, and none of the top, against 378, and
+  moved none. The top's aging revision is therefore the signed-off top's
+  layout with the revised tiles. The sign-off command's frozen check
+  cannot judge a layout equal to its start, so that revision is not signed
+  off (see the README).
 
 A top timed only with the tile's Liberty leaves out the paths inside the
 tiles. We check flat timing across both levels with our own script
@@ -218,9 +224,9 @@ includes the outputs' 710 ps. The constraints page gives the reasons.
 Power and IR drop at the workload
 ---------------------------------
 
-The figures below come from run 014 (``runs/014_start_record_make_signoff.rst``),
-on the sustained workload with all 192 channels active, in the functional
-mode at TT and 0.888 ns. The release run's figures will replace them. The
+The figures below come from run 015 (``runs/015_epoch_make_signoff.rst``),
+on the sustained workload with all 192
+channels active, in the functional mode at TT and 0.888 ns. The
 static IR-drop limit of 3% is shared out as 1% in the tile and 2% at the
 top, since the drops of the two levels add.
 
@@ -237,7 +243,7 @@ top, since the drops of the two levels add.
      - 0.78% (5.5 mV)
      - 1%
    * - top, one subsystem with its tiles
-     - 324.8 mW, of it 2.7 mW its own cells
+     - 324.9 mW, of it 2.8 mW its own cells
      - 1.44% (10.1 mV)
      - 2%
    * - both levels
@@ -245,9 +251,9 @@ top, since the drops of the two levels add.
      - at most 2.22%
      - 3%
 
-The chip's two subsystems draw 649.6 mW together. The aging revision gives
-the same figures to the last digit shown, because its ECO changed only a
-few cells.
+The chip's two subsystems draw 649.7 mW together. The aging revision gives
+the same figures to the last digit shown, because its ECO changed 12 cells
+of each tile and none of the top.
 
 
 Estimates
@@ -306,11 +312,9 @@ timer in their hand-off folders with ``::clock_tree_built`` set. They gave
 Not run or not checked
 ----------------------
 
-- No ``make handoff`` has yet run on a clean checkout with these rules. The
-  files of run 014's hand-off lack the aging top's abstract and Liberty,
-  the ECO scripts and the manifest. The top's RTL has changed since run 014,
-  so the top's layouts and views of both revisions are rebuilt before the
-  next hand-off.
+- The comparison of the two revisions' top views above was made on run
+  014's databases, before the top's RTL changed. The release run's views
+  were not compared in the same way.
 - The Liberty models were compared with each other, not with flat timing
   of a top built on them.
 - Sign-off ran the kit's DRC deck on a sample of windows (63 of the tile's

@@ -4,7 +4,7 @@ Lugenda-CST is the signal-synthesis subsystem of a GNSS constellation
 simulator. Eight identical tiles each run three engines, every engine serves
 eight satellite channel slots in rotation, and the top adds the tile sums,
 applies the output gain and rounds to one stream of 16-bit I/Q samples at
-140.77 MS/s for the DAC interface block. That is 192 channels (GPS C/A and L5,
+140.625 MS/s for the DAC interface block. That is 192 channels (GPS C/A and L5,
 Galileo E5a, E5 AltBOC and E1 BOC(1,1) or CBOC), programmed over AXI4-Lite.
 The block is implemented in ASAP7 at 1.125 GHz as a hardened tile
 (`lugenda_tile`) placed eight times and a top (`lugenda_cst`).
@@ -19,75 +19,86 @@ review table and the verification plan.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in
-[runs/](runs/runs.rst)). Placement figures are judged behind a trial clock
-tree; routed figures come from the sign-off command's own extraction at SS
-(0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties.
+[runs/](runs/runs.rst)). Run 015 is `make signoff` on a clean clone of
+f4e4b2d, which recorded the figures. The release run of commit 1d05fdb, with
+`--release` at every level, is under way. Routed figures come from the sign-off
+command's own extraction at SS (0.63 V, 100 C) and FF with 5% OCV and the
+specification's uncertainties.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 014 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 014 |
-| core clock | 0.888 ns | setup +50.6 ps tile, +71.5 ps top (SS); flat across both levels +50.3 ps | 014 |
-| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.2 ps tile, +17.6 ps top (FF); no endpoint under 16 ps | 014 |
-| output rate | at least 140.625 MS/s | 140.77 MS/s, all 192 channels active | 014 |
-| tile size | about 29,000 cells planned, corrected to 23,600 | 24,501 logic cells, 37,354 placed with taps and buffers | 014 |
-| tile outline | about 2:1, 50% utilization | 119.2 x 252.7 um, 1:2.11, 51.2% routed | 014 |
-| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 014 |
-| SLVT share | at most 25% of cells | 6.3% tile, 18.6% top | 014 |
-| hold-buffer area | under 8% of cell area | 6.87% tile, 2.77% top | 014 |
-| clock transition | 75 ps at SS | 61.9 ps tile, 54.6 ps top | 014 |
-| static IR drop | 1% tile, 2% top | 0.78% tile, 1.44% top, macros counted once, each tile at its own run's power | 014 |
-| power | reported, macros at the specification's figures | 40.3 mW a tile, 324.8 mW in all | 014 |
-| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 93% and 90% | 014 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | 014 |
-| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS**, setup +50.6 ps, hold +12.2 ps | 014 |
-| aging ECO, top | the same | **SIGNOFF PASS**, setup +71.5 ps, hold +12.6 ps, with the revised tiles | 014 |
-| ECO edits | at most 4% added or resized, 2% moved | tile 12 of 1,494, 0 moved; top 3 of 364, 0 moved | 014 |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 015 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 015 |
+| core clock | 0.888 ns | setup +50.6 ps tile, +51.3 ps top (SS); flat across both levels +50.3 ps | 015 |
+| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.2 ps tile, +17.8 ps top (FF); flat +17.2 ps | 015 |
+| output rate | at least 140.625 MS/s | one sample every 8 cycles with all 192 channels active, 140.77 MS/s at the constrained 0.888 ns, so 140.625 MS/s at 1.125 GHz | 015 |
+| tile size | about 29,000 cells at two engines; `ENGINES` = 3 was the accepted value nearest to it at first synthesis (run 001), and the plan corrected the tile to 23,600 | 24,501 logic cells, 37,354 placed with taps and buffers | 015 |
+| top size, own cells | about 12,000 cells, corrected in the plan to 5,000 from its synthesis | 4,950 logic cells, 9,445 placed | 015 |
+| whole block | about 244,000 placed cells and 80 SRAMs at two engines | 8 x 37,354 + 9,445 = about 308,000 placed cells and 120 SRAMs at three engines | 015 |
+| outline goals | tile at most 30,700 um2, top at most 280,500 um2 | 30,241 um2 (119.7 x 252.7 um), 276,448 um2 (534.4 x 517.3 um) | 015 |
+| tile outline | about 2:1, 50% utilization | 1:2.11, 51.2% routed | 015 |
+| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 015 |
+| SLVT share | at most 25% of cells | 6.3% tile, 17.2% top | 015 |
+| hold-buffer area | under 8% of cell area | 6.87% tile, 2.92% top | 015 |
+| clock transition | 75 ps at SS | 61.9 ps tile, 64.1 ps top | 015 |
+| static IR drop | 1% tile, 2% top | 0.78% tile, 1.44% top, macros counted once, each tile at its own run's power | 015 |
+| power | reported, macros at the specification's figures | 40.3 mW a tile, 324.9 mW in all | 015 |
+| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 93% and 90% | 015 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 015 |
+| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS**, setup +50.6 ps, hold +12.2 ps | 015 |
+| aging ECO, top | the same | SIGNOFF OPEN: every check passes but the frozen check and the ECO goals, which the sign-off command cannot judge (see below); setup +51.3 ps, hold +12.8 ps | 015 |
+| ECO edits | at most 4% added or resized, 2% moved | tile 12 of 1,494, 0 moved; top 0 of 378, 0 moved | 015 |
 
 ## Status
 
 The figures above come from one `make signoff` on a clean clone of commit
-612cd8f (run 014), which rebuilt both levels, ran the aging ECO on them,
+f4e4b2d (run 015), which rebuilt both levels, ran the aging ECO on them,
 ran the whole sign-off run of each level and revision, and the project's
-own checks. **Every level gives SIGNOFF PASS in both revisions**, the lock
-check included, and the own checks pass.
+own checks. The tile, its aging revision and the top give **SIGNOFF PASS**,
+the lock check and the outline goals included, and the own checks pass on
+both revisions. The top's aging revision gives SIGNOFF OPEN.
 
-**RTL freeze** is declared at commit c16ccb4, the last change to `rtl/`.
-It follows the second review of the plan (rows R4-1 to R4-5 of the review
-table), which changed how the engines start after a reset, how a restart
-loads a slot and how the rotation is timed. After the freeze, every RTL
-change names its reason: a report, a review finding or a failing test.
+**RTL freeze** is declared at commit c16ccb4. The one RTL change since,
+cc0ead8, adds `SWAP.armed` and the `EPOCH` register at the top for review
+finding R5-1 and leaves the tile unchanged. Every RTL change names its
+reason: a report, a review finding or a failing test.
 
 Closed:
 
 - The full-size RTL of both levels (three engines, 15 macros a tile, 120 in
   all), the specification in `doc/`, the reference model, the review table
-  and the self-checking testbench of twelve runs, which passes in Verilator
-  and in the four-state simulator.
+  with its rows closed by tests or runs, and the self-checking testbench of
+  twelve runs, which passes in Verilator and in the four-state simulator.
 - Per-slot start records: a channel starts at a chosen chip, code phase,
   carrier phase, symbol and navigation word, and changes satellite exactly
   at a swap. The engines start at the first swap after a core reset, timed
-  from its strobe, so the chip's two subsystems run in step.
+  from its strobe, and `EPOCH` shows which strobe took each arm, so software
+  can start the chip's two subsystems in step and see when they are not.
 - Both levels from synthesis through scan, clock tree, routing and a hold
   ECO on the routed layout to GDS, with abstracts and timing views per
-  corner, whole sign-off runs that pass, and the hand-off views
-  (`make handoff`).
+  corner, whole sign-off runs that pass, and the hand-off of both
+  revisions (`make handoff`, see [doc/handoff.rst](doc/handoff.rst)).
 - The project's own checks (flat timing in both modes at SS and FF, SLVT
   share, hold-buffer area, clock transition, M6 reservation, outline,
   channels, four-state reset simulation, scan flush of every routed chain),
   each seen to fail on a bad input.
-- The ECO readiness counts: no hold endpoint under 16 ps at either level,
-  and 11 and 1 signal nets between 100 and 150 ps, against budgets of 1,494
-  and 364 edits.
 - The aging ECO (10 ps hold uncertainty, 100 ps transition) on both base
   databases, with its own sign-off configurations (`signoff/*_aging.toml`):
-  SIGNOFF PASS at both levels, 12 edits in the tile and 3 at the top, no
-  cell moved, and the own checks passing on the revision.
+  12 edits in the tile and none at the top, no cell moved, and the own
+  checks passing on the revision.
 
 Open (`signoff/pending`):
 
-- Two locked limits state twice the requirements' planned sizes (tile 58,000
-  against 29,000 cells, top 24,000 against 12,000).
+- `lugenda_cst_aging`: the top's aging ECO needs no edit, because every hold
+  path keeps +12.8 ps at 10 ps of uncertainty and no net is over 100 ps.
+  Its layout therefore equals the signed-off top's, and the sign-off
+  command's frozen check stops with "frozen.start is the final layout
+  itself" instead of judging it, which also leaves the ECO goals without a
+  figure. This is a fault of the command, listed as three `tool:` rows. Our
+  own `make eco-disturbance-top` stands in (0 added, 0 resized, 0 moved of
+  9,453 instances, clock-net cells, pins and outline equal), and it fails a
+  copy with a clock buffer resized and moved. The top's aging revision is
+  therefore **not signed off**.
 
 ## Using it
 
@@ -112,7 +123,8 @@ floorplan and scan check with its self-test. Other targets:
 | `make signoff-tile`, `make signoff-top` | one level's flow and whole sign-off run |
 | `make flat-timing`, `make check-targets`, `make reset-check`, `make scan-flush` | the own checks, on the sign-off runs' netlists and parasitics |
 | `make eco-readiness` | hold endpoints and slow nets that the ECO will meet, per level and mode |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
+| `make handoff` | both revisions' GDS, LEF, Liberty per corner, netlist, SPEF, SDC and ECO scripts, with a manifest, in `build/handoff` |
+| `make eco-disturbance-top` | compares the top's aging revision with the signed-off top, in place of the frozen check |
 | `make equivalence-tile` | proves the placed tile's netlist equal to the RTL |
 | `make early-tile`, `make early-top` | the sign-off command's early checks on the placed layouts |
 | `make check-floorplan` | floorplan and scan targets of the placed tile, and the check's self-test |
