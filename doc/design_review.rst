@@ -191,7 +191,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        accepted write. Writes are answered SLVERR up to E + 30 and OKAY
        from E + 32, and all 1,317 samples match the reference model. The
        run fails when the epoch unit's hold is cut to 3 cycles.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - DR-S2
      - An 18-bit tile sum overflows at three engines.
      - suspected
@@ -206,7 +206,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        samples match the reference model, and the output saturates high
        and low in I and Q. The types with subcarriers (peaks 511 and 487)
        are not driven at full power there.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - DR-S3
      - The 16-bit gain multiply or the power scaling may not fit in one
        stage.
@@ -280,7 +280,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        effect of writes at ``rst_n`` falling, which the reset erases, a
        commit by its slot's turn at a reset edge, and reads cut off by the
        control reset.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R4-1
      - After power-up the engines ran from the release of ``rst_n`` on page
        0, which the bus never writes in reset, adding undefined rates to the
@@ -362,7 +362,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        ``EPOCH``, restarts both, and the samples after the recovery are
        equal in both passes and to the reference model. It failed on the
        RTL before the change.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R5-2
      - The plan's memory table still called rows 16 to 31 of the parameter
        macros unused, though the start records fill them.
@@ -390,7 +390,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``test=r5_1_split_start``, second try: both arms after the meant
        strobe. The two subsystems agree with each other, and only the
        per-subsystem check finds the late start, which the recovery mends.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R6-2
      - The address map gave the top registers as 0x00000 to 0x00010, so
        ``EPOCH`` at 0x14 read as unmapped.
@@ -406,7 +406,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        shortest strobe interval that the procedure needs (640 core cycles).
      - ``test=r5_1_split_start``: every try polls ``EPOCH`` for the strobe
        before the meant one and arms at once.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R6-4
      - The recovery swap made page 0 active, which nothing had written since
        power-up, so its rates and types were undefined.
@@ -416,7 +416,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``test=r5_1_split_start``: each recovery polls ``SWAP.pending`` and
        writes every row of the shadow page, and the samples after it match
        the reference model.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R6-5
      - A restart bit stays set in its page, so a later swap back to that
        page restarted every such slot from a stale start record.
@@ -428,7 +428,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        left set restart the slots again, and a third after ``CONTROL`` is
        rewritten with the bit clear lets them run on, all compared with the
        reference model.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R6-6
      - Nothing said when ``STATUS`` allows the core registers, and an arm
        refused in the reset window looked like a taken one.
@@ -440,7 +440,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
        every arming write answered OKAY, and an arming write while pending
        answered OKAY without effect. ``test=r3_5_reset_edges`` places
        arming writes at each offset of the ``rst_n`` edges.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016
    * - R6-7
      - Reads issued back to back to the two subsystems could return out of
        order and hide a split.
@@ -466,4 +466,4 @@ recorded under ``runs/``. The bench rows passed in run 006.
        counted and nothing else, and ``SWAP`` sampled at every even offset
        from E + 26 to E + 42 of three swaps, pending and page bit changing
        together at E + 32. Odd cycles cannot be sampled from the bus.
-     - passed in the function check of commit 668cf8f
+     - passed, run 016

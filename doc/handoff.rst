@@ -103,7 +103,7 @@ The views in detail:
   that it sources, the constraints that it reads and the router's option
   procedures (``tools/layout_options.tcl``). The make rules that run them
   are in ``flow/flow.mk``, ``flow/top.mk`` and ``flow/aging.mk`` of the
-  same commit. In run 015 the aging ECO changed 12 instances of
+  same commit. In runs 015 and 016 the aging ECO changed 12 instances of
   the tile, against 1,494 allowed, and none of the top, against 378, and
   moved none. The top's aging revision is therefore the signed-off top's
   layout with the revised tiles. The sign-off command's frozen check
@@ -224,8 +224,8 @@ includes the outputs' 710 ps. The constraints page gives the reasons.
 Power and IR drop at the workload
 ---------------------------------
 
-The figures below come from run 015 (``runs/015_epoch_make_signoff.rst``),
-on the sustained workload with all 192
+The figures below come from the release run (run 016,
+``runs/016_release_1_0.rst``), equal to run 015's, on the sustained workload with all 192
 channels active, in the functional mode at TT and 0.888 ns. The
 static IR-drop limit of 3% is shared out as 1% in the tile and 2% at the
 top, since the drops of the two levels add.

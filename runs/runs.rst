@@ -232,3 +232,26 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1,254 beside the tiles
      - 015_epoch_make_signoff.rst
+   * - 016
+     - tile, release 1.0, ``make signoff`` with ``--release`` from a clean
+       clone of 1d05fdb
+     - sign-off, whole (PASS with ``--release``) for the base and the
+       revision, own checks pass
+     - +50.6 core
+     - 0
+     - +17.2 (+12.2 revision)
+     - 0 short of tracks
+     - 0
+     - 6,002 um2 of cells, 37,354 placed
+     - 016_release_1_0.rst
+   * - 016
+     - top, the same run
+     - sign-off, whole (PASS with ``--release``); revision FAIL on frozen,
+       goals and record, one cause (``tool:`` rows)
+     - +51.3 core
+     - 0
+     - +17.8 (+12.8 revision, no ECO edit)
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 1,254 beside the tiles
+     - 016_release_1_0.rst

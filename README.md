@@ -18,45 +18,51 @@ review table and the verification plan.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in
-[runs/](runs/runs.rst)). Run 015 is `make signoff` on a clean clone of
-f4e4b2d, which recorded the figures. The release run of commit 1d05fdb, with
-`--release` at every level, is under way. Routed figures come from the sign-off
+**Release 1.0 is commit 1d05fdb.** Figures come from the runs named in the
+last column (records in [runs/](runs/runs.rst)). Run 015 is `make signoff`
+on a clean clone of f4e4b2d, which recorded the figures, and run 016 is the
+release run on a clean clone of 1d05fdb, with `--release` at every level.
+Both built the same layouts. Routed figures come from the sign-off
 command's own extraction at SS (0.63 V, 100 C) and FF with 5% OCV and the
 specification's uncertainties.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 015 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 015 |
-| core clock | 0.888 ns | setup +50.6 ps tile, +51.3 ps top (SS); flat across both levels +50.3 ps | 015 |
-| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.2 ps tile, +17.8 ps top (FF); flat +17.2 ps | 015 |
-| output rate | at least 140.625 MS/s | one sample every 8 cycles with all 192 channels active, 140.77 MS/s at the constrained 0.888 ns, so 140.625 MS/s at 1.125 GHz | 015 |
-| tile size | about 29,000 cells at two engines; `ENGINES` = 3 was the accepted value nearest to it at first synthesis (run 001), and the plan corrected the tile to 23,600 | 24,501 logic cells, 37,354 placed with taps and buffers | 015 |
-| top size, own cells | about 12,000 cells, corrected in the plan to 5,000 from its synthesis | 4,950 logic cells, 9,445 placed | 015 |
-| whole block | about 244,000 placed cells and 80 SRAMs at two engines | 8 x 37,354 + 9,445 = about 308,000 placed cells and 120 SRAMs at three engines | 015 |
-| outline goals | tile at most 30,700 um2, top at most 280,500 um2 | 30,241 um2 (119.7 x 252.7 um), 276,448 um2 (534.4 x 517.3 um) | 015 |
-| tile outline | about 2:1, 50% utilization | 1:2.11, 51.2% routed | 015 |
-| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 015 |
-| SLVT share | at most 25% of cells | 6.3% tile, 17.2% top | 015 |
-| hold-buffer area | under 8% of cell area | 6.87% tile, 2.92% top | 015 |
-| clock transition | 75 ps at SS | 61.9 ps tile, 64.1 ps top | 015 |
-| static IR drop | 1% tile, 2% top | 0.78% tile, 1.44% top, macros counted once, each tile at its own run's power | 015 |
-| power | reported, macros at the specification's figures | 40.3 mW a tile, 324.9 mW in all | 015 |
-| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 93% and 90% | 015 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | 015 |
-| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS**, setup +50.6 ps, hold +12.2 ps | 015 |
-| aging ECO, top | the same | SIGNOFF OPEN: every check passes but the frozen check and the ECO goals, which the sign-off command cannot judge (see below); setup +51.3 ps, hold +12.8 ps | 015 |
-| ECO edits | at most 4% added or resized, 2% moved | tile 12 of 1,494, 0 moved; top 0 of 378, 0 moved | 015 |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, every mode and check | 016 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, every mode and check, the tile's run passed on the same GDS | 016 |
+| core clock | 0.888 ns | setup +50.6 ps tile, +51.3 ps top (SS); flat across both levels +50.3 ps | 015, 016 |
+| hold | 5 ps uncertainty, base flow repaired to 16 ps | +17.2 ps tile, +17.8 ps top (FF); flat +17.2 ps | 015, 016 |
+| output rate | at least 140.625 MS/s | one sample every 8 cycles with all 192 channels active, 140.77 MS/s at the constrained 0.888 ns, so 140.625 MS/s at 1.125 GHz | 015, 016 |
+| tile size | about 29,000 cells at two engines; `ENGINES` = 3 was the accepted value nearest to it at first synthesis (run 001), and the plan corrected the tile to 23,600 | 24,501 logic cells, 37,354 placed with taps and buffers | 015, 016 |
+| top size, own cells | about 12,000 cells, corrected in the plan to 5,000 from its synthesis | 4,950 logic cells, 9,445 placed | 015, 016 |
+| whole block | about 244,000 placed cells and 80 SRAMs at two engines | 8 x 37,354 + 9,445 = about 308,000 placed cells and 120 SRAMs at three engines | 015, 016 |
+| outline goals | tile at most 30,700 um2, top at most 280,500 um2 | 30,241 um2 (119.7 x 252.7 um), 276,448 um2 (534.4 x 517.3 um) | 015, 016 |
+| tile outline | about 2:1, 50% utilization | 1:2.11, 51.2% routed | 015, 016 |
+| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 015, 016 |
+| SLVT share | at most 25% of cells | 6.3% tile, 17.2% top | 015, 016 |
+| hold-buffer area | under 8% of cell area | 6.87% tile, 2.92% top | 015, 016 |
+| clock transition | 75 ps at SS | 61.9 ps tile, 64.1 ps top | 015, 016 |
+| static IR drop | 1% tile, 2% top | 0.78% tile, 1.44% top, macros counted once, each tile at its own run's power | 015, 016 |
+| power | reported, macros at the specification's figures | 40.3 mW a tile, 324.9 mW in all | 015, 016 |
+| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 90% | 016 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 015, 016 |
+| aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS** with `--release`, setup +50.6 ps, hold +12.2 ps | 016 |
+| aging ECO, top | the same | **not signed off**: SIGNOFF FAIL with `--release` (OPEN in run 015) on the frozen check, the ECO goals and the record, all because the frozen check cannot judge a layout equal to its start (see below); every other check passes, setup +51.3 ps, hold +12.8 ps | 016 |
+| ECO edits | at most 4% added or resized, 2% moved | tile 12 of 1,494, 0 moved; top 0 of 378, 0 moved | 015, 016 |
 
 ## Status
 
-The figures above come from one `make signoff` on a clean clone of commit
-f4e4b2d (run 015), which rebuilt both levels, ran the aging ECO on them,
-ran the whole sign-off run of each level and revision, and the project's
-own checks. The tile, its aging revision and the top give **SIGNOFF PASS**,
-the lock check and the outline goals included, and the own checks pass on
-both revisions. The top's aging revision gives SIGNOFF OPEN.
+**Release 1.0 (commit 1d05fdb) is signed off for the tile and the top in
+the base revision and for the tile's aging revision. It is not signed off
+for the top's aging revision.** Run 016 rebuilt both levels and both
+revisions from a clean clone of the release commit and ran the whole
+sign-off run of each with `--release`: SIGNOFF PASS for `lugenda_tile`,
+`lugenda_tile_aging` and `lugenda_cst`, the lock check and the outline
+goals included, and SIGNOFF FAIL for `lugenda_cst_aging`, on the one cause
+below. The project's own checks pass on both revisions, and `make handoff`
+gathered both revisions with a manifest of the commit, the verdicts and
+every file's checksum. Run 015, on f4e4b2d, gave the same layouts and
+figures without `--release`, with `lugenda_cst_aging` OPEN.
 
 **RTL freeze** is declared at commit c16ccb4. The one RTL change since,
 cc0ead8, adds `SWAP.armed` and the `EPOCH` register at the top for review
@@ -97,7 +103,10 @@ Open (`signoff/pending`):
   figure. This is a fault of the command, listed as three `tool:` rows. Our
   own `make eco-disturbance-top` stands in (0 added, 0 resized, 0 moved of
   9,453 instances, clock-net cells, pins and outline equal), and it fails a
-  copy with a clock buffer resized and moved. The top's aging revision is
+  copy with a clock buffer resized and moved. Under `--release` the rows
+  count as failures, and the record check also fails on the ECO figures
+  that run 014 had recorded and that the frozen check no longer measures
+  (run 015's record has removed them since). The top's aging revision is
   therefore **not signed off**.
 
 ## Using it
