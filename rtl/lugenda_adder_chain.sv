@@ -1,7 +1,8 @@
 // Tile-sum adder chain along the spine, one register stage per column.
-module lugenda_adder_chain
-  import lugenda_pkg::*;
-(
+module lugenda_adder_chain #(
+  parameter int TSUM_WIDTH = 19,           // tile sum
+  parameter int TOP_SUM_WIDTH = 22         // top sum, three bits wider
+) (
   input  logic                                   clk,
   input  logic [3:0]                             column_reset_n,
   input  logic                                   tsum_valid,   // from u_tile0, all tiles in lockstep

@@ -1,7 +1,9 @@
 // AXI4-Lite slave with the top registers and the control-bus request.
 module lugenda_axi_slave
   import lugenda_pkg::*;
-(
+#(
+  parameter int ENGINES = 3                // engines a tile, reported in CONFIG
+) (
   input  logic         clk,
   input  logic         clk_ctrl,
   input  logic         scan_en,

@@ -1,7 +1,24 @@
 // Top level of Lugenda-CST: eight synthesis tiles, bus, epoch and output.
+//
+// The product sets the engine count and the tile's cell name by two macros,
+// which its design file defines: release 1.0 takes the defaults below, the
+// 128-channel derivative defines LUGENDA_ENGINES as 2 and LUGENDA_TILE_CELL as
+// lugenda_tile_e2. The tile cell carries its own engine count, so the two
+// must agree; the bench reads CONFIG and checks the sign of the output.
+`ifndef LUGENDA_ENGINES
+`define LUGENDA_ENGINES 3
+`endif
+`ifndef LUGENDA_TILE_CELL
+`define LUGENDA_TILE_CELL lugenda_tile
+`endif
+
 module lugenda_cst
   import lugenda_pkg::*;
-(
+#(
+  parameter int ENGINES = `LUGENDA_ENGINES,
+  localparam int TSUM_WIDTH = SLOT_SUM_WIDTH + $clog2(ENGINES),
+  localparam int TOP_SUM_WIDTH = TSUM_WIDTH + 3
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         s_axi_aresetn,
@@ -114,7 +131,9 @@ module lugenda_cst
   logic         response_valid;
   logic         response_error;
 
-  lugenda_axi_slave u_axi_slave (
+  lugenda_axi_slave #(
+    .ENGINES        (ENGINES)
+  ) u_axi_slave (
     .clk            (clk),
     .clk_ctrl       (clk_ctrl),
     .scan_en        (scan_en),
@@ -205,7 +224,7 @@ module lugenda_cst
   logic [7:0][TSUM_WIDTH-1:0]    tsum_i;
   logic [7:0][TSUM_WIDTH-1:0]    tsum_q;
 
-  lugenda_tile u_tile0 (
+  `LUGENDA_TILE_CELL u_tile0 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[0]),
     .rst_ctrl_n      (ctrl_reset_n[0]),
@@ -225,7 +244,7 @@ module lugenda_cst
     .scan_out        (scan_out[3:0])
   );
 
-  lugenda_tile u_tile1 (
+  `LUGENDA_TILE_CELL u_tile1 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[1]),
     .rst_ctrl_n      (ctrl_reset_n[1]),
@@ -245,7 +264,7 @@ module lugenda_cst
     .scan_out        (scan_out[7:4])
   );
 
-  lugenda_tile u_tile2 (
+  `LUGENDA_TILE_CELL u_tile2 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[2]),
     .rst_ctrl_n      (ctrl_reset_n[2]),
@@ -265,7 +284,7 @@ module lugenda_cst
     .scan_out        (scan_out[11:8])
   );
 
-  lugenda_tile u_tile3 (
+  `LUGENDA_TILE_CELL u_tile3 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[3]),
     .rst_ctrl_n      (ctrl_reset_n[3]),
@@ -285,7 +304,7 @@ module lugenda_cst
     .scan_out        (scan_out[15:12])
   );
 
-  lugenda_tile u_tile4 (
+  `LUGENDA_TILE_CELL u_tile4 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[0]),
     .rst_ctrl_n      (ctrl_reset_n[0]),
@@ -305,7 +324,7 @@ module lugenda_cst
     .scan_out        (scan_out[19:16])
   );
 
-  lugenda_tile u_tile5 (
+  `LUGENDA_TILE_CELL u_tile5 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[1]),
     .rst_ctrl_n      (ctrl_reset_n[1]),
@@ -325,7 +344,7 @@ module lugenda_cst
     .scan_out        (scan_out[23:20])
   );
 
-  lugenda_tile u_tile6 (
+  `LUGENDA_TILE_CELL u_tile6 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[2]),
     .rst_ctrl_n      (ctrl_reset_n[2]),
@@ -345,7 +364,7 @@ module lugenda_cst
     .scan_out        (scan_out[27:24])
   );
 
-  lugenda_tile u_tile7 (
+  `LUGENDA_TILE_CELL u_tile7 (
     .clk             (clk),
     .rst_core_n      (core_reset_n[3]),
     .rst_ctrl_n      (ctrl_reset_n[3]),
@@ -370,7 +389,10 @@ module lugenda_cst
   logic signed [TOP_SUM_WIDTH-1:0]  sum_i;
   logic signed [TOP_SUM_WIDTH-1:0]  sum_q;
 
-  lugenda_adder_chain u_adder_chain (
+  lugenda_adder_chain #(
+    .TSUM_WIDTH     (TSUM_WIDTH),
+    .TOP_SUM_WIDTH  (TOP_SUM_WIDTH)
+  ) u_adder_chain (
     .clk            (clk),
     .column_reset_n (core_reset_n),
     .tsum_valid     (tsum_valid),
@@ -381,7 +403,9 @@ module lugenda_cst
     .sum_q          (sum_q)
   );
 
-  lugenda_output_stage u_output_stage (
+  lugenda_output_stage #(
+    .TOP_SUM_WIDTH (TOP_SUM_WIDTH)
+  ) u_output_stage (
     .clk          (clk),
     .scan_en      (scan_en),
     .reset_n      (core_reset_n[3]),

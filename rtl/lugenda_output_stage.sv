@@ -1,7 +1,7 @@
 // Output gain, rounding, saturation and the sample register.
-module lugenda_output_stage
-  import lugenda_pkg::*;
-(
+module lugenda_output_stage #(
+  parameter int TOP_SUM_WIDTH = 22         // top sum
+) (
   input  logic                             clk,
   input  logic                             scan_en,
   input  logic                             reset_n,      // core reset of the east column

@@ -1,6 +1,6 @@
 // Channel tile with its engines, control bus slave and tile sum.
 module lugenda_tile #(
-  parameter int ENGINES = lugenda_pkg::ENGINES,
+  parameter int ENGINES = 3,
   localparam int TSUM_WIDTH = lugenda_pkg::SLOT_SUM_WIDTH + $clog2(ENGINES)
 ) (
   input  logic                         clk,
