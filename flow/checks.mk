@@ -10,14 +10,22 @@ CHECK_SESSION = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -thre
 PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 PLATFORM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# The sign-off runs of both levels leave the routed netlists and the extracted parasitics that the checks read.
+# The sign-off runs of both levels leave the routed netlists and the extracted parasitics that the checks read. The
+# defaults are release 1.0's; the derivative sets its own (Makefile, DERIVATIVE_CHECKS).
+TILE_CELL ?= lugenda_tile
+CHECK_DESIGN ?= design.json
 TILE_SIGNOFF ?= build/signoff/lugenda_tile
 TOP_SIGNOFF ?= build/signoff/lugenda_cst
 TILE_ROUTED_DEF ?= build/lugenda_tile/eco/lugenda_tile.def
 TOP_ROUTED_DEF ?= build/lugenda_cst/eco/lugenda_cst.def
+TILE_PLACED_CHECK_DEF ?= build/lugenda_tile/place/3_5_detail_place.def
+TOP_PLACED_CHECK_DEF ?= build/lugenda_cst/place/3_5_detail_place.def
+TILE_SYNTH_NETLIST ?= build/lugenda_tile/synth/lugenda_tile.v
+TOP_SYNTH_NETLIST ?= build/lugenda_cst/synth/lugenda_cst.v
 CHECK_TILE_LEF ?= build/lugenda_cst/tile/lugenda_tile.lef
 CHECK_TILE_LIB ?= build/lugenda_tile/views/lugenda_tile_slow.lib
 FLAT_SDC_DIR ?= constraints
+FLAT_TOP_SDC ?= lugenda_cst
 
 .PHONY: flat-timing check-targets reset-check scan-flush
 
@@ -30,6 +38,7 @@ flat-timing:
 	    corner=$${run#*_}; \
 	    process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 	    MODE=$${run%_*} CORNER=$$corner REPORT=$(CHECKS)/flat/$$run.rpt THREADS=$(THREADS) SDC_DIR=$(FLAT_SDC_DIR) \
+	    SDC_NAME=$(FLAT_TOP_SDC) TILE_CELL=$(TILE_CELL) \
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$process.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$process.spef \
 	    $(LAYOUT) flow/flat_timing.tcl > $(CHECKS)/flat/$$run.log 2>&1; \
@@ -65,7 +74,7 @@ check-targets:
 # regular threshold voltage, so the low and super-low flavours are copies under their own names. RESET_RUNS can
 # narrow the runs while a netlist is missing.
 RESET_RUNS ?= rtl synthesized routed
-RESET_NETLISTS_synthesized = build/lugenda_tile/synth/lugenda_tile.v build/lugenda_cst/synth/lugenda_cst.v
+RESET_NETLISTS_synthesized = $(TILE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
 RESET_NETLISTS_routed = $(TILE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
 KIT_MODELS = $(foreach group,INVBUF SIMPLE AO OA,$(PLATFORM_MODELS)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
              $(PLATFORM_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -84,13 +93,16 @@ reset-check: $(FLAVOUR_MODELS)
 	for run in $(RESET_RUNS); do \
 	    case $$run in \
 	        rtl) files="$$($(or $(PYTHON),python3) -c \
-	                 "import json; print(' '.join(json.load(open('design.json'))['files']))") $(KIT_SEQUENTIAL_MODEL)";; \
+	                 "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))") $(KIT_SEQUENTIAL_MODEL)";; \
 	        synthesized) files="$(KIT_MODELS) $(FLAVOUR_MODELS) $(RESET_NETLISTS_synthesized)";; \
 	        routed) files="$(KIT_MODELS) $(FLAVOUR_MODELS) $(RESET_NETLISTS_routed)";; \
 	    esac; \
 	    missing=$$(for file in $$files; do [ -f $$file ] || echo $$file; done); \
 	    if [ -n "$$missing" ]; then echo "FAIL reset_check $$run: missing" $$missing; status=1; continue; fi; \
-	    printf "%s\n" $$files $(BENCH_MODELS) tb/reset_check_tb.sv > $(CHECKS)/reset/$$run.f; \
+	    $(or $(PYTHON),python3) -c "import json; d = json.load(open('$(CHECK_DESIGN)')); \
+	        print(''.join('+define+%s=%s\n' % item for item in (d.get('defines') or {}).items()), end='')" \
+	        > $(CHECKS)/reset/$$run.f || { echo "FAIL reset_check $$run: $(CHECK_DESIGN) not read"; status=1; continue; }; \
+	    printf "%s\n" $$files $(BENCH_MODELS) tb/reset_check_tb.sv >> $(CHECKS)/reset/$$run.f; \
 	    $(call SIMULATE,$(CHECKS)/reset/$$run.f,reset_check_tb,) > $(CHECKS)/reset/$$run.log 2>&1; \
 	    if [ $$? -eq 0 ] && grep -q "^RESET CHECK PASS" $(CHECKS)/reset/$$run.log; then \
 	        echo "PASS reset_check $$run: $$(sed -n 's/^RESET CHECK PASS: //p' $(CHECKS)/reset/$$run.log)"; \
@@ -107,8 +119,8 @@ reset-check: $(FLAVOUR_MODELS)
 SCAN_RUNS ?= placed_tile routed_tile routed_top
 SCAN_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                    $(firstword $(wildcard $(PLATFORM_LIBERTY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))
-SCAN_DEF_placed_tile = build/lugenda_tile/place/3_5_detail_place.def
-SCAN_DEF_placed_top = build/lugenda_cst/place/3_5_detail_place.def
+SCAN_DEF_placed_tile = $(TILE_PLACED_CHECK_DEF)
+SCAN_DEF_placed_top = $(TOP_PLACED_CHECK_DEF)
 SCAN_DEF_routed_tile = $(TILE_ROUTED_DEF)
 SCAN_DEF_routed_top = $(TOP_ROUTED_DEF)
 # The generated C++ is built without optimisation, because its build takes far longer than the flush: about
@@ -127,7 +139,7 @@ scan-flush: $(addprefix scan-flush-,$(SCAN_RUNS))
 scan-flush-placed_top: scan-flush-placed_tile
 scan-flush-routed_top: scan-flush-routed_tile
 
-scan-flush-%: flush_top = $(if $(findstring _top,$*),lugenda_cst,lugenda_tile)
+scan-flush-%: flush_top = $(if $(findstring _top,$*),lugenda_cst,$(TILE_CELL))
 scan-flush-%: flush_tile = $(if $(findstring _top,$*),$(CHECKS)/scan/$(subst _top,_tile,$*)/netlist.v)
 scan-flush-%: flush_dir = $(CHECKS)/scan/$*
 scan-flush-%: $(CHECKS)/scan/cells.v

@@ -53,8 +53,14 @@ foreach macro {fakeram_256x128 fakeregfile_32x46} {
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design lugenda_cst
-set tiles [lsort [lmap cell [get_cells -filter "ref_name == lugenda_tile" *] {get_full_name $cell}]]
-judge [expr {[llength $tiles] == 8}] tiles "[llength $tiles] instances of lugenda_tile: $tiles"
+set tile_cell [expr {[info exists ::env(TILE_CELL)] ? $::env(TILE_CELL) : "lugenda_tile"}]
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == $tile_cell" *] {get_full_name $cell}]]
+set others [lmap cell [get_cells -filter "ref_name =~ lugenda_tile*" *] {
+    if {[get_property $cell ref_name] eq $tile_cell} continue
+    get_full_name $cell
+}]
+judge [expr {[llength $tiles] == 8 && [llength $others] == 0}] tiles \
+    "[llength $tiles] instances of $tile_cell: $tiles[expr {[llength $others] ? ", and other tiles: $others" : ""}]"
 
 # PARASITICS
 if {[catch {
@@ -72,7 +78,8 @@ if {[catch {
 # constraints name no macro, so the tiles' derate for the typical-only macro views is repeated here.
 set ::clock_tree_built 1
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$flow_dir/../constraints"}]
-read_sdc $sdc_dir/lugenda_cst.$mode.sdc
+set sdc_name [expr {[info exists ::env(SDC_NAME)] ? $::env(SDC_NAME) : "lugenda_cst"}]
+read_sdc $sdc_dir/$sdc_name.$mode.sdc
 set_propagated_clock [all_clocks]
 foreach macro {fakeram_256x128 fakeregfile_32x46} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
