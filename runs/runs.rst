@@ -255,3 +255,13 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1,254 beside the tiles
      - 016_release_1_0.rst
+   * - 017
+     - tile and top of release 1.0, ``ENGINES`` as a parameter
+     - synthesis, compared with run 016's netlists (byte-identical)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24,516 and 4,958 cells, unchanged
+     - 017_engines_parameter.rst
