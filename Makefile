@@ -120,11 +120,15 @@ SIGNOFF_RECORD ?=
 signoff: own-checks aging-checks
 	$(MAKE) --no-print-directory handoff
 
+# Each level's configuration and run folder carry its sign-off name: the tile's is its cell name.
+TILE_CELL ?= lugenda_tile
+TOP_LEVEL ?= lugenda_cst
+
 signoff-tile: macro-views route-tile views-tile
-	signoff run signoff/lugenda_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/lugenda_tile
+	signoff run signoff/$(TILE_CELL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TILE_CELL)
 
 signoff-top: signoff-tile route-top views-top
-	signoff run signoff/lugenda_cst.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/lugenda_cst
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_LEVEL)
 
 # Every check runs, and the target fails if any of them failed.
 own-checks: signoff-top
@@ -215,3 +219,29 @@ handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile a
 	cp --parents $(HANDOFF_AGING_ECO) $(HANDOFF)/aging/eco/
 	cd $(HANDOFF) && find base aging -type f | sort | xargs sha256sum >> MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# THE 128-CHANNEL DERIVATIVE
+# The same flow and checks at two engines a tile, under the derivative's cell name, design files, constraints and
+# folders. It has no aging revision: its base is closed at the revised guidance's bars from the start.
+DERIVATIVE = TILE_CELL=lugenda_tile_e2 TOP_LEVEL=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json \
+             TOP_BUILD=build/lugenda_cst_e2
+DERIVATIVE_CHECKS = CHECKS=build/checks/e2 CHECK_DESIGN=designs/lugenda_cst_e2.json \
+                    TILE_SIGNOFF=build/signoff/lugenda_tile_e2 TOP_SIGNOFF=build/signoff/lugenda_cst_e2 \
+                    TILE_ROUTED_DEF=build/lugenda_tile_e2/eco/lugenda_tile_e2.def \
+                    TOP_ROUTED_DEF=build/lugenda_cst_e2/eco/lugenda_cst.def \
+                    TILE_PLACED_CHECK_DEF=build/lugenda_tile_e2/place/3_5_detail_place.def \
+                    TOP_PLACED_CHECK_DEF=build/lugenda_cst_e2/place/3_5_detail_place.def \
+                    TILE_SYNTH_NETLIST=build/lugenda_tile_e2/synth/lugenda_tile_e2.v \
+                    TOP_SYNTH_NETLIST=build/lugenda_cst_e2/synth/lugenda_cst.v \
+                    CHECK_TILE_LEF=build/lugenda_cst_e2/tile/lugenda_tile_e2.lef \
+                    CHECK_TILE_LIB=build/lugenda_tile_e2/views/lugenda_tile_e2_slow.lib FLAT_TOP_SDC=lugenda_cst_e2
+
+.PHONY: signoff-e2 function-e2 handoff-e2
+
+signoff-e2:
+	$(MAKE) --no-print-directory $(DERIVATIVE) $(DERIVATIVE_CHECKS) own-checks
+	$(MAKE) --no-print-directory handoff-e2
+
+function-e2: macro-views
+	signoff run signoff/lugenda_cst_e2.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_cst_e2
+	signoff run signoff/lugenda_tile_e2.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_tile_e2
