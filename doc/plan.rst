@@ -558,8 +558,8 @@ specification planned two engines and a tile of about 29,000 cells. The
 first synthesis (``runs/001_first_synthesis.rst``) counted 8,136, 15,927 and
 23,561 cells at one, two and three engines from the same RTL. The logic is
 smaller than the estimate because its datapath stages are narrow. We set
-``ENGINES = 3`` in ``lugenda_pkg``, the accepted value nearest to the
-planned size, and corrected the planned tile to about 23,600 cells. No
+``ENGINES = 3``, the accepted value nearest to the planned size, for
+release 1.0 (now the default of the top and the tile), and corrected the planned tile to about 23,600 cells. No
 function was added or removed to move the count. The outline, the die, the
 scan ports and the budgets above were derived again for three engines.
 
@@ -604,6 +604,265 @@ The RTL is frozen at commit c16ccb4, after the second review of the plan
 changed how the engines start after a reset, how a restart loads a slot and
 how the rotation is timed (rows R4-1 to R4-5 of the review table). After
 it, every change to ``rtl/`` names its reason, a report, a review finding or
-a failing test, in its commit message. The one change since then is
-``SWAP.armed`` and the ``EPOCH`` register at the top (review finding R5-1),
-which leaves the tile unchanged.
+a failing test, in its commit message. Two changes have been made since
+then. ``SWAP.armed`` and the ``EPOCH`` register at the top (review finding
+R5-1) leave the tile unchanged. ``ENGINES`` as a parameter of the top, with
+the derivative's tile cell (review finding R7-1, commit cddc982), leaves
+release 1.0's netlists unchanged (see the next section).
+
+
+The 128-channel derivative
+--------------------------
+
+The derivative is the same design at ``ENGINES`` = 2. Each tile serves 16
+channels and the block 128, at the same sample rate and with the same top
+ports, clocks, modes and register layout as release 1.0. Its two levels are
+``lugenda_tile_e2``, the hardened tile, and ``lugenda_cst_e2``, the top. It
+is taped out after the revised aging guidance has qualified, so it is closed
+from the start at 10 ps of hold uncertainty and a 100 ps signal transition
+limit, and it has no aging ECO. Release 1.0 keeps building to its recorded
+figures.
+
+No layout of the derivative has been built yet. Every size, count and power
+figure in this section is therefore an *estimate*, except where a run is
+named, and the derivative's own runs in ``runs/`` replace them.
+
+.. list-table:: Release 1.0 and the derivative
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.0
+     - derivative
+   * - engines a tile
+     - 3
+     - 2
+   * - channels
+     - 24 a tile, 192 in all
+     - 16 a tile, 128 in all
+   * - SRAM macros
+     - 15 a tile, 120 in all
+     - 10 a tile, 80 in all
+   * - tile sum and top sum
+     - 19 and 22 bits
+     - 18 and 21 bits
+   * - tile cell
+     - ``lugenda_tile``
+     - ``lugenda_tile_e2``
+   * - tile outline
+     - 119.7 x 252.7 um, 30,241 um2 (run 016)
+     - about 103 x 206 um, at most 21,300 um2
+   * - tile height
+     - set by three engine bands
+     - set by the 1:2 target, with a macro-free row between the two bands
+       and the pin strip
+   * - die
+     - 534.4 x 517.3 um, 276,448 um2 (run 016)
+     - about 469 x 424 um, at most 201,000 um2
+   * - tile scan chains
+     - four of about 2,280 flops (run 014)
+     - four of about 1,530 flops
+   * - hold uncertainty
+     - 5 ps, 10 ps in the aging revision
+     - 10 ps from the start
+   * - signal transition limit
+     - 150 ps, 100 ps in the aging revision
+     - 100 ps from the start
+   * - placed cells
+     - 37,354 a tile, about 308,000 in all (run 016)
+     - about 25,300 a tile, about 212,000 in all
+   * - power
+     - 40.3 mW a tile, 324.9 mW in all (run 016)
+     - about 27 mW a tile, about 220 mW in all
+
+Selecting the product
+~~~~~~~~~~~~~~~~~~~~~
+
+``ENGINES`` is a parameter of the top and of the tile. The top takes it from
+the macro ``LUGENDA_ENGINES`` and instantiates its eight tiles as the cell
+named by ``LUGENDA_TILE_CELL``. Without the macros it builds release 1.0
+(3 and ``lugenda_tile``). The derivative's design files,
+``designs/lugenda_tile_e2.json`` and ``designs/lugenda_cst_e2.json``, define
+them as 2 and ``lugenda_tile_e2``. The top passes ``ENGINES`` on to
+``CONFIG``, the sum widths, the adder chain and the output stage.
+
+``rtl/lugenda_tile_e2.sv`` is ``lugenda_tile`` at two engines under a cell
+name of its own, so the hardened tiles, abstracts and timing views of the
+two products can never be mixed. The tile cell carries its own engine
+count, so the two macros must agree. A top built with a pair that
+disagrees connects tile sums of the wrong width. The derivative's bench
+reads ``CONFIG`` and drives every slot negative, so such a mismatch shows
+in the sign of the output (review finding R7-1).
+
+Every flow script, check and sign-off configuration must take the tile's
+cell name from one flow variable. After the top's synthesis a check confirms that
+every tile instance is of the cell whose LEF, Liberty and GDS are read, so
+the derivative's top cannot bind release 1.0's tile.
+
+The parameter is an RTL change after the freeze, made for review finding
+R7-1 (commit cddc982). Release 1.0's tile and top, synthesized again from
+that commit, gave netlists byte-identical to those of run 016.
+
+Sizes
+~~~~~
+
+- A trial synthesis of ``lugenda_tile_e2`` counts 16,566 cells and
+  8,906 um2. That area holds the ten macros at their Liberty area
+  (4 x 1,376 + 6 x 82 = 5,996 um2), so the standard cells take 2,910 um2.
+  Release 1.0's tile synthesizes to 24,501 cells, and the ratio of the two
+  counts is 0.676.
+- Release 1.0's routed tile has 6,002 um2 of standard cells with scan, the
+  clock tree, hold cells and repair (run 016). In the ratio of the counts
+  the derivative's tile has about 6,002 x 0.676 = 4,060 um2.
+- The macros cover 4 x 16.72 x 84.0 + 6 x 6.08 x 16.8 = 6,231 um2 of the
+  outline.
+- At 50% utilization the tile needs (4,060 + 6,231) / 0.5 = 20,580 um2,
+  which is 101 x 203 um at 1:2. The specification holds the tile's die to
+  at most 21,300 um2, and a 1:2 outline of that area is about 103 x 206 um.
+  We plan the tile at that size, which puts the expected utilization at
+  about 48%. The room over 20,580 um2 is for placement, not for a larger
+  hold repair (review finding R7-5).
+- Release 1.0 placed 1.52 cells for every synthesized one (37,354 for
+  24,501, with taps, buffers and the clock tree). The derivative's tile is
+  then about 16,566 x 1.52 = 25,300 placed cells, and the block about
+  8 x 25,300 + 9,400 = 212,000 placed cells and 80 SRAMs, with the top's
+  own cells as in 1.0. The same ratio applied to the first synthesis at
+  two engines (15,927 cells, run 001) gave about 24,000 a tile and 202,000
+  in all. The trial synthesis replaces that figure.
+
+The engine sample is 17 bits as before. Two engines give at most
+2 x 46,208 = 92,416 in magnitude, below 2\ :sup:`17`, so the tile sum is
+18 bits. Eight tiles give at most 739,328, below 2\ :sup:`20`, so the top
+sum is 21 bits. No sum can overflow.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The two code-macro bands stack to 2 x 84 + 0.288 = 168.3 um. Release 1.0's
+rule, in which the bands set the height and the area sets the width, would
+give a tile of about 125 x 168 um (1:1.34). That misses the 1:2 target and
+the floorplan check's window, and the die below rests on the 1:2 outline
+(review finding R7-4). The derivative's height therefore comes from the 1:2
+target, about 206 um, and its width from the area. The 38 um that the bands
+leave goes to a macro-free row of engine logic between the two bands and to
+the pin strip along the south edge, which faces the spine.
+
+- Engine 0's band lies at the north edge, furthest from the spine, and
+  engine 1's band below the macro-free row.
+- In each band the E1-B macro stands at the west edge (MY, pins facing
+  east) and the E1-C macro at the east edge (R0, pins facing west). That
+  leaves about 103 - 2 x 16.72 = 70 um between them, about 60 um after the
+  5 um keep-outs at their pin edges. The three parameter macros stand in a
+  column at the middle of the band, beside the S1 stage.
+- The macro-free row is open to both engines, so neither engine's context
+  store and S1 stage are held to the 84 um of its band.
+- The pin strip holds the bus slave, the tile sum and the registers at the
+  pins. In 1.0 it was sized from its cells at a quarter density, which gave
+  four rows (2.16 um, run 003), so most of the 38 um lies between the
+  bands. The floorplan report gives both heights.
+- The tile has 101 signal pins, two fewer than 1.0 because each tile sum is
+  one bit narrower. They stand on M5 along the south edge.
+
+::
+
+   north
+   +--------+--------------------------------+--------+
+   | E1-B 0 |  engine 0 logic                | E1-C 0 |  84 um
+   | (MY)   |  parameter macros              | (R0)   |
+   +--------+--------------------------------+--------+
+   |          engine logic, no macros                 |
+   +--------+--------------------------------+--------+
+   | E1-B 1 |  engine 1 logic                | E1-C 1 |  84 um
+   | (MY)   |  parameter macros              | (R0)   |
+   +--------+--------------------------------+--------+
+   |  pin strip: bus slave, tile sum, pin registers   |
+   +--------------------------------------------------+
+   south: all pins on M5 (faces the spine)
+      16.72 um        about 70 um              16.72 um
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps two mirrored rows of four tiles about a 12 um spine, with the
+upper row placed R0 and the lower row MX, so every tile's pins face the
+spine.
+
+- Width: 10.4 + 4 x 103 + 3 x 12 + 10.4 = about 469 um, with channels of
+  at most 12 um between neighbouring tiles and the port strips at the west
+  and east edges.
+- Height: 2 x 206 + 12 = about 424 um.
+- Area: about 199,000 um2, against the specification's limit of
+  201,000 um2. A tile of the full 21,300 um2 taller than about 1:2.33 would
+  push the die past the limit, although the floorplan check's window still
+  allows it.
+- The spine has about 469 x 12 = 5,630 um2 and is about 65 um shorter than
+  1.0's. The top's own logic is 1.0's with one bit less in the adder chain
+  and the gain multiply, about 4,950 logic cells and 9,400 placed. At
+  1.0's placed area of 1,254 um2 (run 015) that is about 22% of the spine
+  alone, and the channels and port strips add room.
+- The ports stand where they stand in 1.0. AXI4-Lite, ``clk``,
+  ``ctrl_clk_en``, the resets, ``epoch_strobe`` and scan are on the west
+  edge within 40 um of the spine, and the sample output on the east edge.
+
+Layers and the M6 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layers, grid and pin layers are as in 1.0. The tile keeps one M6 band of 29
+tracks (1.856 um) free in every 5.4 um strap period. A tile of about 206 um
+holds 38 bands, 70.5 um or 34.2% of its height, so at least a third of
+the tile's height is kept free as before. The grid step reports the figure for the built
+outline. The top's long east-west wires are 1.0's with one bit less in the
+adder chain, about 190, well inside the 38 x 29 = 1,102 reserved tracks
+over each row of tiles.
+
+Scan
+~~~~
+
+A tile holds about 6,100 flops, 1.0's 9,125 (run 014) in the ratio of the
+first synthesis's register counts at two and three engines, 5,998 to 8,960.
+The four tile chains are about 1,530 flops each. The top keeps its 32 scan
+ports, one for each tile chain, and stitches about 39 of its own flops
+ahead of each, so a top chain holds about 1,570 flops, well under 3,000,
+and a load takes about 16 us at 10 ns. Two tile chains in series would
+hold about 3,060, so the port count could not be halved.
+
+Hold and transition
+~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed from the start with 10 ps of hold uncertainty and a
+100 ps signal transition limit, in both modes and at both levels. It has no
+aging ECO, so no hold margin is kept back for an ECO's edit budget, and
+1.0's rule of repairing to 16 ps does not apply.
+
+Sign-off needs hold slack of at least zero at 10 ps. Flat timing across
+both levels loses a few ps, and sign-off's extraction reads hold worse than
+the router's (in 1.0 up to 3.7 ps in the tile and 6.1 ps at the top). The
+routed hold repair therefore aims at the flat-timing loss plus that
+correlation, both measured again on the derivative's own clock trees, and
+each routed run's record states its target. With 1.0's figures that is 6
+to 10 ps of slack over the 10 ps of uncertainty, 16 to 20 ps in all
+against 1.0's 5 ps plus 16 ps, so hold cells stay near 1.0's share. 1.0's hold cells, 6.87% of 6,002 um2 or 412 um2 (run
+016), scale to about 280 um2 at two engines, under the 8% limit of about
+325 um2.
+
+Transition repair aims at the 100 ps limit. In run 015 the routed tile had
+11 signal nets and the top none between 100 and 150 ps, so few repairs are
+expected. The clock-net limit stays 75 ps. The macro clock advance and the
+rule that the context write-back registers and the context banks sit at the
+same depth of the clock tree stay as in 1.0.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the specification's figures the macros draw 4 x 3.0 + 6 x 0.6 =
+15.6 mW a tile. 1.0's tile drew 40.3 mW with 23.4 mW of macros (run 016),
+so 16.9 mW in its cells, and in the ratio of the cell counts the
+derivative's cells draw about 11.4 mW. A tile then draws about 27 mW, and
+the block about 8 x 27.0 + 2.8 = 220 mW with the top's own 2.8 mW of 1.0.
+These figures rest on 1.0's sustained workload and on macro figures that
+are the specification's, so they are estimates until the derivative's own
+power runs.
+
+The IR-drop limit stays shared as 1% in the tile and 2% at the top. The
+bumps of the analysis must be placed for this die, because 1.0's reach
+x = 492.5 um, outside it.
