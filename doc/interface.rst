@@ -820,3 +820,114 @@ after ``epoch_swap`` is high. An idle tile starts with its first rotation
 boundary two cycles after ``epoch_swap``. The top answers the top registers
 itself, refuses slot register writes while a swap is pending, and sends
 every other access to the addressed tile.
+
+The 128-channel derivative
+--------------------------
+
+The derivative ``lugenda_cst_e2`` is the same block with two engines in
+every tile. Its ports, clocks, resets, bus order, register layout, start
+and swap rules and sample arithmetic are those given above for
+``ENGINES`` = 2. This section lists what software and the chip see
+differently from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.0
+     - derivative
+   * - ``ENGINES``
+     - 3
+     - 2
+   * - channels
+     - 192, 24 a tile
+     - 128, 16 a tile
+   * - ``ID``
+     - 0x4C430100
+     - 0x4C430100
+   * - ``CONFIG``
+     - 0x0000C038 (tiles 8, ``ENGINES`` 3, channels 192)
+     - 0x00008028 (tiles 8, ``ENGINES`` 2, channels 128)
+   * - tile sum, ``tsum_i`` and ``tsum_q``
+     - 19 bits
+     - 18 bits
+   * - top sum
+     - 22 bits
+     - 21 bits
+   * - tile cell
+     - ``lugenda_tile``
+     - ``lugenda_tile_e2``
+
+Reading the configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` is the same in both products, so software tells them apart by
+``CONFIG``. It reads the tile count, the engine count and the channel count
+from ``CONFIG`` and derives every channel's address from them. Slot *s* of
+engine *e* in tile *t* is channel ``8 ENGINES t + 8 e + s``, which is
+``16 t + 8 e + s`` on the derivative.
+
+Software must not assume 24 channels a tile. Mapped that way, a channel of
+the derivative either reaches engine 2, which is answered SLVERR, or lands
+on another channel with an OKAY response. Channel 24, for example, is slot 0
+of engine 1 in tile 1 on the derivative, but software that assumes 24 a
+tile writes slot 0 of engine 0 in tile 1, which is channel 16.
+
+Sums
+~~~~
+
+The engine sample is 17 bits as in 1.0. Two engines give a tile sum of at
+most 2 x 46,208 = 92,416 in magnitude, which 18 bits hold, and eight tiles
+a top sum of at most 739,328, which 21 bits hold. No sum can overflow, and
+the output is ``sat16((SUM_I * GAIN + 8192) >> 14)`` as before. The sample
+timing does not change: ``sample_valid`` is high 24 cycles after the
+boundary of the rotation that made the sample, and 32 cycles after the
+strobe of the first swap.
+
+Addresses of engine 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Engine 2 of every tile exists in 1.0 and not in the derivative, where it is
+an engine at or beyond ``ENGINES`` and so unmapped. Its region is
+0x88000 + 0x10000 *t* to 0x8BFFF + 0x10000 *t*. Within it, the addresses
+that 1.0 maps are the slot registers at 0x88000 + 0x10000 *t* +
+0x100 *r* + 0x20 *s* + 4 *w* and the code memory at 0x8A000 +
+0x10000 *t* + 0x1000 *c* + 0x200 *s* + 0x10 *word* + 4 *part*, with the
+fields as in the address map. The other addresses of the region are
+unmapped in both products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - access in engine 2
+     - release 1.0
+     - derivative
+   * - slot register write
+     - OKAY and written to the shadow page or the start record, or SLVERR
+       while ``SWAP.pending`` is set
+     - SLVERR, nothing written
+   * - slot register read
+     - OKAY, data zero
+     - SLVERR, data zero
+   * - code part 0 to 2 write
+     - OKAY, stored in engine 2's staging register
+     - SLVERR, no staging register changes
+   * - code part 3 write
+     - committed and answered OKAY, or SLVERR when the slot has a memory
+       type in the active page, by the rules of the code memory
+     - SLVERR at once, nothing committed
+   * - code memory read
+     - OKAY, data zero
+     - SLVERR, data zero
+
+Every access to engine 2 on the derivative is answered SLVERR with read data
+zero, and nothing changes. No parameter page, start record, staging
+register, code memory or top register is written, the sample stream is not
+affected, and the access waits for no slot's turn. The tile's decode gives
+the answer, in the same way as for any other unmapped address in a tile, so
+the outcome is the same whether the core domain is in reset, the engines are
+idle or running, or a swap is pending. A slot register write while
+``SWAP.pending`` is set is refused by the top before it reaches the tile,
+with the same SLVERR and no effect.
