@@ -26,6 +26,14 @@ procedure in the integration notes, and those pages were reviewed once more
 from the requirements, the plan, the interface page and the integration
 notes alone, which gave rows R6-1 to R6-9. No R6 finding changed the RTL.
 
+The 128-channel derivative (``ENGINES`` = 2, closed from the start at 10 ps
+of hold uncertainty and a 100 ps transition limit) was reviewed from the
+requirements, the plan's section on it, the released specification and the
+derivative's limits, with facts looked up in the RTL and the flow. Nothing
+was run in that review. It gave rows R7-1 to R7-5, and the points that it
+suspected but did not show are rows R7-S1 to R7-S5. A row marked open has
+its fix in the plan but not yet in the design, or its test not yet run.
+
 Tests are named by the testbench's command lists. A ``+test=`` run may
 play several lists one after another (``+test=core_reset+dr11_load_in_reset``),
 each from both resets. The unit bench is
@@ -467,3 +475,125 @@ recorded under ``runs/``. The bench rows passed in run 006.
        from E + 26 to E + 42 of three swaps, pending and page bit changing
        together at E + 32. Odd cycles cannot be sampled from the bus.
      - passed, run 016
+   * - R7-1
+     - Derivative. ``ENGINES`` was a package parameter (3) that no tool
+       could override, and the top took the tile-sum width and ``CONFIG``
+       from the package. A tile hardened at two engines would drive 18-bit
+       sums into the top's 19-bit buses and leave bit 18 undriven. A tile
+       sum of -1 would then read as +262,143 and saturate the output to
+       +32,767 (X in RTL simulation). ``CONFIG`` would report three engines,
+       so software would write engine 2 and get SLVERR. Editing the package
+       to 2 instead would rebuild release 1.0 at two engines.
+     - high
+     - ``ENGINES`` is a parameter of the top and the tile. Each product's
+       design file sets it through ``LUGENDA_ENGINES``, with the tile cell
+       through ``LUGENDA_TILE_CELL``, and the top passes it to ``CONFIG``,
+       the sum widths, the adder chain and the output stage.
+       ``lugenda_tile_e2`` is the tile at two engines. Made in commit
+       cddc982.
+     - Both products elaborate in CI. A bench run on the derivative reads
+       ``CONFIG`` and drives every slot negative, so the sign of the output
+       is checked. Release 1.0's netlists compared across the change.
+     - 1.0's tile and top, synthesized from cddc982, are byte-identical to
+       run 016's (sha256 9d0b0411... and bdb6b0dc...). The derivative's
+       elaboration in CI and its bench run are open.
+   * - R7-2
+     - Derivative. The top RTL and a dozen flow and check files named
+       ``lugenda_tile`` literally (black boxes, the master search, the grid,
+       the scan stitch, flat timing, the reset simulation and the tile's
+       entry in the sign-off configuration). With 1.0's views present, the
+       derivative's top would silently bind the 1.0 tile (119.7 x 252.7 um,
+       19-bit sums), and its die would be about 276,000 um2 against 201,000.
+       With only the derivative's views, the floorplan would find no
+       master.
+     - high
+     - The top instantiates the cell named by ``LUGENDA_TILE_CELL``, and the
+       thin ``lugenda_tile_e2`` wrapper is in the derivative's file list
+       only (cddc982). Every script, check and sign-off configuration takes
+       the tile's cell name from one flow variable.
+     - A check after the top's synthesis that every tile instance's cell
+       matches the LEF, Liberty and GDS it is built with, and the instance
+       count of flat timing.
+     - RTL part made (cddc982). The flow variable and the check are open.
+   * - R7-3
+     - Derivative. The bench read ``tests/cases/NAME.*``, and the model fixed
+       three engines. With 1.0's vectors the derivative answers SLVERR where
+       ``dr3_lfsr_wraps`` expects OKAY (engine 2 of tile 6). With vectors
+       made at two engines, the generator's unmapped addresses in ``meet``
+       expect SLVERR where 1.0 answers OKAY. One product's bench fails on
+       every landing.
+     - medium
+     - The model takes the engine count, each product's vectors stand in a
+       folder of their own under ``tests/cases/``, and each product's
+       sign-off configuration points the bench at its own.
+     - ``signoff run --only lock,design,bench`` passes at all four base
+       levels (``lugenda_tile``, ``lugenda_cst``, ``lugenda_tile_e2``,
+       ``lugenda_cst_e2``).
+     - open
+   * - R7-4
+     - Derivative. The floorplan script takes the height from the engine
+       bands alone, 168.48 um at two engines, and the width from the area,
+       125.28 um. That is 1:1.34, against about 1:2 and against the
+       floorplan check's window. The plan's 103 x 206 um tile, its die and
+       its shorter spine all rest on the 1:2 outline.
+     - medium
+     - The height comes from the 1:2 target. The 38 um that the bands leave
+       goes to a macro-free row of engine logic between the bands and to
+       the pin strip (plan, the 128-channel derivative).
+     - The floorplan check in CI (aspect, utilization, band positions) on
+       the derivative's tile.
+     - open
+   * - R7-5
+     - Derivative. The plan kept 200 um2 for a larger hold repair. 1.0's hold
+       cells scaled to two engines are 279 um2, and 200 um2 more gives
+       479 um2, 11.1% of 4,300 um2, over the 8% limit. The repair is not
+       larger in fact, since 10 ps plus the margins is about 1.0's 5 ps plus
+       16 ps.
+     - low
+     - The room within the tile's 21,300 um2 is for placement only. The
+       routed hold repair aims at the flat-timing loss plus the correlation
+       measured on the derivative's own trees, and hold cells stay under
+       about 330 um2 in the tile.
+     - The hold-buffer area check on the derivative's first routed run,
+       with its hold target in the run record.
+     - open
+   * - R7-S1
+     - Derivative. CI with two more levels may take longer than 20 minutes.
+     - suspected
+     - The README states what CI leaves to the sign-off run.
+     - CI's time on the first landing that runs both products.
+     - open
+   * - R7-S2
+     - Derivative. The router-to-sign-off hold correlation of 1.0 (up to
+       3.7 ps in the tile and 6.1 ps at the top) was measured on 1.0's own
+       clock trees and may not hold for the derivative's.
+     - suspected
+     - The derivative measures its own, and each routed run's record
+       states its hold target.
+     - Hold at sign-off against the router's, and flat timing, on the
+       derivative's first routed run.
+     - open
+   * - R7-S3
+     - Derivative. The IR-drop sources of 1.0 reach x = 492.5 um, outside
+       the derivative's die.
+     - suspected
+     - The derivative places its own sources for its die.
+     - Sign-off ``ir`` at ``lugenda_cst_e2``.
+     - open
+   * - R7-S4
+     - Derivative. Software that hard-codes 24 channels a tile writes the
+       wrong channel with no error on the derivative.
+     - suspected
+     - The interface page states that software reads the channel count from
+       ``CONFIG``, and gives the outcome of every address of engine 2.
+     - Document only. The bench run of R7-1 reads ``CONFIG``.
+     - closed on the page. The bench run is open.
+   * - R7-S5
+     - Derivative. A tile of the full 21,300 um2 taller than about 1:2.33
+       makes the top miss its 201,000 um2 goal, though it stays inside the
+       floorplan check's window.
+     - suspected
+     - The plan takes the tile at about 1:2, 103 x 206 um, which gives a
+       die of about 199,000 um2.
+     - The die-area goal in ``lugenda_cst_e2``'s sign-off run.
+     - open
