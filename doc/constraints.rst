@@ -252,3 +252,69 @@ modes, with port entries in the configurations for the tile budgets above and
 for the top's scan ports and shift mode. That run times nothing. Paths into
 and out of the tiles at the top stay unjudged until the tile has Liberty
 views, and slack is judged only by the full run on a routed layout.
+
+The 128-channel derivative
+--------------------------
+
+The derivative has four constraint files of its own in ``constraints/``:
+``lugenda_tile_e2.func.sdc``, ``lugenda_tile_e2.shift.sdc``,
+``lugenda_cst_e2.func.sdc`` and ``lugenda_cst_e2.shift.sdc``. Each reads
+release 1.0's file of the same level and mode and then changes two values,
+the bars at which the derivative is closed from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - setting
+     - release 1.0
+     - derivative
+   * - hold uncertainty, ``clk_core`` and ``clk_ctrl``
+     - 5
+     - 10
+   * - maximum transition, signals
+     - 150
+     - 100
+   * - everything else
+     - as above
+     - as above
+
+The clocks and periods, the setup uncertainties of 27 and 53 ps, the
+derates, the 75 ps clock-path transition limit, the port environment, the
+reset exceptions and every port budget are 1.0's. A change to one of 1.0's
+files therefore reaches the derivative too. The derivative's sign-off
+configurations (``signoff/lugenda_tile_e2.toml``,
+``signoff/lugenda_cst_e2.toml``) read its files in each mode, and its
+limits hold the same 10 ps and 100 ps. The files in ``constraints/aging/``
+serve only 1.0's aging revision, since the derivative has no aging ECO.
+
+The control clock is found by the instance name of its gate, as in 1.0. In
+``lugenda_tile_e2`` the gate lies one level further down, inside the
+wrapper's ``u_tile``. The hierarchical pattern ``*u_ctrl_gate*`` matches
+its name there as well, and the early run below is the check of it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's ports and their budgets are the specification's and the same in
+both products. The tile's budgets were derived above for 1.0's 119 um tile
+edge and 22-bit adder chain. The derivative's tile edge is about 103 um, so
+the longest wire on the top's side is about 103 + 12 = 115 um against the
+120 um taken for 1.0, and its adder chain adds 21 bits. The top's part of
+every tile port path is therefore at most 1.0's, and the tile keeps 1.0's
+budgets:
+
+- 300 ps on every input, in both clock domains
+- 450 ps on ``tsum_valid``, ``tsum_i`` and ``tsum_q``
+- 300 ps on ``cbus_resp_valid`` and ``cbus_resp_error``
+- 30% of the period on the scan ports
+
+The tile sums are one bit narrower (18 bits), which the port patterns
+follow without change. At the top, the chains of the eastern tiles reach a
+west-edge ``scan_out`` over about 440 um instead of 500 um, inside the same
+5% functional budget.
+
+The sign-off command's early run has not yet read the derivative's files.
+Its sdc, constrained and exceptions checks, on the derivative's placed tile
+and synthesized top in both modes, are their check, and a control clock that
+finds no gate fails there.
