@@ -868,9 +868,10 @@ from ``CONFIG`` and derives every channel's address from them. Slot *s* of
 engine *e* in tile *t* is channel ``8 ENGINES t + 8 e + s``, which is
 ``16 t + 8 e + s`` on the derivative.
 
-Software must not assume 24 channels a tile. Mapped that way, a channel of
-the derivative either reaches engine 2, which is answered SLVERR, or lands
-on another channel with an OKAY response. Channel 24, for example, is slot 0
+Software must not assume 24 channels a tile. Mapped that way, only
+channels 0 to 15 reach their own slots. Every other channel of the
+derivative either reaches engine 2, which is answered SLVERR, or lands on
+another channel with an OKAY response. Channel 24, for example, is slot 0
 of engine 1 in tile 1 on the derivative, but software that assumes 24 a
 tile writes slot 0 of engine 0 in tile 1, which is channel 16.
 
