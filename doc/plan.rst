@@ -706,7 +706,7 @@ that commit, gave netlists byte-identical to those of run 016.
 Sizes
 ~~~~~
 
-- A trial synthesis of ``lugenda_tile_e2`` counts 16,566 cells and
+- A trial synthesis of ``lugenda_tile_e2`` (run 017) counts 16,566 cells and
   8,906 um2. That area holds the ten macros at their Liberty area
   (4 x 1,376 + 6 x 82 = 5,996 um2), so the standard cells take 2,910 um2.
   Release 1.0's tile synthesizes to 24,501 cells, and the ratio of the two
