@@ -202,7 +202,7 @@ define handoff_level
 	echo "# $(1) $(2): sign-off run $(5), SIGNOFF $$verdict on this GDS" >> $(HANDOFF)/MANIFEST
 endef
 
-handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top views-aging-top
+define handoff_manifest
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
 	rm -rf $(HANDOFF); \
 	mkdir -p $(HANDOFF); \
@@ -210,6 +210,10 @@ handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile a
 	  if [ -z "$$changes" ]; then echo "# checkout clean"; else echo "# checkout with changes:"; \
 	      echo "$$changes" | sed 's/^/#   /'; fi; \
 	  echo "# written $$(date -u '+%Y-%m-%d %H:%M UTC')"; } > $(HANDOFF)/MANIFEST
+endef
+
+handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top views-aging-top
+	$(handoff_manifest)
 	$(call handoff_level,base,lugenda_tile,$(TILE_FINAL),$(TILE_VIEWS),lugenda_tile,$(HANDOFF_TILE_SDC))
 	$(call handoff_level,base,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),lugenda_cst,$(HANDOFF_TOP_SDC))
 	$(call handoff_level,aging,lugenda_tile,$(TILE_AGING),$(TILE_AGING_VIEWS),lugenda_tile_aging,$(HANDOFF_AGING_TILE_SDC))
@@ -241,6 +245,30 @@ DERIVATIVE_CHECKS = CHECKS=build/checks/e2 CHECK_DESIGN=designs/lugenda_cst_e2.j
 signoff-e2:
 	$(MAKE) --no-print-directory $(DERIVATIVE) $(DERIVATIVE_CHECKS) own-checks
 	$(MAKE) --no-print-directory handoff-e2
+
+# The derivative's hand-off goes to a folder of its own, beside release 1.0's, in the same form: GDS, abstract,
+# Liberty a corner, netlist and parasitics of each level from its sign-off run, constraints, and the post-route ECO
+# scripts with the constraints that they read.
+HANDOFF_E2_TILE_SDC = constraints/lugenda_common.sdc constraints/lugenda_tile.sdc constraints/lugenda_tile.func.sdc \
+                      constraints/lugenda_tile.shift.sdc constraints/lugenda_tile_e2.func.sdc \
+                      constraints/lugenda_tile_e2.shift.sdc
+HANDOFF_E2_TOP_SDC = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc constraints/lugenda_cst.func.sdc \
+                     constraints/lugenda_cst.shift.sdc constraints/lugenda_cst_e2.func.sdc \
+                     constraints/lugenda_cst_e2.shift.sdc
+
+handoff-e2:
+	$(MAKE) --no-print-directory $(DERIVATIVE) HANDOFF=build/handoff_e2 handoff-derivative
+
+.PHONY: handoff-derivative
+handoff-derivative: route-tile views-tile route-top views-top
+	$(handoff_manifest)
+	$(call handoff_level,derivative,$(TILE_CELL),$(TILE_FINAL),$(TILE_VIEWS),$(TILE_CELL),$(HANDOFF_E2_TILE_SDC))
+	$(call handoff_level,derivative,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_LEVEL),$(HANDOFF_E2_TOP_SDC))
+	mkdir -p $(HANDOFF)/derivative/eco
+	cp --parents $(sort $(TILE_ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) tools/layout_options.tcl $(HANDOFF_E2_TILE_SDC) \
+	    $(HANDOFF_E2_TOP_SDC)) $(HANDOFF)/derivative/eco/
+	cd $(HANDOFF) && find derivative -type f | sort | xargs sha256sum >> MANIFEST
+	cat $(HANDOFF)/MANIFEST
 
 function-e2: macro-views
 	signoff run signoff/lugenda_cst_e2.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_cst_e2
