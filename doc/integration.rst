@@ -4,7 +4,7 @@ Integration notes
 ``lugenda_cst`` takes one core clock, the phase of the chip's control clock,
 two resets, the sample-epoch strobe and an AXI4-Lite master, and delivers one
 16-bit I/Q sample every 8 core cycles to the DAC interface block, the sum of
-its 192 channels. The chip carries two instances, one per RF output. Port
+its 192 channels (128 on the derivative). The chip carries two instances, one per RF output. Port
 timing is given on the constraints page and port behaviour on the interface
 page. Sizes marked *estimate* are the plan's, derived from the first
 synthesis. The records of the placement runs in ``runs/`` give the measured

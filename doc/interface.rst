@@ -808,7 +808,7 @@ are all on the south edge.
      - one core cycle high, the same cycle in every tile
    * - ``tsum_valid``, ``tsum_i``, ``tsum_q``
      - out
-     - 1, 19, 19
+     - 1, 19, 19 (1, 18, 18 on the derivative)
      - tile sum, signed, high 16 cycles after the rotation boundary
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
