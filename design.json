@@ -57,8 +57,11 @@
       "tb/lugenda_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LUGENDA_CASES": "e3"
+    },
     "data": [
-      "tests/cases"
+      "tests/cases/e3"
     ],
     "seconds": 16,
     "plusargs": [

@@ -62,8 +62,11 @@
       "tb/lugenda_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LUGENDA_CASES": "e2"
+    },
     "data": [
-      "tests/cases"
+      "tests/cases/e2"
     ],
     "seconds": 16,
     "plusargs": [

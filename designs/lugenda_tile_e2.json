@@ -60,10 +60,11 @@
     "inc": [],
     "defines": {
       "LUGENDA_ENGINES": "2",
-      "LUGENDA_TILE_CELL": "lugenda_tile_e2"
+      "LUGENDA_TILE_CELL": "lugenda_tile_e2",
+      "LUGENDA_CASES": "e2"
     },
     "data": [
-      "tests/cases"
+      "tests/cases/e2"
     ],
     "seconds": 16,
     "plusargs": [

@@ -3,9 +3,7 @@
 import tables
 
 TILES = 8
-ENGINES = 3
 SLOTS = 8
-CHANNELS = TILES * ENGINES * SLOTS
 CODE_WORDS = 32
 CODE_CHIPS = 4096
 MEMORY_CHIP_LAST = 4091
@@ -14,9 +12,9 @@ MASK14 = (1 << 14) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 RATE_SCALE = 4    # CODE_RATE and START_PHASE count in 2^-46 chip, the phase in 2^-48
+SLOT_SUM_BITS = 17
 
 ID_VALUE = 0x4C430100
-CONFIG_VALUE = TILES | (ENGINES << 4) | ((64 * ENGINES) << 8)
 
 OKAY = 0
 SLVERR = 2
@@ -64,12 +62,30 @@ class UndefinedState(Exception):
     """A turn or a sum used state that the specification leaves undefined."""
 
 
-def channel_of(tile, engine, slot):
-    return SLOTS * ENGINES * tile + SLOTS * engine + slot
+# ENGINE COUNT
+
+def channel_count(engines):
+    return TILES * engines * SLOTS
 
 
-def place_of(channel):
-    return channel // (SLOTS * ENGINES), (channel // SLOTS) % ENGINES, channel % SLOTS
+def config_value(engines):
+    return TILES | (engines << 4) | (channel_count(engines) << 8)
+
+
+def tile_sum_bits(engines):
+    return SLOT_SUM_BITS + (engines - 1).bit_length()
+
+
+def top_sum_bits(engines):
+    return tile_sum_bits(engines) + 3
+
+
+def channel_of(tile, engine, slot, engines):
+    return SLOTS * engines * tile + SLOTS * engine + slot
+
+
+def place_of(channel, engines):
+    return channel // (SLOTS * engines), (channel // SLOTS) % engines, channel % SLOTS
 
 
 # ADDRESSES
@@ -83,7 +99,7 @@ def code_address(tile, engine, code, slot, word, part):
             + 0x200 * slot + 0x10 * word + 4 * part)
 
 
-def decode(address):
+def decode(address, engines):
     """Returns the target of a byte address as a tuple, ('unmapped',) if none."""
     address &= 0xFFFFC
     if address < 0x20:
@@ -94,7 +110,7 @@ def decode(address):
         return ("unmapped",)
     tile = (address >> 16) & 7
     engine = (address >> 14) & 3
-    if engine >= ENGINES:
+    if engine >= engines:
         return ("unmapped",)
     offset = address & 0x3FFF
     if offset < 0x2000:
@@ -431,23 +447,27 @@ def output_word(sum_i, sum_q, gain):
 # CHIP
 
 class Lugenda:
-    """The whole subsystem at rotation resolution, with its register map.
+    """The whole subsystem at rotation resolution, with its register map, for an engine count.
 
     It starts at power-up with the core domain in reset, so the contexts hold their reset
     values and the engines are idle.
     """
 
-    def __init__(self):
-        self.pages = [[[None] * PAGED_WORDS for _ in range(CHANNELS)] for _ in range(2)]
+    def __init__(self, engines):
+        self.engines = engines
+        self.channels = channel_count(engines)
+        self.pages = [[[None] * PAGED_WORDS for _ in range(self.channels)] for _ in range(2)]
         self.records = [[[None] * ROW_WORDS[START_ROW], [None] * ROW_WORDS[START_PHASE_ROW]]
-                        for _ in range(CHANNELS)]
-        self.reloads = [[None] * 4 for _ in range(CHANNELS)]
-        self.codes = [[[None] * CODE_WORDS for _ in range(2)] for _ in range(CHANNELS)]
-        self.staging = [[[None] * 3 for _ in range(ENGINES)] for _ in range(TILES)]
+                        for _ in range(self.channels)]
+        self.reloads = [[None] * 4 for _ in range(self.channels)]
+        self.codes = [[[None] * CODE_WORDS for _ in range(2)] for _ in range(self.channels)]
+        self.staging = [[[None] * 3 for _ in range(engines)] for _ in range(TILES)]
         self.core_reset()
 
     def copy(self):
         other = Lugenda.__new__(Lugenda)
+        other.engines = self.engines
+        other.channels = self.channels
         other.pages = [[list(row) for row in page] for page in self.pages]
         other.records = [[list(row) for row in record] for record in self.records]
         other.reloads = [list(states) for states in self.reloads]
@@ -469,8 +489,8 @@ class Lugenda:
     # resets and swaps
 
     def core_reset(self):
-        self.contexts = [Context() for _ in range(CHANNELS)]
-        self.restart_due = [0] * CHANNELS
+        self.contexts = [Context() for _ in range(self.channels)]
+        self.restart_due = [0] * self.channels
         self.active_page = 0
         self.swap_pending = False
         self.armed = False
@@ -485,11 +505,11 @@ class Lugenda:
         self.core_in_reset = False
 
     def control_reset(self):
-        self.staging = [[[0] * 3 for _ in range(ENGINES)] for _ in range(TILES)]
+        self.staging = [[[0] * 3 for _ in range(self.engines)] for _ in range(TILES)]
 
     def forget_contexts(self):
         """Marks every context undefined, so that a run depends on restarts alone."""
-        self.contexts = [Context(known=False) for _ in range(CHANNELS)]
+        self.contexts = [Context(known=False) for _ in range(self.channels)]
 
     def epoch_strobe(self):
         """Counts a strobe that the core domain sees; one that finds a swap armed takes it."""
@@ -506,7 +526,7 @@ class Lugenda:
         self.armed = False
         self.running = True
         self.rows = None
-        for channel in range(CHANNELS):
+        for channel in range(self.channels):
             control = self.pages[self.active_page][channel][CONTROL]
             if control is not None and (control >> 4) & 1:
                 self.restart_due[channel] = 1
@@ -544,7 +564,7 @@ class Lugenda:
         sum_i = 0
         sum_q = 0
         values = [] if per_channel else None
-        for channel in range(CHANNELS):
+        for channel in range(self.channels):
             row = rows[channel]
             restart = self.restart_due[channel]
             if restart:
@@ -573,7 +593,7 @@ class Lugenda:
 
     def write(self, address, data):
         """Performs a bus write and returns its response."""
-        target = decode(address)
+        target = decode(address, self.engines)
         data &= MASK32
         if target[0] == "unmapped":
             return SLVERR
@@ -590,7 +610,7 @@ class Lugenda:
             return OKAY
         if target[0] == "slot":
             _, tile, engine, slot, row, word = target
-            channel = channel_of(tile, engine, slot)
+            channel = channel_of(tile, engine, slot, self.engines)
             if self.swap_pending:
                 return SLVERR
             if row == PARAMETER_ROW:
@@ -603,7 +623,7 @@ class Lugenda:
         if part < 3:
             self.staging[tile][engine][part] = data
             return OKAY
-        channel = channel_of(tile, engine, slot)
+        channel = channel_of(tile, engine, slot, self.engines)
         if self.running and not self.core_in_reset:
             control = self.pages[self.active_page][channel][CONTROL]
             if control is None:
@@ -618,7 +638,7 @@ class Lugenda:
 
     def read(self, address):
         """Returns (response, data) of a bus read."""
-        target = decode(address)
+        target = decode(address, self.engines)
         if target[0] == "unmapped":
             return SLVERR, 0
         if target[0] == "top":
@@ -626,7 +646,7 @@ class Lugenda:
             if offset == REG_ID:
                 return OKAY, ID_VALUE
             if offset == REG_CONFIG:
-                return OKAY, CONFIG_VALUE
+                return OKAY, config_value(self.engines)
             if offset == REG_STATUS:
                 return OKAY, int(self.core_in_reset)
             if self.core_in_reset:

@@ -1,5 +1,10 @@
 // Self-checking top-level testbench of lugenda_cst, driven by the generated command lists.
 `timescale 1ns / 1ps
+
+// Each product's design file names its folder of command lists by LUGENDA_CASES, e3 for
+// release 1.0 and e2 for the 128-channel derivative.
+`define LUGENDA_TEXT(name) `"name`"
+
 module lugenda_tb;
 
   // COMMAND CODES
@@ -195,6 +200,7 @@ module lugenda_tb;
   );
 
   // TEST DATA
+  localparam string CASES = {"tests/cases/", `LUGENDA_TEXT(`LUGENDA_CASES), "/"};
   string       test_list;
   string       test_name;
   logic [31:0] command_memory [MAX_COMMAND_WORDS];
@@ -1453,15 +1459,15 @@ module lugenda_tb;
   task automatic run_list();
     for (int index = 0; index < MAX_COMMAND_WORDS; index++)
       command_memory[index] = 32'hFFFFFFFF;
-    $readmemh({"tests/cases/", test_name, ".cmd"}, command_memory);
-    $readmemh({"tests/cases/", test_name, ".kind"}, kind_memory);
-    $readmemh({"tests/cases/", test_name, ".vec"}, vector_memory);
+    $readmemh({CASES, test_name, ".cmd"}, command_memory);
+    $readmemh({CASES, test_name, ".kind"}, kind_memory);
+    $readmemh({CASES, test_name, ".vec"}, vector_memory);
     if (command_memory[0] !== OP_CONFIG) begin
-      $display("ERROR: tests/cases/%s.cmd is missing or does not start with its limits", test_name);
+      $display("ERROR: %s%s.cmd is missing or does not start with its limits", CASES, test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    $display("test %s from %s, clock period %0.3f ns", test_name, CASES, period_ns);
 
     run_commands();
     if (tail_samples > 0) begin
