@@ -2267,6 +2267,73 @@ def ds2_full_power(case):
     return first_segment + 250
 
 
+# NEGATIVE SUMS
+# With both data bits 1 and the carrier within 32 table steps of zero, an L5 or E5a slot lies
+# between 181 and 269 degrees, so that its y is negative in I and in Q.
+NEGATIVE_STEPS = 30
+
+
+def r7_1_negative_sums(case):
+    rng = case.rng
+    start_up(case)
+    case.read(REG_CONFIG)
+    samples = 160
+
+    # in reset, every slot negative at a large power, its carrier turning at most an eighth of a
+    # table step a sample, and a code rate of zero, so that no slot steps its code
+    most_rate = (NEGATIVE_STEPS - 8) * (1 << 24) // (samples + 8)
+    for channel in range(CHANNELS):
+        tile, engine, slot = place_of(channel)
+        kind = (tables.TYPE_GPS_L5, tables.TYPE_E5A)[(slot + engine + tile) % 2]
+        carrier_rate = rng.randrange(-most_rate, most_rate + 1)
+        carrier = rng.randrange(-8 << 24, 8 << 24)
+        words = slot_words(kind, 0, carrier_rate & MASK32, rng.randrange(1 << 13, FULL_POWER + 1), 0)
+        for word in PEAK_WORDS:
+            assert case.write(slot_address(tile, engine, slot, word), words[word]) == OKAY
+        case.set_record(channel, peak_record(rng, kind, 1, carrier - (1 << 31), samples, 0), PEAK_RECORD_WORDS)
+
+    # a slot at a positive peak in the engine past the last of every tile is refused, so that
+    # a tile with an engine more than the top knows would also show in the samples
+    for tile in range(TILES):
+        slot = tile % SLOTS
+        words = slot_words(tables.TYPE_GPS_L5, 0, 0, FULL_POWER, 0)
+        record = peak_record(rng, tables.TYPE_GPS_L5, 0, 0, samples, 0)
+        for word in PEAK_WORDS:
+            assert case.write(slot_address(tile, ENGINES, slot, word), words[word]) == SLVERR
+        for row, word in PEAK_RECORD_WORDS:
+            assert case.write(slot_address(tile, ENGINES, slot, word, row), record[row - 1][word]) == SLVERR
+
+    # the top sum at a gain that keeps the output within 16 bits, then at 0x4000, where it
+    # saturates at -32,768 in I and in Q
+    machine = case.model.copy()
+    machine.swap()
+    rotations = [machine.rotation(per_channel=True) for _ in range(samples)]
+    deepest = min(min(sum_i, sum_q) for sum_i, sum_q, values in rotations)
+    gain = (32000 << tables.GAIN_SHIFT) // -deepest
+    case.core_release()
+    case.wait_cycles(RELEASE_SETTLE)
+    case.write(REG_GAIN, gain)
+    case.arm()
+    kind = case.start_kind()
+    case.start(kind, 40)
+    case.settle()
+    case.wait_segment(samples // 2)
+    case.write(REG_GAIN, tables.GAIN_RESET)
+    case.read(REG_CONFIG)
+    case.wait_segment(samples)
+
+    # after the two restart turns, every tile sum is negative in I and in Q, and the top sum
+    # lies beyond the range of one tile sum
+    tile_bits = lugenda_model.tile_sum_bits(ENGINES)
+    for sum_i, sum_q, values in rotations[2:]:
+        for tile in range(TILES):
+            tile_values = values[tile * SLOTS * ENGINES:(tile + 1) * SLOTS * ENGINES]
+            assert all(sum(pair[index] for pair in tile_values) < 0 for index in (0, 1))
+        assert max(sum_i, sum_q) < -(1 << (tile_bits - 1))
+    assert output_word(deepest, deepest, gain) >> 16 > 0x8000
+    return samples - 20
+
+
 def ds1_swap_window(case):
     rng = case.rng
     start_up(case)
@@ -2514,7 +2581,12 @@ RUNS = {
     "ds2_full_power": ds2_full_power,
     "ds1_swap_window": ds1_swap_window,
     "r3_5_reset_edges": r3_5_reset_edges,
+    "r7_1_negative_sums": r7_1_negative_sums,
 }
+
+# Lists that only some products' benches run. Release 1.0's twelve runs already take most of the
+# bench's time.
+ONLY_FOR = {"r7_1_negative_sums": ("e2",)}
 
 
 def main():
@@ -2531,6 +2603,8 @@ def main():
         folder = os.path.join(arguments.out, product)
         os.makedirs(folder, exist_ok=True)
         for name in arguments.runs or list(RUNS):
+            if product not in ONLY_FOR.get(name, (product,)):
+                continue
             case = Case(name, 1000 + list(RUNS).index(name))
             minimum = RUNS[name](case)
             case.save(folder, 2 * case.clock + 4000, minimum, 4)
