@@ -16,14 +16,18 @@ Reference model
 
 A Python reference model (``model/lugenda_model.py``) gives the bit-exact
 sample stream for a configuration (slot parameters, start records, codes,
-gain and epoch times). Where the specification leaves state undefined (the
-phases in a first restart turn, reload states before a slot's first
-restart, a register never written), the model marks it so, and a case that
-would use it fails when it is generated. ``model/gen_cases.py`` writes, for
-each command list of the top-level bench, the bus accesses to apply, the
-segments of the stream and the expected sums into ``tests/cases/``. ``model/gen_unit_cases.py`` writes the unit bench's
-vectors there too. Configurations that we write ourselves are kept in
-``tests/cases/``, and anything taken from elsewhere in ``tests/fixtures/``.
+gain and epoch times) and an engine count. Where the specification leaves
+state undefined (the phases in a first restart turn, reload states before a
+slot's first restart, a register never written), the model marks it so, and
+a case that would use it fails when it is generated. ``model/gen_cases.py``
+writes, for each command list of the top-level bench, the bus accesses to
+apply, the segments of the stream and the expected sums. ``make cases``
+writes every list once for each product, release 1.0's at three engines into
+``tests/cases/e3`` and the 128-channel derivative's at two engines into
+``tests/cases/e2``. ``model/gen_unit_cases.py`` writes the unit bench's
+vectors into ``tests/cases/``. Configurations that we write ourselves are
+kept in ``tests/cases/``, and anything taken from elsewhere in
+``tests/fixtures/``.
 
 
 Top-level testbench
@@ -37,6 +41,14 @@ model's vectors. Where the specification leaves an outcome free (a commit
 that meets a reset, an arming write that meets its strobe), the bench reads
 back which one was taken and compares the stream with the model's vectors
 for that outcome.
+
+Both products run the same bench. Each product's design file defines
+``LUGENDA_CASES`` for the bench (``e3`` or ``e2``), which names the folder
+that the command lists are read from, and the lists that read ``CONFIG``
+expect the product's value. The two products' lists differ only where they
+depend on the engine count. Slots that release 1.0 places in engine 2 sit
+in the last engine at two engines, and engine 2 is one of the unmapped
+addresses there.
 
 The bench also checks the stream's start. After a core reset the engines are
 idle, so ``sample_valid`` must stay low through the release and through
@@ -95,10 +107,11 @@ after the release.
    * - list
      - what it covers
    * - ``workload``
-     - All 192 slots active, signal types 1 to 6 spread over the slots,
-       powers from 1,024 to 16,383, one ``GAIN`` write. Every slot starts
-       close enough to the end of its code to wrap within the measured
-       window, so every slot's reload states and symbol counter are used,
+     - Every slot active (192, or 128 at two engines), signal types 1 to 6
+       spread over the slots, powers from 1,024 to 16,383, one ``GAIN``
+       write. Every slot starts close enough to the end of its code to wrap
+       within the measured window, so every slot's reload states and symbol
+       counter are used,
        and rows and start records are written in a random word order. It
        prints ``FIGURE output_msps``, the rate measured at
        ``sample_valid`` over a window of the stream, which the top's limits
@@ -259,13 +272,14 @@ after the release.
        surely performed to a third. A write just before the arm is answered
        OKAY and seen after the swap.
    * - ``ds2_full_power``
-     - All 192 slots on L5 or E5a at ``POWER`` 16,383, with start records
+     - Every slot on L5 or E5a at ``POWER`` 16,383, with start records
        whose chips, secondary-code position, navigation bit and carrier
        phase put every slot at its largest output (722 before power
        scaling) in the same turn, half of them with the opposite data and a
        carrier half a cycle on. The carrier turns one table step a sample,
        so every tile sum passes +138,600 and -138,624 and the top sum
-       +1,108,800 and -1,108,992, in I and in Q. ``GAIN`` 0x01D0 keeps the
+       +1,108,800 and -1,108,992, in I and in Q (+92,400 and -92,416, and
+       +739,200 and -739,328 at two engines). ``GAIN`` 0x01D0 keeps the
        top sum within 16 bits, and ``GAIN`` 0x4000 saturates it, where the
        bench requires saturated samples at both limits in I and in Q. A
        restart then leaves the lower tile of column 3 alone at its peak, at a
@@ -283,6 +297,19 @@ after the release.
        ``GAIN`` and ``EPOCH``. Around ``rst_n`` rising, a ``GAIN`` write, an
        arming write and an ``EPOCH`` read. The bench prints the outcome at
        each offset, and the samples or a read check every effect.
+   * - ``r7_1_negative_sums``
+     - The derivative's bench only. ``CONFIG`` is read (8 tiles, 2 engines,
+       128 channels) in reset and again at the end. Every slot runs on L5
+       or E5a with both data bits 1, its carrier within 30 table steps of
+       zero and a power from 8,192 to 16,383, so that every slot, every
+       tile sum and the top sum are negative in I and in Q, the top sum
+       beyond the range of one tile sum. A slot at a positive peak, written
+       to the engine past the last of every tile, must be refused. The
+       output is compared with the model at a gain that keeps it within 16
+       bits and then at 0x4000, where it saturates at -32,768. A top at
+       two engines over a tile at three fails on the refused writes and in
+       the samples, and a top at three engines over a tile at two fails on
+       ``CONFIG`` and on the sign of every sample.
 
 Every slot's reload states are loaded by a restart and used at a wrap,
 in ``workload`` for the slots that it has on an LFSR code and in
@@ -297,7 +324,9 @@ The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``dr2_swap_commit+ds1_swap_window``, ``dr3_lfsr_wraps+dr4_e1_words``,
 ``dr5_ctrl_phase``, ``r4_1_start_phase+ds2_full_power``,
 ``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
-``r4_5_two_subsystems+r5_1_split_start``.
+``r4_5_two_subsystems+r5_1_split_start``. The derivative's twelve are the
+same, with ``dr5_ctrl_phase+r7_1_negative_sums`` in place of
+``dr5_ctrl_phase``.
 
 The bench reads a top register's value as the slave samples it, in the
 core cycle before ``rvalid`` rises, so a read started a chosen number of

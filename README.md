@@ -125,7 +125,7 @@ floorplan and scan check with its self-test. Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off |
-| `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
+| `make cases` | regenerates the bench vectors of both products from the reference model, release 1.0's in `tests/cases/e3` and the derivative's in `tests/cases/e2` |
 | `make synth-tile`, `make place-tile`, `make cts-tile`, `make route-tile`, `make eco-tile` | tile synthesis, placement with scan stitching, clock tree, routing to GDS, hold ECO on the routed tile |
 | `make views-tile`, `make views-top` | abstract and timing views of each corner, one corner a session |
 | `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make eco-top` | the same for the top, with the tiles as hardened blocks |
@@ -157,7 +157,7 @@ signed off.
 | `rtl/` | SystemVerilog of the tile and the top, one module per file (`rtl/files.f` gives the order) |
 | `tb/` | top-level testbench, AXI4-Lite monitor, the macros' behavioural models and the unit bench |
 | `model/` | reference model and the generators of the bench vectors and the sine table |
-| `tests/cases/` | generated bench vectors; `tests/faults/` planted faults for the sign-off command |
+| `tests/cases/` | generated bench vectors, one folder for each product; `tests/faults/` planted faults for the sign-off command |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, hold ECO, view and check scripts, and their make fragments |
 | `tools/` | everything that names the team's tools |
