@@ -2334,6 +2334,56 @@ def r7_1_negative_sums(case):
     return samples - 20
 
 
+# CONTEXTS AND STAGING
+# The staging register keeps one value for each part, so a part whose enable fires on another part's
+# write shows only when the parts come out of order. Two orders together take every part: 2, 0, 1
+# overwrites parts 0 and 2, and 1, 0, 2 parts 0 and 1.
+STAGING_ORDERS = ((2, 0, 1), (1, 0, 2))
+
+
+def contexts_and_staging(case):
+    rng = case.rng
+    start_up(case)
+    samples = 100
+
+    # in reset, word 0 of both codes of a memory-code slot in every engine of every tile, staged
+    # out of order; the slot runs over chips 1 to about 100 of the word, through every part
+    memory = [channel_of(tile, engine, (tile + 3 * engine) % SLOTS) for tile in range(TILES) for engine in range(ENGINES)]
+    for channel in memory:
+        tile, engine, slot = place_of(channel)
+        for code, order in enumerate(STAGING_ORDERS):
+            value = rng.getrandbits(128)
+            for part in order:
+                assert case.write(code_address(tile, engine, code, slot, 0, part), (value >> (32 * part)) & MASK32) == OKAY
+            assert case.write(code_address(tile, engine, code, slot, 0, 3), value >> 96) == OKAY
+            assert case.model.codes[channel][code][0] == value
+
+    # every slot runs from its reset context, with no restart
+    actives = {}
+    for channel in range(CHANNELS):
+        if channel in memory:
+            kind = tables.MEMORY_TYPES[channel % 2]
+            actives[channel] = (kind, quiet_words(rng, kind, 0, 0.9, 0.95))
+        else:
+            kind = 1 + channel % 4
+            actives[channel] = (kind, quiet_words(rng, kind, 0, 0.05, 0.999))
+    define_page(case, actives, 3 * samples)
+    release_and_start(case)
+    case.wait_segment(samples // 2)
+
+    # a core reset clears every slot's context, so that the same page runs again exactly as from
+    # the first start
+    case.core_reset()
+    case.wait_cycles(30)
+    case.core_release()
+    case.wait_cycles(RELEASE_SETTLE)
+    case.arm()
+    case.start(case.start_kind(), 40)
+    case.settle()
+    case.wait_segment(samples)
+    return samples
+
+
 def ds1_swap_window(case):
     rng = case.rng
     start_up(case)
@@ -2582,11 +2632,12 @@ RUNS = {
     "ds1_swap_window": ds1_swap_window,
     "r3_5_reset_edges": r3_5_reset_edges,
     "r7_1_negative_sums": r7_1_negative_sums,
+    "contexts_and_staging": contexts_and_staging,
 }
 
 # Lists that only some products' benches run. Release 1.0's twelve runs already take most of the
 # bench's time.
-ONLY_FOR = {"r7_1_negative_sums": ("e2",)}
+ONLY_FOR = {"r7_1_negative_sums": ("e2",), "contexts_and_staging": ("e2",)}
 
 
 def main():
