@@ -397,6 +397,27 @@ module lugenda_tb;
     return response === expected[1:0];
   endfunction
 
+  // TILE RESPONSE TIME
+  // The two tiles of a column sit behind the same stages of the control bus, so they answer a
+  // write that they perform at once (a slot register or a staging part) in the same number of
+  // cycles, every time. A tile whose control clock runs one core cycle off the chip's answers
+  // a control cycle early, which timing analysis cannot see.
+  int tile_latency [8];
+
+  task automatic check_tile_latency(input logic [19:0] address, input int latency);
+    int tile;
+    int partner;
+    if (!address[19] || (address[13] && address[3:2] == 2'd3))
+      return;
+    tile = int'(address[18:16]);
+    partner = tile ^ 4;
+    if (tile_latency[tile] < 0)
+      tile_latency[tile] = latency;
+    if (latency != tile_latency[tile] || (tile_latency[partner] >= 0 && latency != tile_latency[partner]))
+      fail($sformatf("write %h answered in %0d cycles, tile %0d before in %0d and tile %0d in %0d", address,
+                     latency, tile, tile_latency[tile], partner, tile_latency[partner]));
+  endtask
+
   // AXI4-LITE MASTER
   // A timed access starts at the first control step at or after its cycle, counted from the
   // last strobe or from the last release of rst_n. One timed from the release must not start
@@ -482,6 +503,8 @@ module lugenda_tb;
       window_outcome[accept - last_strobe + WINDOW_SPAN] = "A";
     if (!response_matches(response, flags & 3))
       fail($sformatf("write %h data %h: bresp %0d, expected %0d", address, data, response, flags & 3));
+    if (response === 2'd0)
+      check_tile_latency(address, answer - accept);
     if (response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
       add_gain(accept + 1, answer + 8, data[15:0]);
     if (response === 2'd0 && variable[31]) begin
@@ -1442,6 +1465,8 @@ module lugenda_tb;
     end
     for (int slot = 0; slot < 4; slot++)
       strobe_cycle[slot] = -1;
+    for (int tile = 0; tile < 8; tile++)
+      tile_latency[tile] = -1;
     add_gain(0, 0, 'h4000);
     add_segment(0, NO_KIND, 1'b1);
   endtask
