@@ -91,6 +91,15 @@ in every run:
 - ``bvalid``, ``rvalid`` and their data hold until the handshake, and come
   only for an accepted transfer
 
+The bench also times every write that a tile performs at once (a slot
+register or a staging part, answered OKAY) from its accept to its answer.
+The two tiles of a column sit behind the same stages of the control bus, so
+each tile must answer every such write in the same number of cycles as
+before and as the other tile of its column. A tile whose control clock runs
+one core cycle off the chip's answers a control cycle early, which timing
+analysis cannot see, because the constraints fix the generated clock's
+edges.
+
 Each command list has a name, and a run is chosen by a ``+test=`` plusarg.
 The sign-off command takes at most twelve runs, so a run may name several
 lists joined by ``+`` (``+test=dr3_lfsr_wraps+dr4_e1_words``). They run one
@@ -111,9 +120,8 @@ after the release.
        spread over the slots, powers from 1,024 to 16,383, one ``GAIN``
        write. Every slot starts close enough to the end of its code to wrap
        within the measured window, so every slot's reload states and symbol
-       counter are used,
-       and rows and start records are written in a random word order. It
-       prints ``FIGURE output_msps``, the rate measured at
+       counter are used, and rows and start records are written in a random
+       word order. It prints ``FIGURE output_msps``, the rate measured at
        ``sample_valid`` over a window of the stream, which the top's limits
        hold to at least 140.625, and gives the activity for the power
        analysis.
@@ -310,6 +318,17 @@ after the release.
        two engines over a tile at three fails on the refused writes and in
        the samples, and a top at three engines over a tile at two fails on
        ``CONFIG`` and on the sign of every sample.
+       ``tests/faults/engines_mixed.patch`` builds the derivative's top at
+       three engines over its tile, and the bench must then fail.
+   * - ``contexts_and_staging``
+     - The derivative's bench only. In reset, word 0 of both codes of a
+       memory-code slot in every engine of every tile is staged out of
+       order (parts 2, 0, 1 and parts 1, 0, 2, which together show a part
+       that is also written by another part's write). Every slot then runs
+       from its reset context with no restart, the memory-code slots over
+       chips 1 to about 100 of that word. A core reset follows, and the
+       same page started again must give the same samples, which shows a
+       context bank that the reset does not clear.
 
 Every slot's reload states are loaded by a restart and used at a wrap,
 in ``workload`` for the slots that it has on an LFSR code and in
@@ -325,8 +344,8 @@ The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``dr5_ctrl_phase``, ``r4_1_start_phase+ds2_full_power``,
 ``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
 ``r4_5_two_subsystems+r5_1_split_start``. The derivative's twelve are the
-same, with ``dr5_ctrl_phase+r7_1_negative_sums`` in place of
-``dr5_ctrl_phase``.
+same, with ``meet+contexts_and_staging`` in place of ``meet`` and
+``dr5_ctrl_phase+r7_1_negative_sums`` in place of ``dr5_ctrl_phase``.
 
 The bench reads a top register's value as the slave samples it, in the
 core cycle before ``rvalid`` rises, so a read started a chosen number of
