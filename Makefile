@@ -94,17 +94,27 @@ unit:
 	$(call UNIT_BENCH,code_generator_tb,rtl/lugenda_code_generator.sv tb/unit/code_generator_tb.sv,build/unit/code_generator)
 
 # FOUR-STATE SIMULATION
-# Every bench run in the simulator, from the files that design.json lists.
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Every bench run of each product's top in the simulator, with the files, defines and runs that its design file
+# lists: release 1.0's in build/sim/e3 and the derivative's in build/sim/e2.
+SIM_PRODUCTS = e3=design.json e2=designs/lugenda_cst_e2.json
+SIM_FILES = $(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); b = d['bench']; \
+    defines = {**d.get('defines', {}), **b.get('defines', {})}; \
+    print('\n'.join(['+define+%s=%s' % item for item in defines.items()] + d['files'] + b['files']))"
+SIM_RUNS = $(PYTHON) -c "import json, sys; \
+    print(' '.join(a.split('=')[1] for a in json.load(open(sys.argv[1]))['bench']['plusargs']))"
 
 sim:
-	mkdir -p build/sim
-	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > build/sim/files.f
-	echo $(KIT_SEQUENTIAL_MODEL) >> build/sim/files.f
-	for run in $(BENCH_RUNS); do \
-	    $(call SIMULATE,build/sim/files.f,lugenda_tb,+test=$$run +period_ns=0.888) > build/sim/$$run.log 2>&1; \
-	    tail -1 build/sim/$$run.log | grep -q "BENCH PASS" || { echo "$$run failed"; tail -5 build/sim/$$run.log; exit 1; }; \
-	    echo "$$run passed"; \
+	for product in $(SIM_PRODUCTS); do \
+	    folder=build/sim/$${product%%=*}; \
+	    design=$${product#*=}; \
+	    mkdir -p $$folder; \
+	    $(SIM_FILES) $$design > $$folder/files.f || exit 1; \
+	    echo $(KIT_SEQUENTIAL_MODEL) >> $$folder/files.f; \
+	    for run in $$($(SIM_RUNS) $$design); do \
+	        $(call SIMULATE,$$folder/files.f,lugenda_tb,+test=$$run +period_ns=0.888) > $$folder/$$run.log 2>&1; \
+	        tail -1 $$folder/$$run.log | grep -q "BENCH PASS" || { echo "$$design $$run failed"; tail -5 $$folder/$$run.log; exit 1; }; \
+	        echo "$$design $$run passed"; \
+	    done; \
 	done
 
 # SIGN-OFF OF EVERY LEVEL
