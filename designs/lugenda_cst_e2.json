@@ -62,19 +62,22 @@
       "tb/lugenda_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LUGENDA_CASES": "e2"
+    },
     "data": [
-      "tests/cases"
+      "tests/cases/e2"
     ],
     "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=core_reset+dr11_load_in_reset",
       "+test=ctrl_reset+dr10_axi_reset",
-      "+test=meet",
+      "+test=meet+contexts_and_staging",
       "+test=dr1_commit_phases",
       "+test=dr2_swap_commit+ds1_swap_window",
       "+test=dr3_lfsr_wraps+dr4_e1_words",
-      "+test=dr5_ctrl_phase",
+      "+test=dr5_ctrl_phase+r7_1_negative_sums",
       "+test=r4_1_start_phase+ds2_full_power",
       "+test=r4_3_prn_change",
       "+test=r4_4_core_reset_store+r3_5_reset_edges",

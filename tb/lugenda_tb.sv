@@ -1,5 +1,10 @@
 // Self-checking top-level testbench of lugenda_cst, driven by the generated command lists.
 `timescale 1ns / 1ps
+
+// Each product's design file names its folder of command lists by LUGENDA_CASES, e3 for
+// release 1.0 and e2 for the 128-channel derivative.
+`define LUGENDA_TEXT(name) `"name`"
+
 module lugenda_tb;
 
   // COMMAND CODES
@@ -195,6 +200,7 @@ module lugenda_tb;
   );
 
   // TEST DATA
+  localparam string CASES = {"tests/cases/", `LUGENDA_TEXT(`LUGENDA_CASES), "/"};
   string       test_list;
   string       test_name;
   logic [31:0] command_memory [MAX_COMMAND_WORDS];
@@ -391,6 +397,27 @@ module lugenda_tb;
     return response === expected[1:0];
   endfunction
 
+  // TILE RESPONSE TIME
+  // The two tiles of a column sit behind the same stages of the control bus, so they answer a
+  // write that they perform at once (a slot register or a staging part) in the same number of
+  // cycles, every time. A tile whose control clock runs one core cycle off the chip's answers
+  // a control cycle early, which timing analysis cannot see.
+  int tile_latency [8];
+
+  task automatic check_tile_latency(input logic [19:0] address, input int latency);
+    int tile;
+    int partner;
+    if (!address[19] || (address[13] && address[3:2] == 2'd3))
+      return;
+    tile = int'(address[18:16]);
+    partner = tile ^ 4;
+    if (tile_latency[tile] < 0)
+      tile_latency[tile] = latency;
+    if (latency != tile_latency[tile] || (tile_latency[partner] >= 0 && latency != tile_latency[partner]))
+      fail($sformatf("write %h answered in %0d cycles, tile %0d before in %0d and tile %0d in %0d", address,
+                     latency, tile, tile_latency[tile], partner, tile_latency[partner]));
+  endtask
+
   // AXI4-LITE MASTER
   // A timed access starts at the first control step at or after its cycle, counted from the
   // last strobe or from the last release of rst_n. One timed from the release must not start
@@ -476,6 +503,8 @@ module lugenda_tb;
       window_outcome[accept - last_strobe + WINDOW_SPAN] = "A";
     if (!response_matches(response, flags & 3))
       fail($sformatf("write %h data %h: bresp %0d, expected %0d", address, data, response, flags & 3));
+    if (response === 2'd0)
+      check_tile_latency(address, answer - accept);
     if (response === 2'd0 && (address & 20'hFFFFC) == 20'h00010)
       add_gain(accept + 1, answer + 8, data[15:0]);
     if (response === 2'd0 && variable[31]) begin
@@ -1436,6 +1465,8 @@ module lugenda_tb;
     end
     for (int slot = 0; slot < 4; slot++)
       strobe_cycle[slot] = -1;
+    for (int tile = 0; tile < 8; tile++)
+      tile_latency[tile] = -1;
     add_gain(0, 0, 'h4000);
     add_segment(0, NO_KIND, 1'b1);
   endtask
@@ -1453,15 +1484,15 @@ module lugenda_tb;
   task automatic run_list();
     for (int index = 0; index < MAX_COMMAND_WORDS; index++)
       command_memory[index] = 32'hFFFFFFFF;
-    $readmemh({"tests/cases/", test_name, ".cmd"}, command_memory);
-    $readmemh({"tests/cases/", test_name, ".kind"}, kind_memory);
-    $readmemh({"tests/cases/", test_name, ".vec"}, vector_memory);
+    $readmemh({CASES, test_name, ".cmd"}, command_memory);
+    $readmemh({CASES, test_name, ".kind"}, kind_memory);
+    $readmemh({CASES, test_name, ".vec"}, vector_memory);
     if (command_memory[0] !== OP_CONFIG) begin
-      $display("ERROR: tests/cases/%s.cmd is missing or does not start with its limits", test_name);
+      $display("ERROR: %s%s.cmd is missing or does not start with its limits", CASES, test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    $display("test %s from %s, clock period %0.3f ns", test_name, CASES, period_ns);
 
     run_commands();
     if (tail_samples > 0) begin
