@@ -2467,6 +2467,58 @@ def r3_5_reset_edges(case):
     return 33 * 6
 
 
+def commit_at_core_reset(case):
+    rng = case.rng
+    start_up(case)
+    target = channel_of(0, 1, 7)        # off in page 1, E1 in page 0
+    background = {channel_of(0, 0, 2): 1, channel_of(2, 1, 5): 3, channel_of(5, 0, 6): 4}
+    define_page(case, background, 200)
+    release_and_start(case)
+
+    # page 0 has the target on E1 from the word that the commits write, page 1 has it off
+    tile, engine, slot = place_of(target)
+    word = rng.randrange(32)
+    second = dict(background)
+    second[target] = (5, random_words(rng, 5, slowest=0.05, fastest=0.1))
+    define_page(case, second, 200, {target: random_record(rng, 5, chip=128 * word + 96)})
+    staged = rng.getrandbits(96)
+    case.stage(tile, engine, staged, slot, 0, word)
+    case.wait_segment(4)
+
+    # A commit to the target accepted from 16 cycles before rst_n falls to 8 after it. Page 1
+    # is active while the engines run, so a commit made in the slot's turn is answered OKAY, and
+    # one that meets the reset is made at once and answered OKAY. Every offset must answer OKAY,
+    # the offset at which the commit still waits when the reset reaches the engine included.
+    address = code_address(tile, engine, 0, slot, word, 3)
+    index = 0
+    for offset in range(-16, 9):
+        part = rng.getrandbits(32)
+        case.edge(EDGE_CORE_ASSERT, ACCESS_WRITE, offset, address, part, index, OKAY)
+        previous = case.model.codes[target][0][word]
+        case.model.codes[target][0][word] = staged | (part << 96)
+        case.wait_cycles(10)
+        case.core_release()
+        case.wait_cycles(RELEASE_SETTLE)
+        case.arm()
+        case.start(case.start_kind(), 40)
+        case.settle()
+        case.wait_segment(4)
+        index += 1
+
+    # the swap to page 0 restarts the target in the last word committed, whose part 3 must show
+    case.arm()
+    kind = case.swap_kind()
+    trial = case.kinds[kind]["machine"].copy()
+    trial.codes[target][0][word] = previous
+    streams = [[output_word(sum_i, sum_q, tables.GAIN_RESET) for sum_i, sum_q in machine.run(48)]
+               for machine in (case.kinds[kind]["machine"].copy(), trial)]
+    assert streams[0] != streams[1], "%s: the last commit does not show in the samples" % case.name
+    case.strobe(kind, 40, 0)
+    case.settle()
+    case.wait_segment(48)
+    return 25 * 4 + 40
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -2487,6 +2539,7 @@ RUNS = {
     "ds2_full_power": ds2_full_power,
     "ds1_swap_window": ds1_swap_window,
     "r3_5_reset_edges": r3_5_reset_edges,
+    "commit_at_core_reset": commit_at_core_reset,
 }
 
 
