@@ -166,6 +166,16 @@ after the release.
        low for a few cycles, all checked by the monitor. With
        ``tests/faults/ctrl_phase_moved.patch`` applied, which moves the
        bench's ``ctrl_clk_en`` by one core cycle, the run must fail.
+   * - ``commit_at_core_reset``
+     - A code-word commit to slot 7 of engine 1 in tile 0, accepted at each
+       offset from 16 cycles before ``rst_n`` falls to 8 after it, each
+       followed by the release and a starting swap. The active page 1 has
+       the slot off and page 0 has it on E1, so every outcome that the
+       interface page allows is OKAY, whether the commit is made in the
+       slot's turn under page 1 or at once in reset. A commit decided on
+       page 0, which the reset makes active, would be refused. A last swap
+       to page 0 restarts the slot in the committed word, and the samples
+       show the last commit.
    * - ``dr10_axi_reset``
      - ``s_axi_aresetn`` asserted with a write response waiting for
        ``bready``, with read data waiting for ``rready``, with a commit
@@ -295,7 +305,7 @@ any slot's reload states thus fails a run at the top and at the tile.
 The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``ctrl_reset+dr10_axi_reset``, ``meet``, ``dr1_commit_phases``,
 ``dr2_swap_commit+ds1_swap_window``, ``dr3_lfsr_wraps+dr4_e1_words``,
-``dr5_ctrl_phase``, ``r4_1_start_phase+ds2_full_power``,
+``dr5_ctrl_phase+commit_at_core_reset``, ``r4_1_start_phase+ds2_full_power``,
 ``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
 ``r4_5_two_subsystems+r5_1_split_start``.
 
@@ -362,6 +372,124 @@ such a limit only by running up to it. The start record now sets the symbol
 counter and the navigation buffer, and ``r4_1_start_phase`` and
 ``dr3_lfsr_wraps`` start slots at the end of the secondary-code cycle and at
 navigation bits 30 and 31.
+
+
+Mutant survivors of release 1.0
+-------------------------------
+
+The draw follows each expression's own text, so release 1.0 (run 016) and
+the later mutant runs of both levels draw the same mutants. The later runs
+are ``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 2``
+for ``lugenda_tile`` and ``lugenda_cst``, once without and once with the
+new list ``commit_at_core_reset``. Six mutants were left uncaught in at
+least one of these runs. One is now caught by the new list. The other five
+change no output at the top's ports, or none while ``ctrl_clk_en`` toggles
+in every cycle as the interface page requires, so no test of the top can
+catch them, and they stay survivors for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 50 18
+
+   * - mutant
+     - change
+     - disposition
+     - runs
+   * - tile 109 (control)
+     - ``started`` of engine 1 keeps its value for one cycle of a core
+       reset (``lugenda_engine.sv``, line 51)
+     - Caught by ``commit_at_core_reset``. In the first cycle in which the
+       reset acts in the engine, ``started`` is still high while the slot
+       counter and the page are already reset, so a commit that still waits
+       for slot 7 is decided on slot 7's type in page 0 instead of being
+       made at once. The list places that commit at 25 offsets around
+       ``rst_n`` falling, with page 1 (slot off) active and page 0 holding
+       the slot on E1. With the mutant the offsets from 3 cycles before the
+       fall to 1 after it are answered SLVERR and the run fails. Without it
+       every offset is answered OKAY.
+     - survived in 016 and without the list, caught with it
+   * - tile 23
+     - ``type_s3[2]`` stuck at 1 in the compare with type 4 that sets the
+       code length (``lugenda_code_generator.sv``, line 83)
+     - Equivalent. The compare then also holds for type 0, the only other
+       stored type whose two low bits are zero. A type-0 slot (off or
+       reserved) writes back its context only in a restart turn, which
+       takes the start record and not the wrap, and its value is zeroed in
+       the power scaling, so the changed length reaches no output. The
+       sign-off command sets it aside when its own analysis finishes in time
+       (below).
+     - set aside in 016, survived in both later runs
+   * - tile 14
+     - bit 5 of the reset value of ``tsum_i`` inverted
+       (``lugenda_tile_sum.sv``, line 45)
+     - Not visible at the top. The tile sum differs from the reset to the
+       first sample after it, while ``tsum_valid`` is low. The top loads its
+       sample register only in a valid cycle, and ``tsum_valid`` of
+       ``u_tile0`` stands for every tile, since all tiles take the core
+       reset and the swap in the same cycle. The change shows only at the
+       tile's own pins, which no bench watches.
+     - survived in 016 and both later runs
+   * - tile 98 (control)
+     - ``!rst_core_n`` inverted in the tile sum's load enable
+       (``lugenda_tile_sum.sv``, line 35)
+     - Not visible at the top, like 14. The sum is then loaded in every
+       cycle outside reset and kept through a reset instead of cleared, but
+       in each cycle with ``tsum_valid`` high it holds the same value as
+       without the mutant.
+     - survived in 016 and both later runs
+   * - top 19
+     - ``request_valid`` of ``u_tile3`` loses its control reset
+       (``lugenda_tile.sv``, line 77)
+     - Equivalent while ``ctrl_clk_en`` toggles in every cycle. The control
+       bus registers tile 3's valid with the column's control reset as a
+       factor, and the tile registers the same reset at its pins on the same
+       control edge, so the valid is never high while the tile's reset is
+       low. The analysis leaves ``ctrl_clk_en`` free, which lets the top's
+       and the tile's control edges part, so it cannot show this.
+     - survived in 016 and both later runs
+   * - top 26
+     - the word compared in ``control_write`` of ``u_tile5``'s engine 0 is 7
+       instead of 5 (``lugenda_engine.sv``, line 194)
+     - Equivalent. A ``CONTROL`` write then also writes bits [45:32] of the
+       third parameter macro in the shadow page's row. Those bits are read
+       only as ``RELOAD3`` in a restart's first turn, from a start-record
+       row (rows 16 to 23), never from a page row. Since the macro's write
+       pins change, the analysis cannot set it aside.
+     - survived in 016 and both later runs
+
+The tile's score moves between runs of the same RTL and bench because of
+mutant 23 alone. A mutant that no run catches goes to a proof and then to an
+analysis of what it can reach, and each has a limit of CPU time, which the
+command lines under ``mutants/proofs`` show (20 s for a proof, 13 s for the
+tile's analysis and 57 s for the top's). At the tile every other proof and
+analysis ends within 0.2 s, and at the top the analyses that decide its
+four uncaught mutants end within 0.2 s as well. The analysis of mutant 23
+takes nearly all of its 13 s, and its time varies by half with what else
+the machine runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - run
+     - analysis of tile mutant 23
+     - tile score (control)
+   * - 016, ``lugenda_tile``
+     - proved in 11.2 s, set aside, replacement 30 caught
+     - 97% (90%)
+   * - 016, ``lugenda_tile_aging``, same RTL and bench, in the same hour
+     - proved in 7.6 s, set aside
+     - 97% (90%)
+   * - later run without the new list, load average 4 to 10
+     - not finished within 13 s, survivor
+     - 93% (90%)
+   * - later run with ``commit_at_core_reset``, load average about 10
+     - not finished within 13 s, survivor
+     - 93% (95%)
+
+A reader should therefore expect 93% or 97% at the tile (28 or 29 of 30),
+95% of the control mutants with the new list (90% before it), and 93% and
+100% at the top in every run. All lie above the bars of 85% and 70%.
 
 
 Equivalence

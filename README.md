@@ -44,11 +44,24 @@ specification's uncertainties.
 | clock transition | 75 ps at SS | 61.9 ps tile, 64.1 ps top | 015, 016 |
 | static IR drop | 1% tile, 2% top | 0.78% tile, 1.44% top, macros counted once, each tile at its own run's power | 015, 016 |
 | power | reported, macros at the specification's figures | 40.3 mW a tile, 324.9 mW in all | 015, 016 |
-| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 90% | 016 |
+| mutants | 85% of 30, 70% of 20 control | top 93% and 100%, tile 97% and 90% (93% or 97% between runs of the same inputs, see below) | 016 |
 | coverage | 90% lines and branches | 100% and 100% at both levels | 015, 016 |
 | aging ECO, tile | SIGNOFF PASS at 10 ps hold uncertainty, 100 ps transition | **SIGNOFF PASS** with `--release`, setup +50.6 ps, hold +12.2 ps | 016 |
 | aging ECO, top | the same | **not signed off**: SIGNOFF FAIL with `--release` (OPEN in run 015) on the frozen check, the ECO goals and the record, all because the frozen check cannot judge a layout equal to its start (see below); every other check passes, setup +51.3 ps, hold +12.8 ps | 016 |
 | ECO edits | at most 4% added or resized, 2% moved | tile 12 of 1,494, 0 moved; top 0 of 378, 0 moved | 015, 016 |
+
+The tile's mutant score depends on how busy the machine is. One of its 30
+mutants, an equivalent one in the code length of an off slot, is set aside
+only when the sign-off command's analysis of it ends within that analysis's
+limit of 13 s of CPU time. The analysis took 11.2 s and 7.6 s in the two
+runs of that hour in run 016 and did not end in time in the later runs on a
+busier machine, so the tile reads 97% or 93% (29 or 28 of 30) from the same
+RTL and bench. The analyses that decide every other uncaught mutant, at
+either level, take under 0.2 s, and the top reads 93% and 100% in every
+run. Since release 1.0 the
+list `commit_at_core_reset` catches one more control mutant of the tile,
+which then reads 95%. The survivors and the reason for each are in the
+[verification plan](doc/verification.rst).
 
 ## Status
 
