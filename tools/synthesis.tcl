@@ -41,6 +41,11 @@ if {[info exists ::env(PARAMETERS)]} {
         lappend rtl_options -parameter $parameter
     }
 }
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) {
+        lappend rtl_options -define $define
+    }
+}
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
 # REGISTERS
