@@ -95,7 +95,7 @@ $(TOP_AGING)/6_1_aging.odb: $(TOP_AGING)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) BASE_DB=$(TOP_ECO)/5_3_hold_eco.odb BASE_SPEF=$(TOP_ECO)/lugenda_cst.spef \
 	TILE_SLOW_LIB=$(TOP_AGING_TILE_LIB) TILE_FAST_LIB=$(TOP_AGING_TILE_FAST_LIB) SDC_DIR=constraints/aging \
-	THREADS=$(THREADS) \
+	TILE_CELL=$(TILE_CELL) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/aging.tcl > $(@D)/aging.log 2>&1 || { tail -20 $(@D)/aging.log; rm -f $@; exit 1; }
 	for run in func_slow func_fast shift_slow shift_fast; do \
 	    mode=$${run%_*}; corner=$${run#*_}; \

@@ -2,7 +2,15 @@ ifeq ($(origin content_stamp),undefined)
 include flow/flow.mk
 endif
 
-TOP_BUILD ?= build/lugenda_cst
+# PRODUCT
+# Release 1.0 by default. The 128-channel derivative is built with
+#   TILE_CELL=lugenda_tile_e2 TOP_NAME=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json
+# The top module is lugenda_cst in both. TOP_NAME is the sign-off name, which also names the build folder and the
+# constraints.
+TILE_CELL ?= lugenda_tile
+TOP_NAME ?= lugenda_cst
+TOP_DESIGN ?= design.json
+TOP_BUILD ?= build/$(TOP_NAME)
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_FLOORPLAN = $(TOP_BUILD)/floorplan
 TOP_PLACE = $(TOP_BUILD)/place
@@ -12,17 +20,29 @@ TOP_ECO = $(TOP_BUILD)/eco
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_NETLIST ?= $(TOP_SYNTH)/lugenda_cst.v
 
-# The tile's abstract and timing views come from its own flow (views-tile). A trial against other views sets
-# TOP_TILE_ABSTRACT and TOP_TILE_LIB.
-TOP_TILE_ABSTRACT ?= build/lugenda_tile/views/lugenda_tile.lef
-TOP_TILE_LEF = $(TOP_BUILD)/tile/lugenda_tile.lef
-TOP_TILE_LIB ?= build/lugenda_tile/views/lugenda_tile_slow.lib
-TOP_TILE_FAST_LIB ?= build/lugenda_tile/views/lugenda_tile_fast.lib
-TOP_TILE_GDS ?= build/lugenda_tile/final/lugenda_tile.gds
+# The tile's abstract, timing views and layout come from its own flow (views-tile). A trial against other views sets
+# TOP_TILE_ABSTRACT, TOP_TILE_LIB and the others of the tile.
+TOP_TILE_ABSTRACT ?= build/$(TILE_CELL)/views/$(TILE_CELL).lef
+TOP_TILE_LEF = $(TOP_BUILD)/tile/$(TILE_CELL).lef
+TOP_TILE_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_slow.lib
+TOP_TILE_FAST_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_fast.lib
+TOP_TILE_GDS ?= build/$(TILE_CELL)/final/$(TILE_CELL).gds
 
-TOP_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_SDC = constraints/lugenda_cst.func.sdc
-TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc $(TOP_SDC) /opt/signoff/sdc.tcl
+TOP_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+TOP_DEFINES ?= $(shell $(or $(PYTHON),python3) -c 'import json; \
+    print(" ".join(f"{name}={value}" for name, value in json.load(open("$(TOP_DESIGN)")).get("defines", {}).items()))')
+
+# A product's constraints may read release 1.0's and add to them, so both stand among the inputs.
+TOP_SDC = constraints/$(TOP_NAME).func.sdc
+TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc \
+                $(sort constraints/lugenda_cst.func.sdc $(TOP_SDC)) /opt/signoff/sdc.tcl
+
+# HOLD MARGINS
+# Hold is repaired to a margin in ps beyond the constraints' uncertainty, before routing and again on the routed top.
+# Release 1.0 repairs to 16 ps at 5 ps of uncertainty, so that its aging ECO at 10 ps keeps the flat-timing loss, and
+# the routed repair aims 6 ps further for the correlation to sign-off's extraction.
+TOP_HOLD_MARGIN ?= 16
+TOP_ROUTED_HOLD_MARGIN ?= 22
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top early-top
 
@@ -49,12 +69,14 @@ $(TOP_TILE_LEF): $(TOP_TILE_ABSTRACT) flow/top/tile_abstract.py flow/top.mk
 TOP_BLOCK_LIBS = $(TOP_TILE_LIB)
 
 $(TOP_SYNTH)/inputs.sha256: $(TOP_BLOCK_LIBS) content-check
-	$(call content_stamp,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_BLOCK_LIBS) $(TOOL_FILES),RTL=$(TOP_RTL_FILES))
+	$(call content_stamp,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_BLOCK_LIBS) $(TOOL_FILES),RTL=$(TOP_RTL_FILES)$(if \
+	    $(TOP_DEFINES), DEFINES=$(TOP_DEFINES)))
 
 $(TOP_SYNTH)/lugenda_cst.v: $(TOP_SYNTH)/inputs.sha256
 	rm -f $@
 	DESIGN=lugenda_cst RESULTS_DIR=$(@D) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
-	BLACK_BOXES=lugenda_tile BLOCK_LIBS="$(TOP_BLOCK_LIBS)" RTL_FILES="$(TOP_RTL_FILES)" \
+	BLACK_BOXES=$(TILE_CELL) BLOCK_LIBS="$(TOP_BLOCK_LIBS)" RTL_FILES="$(TOP_RTL_FILES)"$(if $(TOP_DEFINES), \
+	DEFINES="$(TOP_DEFINES)") \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
@@ -69,7 +91,7 @@ $(TOP_FLOORPLAN)/inputs.sha256: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) c
 $(TOP_FLOORPLAN)/2_6_scan_swap.odb: $(TOP_FLOORPLAN)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) NETLIST=$(TOP_NETLIST) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) SDC_FILE=$(TOP_SDC) \
-	THREADS=$(THREADS) \
+	TILE_CELL=$(TILE_CELL) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	cat $(@D)/floorplan.rpt
 
@@ -83,7 +105,7 @@ $(TOP_PLACE)/inputs.sha256: $(TOP_FLOORPLAN)/2_6_scan_swap.odb content-check
 $(TOP_PLACE)/3_5_detail_place.odb: $(TOP_PLACE)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) FLOORPLAN_DB=$(TOP_FLOORPLAN)/2_6_scan_swap.odb TILE_LIB=$(TOP_TILE_LIB) SDC_FILE=$(TOP_SDC) \
-	THREADS=$(THREADS) \
+	TILE_CELL=$(TILE_CELL) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	cat $(@D)/place_cells.rpt $(@D)/place_slack.rpt
 
@@ -97,9 +119,9 @@ $(TOP_PLACE)/3_6_clock_estimate.odb: $(TOP_PLACE)/3_5_detail_place.odb flow/top/
 	$(LAYOUT) flow/top/clock_estimate.tcl > $(@D)/clock_estimate.log 2>&1 || { tail -20 $(@D)/clock_estimate.log; exit 1; }
 
 $(TOP_PLACE)/3_6_%_slack.rpt: $(TOP_PLACE)/3_6_clock_estimate.odb flow/top/timing.tcl $(TOP_TIMING_SCRIPTS) \
-                              $(TOP_SDC_FILES) constraints/lugenda_cst.%.sdc
+                              $(TOP_SDC_FILES) constraints/$(TOP_NAME).%.sdc
 	rm -f $@
-	RESULTS_DIR=$(@D) LAYOUT_DB=$< TILE_LIB=$(TOP_TILE_LIB) SDC_FILE=constraints/lugenda_cst.$*.sdc \
+	RESULTS_DIR=$(@D) LAYOUT_DB=$< TILE_LIB=$(TOP_TILE_LIB) SDC_FILE=constraints/$(TOP_NAME).$*.sdc \
 	REPORT_PREFIX=3_6_$* THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@echo "$* mode, slow corner, clock tree estimate"
@@ -112,18 +134,19 @@ $(TOP_PLACE)/lugenda_cst.png: $(TOP_PLACE)/3_5_detail_place.odb flow/top/picture
 
 # CLOCK TREE
 # Built in both corners, with the tile's slow and fast views. Hold is repaired in both modes.
-TOP_MODE_SDC = $(TOP_SDC_FILES) constraints/lugenda_cst.shift.sdc
+TOP_MODE_SDC = $(TOP_SDC_FILES) $(sort constraints/lugenda_cst.shift.sdc constraints/$(TOP_NAME).shift.sdc)
 TOP_CTS_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl flow/supply_check.tcl \
                   flow/top/layers.tcl flow/top/cts.tcl flow/top/clock_report.tcl
 
 $(TOP_CTS)/inputs.sha256: $(TOP_PLACE)/3_5_detail_place.odb content-check
 	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_CTS_SCRIPTS) tools/tools.mk \
-	    tools/layout_options.tcl)
+	    tools/layout_options.tcl,HOLD_MARGIN=$(TOP_HOLD_MARGIN))
 
 $(TOP_CTS)/4_2_repair.odb: $(TOP_CTS)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) PLACE_DB=$(TOP_PLACE)/3_5_detail_place.odb TILE_SLOW_LIB=$(TOP_TILE_LIB) \
-	TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints THREADS=$(THREADS) \
+	TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints SDC_NAME=$(TOP_NAME) TILE_CELL=$(TILE_CELL) \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
 	cat $(@D)/cts_clocks_repair.rpt $(@D)/cts_tile_paths.rpt $(@D)/cts.slack.rpt
 
@@ -135,19 +158,19 @@ TOP_ROUTE_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl 
 
 $(TOP_ROUTE)/inputs.sha256: $(TOP_CTS)/4_2_repair.odb content-check
 	$(call content_stamp,$< $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) $(TOP_ROUTE_SCRIPTS) tools/tools.mk \
-	    tools/layout_options.tcl)
+	    tools/layout_options.tcl,HOLD_MARGIN=$(TOP_HOLD_MARGIN))
 
 $(TOP_ROUTE)/5_2_detail_route.odb: $(TOP_ROUTE)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) TREE_DB=$(TOP_CTS)/4_2_repair.odb TILE_SLOW_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
-	SDC_DIR=constraints THREADS=$(THREADS) \
+	SDC_DIR=constraints SDC_NAME=$(TOP_NAME) TILE_CELL=$(TILE_CELL) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
 	cat $(@D)/route.rpt $(@D)/global_repair.slack.rpt
 
 # $(1) folder, $(2) database, $(3) mode, $(4) corner
 define top_routed_timing
 	REPORT=$(1)/$(3)_$(4) MODE=$(3) CORNER=$(4) LAYOUT_DB=$(1)/$(2) \
-	SPEF=$(1)/lugenda_cst.spef SDC_FILE=constraints/lugenda_cst.$(3).sdc \
+	SPEF=$(1)/lugenda_cst.spef SDC_FILE=constraints/$(TOP_NAME).$(3).sdc \
 	TILE_LIB=$(if $(filter slow,$(4)),$(TOP_TILE_LIB),$(TOP_TILE_FAST_LIB)) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/routed_timing.tcl > $(1)/$(3)_$(4).log 2>&1 || { tail -20 $(1)/$(3)_$(4).log; exit 1; }
 
@@ -176,12 +199,13 @@ TOP_ECO_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl fl
 
 $(TOP_ECO)/inputs.sha256: $(TOP_ROUTE)/5_2_detail_route.odb content-check
 	$(call content_stamp,$< $(TOP_ROUTE)/lugenda_cst.spef $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) \
-	    $(TOP_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl)
+	    $(TOP_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl,HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN))
 
 $(TOP_ECO)/5_3_hold_eco.odb: $(TOP_ECO)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) ROUTED_DB=$(TOP_ROUTE)/5_2_detail_route.odb SPEF=$(TOP_ROUTE)/lugenda_cst.spef \
-	TILE_SLOW_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints THREADS=$(THREADS) \
+	TILE_SLOW_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints SDC_NAME=$(TOP_NAME) \
+	HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	cat $(@D)/eco.rpt
 
@@ -204,9 +228,9 @@ $(TOP_FINAL)/lugenda_cst.gds: $(TOP_ECO)/5_3_hold_eco.odb $(TOP_TILE_GDS) flow/s
 	mkdir -p $(@D)
 	rm -f $@
 	$(STREAM) flow/stream_gds.py --def $(TOP_ECO)/lugenda_cst.def --tech $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --allow-empty lugenda_tile \
+	    $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --allow-empty $(TILE_CELL) \
 	    --out $(@D)/lugenda_cst_cells.gds > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
-	$(STREAM) flow/top/merge_tile_gds.py --top $(@D)/lugenda_cst_cells.gds --tile $(TOP_TILE_GDS) --cell lugenda_tile \
+	$(STREAM) flow/top/merge_tile_gds.py --top $(@D)/lugenda_cst_cells.gds --tile $(TOP_TILE_GDS) --cell $(TILE_CELL) \
 	    --def $(TOP_ECO)/lugenda_cst.def --lef $(TOP_TILE_LEF) \
 	    $(addprefix --shared ,$(TOP_CELL_GDS)) --out $@ >> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	rm $(@D)/lugenda_cst_cells.gds
@@ -216,8 +240,8 @@ $(TOP_FINAL)/lugenda_cst.gds: $(TOP_ECO)/5_3_hold_eco.odb $(TOP_TILE_GDS) flow/s
 # From the routed top and its extracted parasitics, one session a corner, with the tiles' view of the same corner and
 # a copy of the constraints without the inputs' driving cell.
 TOP_VIEWS = $(TOP_BUILD)/views
-TOP_VIEW_SDC = $(TOP_VIEWS)/constraints/lugenda_cst.func.sdc
-TOP_TILE_TYPICAL_LIB ?= build/lugenda_tile/views/lugenda_tile_typical.lib
+TOP_VIEW_SDC = $(TOP_VIEWS)/constraints/$(TOP_NAME).func.sdc
+TOP_TILE_TYPICAL_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_typical.lib
 
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/lugenda_cst.lef $(TOP_VIEWS)/lugenda_cst_slow.lib $(TOP_VIEWS)/lugenda_cst_typical.lib \
@@ -229,7 +253,7 @@ $(TOP_VIEWS)/inputs.sha256: $(TOP_ECO)/5_3_hold_eco.odb content-check
 
 $(TOP_VIEW_SDC): $(TOP_VIEWS)/inputs.sha256
 	mkdir -p $(@D)
-	for file in lugenda_common.sdc lugenda_cst.sdc lugenda_cst.func.sdc; do \
+	for file in lugenda_common.sdc lugenda_cst.sdc $(sort lugenda_cst.func.sdc $(TOP_NAME).func.sdc); do \
 	    sed '/set_driving_cell/d' constraints/$$file > $(@D)/$$file || exit 1; \
 	done
 	! grep -q set_driving_cell $(@D)/*.sdc
@@ -258,6 +282,7 @@ $(TOP_VIEWS)/lugenda_cst_fast.lib: $(TOP_VIEW_SDC)
 # Constraints and taps on the placed top, or on the synthesized netlist while the top is not placed. The run reads the
 # tile's views at every corner and the abstract that the configuration names.
 TOP_EARLY_INPUT = $(or $(wildcard $(TOP_PLACE)/3_5_detail_place.def),$(TOP_NETLIST))
+TOP_EARLY_OUT = build/signoff/$(patsubst lugenda_%,early_%,$(TOP_NAME))
 
 early-top: $(TOP_NETLIST) views-tile $(TOP_TILE_LEF)
-	signoff run signoff/lugenda_cst.toml -j $(THREADS) --early $(TOP_EARLY_INPUT) --out build/signoff/early_cst
+	signoff run signoff/$(TOP_NAME).toml -j $(THREADS) --early $(TOP_EARLY_INPUT) --out $(TOP_EARLY_OUT)

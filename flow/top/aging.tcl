@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
+set tile_cell $::env(TILE_CELL)
 source $flow_dir/corners.tcl
 read_liberty -corner slow $::env(TILE_SLOW_LIB)
 read_liberty -corner fast $::env(TILE_FAST_LIB)
@@ -30,7 +31,7 @@ set slow_nets_before [count_slew_band 100 1e6 slow]
 # FROZEN
 set block [ord::get_db_block]
 set frozen_cells [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
-                      [get_cells -filter "ref_name == lugenda_tile"]]
+                      [get_cells -filter "ref_name == $tile_cell"]]
 set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

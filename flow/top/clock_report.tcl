@@ -53,7 +53,7 @@ proc port_registers {} {
 # each tile its clock pin and the window of its own registers that the view's insertion gives.
 proc report_clock_tree {file insertions} {
     set port_cells [port_registers]
-    set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == lugenda_tile" *] { get_full_name $cell }]]
+    set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::tile_cell" *] { get_full_name $cell }]]
     set report [open $file w]
     foreach corner {slow fast} {
         puts $report "$corner corner, ps                     count    min   mean    max  port worst off mean"
@@ -93,7 +93,7 @@ proc report_clock_tree {file insertions} {
 
 # Worst setup and hold slack of the paths into and out of the tiles, by corner
 proc report_tile_paths {file} {
-    set tiles [get_cells -filter "ref_name == lugenda_tile" *]
+    set tiles [get_cells -filter "ref_name == $::tile_cell" *]
     set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
     set report [open $file w]
     foreach corner {slow fast} {

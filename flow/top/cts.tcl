@@ -1,6 +1,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
+set tile_cell $::env(TILE_CELL)
+set hold_margin $::env(HOLD_MARGIN)
 source $flow_dir/corners.tcl
 read_liberty -corner slow $::env(TILE_SLOW_LIB)
 read_liberty -corner fast $::env(TILE_FAST_LIB)
@@ -14,12 +16,12 @@ proc save_stage {name} {
 # the tree is built, so the wires are estimated first.
 proc read_mode {mode} {
     estimate_parasitics -placement
-    read_sdc $::env(SDC_DIR)/lugenda_cst.$mode.sdc
+    read_sdc $::env(SDC_DIR)/$::env(SDC_NAME).$mode.sdc
     set_propagated_clock [all_clocks]
 }
 
 read_db $::env(PLACE_DB)
-read_sdc $::env(SDC_DIR)/lugenda_cst.func.sdc
+read_sdc $::env(SDC_DIR)/$::env(SDC_NAME).func.sdc
 source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
 source $flow_dir/timing_report.tcl
@@ -50,13 +52,13 @@ read_mode func
 repair_timing -setup
 
 # HOLD IN BOTH MODES
-# Hold is repaired to 16 ps at both corners, first with the functional constraints and then with the shift mode's, in
-# which every gate is open and both clocks tick together. The kit's delay cells serve hold repair alone. Left free,
-# later sizing put one on the scan enable's tree, where it drove nine pins at 334 ps.
+# Hold is repaired to the product's margin at both corners, first with the functional constraints and then with the
+# shift mode's, in which every gate is open and both clocks tick together. The kit's delay cells serve hold repair
+# alone. Left free, later sizing put one on the scan enable's tree, where it drove nine pins at 334 ps.
 proc repair_hold {} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 16 {*}[hold_repair_options]
+    repair_timing -hold -hold_margin $::hold_margin {*}[hold_repair_options]
     set_dont_use $delay_cells
 }
 repair_hold

@@ -1,16 +1,17 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
+set hold_margin $::env(HOLD_MARGIN)
 source $flow_dir/corners.tcl
 read_liberty -corner slow $::env(TILE_SLOW_LIB)
 read_liberty -corner fast $::env(TILE_FAST_LIB)
 
 # HOLD ECO
-# Hold is repaired on the routed top to the 16 ps margin at the fast corner (DR-6), in each mode with its own
-# constraints, on the router's extracted parasitics. Each round routes the new delay cells and extracts again.
-# Sign-off's own extraction at FF read the top's 45 hold endpoints under 20 ps 1.0 ps worse at the median, 4.8 ps at
-# the 90th percentile and 6.1 ps at worst, so the repair aims 6 ps further, at 22 ps. Filler cells come out first, to
-# leave room for the delay cells, and go back after.
+# Hold is repaired on the routed top at the fast corner, in each mode with its own constraints, on the router's
+# extracted parasitics. Each round routes the new delay cells and extracts again. The product's margin here adds the
+# correlation to sign-off's own extraction, which read release 1.0's 45 hold endpoints under 20 ps 1.0 ps worse at the
+# median, 4.8 ps at the 90th percentile and 6.1 ps at worst, so release 1.0 aims at 16 + 6 = 22 ps. Filler cells come
+# out first, to leave room for the delay cells, and go back after.
 read_db $::env(ROUTED_DB)
 source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
@@ -20,7 +21,7 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 
 proc read_mode {mode} {
-    read_sdc $::env(SDC_DIR)/lugenda_cst.$mode.sdc
+    read_sdc $::env(SDC_DIR)/$::env(SDC_NAME).$mode.sdc
     set_propagated_clock [all_clocks]
 }
 
@@ -36,7 +37,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 foreach mode {func shift} {
     read_mode $mode
     report_stage_timing $results/before_$mode
-    repair_routed_hold 22 $platform_dir/rcx_patterns.rules
+    repair_routed_hold $hold_margin $platform_dir/rcx_patterns.rules
 }
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $logic_before}]
 filler_placement $fill_cells

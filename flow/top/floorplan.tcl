@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
+set tile_cell $::env(TILE_CELL)
 source $flow_dir/libraries.tcl
 read_liberty $::env(TILE_LIB)
 
@@ -26,7 +27,10 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
-set tile_master [$db findMaster lugenda_tile]
+set tile_master [$db findMaster $tile_cell]
+if {$tile_master eq "NULL"} {
+    error "the tile's abstract has no cell $tile_cell"
+}
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 
@@ -56,7 +60,7 @@ save_stage 2_1_floorplan
 # Column k holds u_tile{k} above the spine, unmirrored, and u_tile{k+4} below it, mirrored about x, so that the
 # south-edge pins of every tile face the spine.
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lugenda_tile"} continue
+    if {[[$inst getMaster] getName] ne $tile_cell} continue
     $inst getName
 }]]
 if {[llength $tiles] != 2 * $columns} {

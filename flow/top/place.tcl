@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
+set tile_cell $::env(TILE_CELL)
 source $flow_dir/libraries.tcl
 read_liberty $::env(TILE_LIB)
 
@@ -43,7 +44,7 @@ foreach type {min_clock_tree_path max_clock_tree_path} {
     dict set insertion $type [expr {$time_scale * [lindex [split [string map {" " ""} $values] ,] 0]}]
 }
 set spread [expr {[dict get $insertion max_clock_tree_path] - [dict get $insertion min_clock_tree_path]}]
-set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lugenda_tile" *] -filter "name == clk"]
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_cell" *] -filter "name == clk"]
 set_clock_latency -min [expr {-$spread}] $tile_clock_pins
 puts [format "tile clock pins: early latency %.1f ps" -$spread]
 

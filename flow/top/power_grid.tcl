@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
 # The tiles bring their own grid up to M6. Only the vias from their M6 pins to the top's M7 straps are added here.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lugenda_tile
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_cell
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

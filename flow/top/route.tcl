@@ -1,6 +1,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
+set tile_cell $::env(TILE_CELL)
+set hold_margin $::env(HOLD_MARGIN)
 source $flow_dir/corners.tcl
 read_liberty -corner slow $::env(TILE_SLOW_LIB)
 read_liberty -corner fast $::env(TILE_FAST_LIB)
@@ -14,7 +16,7 @@ proc save_stage {name} {
 # from the registers' mean arrival.
 proc read_mode {mode} {
     estimate_parasitics -global_routing
-    read_sdc $::env(SDC_DIR)/lugenda_cst.$mode.sdc
+    read_sdc $::env(SDC_DIR)/$::env(SDC_NAME).$mode.sdc
     set_propagated_clock [all_clocks]
 }
 
@@ -46,7 +48,7 @@ source $::env(LAYOUT_OPTIONS)
 proc repair_hold {} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 16 {*}[hold_repair_options]
+    repair_timing -hold -hold_margin $::hold_margin {*}[hold_repair_options]
     set_dont_use $delay_cells
 }
 
@@ -59,7 +61,7 @@ set m7 [[ord::get_db_tech] findLayer M7]
 set strip_inside [expr {round(1.0 * $dbu)}]
 set strip_outside [expr {round(0.5 * $dbu)}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lugenda_tile"} continue
+    if {[[$inst getMaster] getName] ne $tile_cell} continue
     set box [$inst getBBox]
     if {[$inst getOrient] eq "R0"} {
         set low [expr {[$box yMin] - $strip_outside}]
@@ -80,7 +82,7 @@ file delete $results/overflow.rpt
 set_global_routing_layer_adjustment M2-M7 0.2
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/lugenda_cst.func.sdc
+read_sdc $::env(SDC_DIR)/$::env(SDC_NAME).func.sdc
 set_propagated_clock [all_clocks]
 route_globally
 read_mode func
@@ -88,8 +90,8 @@ report_stage_timing $results/global_route
 
 # REPAIR ON GLOBAL ROUTES
 # The scan enable's tree is repaired with the enable free, as in the clock tree stage. Setup comes first, then hold to
-# 16 ps in each mode, at ends that miss it only. Each round routes again, which moves the slacks that the next round
-# repairs.
+# the product's margin in each mode, at ends that miss it only. Each round routes again, which moves the slacks that the
+# next round repairs.
 unset_case_analysis [get_ports scan_en]
 repair_design
 read_mode func

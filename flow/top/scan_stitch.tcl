@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set tile_master [[ord::get_db] findMaster lugenda_tile]
+set tile_master [[ord::get_db] findMaster $tile_cell]
 set columns 4
 set tile_chains 4
 set longest_chain 3000
