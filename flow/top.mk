@@ -26,6 +26,7 @@ TOP_TILE_ABSTRACT ?= build/$(TILE_CELL)/views/$(TILE_CELL).lef
 TOP_TILE_LEF = $(TOP_BUILD)/tile/$(TILE_CELL).lef
 TOP_TILE_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_slow.lib
 TOP_TILE_FAST_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_fast.lib
+TOP_TILE_TYPICAL_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_typical.lib
 TOP_TILE_GDS ?= build/$(TILE_CELL)/final/$(TILE_CELL).gds
 
 TOP_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
@@ -44,9 +45,10 @@ TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc \
 TOP_HOLD_MARGIN ?= 16
 TOP_ROUTED_HOLD_MARGIN ?= 22
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top early-top
+.PHONY: synth-top check-tile-cell floorplan-top place-top cts-top route-top eco-top early-top
 
 synth-top: $(TOP_NETLIST)
+check-tile-cell: $(TOP_SYNTH)/tile_cell.rpt
 floorplan-top: $(TOP_FLOORPLAN)/2_6_scan_swap.odb
 place-top: $(TOP_PLACE)/3_6_func_slack.rpt $(TOP_PLACE)/3_6_shift_slack.rpt $(TOP_PLACE)/lugenda_cst.png
 cts-top: $(TOP_CTS)/4_2_repair.odb
@@ -80,11 +82,26 @@ $(TOP_SYNTH)/lugenda_cst.v: $(TOP_SYNTH)/inputs.sha256
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
+# TILE CELL CHECK
+# Every tile instance of the netlist must be of the cell TILE_CELL, eight of them, and the abstract, the three timing
+# views and the layout that the top is built with must hold that cell alone, with the pins that the netlist connects.
+# The floorplan waits for it. Given the derivative's netlist with release 1.0's abstract, it failed on the abstract's
+# cell, lugenda_tile against lugenda_tile_e2, and on the 19 bits of its tile sums against the netlist's 18.
+TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
+
+$(TOP_SYNTH)/tile_cell.rpt: $(TOP_NETLIST) $(TOP_TILE_VIEWS) flow/top/tile_cell_check.py
+	rm -f $@
+	$(STREAM) flow/top/tile_cell_check.py --netlist $(TOP_NETLIST) --cell $(TILE_CELL) --count 8 \
+	    --lef $(TOP_TILE_LEF) $(addprefix --lib ,$(TOP_TILE_LIB) $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_FAST_LIB)) \
+	    --gds $(TOP_TILE_GDS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 # FLOORPLAN
 TOP_FLOORPLAN_SCRIPTS = flow/libraries.tcl flow/parasitics.tcl flow/scan_swap.tcl \
                         flow/top/floorplan.tcl flow/top/layers.tcl flow/top/power_grid.tcl
 
-$(TOP_FLOORPLAN)/inputs.sha256: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) content-check
+$(TOP_FLOORPLAN)/inputs.sha256: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_SYNTH)/tile_cell.rpt content-check
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_SDC_FILES) $(TOP_FLOORPLAN_SCRIPTS) \
 	    tools/tools.mk)
 
@@ -241,7 +258,6 @@ $(TOP_FINAL)/lugenda_cst.gds: $(TOP_ECO)/5_3_hold_eco.odb $(TOP_TILE_GDS) flow/s
 # a copy of the constraints without the inputs' driving cell.
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_SDC = $(TOP_VIEWS)/constraints/$(TOP_NAME).func.sdc
-TOP_TILE_TYPICAL_LIB ?= build/$(TILE_CELL)/views/$(TILE_CELL)_typical.lib
 
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/lugenda_cst.lef $(TOP_VIEWS)/lugenda_cst_slow.lib $(TOP_VIEWS)/lugenda_cst_typical.lib \
