@@ -5,10 +5,11 @@ import re
 import sys
 
 # TOP
-# One bump a rail on a 50 um grid, as a 16 um pad over one M9 strap, fed at five points along the strap.
+# One bump a rail on a 50 um grid, as a 16 um pad over one M9 strap, fed at five points along the strap. Each rail's
+# grid starts at the same place on every die and takes every pad that lies wholly inside the die.
 BUMP_PITCH = 50.0
+PAD = 16.0
 PAD_POINTS = (-6.4, -3.2, 0.0, 3.2, 6.4)
-BUMPS = 10
 TOP_ORIGIN = {"VDD": (42.5, 35.0), "VSS": (30.0, 10.0)}
 
 # TILE
@@ -20,10 +21,13 @@ TILE_STRAPS_Y = 47
 TILE_ORIGIN = {"VDD": (7.832, 249.297), "VSS": (2.432, 248.913)}
 
 
-def top_points(net):
+def top_points(net, die):
     x0, y0 = TOP_ORIGIN[net]
+    width, height = die
+    columns = int((width - PAD / 2 - x0) // BUMP_PITCH) + 1
+    rows = int((height - PAD / 2 - y0) // BUMP_PITCH) + 1
     return [("M9", x0 + BUMP_PITCH * i, y0 + BUMP_PITCH * j + offset)
-            for j in range(BUMPS) for i in range(BUMPS) for offset in PAD_POINTS]
+            for j in range(rows) for i in range(columns) for offset in PAD_POINTS]
 
 
 def tile_points(net):
@@ -46,6 +50,14 @@ def write(path, points, per_line):
                 handle.write("    " + ", ".join('["%s", %s, %s]' % (layer, number(x), number(y)) for layer, x, y in row)
                              + ",\n")
             handle.write("]\n")
+
+
+def die_size(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    outline = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x0, y0, x1, y1 = (int(value) for value in outline.groups())
+    return (x1 - x0) / units, (y1 - y0) / units
 
 
 def special_wires(path):
@@ -87,15 +99,16 @@ def check(path, points):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
-    parser.add_argument("--top-grid", help="a DEF of the top with its grid, to check the points against")
+    parser.add_argument("--top", default="lugenda_cst", help="the top's sign-off name, which names its file")
+    parser.add_argument("--top-grid", help="a DEF of the top with its grid, whose die the top's points fill")
     parser.add_argument("--tile-grid", help="a DEF of the tile with its grid")
     arguments = parser.parse_args()
-    top = {net: top_points(net) for net in ("VDD", "VSS")}
     tile = {net: tile_points(net) for net in ("VDD", "VSS")}
-    write("%s/lugenda_cst.sources.toml" % arguments.folder, top, len(PAD_POINTS))
     write("%s/lugenda_tile.sources.toml" % arguments.folder, tile, TILE_STRAPS_X)
     failed = 0
     if arguments.top_grid:
+        top = {net: top_points(net, die_size(arguments.top_grid)) for net in ("VDD", "VSS")}
+        write("%s/%s.sources.toml" % (arguments.folder, arguments.top), top, len(PAD_POINTS))
         failed += check(arguments.top_grid, top)
     if arguments.tile_grid:
         failed += check(arguments.tile_grid, tile)

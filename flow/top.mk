@@ -39,11 +39,16 @@ TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc \
                 $(sort constraints/lugenda_cst.func.sdc $(TOP_SDC)) /opt/signoff/sdc.tcl
 
 # HOLD MARGINS
-# Hold is repaired to a margin in ps beyond the constraints' uncertainty, before routing and again on the routed top.
-# Release 1.0 repairs to 16 ps at 5 ps of uncertainty, so that its aging ECO at 10 ps keeps the flat-timing loss, and
-# the routed repair aims 6 ps further for the correlation to sign-off's extraction.
-TOP_HOLD_MARGIN ?= 16
-TOP_ROUTED_HOLD_MARGIN ?= 22
+# Hold is repaired to a margin in ps over the constraints' uncertainty, and on the routed top to that margin plus the
+# correlation, by which sign-off's extraction reads hold worse than the router's. Release 1.0's top takes 16 ps, for
+# its aging ECO's 10 ps and the flat-timing loss, and a correlation of 6 ps measured on its own trees (runs/012). The
+# derivative's constraints carry the 10 ps already, so its margin is the flat-timing loss alone.
+HOLD_MARGIN_lugenda_cst = 16
+HOLD_CORRELATION_lugenda_cst = 6
+HOLD_MARGIN_lugenda_cst_e2 = 6
+HOLD_CORRELATION_lugenda_cst_e2 = 6
+TOP_HOLD_MARGIN ?= $(HOLD_MARGIN_$(TOP_NAME))
+TOP_HOLD_CORRELATION ?= $(HOLD_CORRELATION_$(TOP_NAME))
 
 .PHONY: synth-top check-tile-cell floorplan-top place-top cts-top route-top eco-top early-top
 
@@ -111,6 +116,13 @@ $(TOP_FLOORPLAN)/2_6_scan_swap.odb: $(TOP_FLOORPLAN)/inputs.sha256
 	TILE_CELL=$(TILE_CELL) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	cat $(@D)/floorplan.rpt
+
+# POWER FEED POINTS
+# The top's bumps over its own die, written to the sign-off configuration's file and checked against the floorplan's
+# grid. The file is committed once the floorplan holds.
+.PHONY: power-sources-top
+power-sources-top: $(TOP_FLOORPLAN)/2_6_scan_swap.odb
+	$(or $(PYTHON),python3) flow/power_sources.py signoff --top $(TOP_NAME) --top-grid $(TOP_FLOORPLAN)/2_5_grid.def
 
 # PLACEMENT
 TOP_PLACE_SCRIPTS = flow/libraries.tcl flow/parasitics.tcl flow/supply_check.tcl \
@@ -216,13 +228,14 @@ TOP_ECO_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/timing_report.tcl fl
 
 $(TOP_ECO)/inputs.sha256: $(TOP_ROUTE)/5_2_detail_route.odb content-check
 	$(call content_stamp,$< $(TOP_ROUTE)/lugenda_cst.spef $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_MODE_SDC) \
-	    $(TOP_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl,HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN))
+	    $(TOP_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    HOLD_CORRELATION=$(TOP_HOLD_CORRELATION))
 
 $(TOP_ECO)/5_3_hold_eco.odb: $(TOP_ECO)/inputs.sha256
 	rm -f $@
 	RESULTS_DIR=$(@D) ROUTED_DB=$(TOP_ROUTE)/5_2_detail_route.odb SPEF=$(TOP_ROUTE)/lugenda_cst.spef \
 	TILE_SLOW_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) SDC_DIR=constraints SDC_NAME=$(TOP_NAME) \
-	HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) THREADS=$(THREADS) \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CORRELATION=$(TOP_HOLD_CORRELATION) THREADS=$(THREADS) \
 	$(LAYOUT) flow/top/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	cat $(@D)/eco.rpt
 

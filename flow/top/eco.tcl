@@ -1,17 +1,17 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir $flow_dir/top
 set results $::env(RESULTS_DIR)
-set hold_margin $::env(HOLD_MARGIN)
+set hold_target [expr {$::env(HOLD_MARGIN) + $::env(HOLD_CORRELATION)}]
 source $flow_dir/corners.tcl
 read_liberty -corner slow $::env(TILE_SLOW_LIB)
 read_liberty -corner fast $::env(TILE_FAST_LIB)
 
 # HOLD ECO
 # Hold is repaired on the routed top at the fast corner, in each mode with its own constraints, on the router's
-# extracted parasitics. Each round routes the new delay cells and extracts again. The product's margin here adds the
-# correlation to sign-off's own extraction, which read release 1.0's 45 hold endpoints under 20 ps 1.0 ps worse at the
-# median, 4.8 ps at the 90th percentile and 6.1 ps at worst, so release 1.0 aims at 16 + 6 = 22 ps. Filler cells come
-# out first, to leave room for the delay cells, and go back after.
+# extracted parasitics. Each round routes the new delay cells and extracts again. The repair aims past the flow's margin
+# by its correlation to sign-off's own extraction, which read release 1.0's 45 hold endpoints under 20 ps 1.0 ps worse
+# at the median, 4.8 ps at the 90th percentile and 6.1 ps at worst. Filler cells come out first, to leave room for the
+# delay cells, and go back after.
 read_db $::env(ROUTED_DB)
 source $flow_dir/parasitics.tcl
 source $top_dir/layers.tcl
@@ -37,7 +37,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 foreach mode {func shift} {
     read_mode $mode
     report_stage_timing $results/before_$mode
-    repair_routed_hold $hold_margin $platform_dir/rcx_patterns.rules
+    repair_routed_hold $hold_target $platform_dir/rcx_patterns.rules
 }
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $logic_before}]
 filler_placement $fill_cells
