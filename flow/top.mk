@@ -42,9 +42,9 @@ TOP_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_cst.sdc \
 # Hold is repaired to a margin in ps over the constraints' uncertainty, and on the routed top to that margin plus the
 # correlation, by which sign-off's extraction reads hold worse than the router's. Release 1.0's top takes 16 ps, for
 # its aging ECO's 10 ps and the flat-timing loss, and a correlation of 6 ps measured on its own trees (runs/012). The
-# derivative's constraints carry the 10 ps already, so its margin is the flat-timing loss alone. On its own routed top,
-# sign-off's extraction read the 317 hold endpoints under 20 ps at FF 0.8 ps worse than the router's at the median,
-# 4.4 ps at the 99th percentile and 7.1 ps at worst.
+# derivative's constraints carry the 10 ps already, so its margin is the flat-timing loss alone. On the derivative's
+# first routed top, sign-off's extraction read the 317 hold endpoints under 20 ps at FF 0.8 ps worse than the
+# router's at the median, 4.4 ps at the 99th percentile and 7.1 ps at worst.
 HOLD_MARGIN_lugenda_cst = 16
 HOLD_CORRELATION_lugenda_cst = 6
 HOLD_MARGIN_lugenda_cst_e2 = 6
