@@ -131,14 +131,12 @@ signoff: own-checks aging-checks
 	$(MAKE) --no-print-directory handoff
 
 # Each level's configuration and run folder carry its sign-off name: the tile's is its cell name.
-TILE_CELL ?= lugenda_tile
-TOP_LEVEL ?= lugenda_cst
 
 signoff-tile: macro-views route-tile views-tile
 	signoff run signoff/$(TILE_CELL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TILE_CELL)
 
 signoff-top: signoff-tile route-top views-top
-	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_LEVEL)
+	signoff run signoff/$(TOP_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_NAME)
 
 # Every check runs, and the target fails if any of them failed.
 own-checks: signoff-top
@@ -237,8 +235,7 @@ handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile a
 # THE 128-CHANNEL DERIVATIVE
 # The same flow and checks at two engines a tile, under the derivative's cell name, design files, constraints and
 # folders. It has no aging revision: its base is closed at the revised guidance's bars from the start.
-DERIVATIVE = TILE_CELL=lugenda_tile_e2 TOP_LEVEL=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json \
-             TOP_BUILD=build/lugenda_cst_e2
+DERIVATIVE = TILE_CELL=lugenda_tile_e2 TOP_NAME=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json
 DERIVATIVE_CHECKS = CHECKS=build/checks/e2 CHECK_DESIGN=designs/lugenda_cst_e2.json \
                     TILE_SIGNOFF=build/signoff/lugenda_tile_e2 TOP_SIGNOFF=build/signoff/lugenda_cst_e2 \
                     TILE_ROUTED_DEF=build/lugenda_tile_e2/eco/lugenda_tile_e2.def \
@@ -273,7 +270,7 @@ handoff-e2:
 handoff-derivative: route-tile views-tile route-top views-top
 	$(handoff_manifest)
 	$(call handoff_level,derivative,$(TILE_CELL),$(TILE_FINAL),$(TILE_VIEWS),$(TILE_CELL),$(HANDOFF_E2_TILE_SDC))
-	$(call handoff_level,derivative,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_LEVEL),$(HANDOFF_E2_TOP_SDC))
+	$(call handoff_level,derivative,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_NAME),$(HANDOFF_E2_TOP_SDC))
 	mkdir -p $(HANDOFF)/derivative/eco
 	cp --parents $(sort $(TILE_ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) tools/layout_options.tcl $(HANDOFF_E2_TILE_SDC) \
 	    $(HANDOFF_E2_TOP_SDC)) $(HANDOFF)/derivative/eco/

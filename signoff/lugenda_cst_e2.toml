@@ -84,6 +84,12 @@ input_ns = [0.0, 0.445]
 patch = "tests/faults/ctrl_phase_moved.patch"
 fails = "bench"
 
+# The bench's check of the engine count against the tile's sums (R7-1), shown to fail with a top at three engines
+# over the derivative's tile
+[[fault]]
+patch = "tests/faults/engines_mixed.patch"
+fails = "bench"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
