@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set tile_cell [expr {[info exists ::env(TILE_CELL)] ? $::env(TILE_CELL) : "lugenda_tile"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -151,7 +152,7 @@ if {$level eq "tile"} {
     set tiles {}
     set wrong {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "lugenda_tile"} continue
+        if {[[$inst getMaster] getName] ne $tile_cell} continue
         set name [$inst getName]
         if {![regexp {^u_tile(\d)$} $name -> index]} {
             lappend wrong "$name (unexpected name)"
@@ -233,7 +234,7 @@ proc scan_next {net depth} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {$master eq "lugenda_tile" && [string match scan_in* $pin]} {
+        } elseif {$master eq $::tile_cell && [string match scan_in* $pin]} {
             lappend found [list tile $iterm]
         } elseif {$depth < 24 && [regexp {^(BUF|INV|HB)} $master]} {
             foreach output [$inst getITerms] {

@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set tile_cell [expr {[info exists ::env(TILE_CELL)] ? $::env(TILE_CELL) : "lugenda_tile"}]
 set flow_dir [file dirname [file normalize [info script]]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set failures 0
@@ -101,7 +102,7 @@ judge [expr {$cell_area > 0 && $hold_share < 0.08}] hold_buffer_area \
 # The constraints' clock-path limit of 75 ps is not among the limits that the timer reports, so every pin on a clock
 # net is measured here at the slow corner, with the extracted parasitics or, before routing, an estimate.
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/[dict get {tile lugenda_tile top lugenda_cst} $level].func.sdc
+read_sdc $flow_dir/../constraints/[dict get [list tile $tile_cell top lugenda_cst] $level].func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)

@@ -2,13 +2,37 @@ ifeq ($(origin LAYOUT),undefined)
 include tools/tools.mk
 endif
 
+# The tile's cell name. Each product builds under its own name, from its own design file and constraints, into its own
+# folder. The layout scripts and the checks read it from the environment.
+TILE_CELL ?= lugenda_tile
+export TILE_CELL
+
 # ENGINES, when given, overrides the tile's own default.
 ENGINES ?=
-TILE_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("designs/lugenda_tile.json"))["files"]))')
-TILE_SDC_FILES = constraints/lugenda_common.sdc constraints/lugenda_tile.sdc constraints/lugenda_tile.func.sdc \
-                 /opt/signoff/sdc.tcl
+TILE_RTL_FILES ?= $(shell $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("designs/$(TILE_CELL).json"))["files"]))')
 
-TILE_BUILD = build/lugenda_tile
+# A product's constraints read the base tile's beside them.
+TILE_SDC = constraints/$(TILE_CELL).func.sdc
+TILE_SHIFT_SDC = constraints/$(TILE_CELL).shift.sdc
+TILE_SDC_FILES = $(strip constraints/lugenda_common.sdc constraints/lugenda_tile.sdc constraints/lugenda_tile.func.sdc \
+                 $(filter-out constraints/lugenda_tile.func.sdc,$(TILE_SDC)) /opt/signoff/sdc.tcl)
+TILE_SHIFT_SDC_FILES = $(strip constraints/lugenda_tile.shift.sdc \
+                       $(filter-out constraints/lugenda_tile.shift.sdc,$(TILE_SHIFT_SDC)))
+
+# HOLD MARGINS
+# Hold is repaired to a margin in ps over the constraints' uncertainty, and on the routed tile to that margin plus the
+# correlation, by which sign-off's extraction reads hold worse than the router's. Release 1.0's tile takes 16 ps, for
+# its aging ECO's 10 ps and the 4 to 6 ps that a block loses in flat timing, and a correlation of 3.5 ps measured on
+# its own trees (runs/012). The 128-channel tile's constraints carry the 10 ps already, so its margin is the flat
+# timing loss alone.
+HOLD_MARGIN_lugenda_tile = 16
+HOLD_CORRELATION_lugenda_tile = 3.5
+HOLD_MARGIN_lugenda_tile_e2 = 6
+HOLD_CORRELATION_lugenda_tile_e2 = 3.5
+TILE_HOLD_MARGIN ?= $(HOLD_MARGIN_$(TILE_CELL))
+TILE_HOLD_CORRELATION ?= $(HOLD_CORRELATION_$(TILE_CELL))
+
+TILE_BUILD = build/$(TILE_CELL)
 TILE_SYNTH = $(TILE_BUILD)/synth
 TILE_FLOORPLAN = $(TILE_BUILD)/floorplan
 TILE_PLACE = $(TILE_BUILD)/place
@@ -19,11 +43,11 @@ TILE_FINAL = $(TILE_BUILD)/final
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile views-tile equivalence-tile early-tile content-check
 
-synth-tile: $(TILE_SYNTH)/lugenda_tile.v
+synth-tile: $(TILE_SYNTH)/$(TILE_CELL).v
 floorplan-tile: $(TILE_FLOORPLAN)/2_6_scan_swap.odb
 place-tile: $(TILE_PLACE)/3_5_detail_place.odb
 cts-tile: $(TILE_CTS)/4_2_repair.odb
-route-tile: $(TILE_ROUTE)/5_2_detail_route.odb $(TILE_ECO)/5_3_hold_eco.odb $(TILE_FINAL)/lugenda_tile.gds
+route-tile: $(TILE_ROUTE)/5_2_detail_route.odb $(TILE_ECO)/5_3_hold_eco.odb $(TILE_FINAL)/$(TILE_CELL).gds
 eco-tile: $(TILE_ECO)/5_3_hold_eco.odb
 
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the inputs' sums and
@@ -38,9 +62,9 @@ endef
 $(TILE_SYNTH)/inputs.sha256: content-check
 	$(call content_stamp,$(TILE_RTL_FILES) $(TILE_SDC_FILES) $(TOOL_FILES),ENGINES=$(ENGINES) RTL=$(TILE_RTL_FILES))
 
-$(TILE_SYNTH)/lugenda_tile.v: $(TILE_SYNTH)/inputs.sha256
+$(TILE_SYNTH)/$(TILE_CELL).v: $(TILE_SYNTH)/inputs.sha256
 	rm -f $@
-	DESIGN=lugenda_tile RESULTS_DIR=$(@D) SDC_FILE=constraints/lugenda_tile.func.sdc THREADS=$(THREADS) \
+	DESIGN=$(TILE_CELL) RESULTS_DIR=$(@D) SDC_FILE=$(TILE_SDC) THREADS=$(THREADS) \
 	PARAMETERS="$(if $(ENGINES),ENGINES=$(ENGINES))" RTL_FILES="$(TILE_RTL_FILES)" \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
@@ -49,12 +73,12 @@ $(TILE_SYNTH)/lugenda_tile.v: $(TILE_SYNTH)/inputs.sha256
 TILE_FLOORPLAN_SCRIPTS = flow/libraries.tcl flow/constraints.tcl flow/parasitics.tcl flow/lugenda_tile.floorplan.tcl \
                          flow/power_grid.tcl flow/scan_swap.tcl flow/supply_check.tcl
 
-$(TILE_FLOORPLAN)/inputs.sha256: $(TILE_SYNTH)/lugenda_tile.v content-check
+$(TILE_FLOORPLAN)/inputs.sha256: $(TILE_SYNTH)/$(TILE_CELL).v content-check
 	$(call content_stamp,$< $(TILE_SDC_FILES) $(TILE_FLOORPLAN_SCRIPTS) tools/tools.mk)
 
 $(TILE_FLOORPLAN)/2_6_scan_swap.odb: $(TILE_FLOORPLAN)/inputs.sha256
 	rm -f $@
-	RESULTS_DIR=$(@D) NETLIST=$(TILE_SYNTH)/lugenda_tile.v SDC_FILE=constraints/lugenda_tile.func.sdc THREADS=$(THREADS) \
+	RESULTS_DIR=$(@D) NETLIST=$(TILE_SYNTH)/$(TILE_CELL).v SDC_FILE=$(TILE_SDC) THREADS=$(THREADS) \
 	$(LAYOUT) flow/lugenda_tile.floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	cat $(@D)/floorplan.rpt
 
@@ -68,10 +92,10 @@ $(TILE_PLACE)/inputs.sha256: $(TILE_FLOORPLAN)/2_6_scan_swap.odb content-check
 
 $(TILE_PLACE)/3_5_detail_place.odb: $(TILE_PLACE)/inputs.sha256
 	rm -f $@
-	RESULTS_DIR=$(@D) FLOORPLAN_DB=$(TILE_FLOORPLAN)/2_6_scan_swap.odb SDC_FILE=constraints/lugenda_tile.func.sdc \
+	RESULTS_DIR=$(@D) FLOORPLAN_DB=$(TILE_FLOORPLAN)/2_6_scan_swap.odb SDC_FILE=$(TILE_SDC) \
 	THREADS=$(THREADS) \
 	$(LAYOUT) flow/lugenda_tile.place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
-	LAYOUT_DEF=$(@D)/3_5_detail_place.def IMAGE=$(@D)/lugenda_tile.png \
+	LAYOUT_DEF=$(@D)/3_5_detail_place.def IMAGE=$(@D)/$(TILE_CELL).png \
 	$(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	cat $(@D)/place_slack.rpt
 
@@ -80,12 +104,13 @@ TILE_CTS_SCRIPTS = flow/corners.tcl flow/constraints.tcl flow/parasitics.tcl flo
                    flow/macro_clock_tree.tcl flow/timing_report.tcl flow/supply_check.tcl
 
 $(TILE_CTS)/inputs.sha256: $(TILE_PLACE)/3_5_detail_place.odb content-check
-	$(call content_stamp,$< $(TILE_SDC_FILES) $(TILE_CTS_SCRIPTS) tools/tools.mk tools/layout_options.tcl)
+	$(call content_stamp,$< $(TILE_SDC_FILES) $(TILE_CTS_SCRIPTS) tools/tools.mk \
+	    tools/layout_options.tcl,HOLD_MARGIN=$(TILE_HOLD_MARGIN))
 
 $(TILE_CTS)/4_2_repair.odb: $(TILE_CTS)/inputs.sha256
 	rm -f $@
-	RESULTS_DIR=$(@D) PLACE_DB=$(TILE_PLACE)/3_5_detail_place.odb SDC_FILE=constraints/lugenda_tile.func.sdc \
-	THREADS=$(THREADS) \
+	RESULTS_DIR=$(@D) PLACE_DB=$(TILE_PLACE)/3_5_detail_place.odb SDC_FILE=$(TILE_SDC) \
+	HOLD_MARGIN=$(TILE_HOLD_MARGIN) THREADS=$(THREADS) \
 	$(LAYOUT) flow/lugenda_tile.cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	cat $(@D)/cts_clocks.rpt $(@D)/cts.slack.rpt
 
@@ -96,45 +121,47 @@ TILE_ROUTE_SCRIPTS = flow/corners.tcl flow/constraints.tcl flow/parasitics.tcl f
                      flow/lugenda_tile.timing.tcl flow/timing_report.tcl flow/supply_check.tcl flow/picture.tcl
 
 $(TILE_ROUTE)/inputs.sha256: $(TILE_CTS)/4_2_repair.odb content-check
-	$(call content_stamp,$< $(TILE_SDC_FILES) constraints/lugenda_tile.shift.sdc $(TILE_ROUTE_SCRIPTS) tools/tools.mk \
-	    tools/layout_options.tcl)
+	$(call content_stamp,$< $(TILE_SDC_FILES) $(TILE_SHIFT_SDC_FILES) $(TILE_ROUTE_SCRIPTS) tools/tools.mk \
+	    tools/layout_options.tcl,HOLD_MARGIN=$(TILE_HOLD_MARGIN))
 
 $(TILE_ROUTE)/5_2_detail_route.odb: $(TILE_ROUTE)/inputs.sha256
 	rm -f $@
-	RESULTS_DIR=$(@D) TREE_DB=$(TILE_CTS)/4_2_repair.odb SDC_FILE=constraints/lugenda_tile.func.sdc \
-	THREADS=$(THREADS) \
+	RESULTS_DIR=$(@D) TREE_DB=$(TILE_CTS)/4_2_repair.odb SDC_FILE=$(TILE_SDC) \
+	HOLD_MARGIN=$(TILE_HOLD_MARGIN) THREADS=$(THREADS) \
 	$(LAYOUT) flow/lugenda_tile.route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	for mode in func shift; do \
-	    LAYOUT_DB=$(@D)/5_2_detail_route.odb SPEF=$(@D)/lugenda_tile.spef SDC_FILE=constraints/lugenda_tile.$$mode.sdc \
+	    LAYOUT_DB=$(@D)/5_2_detail_route.odb SPEF=$(@D)/$(TILE_CELL).spef SDC_FILE=constraints/$(TILE_CELL).$$mode.sdc \
 	    REPORT=$(@D)/$$mode THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.timing.tcl > $(@D)/$$mode.log 2>&1 \
 	        || { tail -20 $(@D)/$$mode.log; exit 1; }; \
 	done
-	LAYOUT_DEF=$(@D)/lugenda_tile.def IMAGE=$(@D)/lugenda_tile.png \
+	LAYOUT_DEF=$(@D)/$(TILE_CELL).def IMAGE=$(@D)/$(TILE_CELL).png \
 	$(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	cat $(@D)/route.rpt $(@D)/global_repair.slack.rpt
 	for mode in func shift; do echo "$$mode, extracted"; cat $(@D)/$$mode.slack.rpt; done
 
 # HOLD ECO
-# Hold repair on the routed tile, on extracted parasitics, to the 16 ps margin that detailed routing moved a few
-# endpoints away from. Each mode is then timed again from the new extraction.
+# Hold repair on the routed tile, on extracted parasitics, to the margin that detailed routing moved a few endpoints
+# away from, and past it by the correlation. Each mode is then timed again from the new extraction.
 TILE_ECO_SCRIPTS = flow/corners.tcl flow/constraints.tcl flow/parasitics.tcl flow/lugenda_tile.eco.tcl \
                    flow/lugenda_tile.timing.tcl flow/timing_report.tcl flow/supply_check.tcl flow/picture.tcl
 
 $(TILE_ECO)/inputs.sha256: $(TILE_ROUTE)/5_2_detail_route.odb content-check
-	$(call content_stamp,$< $(TILE_ROUTE)/lugenda_tile.spef $(TILE_SDC_FILES) constraints/lugenda_tile.shift.sdc \
-	    $(TILE_ECO_SCRIPTS) tools/tools.mk tools/layout_options.tcl)
+	$(call content_stamp,$< $(TILE_ROUTE)/$(TILE_CELL).spef $(TILE_SDC_FILES) $(TILE_SHIFT_SDC_FILES) \
+	    $(TILE_ECO_SCRIPTS) tools/tools.mk \
+	    tools/layout_options.tcl,HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CORRELATION=$(TILE_HOLD_CORRELATION))
 
 $(TILE_ECO)/5_3_hold_eco.odb: $(TILE_ECO)/inputs.sha256
 	rm -f $@
-	RESULTS_DIR=$(@D) ROUTED_DB=$(TILE_ROUTE)/5_2_detail_route.odb SPEF=$(TILE_ROUTE)/lugenda_tile.spef \
-	SDC_FILE=constraints/lugenda_tile.func.sdc THREADS=$(THREADS) \
+	RESULTS_DIR=$(@D) ROUTED_DB=$(TILE_ROUTE)/5_2_detail_route.odb SPEF=$(TILE_ROUTE)/$(TILE_CELL).spef \
+	SDC_FILE=$(TILE_SDC) HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CORRELATION=$(TILE_HOLD_CORRELATION) \
+	THREADS=$(THREADS) \
 	$(LAYOUT) flow/lugenda_tile.eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	for mode in func shift; do \
-	    LAYOUT_DB=$@ SPEF=$(@D)/lugenda_tile.spef SDC_FILE=constraints/lugenda_tile.$$mode.sdc \
+	    LAYOUT_DB=$@ SPEF=$(@D)/$(TILE_CELL).spef SDC_FILE=constraints/$(TILE_CELL).$$mode.sdc \
 	    REPORT=$(@D)/$$mode THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.timing.tcl > $(@D)/$$mode.log 2>&1 \
 	        || { tail -20 $(@D)/$$mode.log; exit 1; }; \
 	done
-	LAYOUT_DEF=$(@D)/lugenda_tile.def IMAGE=$(@D)/lugenda_tile.png \
+	LAYOUT_DEF=$(@D)/$(TILE_CELL).def IMAGE=$(@D)/$(TILE_CELL).png \
 	$(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	cat $(@D)/eco.rpt
 	for mode in func shift; do echo "$$mode, extracted"; cat $(@D)/$$mode.slack.rpt $(@D)/$$mode.eco.rpt; done
@@ -147,10 +174,10 @@ TILE_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 TILE_CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(TILE_FINAL)/lugenda_tile.gds: $(TILE_ECO)/5_3_hold_eco.odb flow/stream_gds.py
+$(TILE_FINAL)/$(TILE_CELL).gds: $(TILE_ECO)/5_3_hold_eco.odb flow/stream_gds.py
 	mkdir -p $(@D)
 	rm -f $@
-	$(STREAM) flow/stream_gds.py --def $(TILE_ECO)/lugenda_tile.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(STREAM) flow/stream_gds.py --def $(TILE_ECO)/$(TILE_CELL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TILE_CELL_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS)) --allow-empty 'fake.*' \
 	    --out $@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	tail -3 $(@D)/stream.log
@@ -159,37 +186,37 @@ $(TILE_FINAL)/lugenda_tile.gds: $(TILE_ECO)/5_3_hold_eco.odb flow/stream_gds.py
 # From the routed tile and its extracted parasitics, one session a corner. The views read a copy of the constraints
 # without the inputs' driving cell.
 TILE_VIEWS = $(TILE_BUILD)/views
-TILE_VIEW_SDC = $(TILE_VIEWS)/constraints/lugenda_tile.func.sdc
+TILE_VIEW_SDC = $(TILE_VIEWS)/$(TILE_SDC)
 
-views-tile: $(TILE_VIEWS)/lugenda_tile.lef $(TILE_VIEWS)/lugenda_tile_slow.lib $(TILE_VIEWS)/lugenda_tile_typical.lib \
-            $(TILE_VIEWS)/lugenda_tile_fast.lib
+views-tile: $(TILE_VIEWS)/$(TILE_CELL).lef $(TILE_VIEWS)/$(TILE_CELL)_slow.lib $(TILE_VIEWS)/$(TILE_CELL)_typical.lib \
+            $(TILE_VIEWS)/$(TILE_CELL)_fast.lib
 
 $(TILE_VIEWS)/inputs.sha256: $(TILE_ECO)/5_3_hold_eco.odb content-check
-	$(call content_stamp,$(TILE_ECO)/5_3_hold_eco.odb $(TILE_ECO)/lugenda_tile.spef $(TILE_SDC_FILES) \
+	$(call content_stamp,$(TILE_ECO)/5_3_hold_eco.odb $(TILE_ECO)/$(TILE_CELL).spef $(TILE_SDC_FILES) \
 	    flow/lugenda_tile.views.tcl tools/tools.mk)
 
 $(TILE_VIEW_SDC): $(TILE_VIEWS)/inputs.sha256
 	mkdir -p $(@D)
-	for file in lugenda_common.sdc lugenda_tile.sdc lugenda_tile.func.sdc; do \
+	for file in $(notdir $(filter %.sdc,$(TILE_SDC_FILES))); do \
 	    sed '/set_driving_cell/d' constraints/$$file > $(@D)/$$file || exit 1; \
 	done
 	! grep -q set_driving_cell $(@D)/*.sdc
 
 define tile_view
-	rm -f $(TILE_VIEWS)/lugenda_tile_$(1).lib
+	rm -f $(TILE_VIEWS)/$(TILE_CELL)_$(1).lib
 	RESULTS_DIR=$(TILE_VIEWS) CORNER=$(1) LAYOUT_DB=$(TILE_ECO)/5_3_hold_eco.odb \
-	SPEF=$(TILE_ECO)/lugenda_tile.spef VIEW_SDC=$(TILE_VIEW_SDC) \
+	SPEF=$(TILE_ECO)/$(TILE_CELL).spef VIEW_SDC=$(TILE_VIEW_SDC) \
 	THREADS=$(THREADS) $(LAYOUT) flow/lugenda_tile.views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
 endef
 
-$(TILE_VIEWS)/lugenda_tile.lef $(TILE_VIEWS)/lugenda_tile_slow.lib &: $(TILE_VIEW_SDC)
+$(TILE_VIEWS)/$(TILE_CELL).lef $(TILE_VIEWS)/$(TILE_CELL)_slow.lib &: $(TILE_VIEW_SDC)
 	$(call tile_view,slow)
 
-$(TILE_VIEWS)/lugenda_tile_typical.lib: $(TILE_VIEW_SDC)
+$(TILE_VIEWS)/$(TILE_CELL)_typical.lib: $(TILE_VIEW_SDC)
 	$(call tile_view,typical)
 
-$(TILE_VIEWS)/lugenda_tile_fast.lib: $(TILE_VIEW_SDC)
+$(TILE_VIEWS)/$(TILE_CELL)_fast.lib: $(TILE_VIEW_SDC)
 	$(call tile_view,fast)
 
 # EQUIVALENCE
@@ -205,7 +232,7 @@ TILE_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO O
 equivalence-tile: $(TILE_EQUIVALENCE)/equivalence.rpt
 
 $(TILE_EQUIVALENCE)/inputs.sha256: $(TILE_PLACE)/3_5_detail_place.odb content-check
-	$(call content_stamp,$(TILE_PLACE)/3_5_detail_place.odb $(TILE_SYNTH)/lugenda_tile.v $(TILE_RTL_FILES) \
+	$(call content_stamp,$(TILE_PLACE)/3_5_detail_place.odb $(TILE_SYNTH)/$(TILE_CELL).v $(TILE_RTL_FILES) \
 	    flow/lugenda_tile.netlist.tcl tools/tools.mk $(EQUIVALENCE_JOB))
 
 $(TILE_EQUIVALENCE)/equivalence.rpt: $(TILE_EQUIVALENCE)/inputs.sha256
@@ -213,11 +240,11 @@ $(TILE_EQUIVALENCE)/equivalence.rpt: $(TILE_EQUIVALENCE)/inputs.sha256
 	mkdir -p $(@D)/inputs
 	LAYOUT_DB=$(TILE_PLACE)/3_5_detail_place.odb NETLIST=$(@D)/inputs/netlist.v THREADS=$(THREADS) \
 	$(LAYOUT) flow/lugenda_tile.netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
-	$(call EQUIVALENCE_REFERENCE,lugenda_tile,$(TILE_LIBERTY),fakeram_256x128 fakeregfile_32x46,scan_out, \
+	$(call EQUIVALENCE_REFERENCE,$(TILE_CELL),$(TILE_LIBERTY),fakeram_256x128 fakeregfile_32x46,scan_out, \
 	    $(@D)/inputs/reference.v,$(TILE_RTL_FILES)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	cp -r $(TILE_SYNTH)/stages $(@D)/inputs/stages
 	libraries=$$(printf "'%s', " $(TILE_LIBERTY)); \
-	sed -e "s|@TOP@|lugenda_tile|g" -e "s|@CLOCK@|clk|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$${libraries%, }|" \
+	sed -e "s|@TOP@|$(TILE_CELL)|g" -e "s|@CLOCK@|clk|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$${libraries%, }|" \
 	    $(EQUIVALENCE_JOB) > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && start=$$(date +%s) && \
 	{ $(EQUIVALENCE) job.yaml > check.log 2>&1; status=$$?; } ; \
@@ -230,4 +257,4 @@ $(TILE_EQUIVALENCE)/equivalence.rpt: $(TILE_EQUIVALENCE)/inputs.sha256
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed tile. Its best verdict is SIGNOFF PARTIAL.
 early-tile: $(TILE_PLACE)/3_5_detail_place.odb
-	signoff run signoff/lugenda_tile.toml --early $(TILE_PLACE)/3_5_detail_place.def --out build/signoff/early_tile
+	signoff run signoff/$(TILE_CELL).toml --early $(TILE_PLACE)/3_5_detail_place.def --out build/signoff/early_$(TILE_CELL:lugenda_%=%)

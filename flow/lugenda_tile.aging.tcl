@@ -90,13 +90,14 @@ if {$markers > 0 || $opens > 0 || $antennas > 0} {
 }
 
 write_db $results/6_1_aging.odb
-write_def $results/lugenda_tile.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $results/lugenda_tile.v
+set cell [[ord::get_db_block] getName]
+write_def $results/$cell.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $results/$cell.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/lugenda_tile.spef
-read_spef $results/lugenda_tile.spef
+write_spef $results/$cell.spef
+read_spef $results/$cell.spef
 report_stage_timing $results/after
 set instances [dict size $start]
 set report [open $results/aging.rpt w]

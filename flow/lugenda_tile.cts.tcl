@@ -42,12 +42,12 @@ report_clock_groups $results/cts_clocks.rpt $macro_pins
 puts "macro clock pads: $macro_pads"
 
 # REPAIR
-# Hold is repaired to 16 ps in both corners, with the kit's delay cells, which the list of barred cells otherwise
-# takes out.
+# Hold is repaired to the flow's margin in both corners, with the kit's delay cells, which the list of barred cells
+# otherwise takes out.
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 16 {*}[hold_repair_options]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 source $flow_dir/supply_check.tcl

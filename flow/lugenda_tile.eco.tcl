@@ -3,13 +3,13 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/corners.tcl
 
 # HOLD ECO
-# Hold is repaired on the routed tile to the 16 ps margin at the fast corner (DR-6), which repair on global routes
+# Hold is repaired on the routed tile to the flow's margin at the fast corner (DR-6), which repair on global routes
 # aimed at but detailed routing and extraction moved by a few ps. The repair works on the router's extracted
-# parasitics, routes the new delay cells and extracts again. Sign-off's own extraction at FF read the tile's hold
-# endpoints under 20 ps 0.5 ps worse at the median, 2.1 ps at the 99th percentile and 3.7 ps at worst (1,096
-# endpoints), so the repair aims 3.5 ps further, at 19.5 ps. Scan enable stays free, so that the shift paths are
-# repaired with the functional ones. Filler cells come out first, to leave room for the delay cells, and go back
-# after.
+# parasitics, routes the new delay cells and extracts again. Sign-off's own extraction reads hold a few ps worse than
+# the router's (release 1.0's tile: 0.5 ps at the median, 2.1 ps at the 99th percentile and 3.7 ps at worst over
+# 1,096 endpoints under 20 ps at FF), so the repair aims past the margin by the flow's correlation. Scan enable stays
+# free, so that the shift paths are repaired with the functional ones. Filler cells come out first, to leave room for
+# the delay cells, and go back after.
 read_db $::env(ROUTED_DB)
 source $flow_dir/parasitics.tcl
 read_spef $::env(SPEF)
@@ -30,7 +30,8 @@ foreach flavour {R L SL} {
 remove_fillers
 set logic_before [llength [[ord::get_db_block] getInsts]]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_routed_hold 19.5 $platform_dir/rcx_patterns.rules
+set hold_target [expr {$::env(HOLD_MARGIN) + $::env(HOLD_CORRELATION)}]
+repair_routed_hold $hold_target $platform_dir/rcx_patterns.rules
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $logic_before}]
 filler_placement $fill_cells
 global_connect
@@ -44,15 +45,17 @@ if {$markers > 0 || $opens > 0 || $antennas > 0} {
 }
 
 write_db $results/5_3_hold_eco.odb
-write_def $results/lugenda_tile.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $results/lugenda_tile.v
+set cell [[ord::get_db_block] getName]
+write_def $results/$cell.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $results/$cell.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/lugenda_tile.spef
-read_spef $results/lugenda_tile.spef
+write_spef $results/$cell.spef
+read_spef $results/$cell.spef
 report_stage_timing $results/after
 set report [open $results/eco.rpt w]
+puts $report "hold target $hold_target ps"
 puts $report "cells added $added"
 puts $report "router violations $markers"
 puts $report "opens $opens"

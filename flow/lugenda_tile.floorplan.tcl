@@ -16,7 +16,7 @@ foreach macro {fakeram_256x128 fakeregfile_32x46} {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_verilog $::env(NETLIST)
-link_design lugenda_tile
+link_design $::env(TILE_CELL)
 source $flow_dir/constraints.tcl
 
 # OUTLINE

@@ -33,7 +33,7 @@ report_stage_timing $results/global_route
 repair_design
 repair_timing -setup
 for {set round 0} {$round < 2} {incr round} {
-    repair_timing -hold -hold_margin 16 {*}[hold_repair_options]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
     detailed_placement
     global_route -guide_file $results/route.guide -congestion_report_file $results/congestion.rpt
     estimate_parasitics -global_routing
@@ -79,13 +79,14 @@ if {$antennas > 0} {
 }
 
 save_stage 5_2_detail_route
-write_def $results/lugenda_tile.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $results/lugenda_tile.v
+set cell [[ord::get_db_block] getName]
+write_def $results/$cell.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $results/$cell.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/lugenda_tile.spef
-read_spef $results/lugenda_tile.spef
+write_spef $results/$cell.spef
+read_spef $results/$cell.spef
 report_stage_timing $results/detail_route
 set report [open $results/route.rpt w]
 puts $report "router violations $violations"

@@ -29,8 +29,9 @@ read_sdc $::env(VIEW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-set model $results/lugenda_tile_$corner.lib
-write_timing_model -library_name lugenda_tile_$corner -cell_name lugenda_tile $model.new
+set cell [[ord::get_db_block] getName]
+set model $results/${cell}_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $model.new
 set file [open $model.new]
 set text [read $file]
 close $file
@@ -71,7 +72,7 @@ if {$corner eq "slow"} {
             [expr {double($bottom) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
     }
 
-    set abstract $results/lugenda_tile.lef
+    set abstract $results/$cell.lef
     write_abstract_lef -bloat_occupied_layers $abstract.new
     set file [open $abstract.new]
     set lines [split [read $file] \n]

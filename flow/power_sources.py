@@ -1,6 +1,8 @@
 """Writes the supply feed points of both levels for the sign-off power runs, and checks them against the grids."""
 
 import argparse
+import math
+import os
 import re
 import sys
 
@@ -12,12 +14,12 @@ BUMPS = 10
 TOP_ORIGIN = {"VDD": (42.5, 35.0), "VSS": (30.0, 10.0)}
 
 # TILE
-# Where the top's M7 straps cross the tile's M6 straps, for the column of u_tile0.
+# Where the top's M7 straps cross the tile's M6 straps, for the column of u_tile0, over the outline of the tile's grid.
+# The M6 straps lie at the offsets of flow/power_grid.tcl, each 0.288 um wide, and only whole straps fit in the core.
 STRAP_PITCH_X = 10.8
 STRAP_PITCH_Y = 5.4
-TILE_STRAPS_X = 11
-TILE_STRAPS_Y = 47
-TILE_ORIGIN = {"VDD": (7.832, 249.297), "VSS": (2.432, 248.913)}
+STRAP_HALF_WIDTH = 0.144
+TILE_ORIGIN = {"VDD": (7.832, 0.897), "VSS": (2.432, 0.513)}
 
 
 def top_points(net):
@@ -26,10 +28,16 @@ def top_points(net):
             for j in range(BUMPS) for i in range(BUMPS) for offset in PAD_POINTS]
 
 
-def tile_points(net):
+def tile_columns(net, width):
+    return math.floor((width - TILE_ORIGIN[net][0]) / STRAP_PITCH_X) + 1
+
+
+def tile_points(net, width, height):
     x0, y0 = TILE_ORIGIN[net]
-    return [("M6", x0 + STRAP_PITCH_X * k, y0 - STRAP_PITCH_Y * j)
-            for j in range(TILE_STRAPS_Y) for k in range(TILE_STRAPS_X)]
+    columns = tile_columns(net, width)
+    rows = math.floor((height - STRAP_HALF_WIDTH - y0) / STRAP_PITCH_Y) + 1
+    top = y0 + STRAP_PITCH_Y * (rows - 1)
+    return [("M6", x0 + STRAP_PITCH_X * k, top - STRAP_PITCH_Y * j) for j in range(rows) for k in range(columns)]
 
 
 def number(value):
@@ -46,6 +54,14 @@ def write(path, points, per_line):
                 handle.write("    " + ", ".join('["%s", %s, %s]' % (layer, number(x), number(y)) for layer, x, y in row)
                              + ",\n")
             handle.write("]\n")
+
+
+def die_size(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    outline = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x0, y0, x1, y1 = (int(value) for value in outline.groups())
+    return (x1 - x0) / units, (y1 - y0) / units
 
 
 def special_wires(path):
@@ -88,16 +104,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--top-grid", help="a DEF of the top with its grid, to check the points against")
-    parser.add_argument("--tile-grid", help="a DEF of the tile with its grid")
+    parser.add_argument("--tile-grid", help="a DEF of the tile with its grid, whose outline the tile's points follow")
     arguments = parser.parse_args()
     top = {net: top_points(net) for net in ("VDD", "VSS")}
-    tile = {net: tile_points(net) for net in ("VDD", "VSS")}
     write("%s/lugenda_cst.sources.toml" % arguments.folder, top, len(PAD_POINTS))
-    write("%s/lugenda_tile.sources.toml" % arguments.folder, tile, TILE_STRAPS_X)
     failed = 0
     if arguments.top_grid:
         failed += check(arguments.top_grid, top)
     if arguments.tile_grid:
+        width, height = die_size(arguments.tile_grid)
+        tile = {net: tile_points(net, width, height) for net in ("VDD", "VSS")}
+        tile_cell = os.environ.get("TILE_CELL", "lugenda_tile")
+        write("%s/%s.sources.toml" % (arguments.folder, tile_cell), tile, tile_columns("VDD", width))
         failed += check(arguments.tile_grid, tile)
     sys.exit(1 if failed else 0)
 
