@@ -24,8 +24,10 @@ source $flow_dir/constraints.tcl
 # scan swap, the clock tree and repair, which add about 15% to the synthesized logic.
 set utilization 0.50
 set cell_growth 1.15
+set aspect 2.0
 set band_height 84.0
 set band_gap 0.288
+set row_step 2.16
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -55,12 +57,19 @@ set code_macros [lmap inst [$block getInsts] {
 }]
 set engines [expr {[llength $code_macros] / 2}]
 
-# The engine bands set the height, and the width follows from the utilization. The pin strip's logic shares the
-# southern band, so nothing but the bands is stacked. The height is rounded up to an even number of rows, which keeps
-# the rails in step when the tile is mirrored, and the width to a multiple of 0.432 um, which keeps sites and M5
-# tracks in step when the tile is stepped at the top.
-set core_height [expr {1.08 * ceil(($engines * $band_height + ($engines - 1) * $band_gap) / 1.08)}]
+# The height is that of the 2:1 outline, or of the engine bands where they stack higher, and the width follows from the
+# utilization. The height is rounded up to an even number of rows, which keeps the rails in step when the tile is
+# mirrored, and the width to a multiple of 0.432 um, which keeps sites and M5 tracks in step when the tile is stepped
+# at the top.
+set bands_height [expr {$engines * $band_height + ($engines - 1) * $band_gap}]
+set core_height [expr {1.08 * ceil(max($bands_height, sqrt($aspect * $core_area)) / 1.08)}]
 set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
+
+# The height that the bands leave is shared out as macro-free rows of engine logic, one below each band: the southern
+# one is the pin strip along the pin edge, the others lie between the bands. Each row is a whole number of row_step, on
+# which both the cell rows and the M4 tracks of the macros' pins stay in step. What is left stays at the north edge.
+set free_row [expr {$row_step * floor(($core_height - $bands_height) / $engines / $row_step)}]
+set north_left [expr {$core_height - $bands_height - $engines * $free_row}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -73,7 +82,8 @@ puts $report [format "scan swap adds um2      %.1f" $scan_area]
 puts $report [format "expected cells um2     %.1f (x %.2f for tree and repair)" $expected_area $cell_growth]
 puts $report [format "macros um2              %.1f" $macro_area]
 puts $report [format "engine bands um         %d x %.1f, %.3f apart, %.3f left at the north edge" $engines \
-    $band_height $band_gap [expr {$core_height - $engines * $band_height - ($engines - 1) * $band_gap}]]
+    $band_height [expr {$band_gap + $free_row}] $north_left]
+puts $report [format "free rows um            %d x %.2f, one below each band" $engines $free_row]
 puts $report [format "core um                 %.3f x %.3f" $core_width $core_height]
 puts $report [format "aspect ratio            1:%.2f" [expr {$core_height / $core_width}]]
 puts $report [format "utilization now         %.1f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
@@ -83,11 +93,12 @@ save_stage 2_1_floorplan
 
 # MACROS
 # Engine e owns the band of code-macro height whose top lies e bands below the top of the bands, so engine 0 is
-# furthest from the pins and the last engine's macros stand on the south edge. E1-B stands at the west edge, mirrored
-# so that its pins face east, and E1-C at the east edge with its pins facing west. The three parameter macros stand in
-# a column at the middle of the band, pins facing west. The bands start on multiples of the M4 pitch, on which the
-# macros' pins are on track. The code macros of neighbouring bands stand six M4 tracks apart, because each has pins
-# at its corners, and the router could not reach them against the obstruction of a macro that abutted.
+# furthest from the pins and the last engine's macros stand nearest the south edge, above the pin strip. E1-B stands
+# at the west edge, mirrored so that its pins face east, and E1-C at the east edge with its pins facing west. The three
+# parameter macros stand in a column at the middle of the band, pins facing west. The bands start on multiples of the
+# M4 pitch, on which the macros' pins are on track. The code macros of neighbouring bands stand at least six M4 tracks
+# apart, because each has pins at its corners, and the router could not reach them against the obstruction of a macro
+# that abutted.
 set param_gap 2.16
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -98,7 +109,7 @@ foreach inst [$block getInsts] {
     }
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set band_bottom [expr {($engines - 1 - $engine) * ($band_height + $band_gap)}]
+    set band_bottom [expr {$free_row + ($engines - 1 - $engine) * ($band_height + $band_gap + $free_row)}]
     switch -glob $role {
         u_code_e1b {
             place_macro -macro_name $name -location [list 0 $band_bottom] -orientation MY
@@ -137,9 +148,9 @@ foreach inst [$block getInsts] {
 save_stage 2_2_macros
 
 # PIN STRIP
-# The bus slave, the tile sum and the registers at the pins are held to a strip along the south edge, inside the
-# southern engine band between its two code macros, which stand on that edge. The strip keeps the keep-out of the
-# macros' pin edges clear for the engine's own S1 logic. A register at a pin is the one flop that a port's net reaches.
+# The bus slave, the tile sum and the registers at the pins are held to a strip along the south edge, between the
+# columns of the code macros, which may stand on that edge. The strip keeps the keep-out of the macros' pin edges clear
+# for the engine's own S1 logic. A register at a pin is the one flop that a port's net reaches.
 set macro_keepout 5.0
 set strip_density 0.25
 set strip_modules {u_bus u_tile_sum}
