@@ -219,7 +219,9 @@ if {$level eq "tile"} {
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through buffers and scan flops (SI to QN) to a scan_out port.
 # The next scan elements on a net: scan inputs of flops, tile chains and scan_out ports, reached directly or through
-# buffers and inverters only, as hold repair leaves them. Functional loads are passed over.
+# buffers and inverters only, as hold repair leaves them. Functional loads are passed over. Setup repair may also hang
+# a scan input at the far end of the buffer tree of a busy net, behind clock inverters and up to 30 cells deep (the
+# pin strip's request registers of the 128-channel tile), so the search goes 64 cells deep.
 proc scan_next {net depth} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -236,7 +238,7 @@ proc scan_next {net depth} {
             lappend found [list flop $inst]
         } elseif {$master eq $::tile_cell && [string match scan_in* $pin]} {
             lappend found [list tile $iterm]
-        } elseif {$depth < 24 && [regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {$depth < 64 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_next [$output getNet] [expr {$depth + 1}]]
