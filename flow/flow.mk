@@ -24,11 +24,12 @@ TILE_SHIFT_SDC_FILES = $(strip constraints/lugenda_tile.shift.sdc \
 # correlation, by which sign-off's extraction reads hold worse than the router's. Release 1.0's tile takes 16 ps, for
 # its aging ECO's 10 ps and the 4 to 6 ps that a block loses in flat timing, and a correlation of 3.5 ps measured on
 # its own trees (runs/012). The 128-channel tile's constraints carry the 10 ps already, so its margin is the flat
-# timing loss alone.
+# timing loss alone. On its own trees sign-off's extraction read hold at FF worse by 0.5 ps at the median, 1.7 ps at
+# the 99th percentile and 2.0 ps at worst (3,743 endpoints under 20 ps).
 HOLD_MARGIN_lugenda_tile = 16
 HOLD_CORRELATION_lugenda_tile = 3.5
 HOLD_MARGIN_lugenda_tile_e2 = 6
-HOLD_CORRELATION_lugenda_tile_e2 = 3.5
+HOLD_CORRELATION_lugenda_tile_e2 = 2.0
 TILE_HOLD_MARGIN ?= $(HOLD_MARGIN_$(TILE_CELL))
 TILE_HOLD_CORRELATION ?= $(HOLD_CORRELATION_$(TILE_CELL))
 
