@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set tile_cell [expr {[info exists ::env(TILE_CELL)] ? $::env(TILE_CELL) : "lugenda_tile"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -151,7 +152,7 @@ if {$level eq "tile"} {
     set tiles {}
     set wrong {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "lugenda_tile"} continue
+        if {[[$inst getMaster] getName] ne $tile_cell} continue
         set name [$inst getName]
         if {![regexp {^u_tile(\d)$} $name -> index]} {
             lappend wrong "$name (unexpected name)"
@@ -218,7 +219,9 @@ if {$level eq "tile"} {
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through buffers and scan flops (SI to QN) to a scan_out port.
 # The next scan elements on a net: scan inputs of flops, tile chains and scan_out ports, reached directly or through
-# buffers and inverters only, as hold repair leaves them. Functional loads are passed over.
+# buffers and inverters only, as hold repair leaves them. Functional loads are passed over. Setup repair may also hang
+# a scan input at the far end of the buffer tree of a busy net, behind clock inverters and up to 30 cells deep (the
+# pin strip's request registers of the 128-channel tile), so the search goes 64 cells deep.
 proc scan_next {net depth} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -233,9 +236,9 @@ proc scan_next {net depth} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {$master eq "lugenda_tile" && [string match scan_in* $pin]} {
+        } elseif {$master eq $::tile_cell && [string match scan_in* $pin]} {
             lappend found [list tile $iterm]
-        } elseif {$depth < 24 && [regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {$depth < 64 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_next [$output getNet] [expr {$depth + 1}]]
