@@ -40,7 +40,7 @@ $(MACRO_VIEWS) &: flow/macro_power_views.py
 # POWER FEED POINTS
 # Regenerates the committed feed points and checks them against the grids of the placed layouts.
 power-sources:
-	$(PYTHON) flow/power_sources.py signoff --top-grid build/lugenda_cst/floorplan/2_5_grid.def \
+	$(PYTHON) flow/power_sources.py signoff --top $(TOP_NAME) --top-grid $(TOP_FLOORPLAN)/2_5_grid.def \
 	    --tile-grid $(TILE_PLACE)/3_5_detail_place.def
 
 # FUNCTION
@@ -54,25 +54,32 @@ function-tile: macro-views
 
 early-tile early-top: macro-views
 
-test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan
+test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan test-e2
+
+# The derivative in CI: its lock, design and bench at both levels, and its placed tile with the floorplan check.
+.PHONY: test-e2
+test-e2: macro-views
+	$(MAKE) --no-print-directory $(DERIVATIVE) function-e2 check-floorplan
 
 # FLOORPLAN AND SCAN CHECK
 # The check runs on the placed tile, and once on a copy with an E1-B macro turned and a pin moved north, which it
 # must fail.
 CHECK = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit
-TILE_PLACED_DEF = build/lugenda_tile/place/3_5_detail_place.def
+TILE_PLACED_DEF = $(TILE_PLACE)/3_5_detail_place.def
+CHECK_FLOORPLAN = build/check/$(TILE_CELL)
 
 check-floorplan: $(TILE_PLACE)/3_5_detail_place.odb
-	mkdir -p build/check
+	mkdir -p $(CHECK_FLOORPLAN)
 	LEVEL=tile LAYOUT_DEF=$(TILE_PLACED_DEF) SETTINGS=flow/parasitics.tcl \
-	$(CHECK) flow/check_floorplan.tcl > build/check/tile.log 2>&1 || { grep -E "PASS|FAIL|rror" build/check/tile.log; exit 1; }
-	grep -E "PASS|FAIL" build/check/tile.log
+	$(CHECK) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN)/tile.log 2>&1 \
+	    || { grep -E "PASS|FAIL|rror" $(CHECK_FLOORPLAN)/tile.log; exit 1; }
+	grep -E "PASS|FAIL" $(CHECK_FLOORPLAN)/tile.log
 	sed -e '0,/u_code_e1b.u_macro fakeram_256x128 + FIXED \(.*\) FN ;/s//u_code_e1b.u_macro fakeram_256x128 + FIXED \1 N ;/' \
-	    -e '0,/+ PLACED ( \([0-9]*\) 42 ) N ;/s//+ PLACED ( \1 100000 ) N ;/' $(TILE_PLACED_DEF) > build/check/bad.def
-	! LEVEL=tile LAYOUT_DEF=build/check/bad.def SETTINGS=flow/parasitics.tcl \
-	  $(CHECK) flow/check_floorplan.tcl > build/check/bad.log 2>&1
-	grep -q "FAIL macro_orientation" build/check/bad.log
-	grep -q "FAIL pin_sides" build/check/bad.log
+	    -e '0,/+ PLACED ( \([0-9]*\) 42 ) N ;/s//+ PLACED ( \1 100000 ) N ;/' $(TILE_PLACED_DEF) > $(CHECK_FLOORPLAN)/bad.def
+	! LEVEL=tile LAYOUT_DEF=$(CHECK_FLOORPLAN)/bad.def SETTINGS=flow/parasitics.tcl \
+	  $(CHECK) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN)/bad.log 2>&1
+	grep -q "FAIL macro_orientation" $(CHECK_FLOORPLAN)/bad.log
+	grep -q "FAIL pin_sides" $(CHECK_FLOORPLAN)/bad.log
 	@echo "the check fails the turned macro and the moved pin"
 
 # PICTURES

@@ -102,7 +102,8 @@ judge [expr {$cell_area > 0 && $hold_share < 0.08}] hold_buffer_area \
 # The constraints' clock-path limit of 75 ps is not among the limits that the timer reports, so every pin on a clock
 # net is measured here at the slow corner, with the extracted parasitics or, before routing, an estimate.
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/[dict get [list tile $tile_cell top lugenda_cst] $level].func.sdc
+set top_name [expr {[info exists ::env(TOP_NAME)] ? $::env(TOP_NAME) : "lugenda_cst"}]
+read_sdc $flow_dir/../constraints/[dict get [list tile $tile_cell top $top_name] $level].func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)

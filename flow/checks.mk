@@ -56,7 +56,7 @@ check-targets:
 	LEVEL=tile LAYOUT_DEF=$(TILE_ROUTED_DEF) SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
 	$(CHECK_SESSION) flow/check_targets.tcl > $(CHECKS)/targets/tile.log 2>&1 || status=1; \
 	LEVEL=top LAYOUT_DEF=$(TOP_ROUTED_DEF) SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef TILE_LEF=$(CHECK_TILE_LEF) \
-	TILE_LIB=$(CHECK_TILE_LIB) $(CHECK_SESSION) flow/check_targets.tcl > $(CHECKS)/targets/top.log 2>&1 || status=1; \
+	TILE_LIB=$(CHECK_TILE_LIB) TOP_NAME=$(FLAT_TOP_SDC) $(CHECK_SESSION) flow/check_targets.tcl > $(CHECKS)/targets/top.log 2>&1 || status=1; \
 	LEVEL=tile LAYOUT_DEF=$(TILE_ROUTED_DEF) SETTINGS=flow/parasitics.tcl \
 	$(CHECK_SESSION) flow/check_floorplan.tcl > $(CHECKS)/targets/floorplan_tile.log 2>&1 || status=1; \
 	chain=$$(sed -n 's/.*longest chain \([0-9]*\) flops.*/\1/p' $(CHECKS)/targets/floorplan_tile.log); \
