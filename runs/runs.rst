@@ -265,3 +265,23 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - not run
      - 24,516 and 4,958 cells, unchanged
      - 017_engines_parameter.rst
+   * - 018
+     - derivative tile ``lugenda_tile_e2``, first layout
+     - sign-off, layout and timing groups, drc and lvs (pass)
+     - +26.7 core
+     - 0
+     - +7.1 at 10 ps
+     - 0 short of tracks
+     - 0
+     - 4,011 um2 of cells, 26,229 placed
+     - 018_derivative_first_layouts.rst
+   * - 018
+     - derivative top ``lugenda_cst_e2``, first layout
+     - sign-off, layout and timing groups, drc and lvs (pass)
+     - +73.9 core
+     - 0
+     - +9.8 at 10 ps
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 9,921 placed beside the tiles
+     - 018_derivative_first_layouts.rst
