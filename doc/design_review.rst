@@ -494,9 +494,16 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - Both products elaborate in CI. A bench run on the derivative reads
        ``CONFIG`` and drives every slot negative, so the sign of the output
        is checked. Release 1.0's netlists compared across the change.
-     - 1.0's tile and top, synthesized from cddc982, are byte-identical to
-       run 016's (sha256 9d0b0411... and bdb6b0dc...). The derivative's
-       elaboration in CI and its bench run are open.
+     - Fixed. 1.0's tile and top, synthesized from cddc982, are
+       byte-identical to run 016's (run 017). Both products elaborate and
+       run their benches in CI (``make test``). ``r7_1_negative_sums``
+       reads ``CONFIG`` (0x8028) and checks the output of all-negative
+       sums in I and Q against the model, unsaturated and saturated at
+       -32,768. It fails with the top at three engines over
+       ``lugenda_tile_e2`` (every sample 0x7FFF7FFF) and with the top at two
+       over ``lugenda_tile`` (79 of 164 samples wrong), and the sign-off
+       command's fault check plants the first as
+       ``tests/faults/engines_mixed.patch``.
    * - R7-2
      - Derivative. The top RTL and a dozen flow and check files named
        ``lugenda_tile`` literally (black boxes, the master search, the grid,
@@ -514,7 +521,15 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - A check after the top's synthesis that every tile instance's cell
        matches the LEF, Liberty and GDS it is built with, and the instance
        count of flat timing.
-     - RTL part made (cddc982). The flow variable and the check are open.
+     - Fixed. ``TILE_CELL`` names the tile in the flow, the checks and the
+       make targets, and each product's sign-off configuration names its
+       own cell. ``make check-tile-cell`` runs after the top's synthesis,
+       before the floorplan: eight instances of the cell, and the cell and
+       its ports in the abstract, each corner's Liberty and the GDS. It
+       fails the derivative's netlist with 1.0's abstract (cell and the
+       19-bit sums) and with ``TILE_CELL`` left at ``lugenda_tile``. Flat
+       timing counts eight instances of the named cell and fails on any
+       other tile cell (run 018, and the own checks of run 019).
    * - R7-3
      - Derivative. The bench read ``tests/cases/NAME.*``, and the model fixed
        three engines. With 1.0's vectors the derivative answers SLVERR where
@@ -529,7 +544,10 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``signoff run --only lock,design,bench`` passes at all four base
        levels (``lugenda_tile``, ``lugenda_cst``, ``lugenda_tile_e2``,
        ``lugenda_cst_e2``).
-     - open
+     - Fixed. 1.0's vectors moved to ``tests/cases/e3`` unchanged, the
+       derivative's are in ``tests/cases/e2``, and each design file points
+       its bench at its own folder. ``--only lock,design,bench`` passed at
+       all four levels (bench wall times 45, 43, 33 and 34 s).
    * - R7-4
      - Derivative. The floorplan script takes the height from the engine
        bands alone, 168.48 um at two engines, and the width from the area,
@@ -542,7 +560,11 @@ recorded under ``runs/``. The bench rows passed in run 006.
        the pin strip (plan, the 128-channel derivative).
      - The floorplan check in CI (aspect, utilization, band positions) on
        the derivative's tile.
-     - open
+     - Fixed. The height is the larger of the 1:2 outline and the stacked
+       bands, and the rest goes to a 15.12 um row between the bands and one
+       along the spine edge: 100.224 x 201.960 um, 1:2.02, 20,241 um2
+       (run 018). ``make test`` runs the floorplan check on the derivative's
+       placed tile (pass, 50.6%, 1:2.02) and its self-test.
    * - R7-5
      - Derivative. The plan kept 200 um2 for a larger hold repair. 1.0's hold
        cells scaled to two engines are 279 um2, and 200 um2 more gives
@@ -556,13 +578,16 @@ recorded under ``runs/``. The bench rows passed in run 006.
        about 330 um2 in the tile.
      - The hold-buffer area check on the derivative's first routed run,
        with its hold target in the run record.
-     - open
+     - Fixed. The margin is 6 ps before routing and 6 ps plus the measured
+       correlation after it: 2.0 ps in the tile (8.0 ps target) and 7 ps at
+       the top (13 ps). Hold cells are 177.9 um2, 4.30% of the tile's cell
+       area, and 1.85% at the top (run 018).
    * - R7-S1
      - Derivative. CI with two more levels may take longer than 20 minutes.
      - suspected
      - The README states what CI leaves to the sign-off run.
      - CI's time on the first landing that runs both products.
-     - open
+     - The README gives CI's time and what it leaves to the sign-off run.
    * - R7-S2
      - Derivative. The router-to-sign-off hold correlation of 1.0 (up to
        3.7 ps in the tile and 6.1 ps at the top) was measured on 1.0's own
@@ -572,14 +597,17 @@ recorded under ``runs/``. The bench rows passed in run 006.
        states its hold target.
      - Hold at sign-off against the router's, and flat timing, on the
        derivative's first routed run.
-     - open
+     - Closed. Measured on the derivative's trees: up to 2.0 ps in the tile
+       and 7.1 ps at the top, and flat timing passes in both modes at SS
+       and FF (run 018).
    * - R7-S3
      - Derivative. The IR-drop sources of 1.0 reach x = 492.5 um, outside
        the derivative's die.
      - suspected
      - The derivative places its own sources for its die.
      - Sign-off ``ir`` at ``lugenda_cst_e2``.
-     - open
+     - Closed. 72 bumps a rail on the derivative's die, every point on its
+       net's M9 straps (``signoff/lugenda_cst_e2.sources.toml``).
    * - R7-S4
      - Derivative. Software that hard-codes 24 channels a tile writes the
        wrong channel with no error on the derivative.
@@ -587,7 +615,7 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - The interface page states that software reads the channel count from
        ``CONFIG``, and gives the outcome of every address of engine 2.
      - Document only. The bench run of R7-1 reads ``CONFIG``.
-     - closed on the page. The bench run is open.
+     - Closed on the page, and ``r7_1_negative_sums`` reads ``CONFIG``.
    * - R7-S5
      - Derivative. A tile of the full 21,300 um2 taller than about 1:2.33
        makes the top miss its 201,000 um2 goal, though it stays inside the
@@ -596,4 +624,4 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - The plan takes the tile at about 1:2, 103 x 206 um, which gives a
        die of about 199,000 um2.
      - The die-area goal in ``lugenda_cst_e2``'s sign-off run.
-     - open
+     - Closed. The tile is 1:2.02 and the die 189,864 um2 (run 018).
