@@ -8,7 +8,9 @@ DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 # A chain may pass buffers, inverters and delay cells between its flops. Every SDFH flop inverts too (QN only).
 PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
-DEPTH_LIMIT = 24
+# Setup repair can hang a scan input at the far end of a busy net's buffer tree, up to 30 cells deep in the
+# 128-channel tile's pin strip, as the floorplan check also allows.
+DEPTH_LIMIT = 64
 
 
 class Module:
