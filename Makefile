@@ -86,13 +86,13 @@ check-floorplan: $(TILE_PLACE)/3_5_detail_place.odb
 # Small copies of the placed and routed layouts for the README and the documents.
 pictures: $(TILE_PLACE)/3_5_detail_place.odb
 	mkdir -p doc/images
-	convert $(TILE_PLACE)/lugenda_tile.png -resize 320x -colors 64 doc/images/lugenda_tile_placed.png
-	if [ -f build/lugenda_cst/place/lugenda_cst.png ]; then \
-	    convert build/lugenda_cst/place/lugenda_cst.png -resize 480x -colors 64 doc/images/lugenda_cst_placed.png; fi
-	if [ -f build/lugenda_tile/eco/lugenda_tile.png ]; then \
-	    convert build/lugenda_tile/eco/lugenda_tile.png -resize 320x -colors 64 doc/images/lugenda_tile_routed.png; fi
-	if [ -f build/lugenda_cst/eco/lugenda_cst.png ]; then \
-	    convert build/lugenda_cst/eco/lugenda_cst.png -resize 640x -colors 64 doc/images/lugenda_cst_routed.png; fi
+	convert $(TILE_PLACE)/$(TILE_CELL).png -resize 320x -colors 64 doc/images/$(TILE_CELL)_placed.png
+	if [ -f $(TOP_PLACE)/lugenda_cst.png ]; then \
+	    convert $(TOP_PLACE)/lugenda_cst.png -resize 480x -colors 64 doc/images/$(TOP_NAME)_placed.png; fi
+	if [ -f $(TILE_ECO)/$(TILE_CELL).png ]; then \
+	    convert $(TILE_ECO)/$(TILE_CELL).png -resize 320x -colors 64 doc/images/$(TILE_CELL)_routed.png; fi
+	if [ -f $(TOP_ECO)/lugenda_cst.png ]; then \
+	    convert $(TOP_ECO)/lugenda_cst.png -resize 640x -colors 64 doc/images/$(TOP_NAME)_routed.png; fi
 
 # UNIT BENCH
 # The code generator alone, over random states that the top-level runs cannot reach in their time.
