@@ -147,6 +147,70 @@ ones named on this page. A hand-off written from a checkout with changes,
 or with a verdict other than SIGNOFF PASS, is not a release.
 
 
+The 128-channel derivative
+--------------------------
+
+The derivative is handed over in one revision, closed at 10 ps of hold
+uncertainty and a 100 ps transition limit from the start. ``make
+signoff-e2`` builds it from a clean checkout, runs the sign-off of both its
+levels and the own checks, and ends with ``make handoff-e2``, which gathers
+the same views as release 1.0's into ``build/handoff_e2/derivative/`` with a
+``MANIFEST`` of its own. The folders are named after the cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - files
+     - from
+   * - tile
+     - ``lugenda_tile_e2.gds``, ``.lef``, ``_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``, ``.v``, ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the tile's flow and the sign-off run ``lugenda_tile_e2``
+   * - top
+     - ``lugenda_cst.gds``, ``.lef``, ``_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``, ``.v``, ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the top's flow and the sign-off run ``lugenda_cst_e2``
+   * - both
+     - ``constraints/`` (``*_e2.func.sdc`` and ``*_e2.shift.sdc`` with the
+       1.0 files they read) and ``eco/`` (the post-route hold ECO stages)
+     - committed files
+
+The tile's cell is ``lugenda_tile_e2`` in every view, so it cannot be bound
+in place of release 1.0's ``lugenda_tile``: its tile sums are 18 bits
+against 19, and the top's synthesis stops when the netlist's tile cell and
+the abstract, Liberty or GDS it is built with disagree. The top module is
+``lugenda_cst`` in both products. Software tells them apart by ``CONFIG``
+(0x00008028 on the derivative).
+
+The derivative's figures at the workload (run 019,
+``runs/019_derivative_make_signoff.rst``), in the functional mode at TT and
+0.888 ns with all 128 channels active:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level
+     - power
+     - static IR drop
+     - share of the limit
+   * - tile, each of eight
+     - 27.0 mW, of it 15.6 mW macros
+     - 0.49%
+     - 1%
+   * - top, one subsystem with its tiles
+     - 218.7 mW, of it 2.6 mW its own cells
+     - 1.27%
+     - 2%
+
+The port budgets, clocking, resets and the start of two subsystems are
+release 1.0's, and the sections below hold for the derivative too. The
+estimates that rest on the SRAMs' typical-only views hold for it in the
+same way.
+
+
 Clocks, resets and start of the two subsystems
 ----------------------------------------------
 

@@ -285,3 +285,24 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 9,921 placed beside the tiles
      - 018_derivative_first_layouts.rst
+   * - 019
+     - derivative tile, ``make signoff-e2`` with ``--record`` on a clean
+       clone of c2db626
+     - sign-off, whole (PASS), own checks pass (scan flush after c7aa2a2)
+     - +26.7 core
+     - 0
+     - +7.1 at 10 ps
+     - 0 short of tracks
+     - 0
+     - 4,135 um2 of cells, 26,229 placed
+     - 019_derivative_make_signoff.rst
+   * - 019
+     - derivative top, the same run
+     - sign-off, whole (PASS), levels and faults included
+     - +73.9 core
+     - 0
+     - +9.8 at 10 ps
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 9,921 placed beside the tiles
+     - 019_derivative_make_signoff.rst

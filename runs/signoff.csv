@@ -33,6 +33,23 @@ lugenda_cst_aging,setup_slack_ns,0.051284
 lugenda_cst_aging,synth_cells,4950
 lugenda_cst_aging,timed_endpoints,6018
 lugenda_cst_aging,wire_length_um,127336
+lugenda_cst_e2,bench_cycles,66060
+lugenda_cst_e2,bench_output_msps,140.766
+lugenda_cst_e2,bench_stream_end_ns,58632
+lugenda_cst_e2,bench_stream_start_ns,56394.2
+lugenda_cst_e2,cell_area_um2,1301.27
+lugenda_cst_e2,core_area_um2,189864
+lugenda_cst_e2,die_area_um2,189864
+lugenda_cst_e2,excepted_endpoints,38
+lugenda_cst_e2,exceptions,7
+lugenda_cst_e2,hold_slack_ns,0.009785
+lugenda_cst_e2,max_delays_ns,2.664
+lugenda_cst_e2,period_ns,0.888
+lugenda_cst_e2,power_mw,218.718
+lugenda_cst_e2,setup_slack_ns,0.073864
+lugenda_cst_e2,synth_cells,4829
+lugenda_cst_e2,timed_endpoints,5882
+lugenda_cst_e2,wire_length_um,112453
 lugenda_tile,bench_cycles,97068
 lugenda_tile,bench_output_msps,140.766
 lugenda_tile,bench_stream_end_ns,86167.1
@@ -67,3 +84,19 @@ lugenda_tile_aging,setup_slack_ns,0.050558
 lugenda_tile_aging,synth_cells,24501
 lugenda_tile_aging,timed_endpoints,40212
 lugenda_tile_aging,wire_length_um,249751
+lugenda_tile_e2,bench_cycles,66060
+lugenda_tile_e2,bench_output_msps,140.766
+lugenda_tile_e2,bench_stream_end_ns,58632
+lugenda_tile_e2,bench_stream_start_ns,56394.2
+lugenda_tile_e2,cell_area_um2,4135.38
+lugenda_tile_e2,core_area_um2,20241.2
+lugenda_tile_e2,die_area_um2,20241.2
+lugenda_tile_e2,excepted_endpoints,0
+lugenda_tile_e2,exceptions,2
+lugenda_tile_e2,hold_slack_ns,0.007082
+lugenda_tile_e2,period_ns,0.888
+lugenda_tile_e2,power_mw,27.0122
+lugenda_tile_e2,setup_slack_ns,0.026721
+lugenda_tile_e2,synth_cells,16713
+lugenda_tile_e2,timed_endpoints,26958
+lugenda_tile_e2,wire_length_um,162879

@@ -9,6 +9,11 @@ Galileo E5a, E5 AltBOC and E1 BOC(1,1) or CBOC), programmed over AXI4-Lite.
 The block is implemented in ASAP7 at 1.125 GHz as a hardened tile
 (`lugenda_tile`) placed eight times and a top (`lugenda_cst`).
 
+The same RTL builds a second product, the 128-channel derivative, at two
+engines a tile: 80 SRAMs, its own tile cell `lugenda_tile_e2` and the top
+`lugenda_cst_e2`, closed at 10 ps of hold uncertainty and a 100 ps
+transition limit from the start (release 1.1, [below](#the-128-channel-derivative)).
+
 ![routed tile](doc/images/lugenda_tile_routed.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan
@@ -122,6 +127,65 @@ Open (`signoff/pending`):
   (run 015's record has removed them since). The top's aging revision is
   therefore **not signed off**.
 
+## The 128-channel derivative
+
+**Release 1.1 is the commit tagged `v1.1`.** The derivative is the same design
+at `ENGINES` = 2, set with its tile's cell name by the macros of its design
+files (`designs/lugenda_cst_e2.json`, `designs/lugenda_tile_e2.json`), with
+its own constraints (`constraints/*_e2.*.sdc`), vectors (`tests/cases/e2`),
+sign-off configurations and build folders. `make signoff-e2` builds and
+signs it off from a clean checkout and gathers its hand-off in
+`build/handoff_e2`. Run 019 is that target on a clean clone of c2db626 with
+`--record`. The release run, `--release` on a clean clone of the release
+commit, follows it. Routed figures are the sign-off command's, as for
+release 1.0.
+
+![routed derivative top](doc/images/lugenda_cst_e2_routed.png)
+
+| target | specification | result | run |
+|---|---|---|---|
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 019 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 019 |
+| core clock | 0.888 ns | setup +26.7 ps tile, +73.9 ps top (SS); flat across both levels +25.4 ps | 019 |
+| hold | 10 ps uncertainty from the start | +7.1 ps tile, +9.8 ps top (FF); flat +7.1 ps | 019 |
+| output rate | at least 140.625 MS/s | 140.77 MS/s at the constrained 0.888 ns with all 128 channels active, so 140.625 MS/s at 1.125 GHz | 019 |
+| channels, SRAMs | 128 channels, 80 SRAMs | 8 tiles x 2 engines x 8 slots; 10 SRAMs a tile, 80 in all | 019 |
+| tile size | about 24,000 placed cells in the plan (25,300 from the trial synthesis) | 16,713 logic cells, 26,229 placed with taps and buffers | 019 |
+| top size, own cells | about 9,400 placed | 4,829 logic cells, 9,921 placed | 019 |
+| whole block | about 244,000 placed cells and 80 SRAMs | 8 x 26,229 + 9,921 = 219,753 placed cells and 80 SRAMs | 019 |
+| outline goals | tile at most 21,300 um2, top at most 201,000 um2 | 20,241 um2 (100.2 x 202.0 um), 189,864 um2 (456.6 x 415.8 um) | 019 |
+| tile outline | about 2:1, 50% utilization | 1:2.02, 51.7% routed | 019 |
+| top channels and spine | at most 12 um | 11.66 um channels, 11.88 um spine | 019 |
+| SLVT share | at most 25% of cells | 7.0% tile, 15.4% top | 019 |
+| hold-buffer area | under 8% of cell area | 4.30% tile (177.9 um2), 1.85% top | 019 |
+| transitions | 100 ps signals, 75 ps clock at SS | clock 71.5 ps tile, 60.4 ps top (own check); no signal over 100 ps | 019 |
+| static IR drop | 1% tile, 2% top | 0.49% tile, 1.27% top | 019 |
+| power | reported, macros at the specification's figures | 27.0 mW a tile, 218.7 mW in all | 019 |
+| mutants | 85% of 30, 70% of 20 control | 100% and 100% at both levels | 019 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 019 |
+
+Hold repair aims at the constraints' 10 ps plus the flat-timing loss (6 ps)
+and the router-to-sign-off correlation measured on the derivative's own
+trees (2.0 ps in the tile, 7 ps at the top, run 018). There is no aging ECO:
+the base is closed at those bars.
+
+**Status.** Both derivative levels give SIGNOFF PASS in run 019, with the
+own checks passing (the scan flush after c7aa2a2, see the run's record).
+Release 1.0's four configurations build as before: the engine parameter
+left its netlists byte-identical (run 017), and its flow, rebuilt on the
+product-generic scripts, gave byte-identical layouts and views (run 018).
+
+Open for the derivative:
+
+- The two subsystems of a chip are shown, as in 1.0, as two passes on one
+  instance.
+- Release 1.0's tile bench still takes 40 to 42 s for its twelve runs,
+  around the sign-off command's 40 s advisory; the derivative's take about
+  21 s.
+- The tile-sum reset value and load enable (1.0's tile mutants 14 and 98)
+  are seen only at the tile's own pins and stay survivors there, as the
+  verification plan explains.
+
 ## Using it
 
 The test command, which CI runs (`.ci/run`):
@@ -133,11 +197,19 @@ fault checks at both levels, the code generator's unit bench, the tile's
 flow through routing, its hold ECO and its timing views (which the top's
 synthesis reads), the equivalence check of the placed tile against the RTL,
 the sign-off command's early constraint checks at both levels, and the
-floorplan and scan check with its self-test. Other targets:
+floorplan and scan check with its self-test. For the derivative it runs
+the lock, design and bench checks at both levels and the floorplan check,
+with its self-test, on the derivative's placed tile. CI leaves to the
+sign-off runs (`make signoff`, `make signoff-e2`) the layouts past
+placement, the whole sign-off runs, the derivative's coverage, mutants and
+faults, and the own checks on routed layouts. Other targets:
 
 | target | what it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off |
+| `make signoff-e2` | the same for the derivative, with its hand-off in `build/handoff_e2` |
+| `make function-e2`, `make test-e2` | the derivative's lock, design and bench checks; with its placed tile's floorplan check |
+| `make ... TILE_CELL=lugenda_tile_e2 TOP_NAME=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json` | any flow target for the derivative |
 | `make cases` | regenerates the bench vectors of both products from the reference model, release 1.0's in `tests/cases/e3` and the derivative's in `tests/cases/e2` |
 | `make synth-tile`, `make place-tile`, `make cts-tile`, `make route-tile`, `make eco-tile` | tile synthesis, placement with scan stitching, clock tree, routing to GDS, hold ECO on the routed tile |
 | `make views-tile`, `make views-top` | abstract and timing views of each corner, one corner a session |
