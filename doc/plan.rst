@@ -866,3 +866,55 @@ power runs.
 The IR-drop limit stays shared as 1% in the tile and 2% at the top. The
 bumps of the analysis must be placed for this die, because 1.0's reach
 x = 492.5 um, outside it.
+
+Measured
+~~~~~~~~
+
+The derivative's first whole sign-off run (run 019) measured the plan's
+estimates as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - run 019
+   * - tile outline
+     - about 103 x 206 um, at most 21,300 um2
+     - 100.224 x 201.960 um, 20,241 um2, 1:2.02
+   * - tile cells
+     - about 4,060 um2, about 25,300 placed
+     - 4,135 um2, 26,229 placed, 51.7% routed
+   * - macro-free rows
+     - about 38 um between the bands and the pin strip
+     - two rows of 15.12 um
+   * - M6 bands
+     - a third of the height
+     - 37 bands, 68.67 um, 34.0%
+   * - top die
+     - about 469 x 424 um, at most 201,000 um2
+     - 456.624 x 415.800 um, 189,864 um2
+   * - channels, spine
+     - at most 12 um
+     - 11.66 um, 11.88 um
+   * - top cells
+     - about 9,400 placed
+     - 9,921 placed
+   * - whole block
+     - about 202,000 to 212,000 placed cells
+     - 219,753 placed cells and 80 SRAMs
+   * - tile chains
+     - about 1,530 flops
+     - 1,528 and 1,529 flops, the longest top chain 1,567
+   * - hold target over the 10 ps
+     - the flat-timing loss plus the measured correlation
+     - 6 + 2.0 ps in the tile, 6 + 7 ps at the top (run 018)
+   * - hold cells
+     - about 280 um2, under 325 um2
+     - 177.9 um2, 4.30%
+   * - power
+     - about 27 mW a tile, 220 mW in all
+     - 27.0 mW a tile, 218.7 mW in all
+   * - IR drop
+     - 1% tile, 2% top
+     - 0.49%, 1.27%
