@@ -306,3 +306,24 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 9,921 placed beside the tiles
      - 019_derivative_make_signoff.rst
+   * - 021
+     - derivative tile, release 1.1, ``make signoff-e2`` with ``--release``
+       from a clean clone of 2220330
+     - sign-off, whole (PASS with ``--release``), own checks pass, hand-off
+     - +26.7 core
+     - 0
+     - +7.1 at 10 ps
+     - 0 short of tracks
+     - 0
+     - 4,135 um2 of cells, 26,229 placed
+     - 021_release_1_1.rst
+   * - 021
+     - derivative top, the same run
+     - sign-off, whole (PASS with ``--release``)
+     - +73.9 core
+     - 0
+     - +9.8 at 10 ps
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 9,921 placed beside the tiles
+     - 021_release_1_1.rst

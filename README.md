@@ -129,23 +129,23 @@ Open (`signoff/pending`):
 
 ## The 128-channel derivative
 
-**Release 1.1 is the commit tagged `v1.1`.** The derivative is the same design
+**Release 1.1 is commit 2220330 (tag `v1.1`).** The derivative is the same design
 at `ENGINES` = 2, set with its tile's cell name by the macros of its design
 files (`designs/lugenda_cst_e2.json`, `designs/lugenda_tile_e2.json`), with
 its own constraints (`constraints/*_e2.*.sdc`), vectors (`tests/cases/e2`),
 sign-off configurations and build folders. `make signoff-e2` builds and
 signs it off from a clean checkout and gathers its hand-off in
 `build/handoff_e2`. Run 019 is that target on a clean clone of c2db626 with
-`--record`. The release run, `--release` on a clean clone of the release
-commit, follows it. Routed figures are the sign-off command's, as for
+`--record`, and run 021 is the release run on a clean clone of 2220330 with
+`--release` at both levels, which built the same layouts. Routed figures are the sign-off command's, as for
 release 1.0.
 
 ![routed derivative top](doc/images/lugenda_cst_e2_routed.png)
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check | 019 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, every mode and check, the tile's run passed on the same GDS | 019 |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, every mode and check | 019, 021 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, every mode and check, the tile's run passed on the same GDS | 019, 021 |
 | core clock | 0.888 ns | setup +26.7 ps tile, +73.9 ps top (SS); flat across both levels +25.4 ps | 019 |
 | hold | 10 ps uncertainty from the start | +7.1 ps tile, +9.8 ps top (FF); flat +7.1 ps | 019 |
 | output rate | at least 140.625 MS/s | 140.77 MS/s at the constrained 0.888 ns with all 128 channels active, so 140.625 MS/s at 1.125 GHz | 019 |
