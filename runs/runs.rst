@@ -306,6 +306,29 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 9,921 placed beside the tiles
      - 019_derivative_make_signoff.rst
+   * - 020
+     - tile of release 1.0, ``make signoff`` on a clean clone of c2db626
+       (engine parameter and generic flow)
+     - sign-off, whole (PASS) for the base and the revision, record passes,
+       own checks pass; layout byte-identical to run 016's
+     - +50.6 core
+     - 0
+     - +17.2 (+12.2 revision)
+     - 0 short of tracks
+     - 0
+     - 6,002 um2 of cells, 37,354 placed
+     - 020_release_1_0_rebuilt.rst
+   * - 020
+     - top of release 1.0, the same run
+     - sign-off, whole (PASS); revision OPEN on the ``tool:`` rows, record
+       passes
+     - +51.3 core
+     - 0
+     - +17.8 (+12.8 revision, no ECO edit)
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 1,254 beside the tiles
+     - 020_release_1_0_rebuilt.rst
    * - 021
      - derivative tile, release 1.1, ``make signoff-e2`` with ``--release``
        from a clean clone of 2220330

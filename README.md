@@ -169,13 +169,22 @@ and the router-to-sign-off correlation measured on the derivative's own
 trees (2.0 ps in the tile, 7 ps at the top, run 018). There is no aging ECO:
 the base is closed at those bars.
 
-**Status.** Both derivative levels give SIGNOFF PASS in run 019, with the
-own checks passing (the scan flush after c7aa2a2, see the run's record).
-Release 1.0's four configurations build as before: the engine parameter
-left its netlists byte-identical (run 017), and its flow, rebuilt on the
-product-generic scripts, gave byte-identical layouts and views (run 018).
+**Status.** Release 1.1 (commit 2220330) is signed off at both of the
+derivative's levels: SIGNOFF PASS with `--release` for `lugenda_tile_e2` and
+`lugenda_cst_e2` in run 021, the lock check, the record and the outline
+goals included, with the own checks passing and the hand-off's manifest
+naming the release commit on a clean checkout. Run 019 gave the same
+layouts and recorded the figures.
 
-Open for the derivative:
+Release 1.0's four configurations still build to their recorded figures.
+The engine parameter left its synthesized netlists byte-identical (run
+017), and run 020 rebuilt it from a clean clone on the product-generic flow:
+the routed layouts and the top's GDS are byte-identical to run 016's, the
+verdicts are run 015's (PASS for `lugenda_tile`, `lugenda_tile_aging` and
+`lugenda_cst`, OPEN for `lugenda_cst_aging` on its `tool:` rows), and the
+record check passes at all four levels. No figure moved.
+
+Still open:
 
 - The two subsystems of a chip are shown, as in 1.0, as two passes on one
   instance.
@@ -185,6 +194,12 @@ Open for the derivative:
 - The tile-sum reset value and load enable (1.0's tile mutants 14 and 98)
   are seen only at the tile's own pins and stay survivors there, as the
   verification plan explains.
+- The derivative's placed tile was not run through `make equivalence-tile`;
+  the sign-off runs' equivalence and RTL checks passed on it.
+- Placement's setup repair hangs one pin-strip scan input of the
+  derivative's tile up to 30 cells deep behind buffers and clock inverters.
+  The chains work and flush, and the floorplan check and the scan flush now
+  trace links 64 cells deep; reordering the chains would be cleaner.
 
 ## Using it
 
