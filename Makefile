@@ -11,6 +11,7 @@ include flow/flow.mk
 -include flow/top.mk
 include flow/checks.mk
 include flow/aging.mk
+include flow/swap_fix.mk
 
 .PHONY: all test cases unit sim signoff-function function-top function-tile macro-views power-sources check-floorplan pictures help
 
@@ -54,7 +55,15 @@ function-tile: macro-views
 
 early-tile early-top: macro-views
 
-test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan test-e2
+test: signoff-function unit place-tile equivalence-tile early-tile early-top check-floorplan test-e2 test-swap-fix
+
+# The swap fix in CI: the patched copy of the sources, and the lock, design and bench of both products' fix revisions.
+.PHONY: test-swap-fix
+test-swap-fix: macro-views swap-fix-sources
+	signoff run signoff/lugenda_cst_e2_swap_fix.toml -j $(THREADS) --only lock,design,bench \
+	    --out build/signoff/function_cst_e2_swap_fix
+	signoff run signoff/lugenda_cst_swap_fix.toml -j $(THREADS) --only lock,design,bench \
+	    --out build/signoff/function_cst_swap_fix
 
 # The derivative in CI: its lock, design and bench at both levels, and its placed tile with the floorplan check.
 .PHONY: test-e2
@@ -134,7 +143,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-tile signoff-top own-checks handoff signoff-aging-tile signoff-aging-top aging-checks
 
-signoff: own-checks aging-checks
+signoff: own-checks aging-checks swap-fix-checks
 	$(MAKE) --no-print-directory handoff
 
 # Each level's configuration and run folder carry its sign-off name: the tile's is its cell name.
@@ -181,11 +190,13 @@ aging-checks: signoff-aging-top
 	exit $$status
 
 # HAND-OFF VIEWS
-# What a chip team receives of each revision, base and aging: for each level the GDS, the abstract, Liberty at each
+# What a chip team receives of each revision, base, aging and swap fix: for each level the GDS, the abstract, Liberty at each
 # corner, the sign-off run's netlist and its parasitics at each corner, and the constraints of both modes, and the ECO
 # scripts that made the revision with the constraints that they read. The netlist and parasitics must come from a
 # sign-off run that judged the same GDS. A run that judged another, or a missing file, stops the target. MANIFEST
-# holds the commit, whether the checkout had changes, each run's verdict and every file's checksum.
+# holds the commit, whether the checkout had changes, each run's verdict and every file's checksum. The swap fix
+# changes the top alone, so its revision holds the top's files with the patch and the ECO script, beside the tile of
+# the revision that it starts from.
 HANDOFF = build/handoff
 HANDOFF_TILE_SDC = constraints/lugenda_common.sdc constraints/lugenda_tile.sdc constraints/lugenda_tile.func.sdc \
                    constraints/lugenda_tile.shift.sdc
@@ -199,6 +210,7 @@ HANDOFF_BASE_ECO = $(sort $(TILE_ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) tools/layout_op
                        $(HANDOFF_TOP_SDC))
 HANDOFF_AGING_ECO = $(sort $(TILE_AGING_SCRIPTS) $(TOP_AGING_SCRIPTS) tools/layout_options.tcl \
                         $(HANDOFF_AGING_TILE_SDC) $(HANDOFF_AGING_TOP_SDC))
+HANDOFF_SWAP_FIX_ECO = $(SWAP_FIX_PATCH) $(SWAP_FIX_SCRIPTS) tools/layout_options.tcl
 
 # $(1) revision, $(2) level, $(3) folder of its GDS, $(4) views folder, $(5) sign-off run, $(6) constraints. The
 # constraints keep their folders, because the aging files read the base ones beside them.
@@ -227,16 +239,19 @@ define handoff_manifest
 	  echo "# written $$(date -u '+%Y-%m-%d %H:%M UTC')"; } > $(HANDOFF)/MANIFEST
 endef
 
-handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top views-aging-top
+handoff: route-tile views-tile route-top views-top aging-tile views-aging-tile aging-top views-aging-top swap-fix \
+         views-swap-fix
 	$(handoff_manifest)
 	$(call handoff_level,base,lugenda_tile,$(TILE_FINAL),$(TILE_VIEWS),lugenda_tile,$(HANDOFF_TILE_SDC))
 	$(call handoff_level,base,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),lugenda_cst,$(HANDOFF_TOP_SDC))
 	$(call handoff_level,aging,lugenda_tile,$(TILE_AGING),$(TILE_AGING_VIEWS),lugenda_tile_aging,$(HANDOFF_AGING_TILE_SDC))
 	$(call handoff_level,aging,lugenda_cst,$(TOP_AGING),$(TOP_AGING_VIEWS),lugenda_cst_aging,$(HANDOFF_AGING_TOP_SDC))
-	mkdir -p $(HANDOFF)/base/eco $(HANDOFF)/aging/eco
+	$(call handoff_level,swap_fix,lugenda_cst,$(SWAP_FIX),$(SWAP_FIX_VIEWS),lugenda_cst_swap_fix,$(HANDOFF_AGING_TOP_SDC))
+	mkdir -p $(HANDOFF)/base/eco $(HANDOFF)/aging/eco $(HANDOFF)/swap_fix/eco
 	cp --parents $(HANDOFF_BASE_ECO) $(HANDOFF)/base/eco/
 	cp --parents $(HANDOFF_AGING_ECO) $(HANDOFF)/aging/eco/
-	cd $(HANDOFF) && find base aging -type f | sort | xargs sha256sum >> MANIFEST
+	cp --parents $(HANDOFF_SWAP_FIX_ECO) $(HANDOFF_AGING_TOP_SDC) $(HANDOFF)/swap_fix/eco/
+	cd $(HANDOFF) && find base aging swap_fix -type f | sort | xargs sha256sum >> MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 # THE 128-CHANNEL DERIVATIVE
@@ -257,7 +272,7 @@ DERIVATIVE_CHECKS = CHECKS=build/checks/e2 CHECK_DESIGN=designs/lugenda_cst_e2.j
 .PHONY: signoff-e2 function-e2 handoff-e2
 
 signoff-e2:
-	$(MAKE) --no-print-directory $(DERIVATIVE) $(DERIVATIVE_CHECKS) own-checks
+	$(MAKE) --no-print-directory $(DERIVATIVE) $(DERIVATIVE_CHECKS) own-checks swap-fix-checks
 	$(MAKE) --no-print-directory handoff-e2
 
 # The derivative's hand-off goes to a folder of its own, beside release 1.0's, in the same form: GDS, abstract,
@@ -274,14 +289,16 @@ handoff-e2:
 	$(MAKE) --no-print-directory $(DERIVATIVE) HANDOFF=build/handoff_e2 handoff-derivative
 
 .PHONY: handoff-derivative
-handoff-derivative: route-tile views-tile route-top views-top
+handoff-derivative: route-tile views-tile route-top views-top swap-fix views-swap-fix
 	$(handoff_manifest)
 	$(call handoff_level,derivative,$(TILE_CELL),$(TILE_FINAL),$(TILE_VIEWS),$(TILE_CELL),$(HANDOFF_E2_TILE_SDC))
 	$(call handoff_level,derivative,lugenda_cst,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_NAME),$(HANDOFF_E2_TOP_SDC))
-	mkdir -p $(HANDOFF)/derivative/eco
+	$(call handoff_level,swap_fix,lugenda_cst,$(SWAP_FIX),$(SWAP_FIX_VIEWS),$(SWAP_FIX_NAME),$(HANDOFF_E2_TOP_SDC))
+	mkdir -p $(HANDOFF)/derivative/eco $(HANDOFF)/swap_fix/eco
 	cp --parents $(sort $(TILE_ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) tools/layout_options.tcl $(HANDOFF_E2_TILE_SDC) \
 	    $(HANDOFF_E2_TOP_SDC)) $(HANDOFF)/derivative/eco/
-	cd $(HANDOFF) && find derivative -type f | sort | xargs sha256sum >> MANIFEST
+	cp --parents $(HANDOFF_SWAP_FIX_ECO) $(HANDOFF_E2_TOP_SDC) $(HANDOFF)/swap_fix/eco/
+	cd $(HANDOFF) && find derivative swap_fix -type f | sort | xargs sha256sum >> MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 function-e2: macro-views

@@ -3,6 +3,7 @@ import re
 import sys
 
 FILL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
@@ -79,6 +80,11 @@ judge(len(added) + len(resized) <= edit_limit, "edits",
       f"{len(added)} added, {len(resized)} resized, {len(added) + len(resized)} of {edit_limit} allowed")
 judge(len(moved) <= move_limit, "moves", f"{len(moved)} moved of {move_limit} allowed {moved[:3]}")
 judge(not removed, "removed", f"{len(removed)} removed {removed[:3]}")
+start_registers = {name for name, (master, _) in start.items() if REGISTER.match(master)}
+final_registers = {name for name, (master, _) in final.items() if REGISTER.match(master)}
+changed_registers = sorted((start_registers ^ final_registers) | (start_registers & (set(resized) | set(moved))))
+judge(not changed_registers, "registers",
+      f"{len(start_registers)} flops, latches and clock gates, {len(changed_registers)} changed {changed_registers[:3]}")
 changed_clock = sorted(start_clock.intersection(set(removed) | set(resized) | set(moved)))
 judge(start_clock == final_clock and not changed_clock, "clock tree",
       f"{len(start_clock)} cells on clock nets, {len(changed_clock)} changed {changed_clock[:3]}")
