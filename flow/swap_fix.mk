@@ -161,9 +161,12 @@ $(SWAP_FIX_VIEWS)/lugenda_cst_fast.lib: $(SWAP_FIX_VIEW_SDC)
 	$(call top_view,$(SWAP_FIX_VIEWS),$(SWAP_FIX)/6_2_swap_fix.odb,$(SWAP_FIX)/lugenda_cst.spef,$(SWAP_FIX_VIEW_SDC),fast,$(SWAP_FIX_TILE_LIB_fast))
 
 # SIGN-OFF
-# The revision's run rests on its product's tile run in the same make run, for its levels check.
+# The revision's run rests on its product's tile run in the same make run, for its levels check. SWAP_FIX_RECORD lets
+# the fix revision record its figures while the released levels' runs are judged against theirs.
+SWAP_FIX_RECORD ?= $(SIGNOFF_RECORD)
+
 signoff-swap-fix: macro-views swap-fix views-swap-fix $(SWAP_FIX_SYNTH)/lugenda_cst.v $(SWAP_FIX_TILE_SIGNOFF)
-	signoff run signoff/$(SWAP_FIX_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SWAP_FIX_SIGNOFF)
+	signoff run signoff/$(SWAP_FIX_NAME).toml -j $(SIGNOFF_THREADS) $(SWAP_FIX_RECORD) --out $(SWAP_FIX_SIGNOFF)
 
 # OWN CHECKS
 # Flat timing, targets, the reset check on the patched RTL and the ECO netlist, the scan flush of the routed tile and
