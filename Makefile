@@ -102,6 +102,9 @@ pictures: $(TILE_PLACE)/3_5_detail_place.odb
 	    convert $(TILE_ECO)/$(TILE_CELL).png -resize 320x -colors 64 doc/images/$(TILE_CELL)_routed.png; fi
 	if [ -f $(TOP_ECO)/lugenda_cst.png ]; then \
 	    convert $(TOP_ECO)/lugenda_cst.png -resize 640x -colors 64 doc/images/$(TOP_NAME)_routed.png; fi
+	if [ -f $(SWAP_FIX)/swap_fix_detail.png ]; then \
+	    convert $(SWAP_FIX)/lugenda_cst.png -resize 640x -colors 64 doc/images/$(SWAP_FIX_NAME)_routed.png; \
+	    convert $(SWAP_FIX)/swap_fix_detail.png -resize 640x -colors 64 doc/images/$(SWAP_FIX_NAME)_detail.png; fi
 
 # UNIT BENCH
 # The code generator alone, over random states that the top-level runs cannot reach in their time.

@@ -91,7 +91,7 @@ $(SWAP_FIX_SYNTH)/lugenda_cst.v: $(SWAP_FIX_SYNTH)/inputs.sha256
 # ECO ON THE ROUTED TOP
 # The gate goes in beside the arm_write register, its nets are routed again, and each mode and corner is timed from
 # the new extraction with the revision's constraints.
-swap-fix: $(SWAP_FIX)/6_2_swap_fix.odb $(SWAP_FIX)/lugenda_cst.gds
+swap-fix: $(SWAP_FIX)/6_2_swap_fix.odb $(SWAP_FIX)/lugenda_cst.gds $(SWAP_FIX)/swap_fix_detail.png
 
 $(SWAP_FIX)/inputs.sha256: $(SWAP_FIX_BASE_DB) $(SWAP_FIX_TILE_LIB_slow) $(SWAP_FIX_TILE_LIB_fast) \
                            $(SWAP_FIX_SOURCES)/patched content-check
@@ -118,6 +118,15 @@ $(SWAP_FIX)/6_2_swap_fix.odb: $(SWAP_FIX)/inputs.sha256
 	for run in func_slow func_fast shift_slow shift_fast; do \
 	    echo "$$run, extracted"; cat $(@D)/$$run.slack.rpt $(@D)/$$run.eco.rpt; \
 	done
+
+# A close picture of the cells around the new gate, 6 by 3 um.
+$(SWAP_FIX)/swap_fix_detail.png: $(SWAP_FIX)/6_2_swap_fix.odb flow/top/picture.tcl
+	area=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+	    /^ *- swap_fix_arm_gate / { x = $$7 / unit; y = $$8 / unit; printf "%.2f %.2f %.2f %.2f", x - 3, y - 1.5, x + 3, y + 1.5 }' \
+	    $(@D)/lugenda_cst.def); \
+	[ -n "$$area" ] || { echo "no swap_fix_arm_gate in $(@D)/lugenda_cst.def"; exit 1; }; \
+	LAYOUT_DEF=$(@D)/lugenda_cst.def TILE_LEF=$(TOP_TILE_LEF) IMAGE=$@ AREA="$$area" \
+	$(VIEWER) flow/top/picture.tcl > $(@D)/picture_detail.log 2>&1 || { tail -20 $(@D)/picture_detail.log; exit 1; }
 
 $(SWAP_FIX)/lugenda_cst.gds: $(SWAP_FIX)/6_2_swap_fix.odb $(SWAP_FIX_TILE_GDS) flow/stream_gds.py \
                              flow/top/merge_tile_gds.py

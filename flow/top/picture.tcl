@@ -12,4 +12,11 @@ foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/*" "Blockages/Pl
     lappend options -display_option [list $control false]
 }
 lappend options -display_option [list "Misc/Scale bar" true]
-save_image -resolution 0.125 {*}$options $::env(IMAGE)
+
+# A close picture shows the cells of an area with their names, without wires.
+if {[info exists ::env(AREA)]} {
+    lappend options -display_option [list "Nets/Signal" false] -display_option [list "Nets/Clock" false]
+    save_image -resolution 0.004 -area $::env(AREA) {*}$options $::env(IMAGE)
+} else {
+    save_image -resolution 0.125 {*}$options $::env(IMAGE)
+}
