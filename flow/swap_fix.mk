@@ -64,7 +64,7 @@ $(SWAP_FIX_SOURCES)/patched: $(SWAP_FIX_SOURCES)/inputs.sha256
 	patch -p1 --no-backup-if-mismatch -d $(@D) < $(SWAP_FIX_PATCH) > $(@D)/patch.log || { cat $(@D)/patch.log; exit 1; }
 	changed=$$(for file in $(SWAP_FIX_COPIED); do cmp -s $$file $(@D)/$$file || echo $$file; done; \
 	           cd $(@D) && find rtl tb -type f | sort | while read file; do [ -f $(CURDIR)/$$file ] || echo $$file; done); \
-	[ "$$(echo $$changed)" = "$(SWAP_FIX_CHANGED)" ] || { echo "the patch changes $$changed"; exit 1; }
+	[ "$$(echo $$changed)" = "$(SWAP_FIX_CHANGED)" ] || { echo "the patch changes" $$changed; exit 1; }
 	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
