@@ -34,6 +34,14 @@ was run in that review. It gave rows R7-1 to R7-5, and the points that it
 suspected but did not show are rows R7-S1 to R7-S5. A row marked open has
 its fix in the plan but not yet in the design, or its test not yet run.
 
+The released RTL of release 1.1 was then read for faults in ordinary
+operation and at limits, errors and mode changes, at two engines, which
+gave row R8-1. A second reading of the fix, its constraints and its ECO
+configurations gave rows R8-2 to R8-4, and its one open question is row
+R8-S1. Nothing was run in either reading. The fix is delivered as release
+1.2, a functional ECO on both products' signed-off tops (plan, the
+swap-arm fix).
+
 Tests are named by the testbench's command lists. A ``+test=`` run may
 play several lists one after another (``+test=core_reset+dr11_load_in_reset``),
 each from both resets. The unit bench is
@@ -625,3 +633,92 @@ recorded under ``runs/``. The bench rows passed in run 006.
        die of about 199,000 um2.
      - The die-area goal in ``lugenda_cst_e2``'s sign-off run.
      - Closed. The tile is 1:2.02 and the die 189,864 um2 (run 018).
+   * - R8-1
+     - Both products' tops. A strobe at cycle E takes an arm, so
+       ``swap_pending`` reads 0 from E + 32. An arming write of ``SWAP``
+       accepted at the control edge of E + 31 is answered OKAY, and
+       ``arm_write`` (one control cycle) reaches the epoch at E + 31, with
+       pending still 1, and at E + 32, with pending 0. The second cycle
+       arms, and the next strobe swaps pages that software did not arm.
+       The interface page says such a write has no effect. Both phases of
+       the control clock show it. The tiles are not affected.
+     - medium
+     - The slave registers ``arm_write`` only while ``swap_pending`` reads 0
+       at acceptance, one gate in front of the register, no register
+       changed. Delivered as a functional ECO on each product's signed-off
+       top (release 1.2), with the erratum of the released revisions on the
+       interface page.
+     - ``r8_1_swap_arm`` writes ``SWAP`` at every control edge from 10 core
+       cycles before the clearing of pending to 8 after it, in both control
+       phases, failing with the fix taken out (planted fault). The ECO
+       netlists proved equal to the patched RTL. Sign-off of both
+       revisions with ``[frozen]``.
+     - Fixed in release 1.2 (``eco/swap_fix.patch``). On the released RTL
+       the run fails at the last control edge before the clearing in each
+       phase, 14 errors, and passes on the patched copy (run 022). The
+       sign-off command's fault check plants
+       ``tests/faults/swap_fix_reverted.patch`` in both fix revisions. The
+       equivalence checker proves each ECO netlist equal to the patched RTL
+       and finds the released netlist different from it (run 022, again in
+       run 023). Both revisions sign off in run 023.
+   * - R8-2
+     - The released ECO configurations keep ``logic`` in ``[frozen]``,
+       which allows only sizes, buffers, inverter pairs, clones and pin
+       swaps. The fix adds a gate with a new input, so ``logic`` fails.
+       Dropping it leaves no item that holds registers by name.
+     - medium
+     - Keep the released keep list with ``logic``, and list the change under
+       ``except`` with its reason.
+     - The frozen check of both fix revisions passes with ``logic`` kept,
+       and the disturbance check shows every register and clock-net cell
+       unchanged.
+     - Fixed. The check reports the change under the register whose next
+       state changed, ``u_axi_slave.arm_write`` ("its logic differs from
+       swap_fix_arm_gate.Y on"), and calls the new gate's and net's names
+       names that match no change. The configurations therefore list that
+       register, with the gate and net named in the reason. ``frozen``
+       passes 7 of 7 items at both revisions with ``logic`` kept (run 022),
+       and the disturbance check, which now also holds every flop, latch
+       and clock gate by name, master and place, passes and fails a copy
+       with ``arm_write`` moved.
+   * - R8-3
+     - The bench has twelve runs, the most that the sign-off command allows,
+       so a thirteenth run added by the patch fails the ``design`` check for
+       both revisions.
+     - medium
+     - The test joins an existing run's list.
+     - ``--only lock,design,bench`` on both fix configurations.
+     - Fixed. The fix revisions run
+       ``+test=dr2_swap_commit+ds1_swap_window+r8_1_swap_arm``. ``make
+       test-swap-fix``, in CI, passes lock, design (14 of 14) and bench (15
+       of 15) at both revisions (run 022).
+   * - R8-4
+     - Every strobe increments ``EPOCH.count``, armed or not, so a check of
+       "``EPOCH`` unchanged" after the strobes fails on correct RTL.
+     - low
+     - Check ``EPOCH.swap`` unchanged and ``EPOCH.count`` up by exactly the
+       strobes sent.
+     - The directed test passes on the patched RTL and fails with the fix
+       taken out.
+     - Fixed. For a write accepted while pending, ``r8_1_swap_arm`` sends
+       two more strobes and checks ``EPOCH.count`` up by two with
+       ``EPOCH.swap`` unchanged. On the released RTL this check fails too
+       (``EPOCH 002c002d after 2 following strobes, 002b002b before them``),
+       and it passes on the patched copy (run 022).
+   * - R8-S1
+     - The tile's own run simulates the released slave through the top's
+       bench, while the top's fix revision simulates the patched one.
+       Whether the ``levels`` check compares the tile's RTL by path or by
+       content was not settled from the help text.
+     - suspected
+     - Settle it by a run, and keep the tile's files of the patched copy
+       equal to the released ones.
+     - ``levels`` on a top whose copy of the tile's RTL was changed.
+     - Closed. ``levels`` compares the tile run's own files at the tile
+       run's paths: it failed when ``rtl/lugenda_tile.sv`` itself changed,
+       and passed a top whose design named a changed copy of it (run 022).
+       The check therefore does not tie a top's copy of the tile's RTL to
+       the tile's run. ``make swap-fix-sources`` stands in for that: it
+       fails unless the patched copy differs from the released sources in
+       the slave and the bench alone, and it failed on a patch that also
+       touched ``lugenda_tile.sv``.

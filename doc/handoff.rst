@@ -211,6 +211,47 @@ estimates that rest on the SRAMs' typical-only views hold for it in the
 same way.
 
 
+The swap-arm fix (release 1.2)
+------------------------------
+
+Release 1.2 corrects the arming of a swap while one is pending (the erratum
+on the interface page) in both products, by a functional ECO on the top
+alone. **Integrate release 1.2**: the fix revision's top with the tile of
+the revision that it starts from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - product
+     - top
+     - tile
+   * - 192 channels
+     - ``build/handoff/swap_fix/lugenda_cst/``, sign-off run
+       ``lugenda_cst_swap_fix``
+     - the aging revision's, ``build/handoff/aging/lugenda_tile/``
+   * - 128 channels
+     - ``build/handoff_e2/swap_fix/lugenda_cst/``, sign-off run
+       ``lugenda_cst_e2_swap_fix``
+     - the derivative's, ``build/handoff_e2/derivative/lugenda_tile_e2/``
+
+``make handoff`` and ``make handoff-e2`` gather each fix revision beside
+the revisions already there. Its folder holds the top's GDS, abstract,
+Liberty at each corner, the sign-off run's netlist and parasitics at each
+corner, and the constraints that it was signed off with. Its ``eco/``
+folder holds the patch (``eco/swap_fix.patch``), the ECO script
+``flow/top/swap_fix.tcl`` with the scripts that it reads, and those
+constraints. The manifest gives each fix revision's verdict on the GDS
+gathered, as for the others.
+
+The fix adds one gate in front of the ``arm_write`` register of the top's
+AXI4-Lite slave. The top's ports, pins, outline, clock trees, registers and
+tiles are those of the revision it starts from, so its abstract and its
+place in the chip do not change, and its Liberty differs only in the paths
+inside the top. The chip's connections, budgets and start procedure below
+hold as they are. Software written to the erratum's rule runs unchanged.
+
+
 Clocks, resets and start of the two subsystems
 ----------------------------------------------
 

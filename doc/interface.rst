@@ -208,7 +208,8 @@ rotation boundary:
   or a start record) is answered with SLVERR and not performed.
 - A strobe with no swap armed, or a second strobe while a swap is pending,
   has no effect other than counting in ``EPOCH.count``. An arming write
-  while a swap is pending is answered OKAY and has no effect.
+  while a swap is pending is answered OKAY and has no effect. Releases 1.0
+  and 1.1 break this rule in one cycle (see the erratum below).
 - A strobe that comes while the arming write is in progress may or may not
   take it. A write whose response has been given is always taken.
 - ``SWAP.armed`` is set by the arming write and cleared by the strobe that
@@ -932,3 +933,42 @@ the outcome is the same whether the core domain is in reset, the engines are
 idle or running, or a swap is pending. A slot register write while
 ``SWAP.pending`` is set is refused by the top before it reaches the tile,
 with the same SLVERR and no effect.
+
+Erratum of releases 1.0 and 1.1
+-------------------------------
+
+In the released revisions, an arming write of ``SWAP`` that is accepted at
+the last control edge before ``SWAP.pending`` clears is answered OKAY and
+still arms a swap. The slave hands the write to the core domain for one
+control cycle, which is two core cycles, and pending clears between them.
+For a strobe high in cycle *E* that took an arm, this is a write accepted at
+the control edge of *E* + 31. ``SWAP.armed`` and ``SWAP.pending`` are then
+set, the next strobe swaps the pages, and slot writes are refused with
+SLVERR while that swap is pending. A write accepted at any other edge
+behaves as this page says. Release 1.2 corrects it: the slave takes an
+arming write only while pending reads 0 at acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - product
+     - revision
+     - arming write while pending
+   * - 192 channels
+     - release 1.0, base (``lugenda_cst``) and aging (``lugenda_cst_aging``)
+     - may arm, at one control edge
+   * - 128 channels
+     - release 1.1 (``lugenda_cst_e2``)
+     - may arm, at one control edge
+   * - 192 channels
+     - release 1.2 (``lugenda_cst_swap_fix``)
+     - no effect
+   * - 128 channels
+     - release 1.2 (``lugenda_cst_e2_swap_fix``)
+     - no effect
+
+Software for releases 1.0 and 1.1 arms a swap only after it has read
+``SWAP.pending`` as 0. Pending rises only through an arming write, so a
+write that follows that read is always accepted after pending cleared and
+arms as this page says. The same software runs unchanged on release 1.2.

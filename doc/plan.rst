@@ -918,3 +918,73 @@ estimates as follows.
    * - IR drop
      - 1% tile, 2% top
      - 0.49%, 1.27%
+
+The swap-arm fix (release 1.2)
+------------------------------
+
+A reading of the released RTL found that an arming write accepted while a
+swap is pending can still arm one (review finding R8-1). The slave hands
+``arm_write`` to the epoch for one control cycle, which the epoch sees in two
+core cycles. When ``swap_pending`` clears between them, the first cycle
+ignores the write and the second arms it, although the write was answered
+OKAY while pending. Both products' tops carry the fault, and the tiles do
+not.
+
+The slave registers ``arm_write`` only while ``swap_pending`` reads 0 at
+acceptance, the same sample that refuses a slot write. This is one gate in
+front of the ``arm_write`` register and changes no register. Pending rises
+only through ``arm_write``, so the epoch's own test of pending then agrees in
+both core cycles. The new path from ``swap_pending`` to ``arm_write`` is an
+ordinary one-period path, like the slave's refusal of slot writes.
+
+The fix is delivered as a functional ECO on each product's signed-off top,
+with the tiles unchanged, under the ECO rules of the aging revision: clock
+trees, macros, tiles, pins, the power grid and every flip-flop stay as they
+are, with at most 4% of the top's instances added or resized and 2% moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - start
+     - constraints
+     - sign-off name
+   * - 128 channels (release 1.1)
+     - ``lugenda_cst_e2`` as signed off, with ``lugenda_tile_e2``
+     - the derivative's (10 ps hold uncertainty, 100 ps transition)
+     - ``lugenda_cst_e2_swap_fix``
+   * - 192 channels (release 1.0)
+     - ``lugenda_cst``'s aging revision, whose layout equals the base top's,
+       with the aging tile
+     - the aging constraints (10 ps, 100 ps)
+     - ``lugenda_cst_swap_fix``
+
+The released RTL, bench, vectors, constraints and scripts stay as they
+are, so ``make signoff`` and ``make signoff-e2`` still rebuild releases 1.0
+and 1.1. The RTL fix and the new bench run are ``eco/swap_fix.patch``, which
+make applies to a copy of the sources in ``build/swap_fix``. Only the slave
+and the bench may differ there, because each top's ``levels`` check rests on
+its product's tile run on the released RTL. The copy is synthesized as the
+released top is, and that netlist is what the fix revision's equivalence is
+judged against.
+
+``flow/top/swap_fix.tcl`` serves both tops. It finds the ``arm_write`` and
+``swap_pending`` registers by their RTL names, takes ``arm_write``'s
+next-state net and the complement of ``swap_pending`` from the pending
+register's QN pin, and puts an AND gate between the next-state net and the
+register's D pin. Fill is taken out only around the register, and the gate
+is legalized beside it with every other cell locked. The three nets whose
+pins changed are routed again, and setup and hold through the gate and the
+pending register are read in both modes. Repair runs only if one of them
+misses its margin, the derivative's 13 ps or 1.0's aging margin of 9 ps.
+The script writes the database, DEF, netlist and parasitics, and make times
+each mode at SS and FF with the revision's constraints and writes the GDS
+and the top's views.
+
+The bench has the twelve runs that the sign-off command allows, so the
+directed run ``r8_1_swap_arm`` joins the run
+``dr2_swap_commit+ds1_swap_window`` in the fix revisions' design files. The
+frozen check keeps the released ECO's items, ``logic`` among them, and
+excepts the ``arm_write`` register, under whose name the check reports the
+new input (R8-2). A planted fault takes the fix out of the patched copy and
+must fail the bench.

@@ -357,6 +357,41 @@ The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 same, with ``meet+contexts_and_staging`` in place of ``meet`` and
 ``dr5_ctrl_phase+r7_1_negative_sums`` in place of ``dr5_ctrl_phase``.
 
+Release 1.2's fix revisions run the bench of the patched copy
+(``eco/swap_fix.patch``), with ``r8_1_swap_arm`` joined to the swap run:
+``dr2_swap_commit+ds1_swap_window+r8_1_swap_arm``. That list needs no
+command list of the model. The bench plays it itself:
+
+- From both resets it arms the first swap and starts the engines with it.
+- For a strobe on each of the two core cycles of a control cycle, it reads
+  ``SWAP`` at every control edge from 20 to 48 cycles after the strobe,
+  one read for each trial, and takes the first read of ``pending`` 0 as
+  the clearing. Pending must clear once and by *E* + 40, with the page bit
+  and no arm left.
+- It then writes ``SWAP`` = 1 at every control edge from 10 core cycles
+  before that first read of 0 to 8 after it, in both phases, and checks
+  that each write is accepted at the edge meant.
+- A write accepted before the clearing must leave ``SWAP.armed`` at 0. The
+  two strobes that follow must swap nothing, leaving ``pending`` at 0 and
+  the page as it was, and ``EPOCH.count`` must rise by two with
+  ``EPOCH.swap`` unchanged.
+- A write accepted after the clearing must arm, and the next strobe must
+  swap the page back, with ``EPOCH`` updated to match.
+
+The side of the clearing on which a write falls comes from the bench's
+own cycle count against the measured clearing, not from the design's
+internals. The bench accepts only on the second core cycle of a control
+cycle, so each phase reaches every second offset, and the two phases
+together reach every core cycle from 10 before the clearing to 9 after it.
+The clearing is measured in a separate trial at the same offset and place
+on the rotation grid, so the run relies on the design repeating itself.
+Even strobes are on the rotation grid and odd ones one cycle off it, so
+the phase and the grid position change together. The run does not put a
+strobe or a second arming write in the acceptance cycle, a reset of either
+domain near it, or scan shift, and it compares no samples with the model,
+because its pages hold no programmed rows. On the released RTL the run
+fails at the last control edge before the clearing in each phase.
+
 The bench reads a top register's value as the slave samples it, in the
 core cycle before ``rvalid`` rises, so a read started a chosen number of
 cycles after a strobe samples a known cycle. Such probes in
@@ -546,6 +581,13 @@ Equivalence
 In CI the equivalence checker proves the last netlist of the flow equal to
 the RTL. At sign-off the final netlist is proved equal to the synthesized one
 and matched against the RTL.
+
+For release 1.2, ``make equivalence-swap-fix`` proves each fix revision's
+routed top (its netlist without scan outputs, taps and fill) equal to the
+patched RTL, with the tiles as black boxes, and runs the same proof once on
+the released top's netlist, which must end with a difference found. At
+sign-off, ``equiv`` compares the ECO's netlist with the patched copy
+resynthesized, and ``rtl`` with the patched copy.
 
 
 Our own scripts
