@@ -350,3 +350,16 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 9,921 placed beside the tiles
      - 021_release_1_1.rst
+   * - 022
+     - both tops, the swap-arm fix: directed run on the released RTL, patch,
+       ECO and sign-off trials on the release builds
+     - bench fails on the released RTL (14 errors) and passes with the fix;
+       one gate added; trial sign-off runs pass but for the frozen
+       exception, a GDS read mid-rebuild and the missing record
+     - +62.3 and +48.2 core (router)
+     - 0
+     - +13.1 and +13.9 at 10 ps (router)
+     - 0 short of tracks
+     - 0
+     - 1 cell added, 0 moved
+     - 022_swap_fix_trials.rst
