@@ -189,6 +189,11 @@ SWAP_FIX_CHECKS = CHECKS=build/checks/$(SWAP_FIX_NAME) CHECK_DESIGN=$(SWAP_FIX_D
                   SCAN_RUNS="routed_tile routed_top"
 
 swap-fix-checks: signoff-swap-fix
+	$(MAKE) --no-print-directory swap-fix-own-checks
+
+# The same checks on the last sign-off run, without running it again.
+.PHONY: swap-fix-own-checks
+swap-fix-own-checks:
 	@status=0; \
 	for check in flat-timing check-targets reset-check scan-flush; do \
 	    $(MAKE) --no-print-directory $$check $(SWAP_FIX_CHECKS) || { echo "$$check failed"; status=1; }; \
