@@ -246,9 +246,9 @@ gathered, as for the others.
 
 The fix adds one gate in front of the ``arm_write`` register of the top's
 AXI4-Lite slave. The top's ports, pins, outline, clock trees, registers and
-tiles are those of the revision it starts from, so its abstract and its
-place in the chip do not change, and its Liberty differs only in the paths
-inside the top. The chip's connections, budgets and start procedure below
+tiles are those of the revision it starts from, so its place in the chip
+does not change, and its abstract was byte-identical to the start's in the
+trial of run 022. Its Liberty is written again from the fix's database. The chip's connections, budgets and start procedure below
 hold as they are. Software written to the erratum's rule runs unchanged.
 
 

@@ -988,3 +988,9 @@ frozen check keeps the released ECO's items, ``logic`` among them, and
 excepts the ``arm_write`` register, under whose name the check reports the
 new input (R8-2). A planted fault takes the fix out of the patched copy and
 must fail the bench.
+
+In run 023 each ECO added the one gate and moved, resized or removed no
+cell, and three nets were routed again. Setup and the worst hold stayed as
+signed off (+51.3 and +12.8 ps for 1.0's revision, +73.9 and +9.8 ps for
+the derivative's), and the new path from ``swap_pending`` to ``arm_write``
+kept +12.9 ps of hold at FF on 1.0's top.

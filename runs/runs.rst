@@ -363,3 +363,28 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0
      - 1 cell added, 0 moved
      - 022_swap_fix_trials.rst
+   * - 023
+     - release 1.0's fix revision ``lugenda_cst_swap_fix``, ``make signoff`` on a
+       clean clone of 50a4211, with 1.0's four levels
+     - sign-off, whole (PASS), frozen judging the edit, record written; 1.0's
+       levels as run 020, record passes at all four
+     - +51.3 core
+     - 0
+     - +12.8 at 10 ps (new path +12.9)
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 1 cell added of 9,453, 0 moved
+     - 023_swap_fix_make_signoff.rst
+   * - 023
+     - the derivative's fix revision ``lugenda_cst_e2_swap_fix``, ``make
+       signoff-e2`` on another clean clone of 50a4211, with the derivative's
+       levels
+     - sign-off, whole (PASS), frozen judging the edit, record written; the
+       derivative's levels byte-identical to run 021's, record passes
+     - +73.9 core
+     - 0
+     - +9.8 at 10 ps
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 1 cell added of 9,929, 0 moved
+     - 023_swap_fix_make_signoff.rst

@@ -50,6 +50,44 @@ lugenda_cst_e2,setup_slack_ns,0.073864
 lugenda_cst_e2,synth_cells,4829
 lugenda_cst_e2,timed_endpoints,5882
 lugenda_cst_e2,wire_length_um,112453
+lugenda_cst_e2_swap_fix,bench_cycles,66060
+lugenda_cst_e2_swap_fix,bench_output_msps,140.766
+lugenda_cst_e2_swap_fix,bench_stream_end_ns,58632
+lugenda_cst_e2_swap_fix,bench_stream_start_ns,56394.2
+lugenda_cst_e2_swap_fix,cell_area_um2,1301.35
+lugenda_cst_e2_swap_fix,core_area_um2,189864
+lugenda_cst_e2_swap_fix,die_area_um2,189864
+lugenda_cst_e2_swap_fix,eco_edits,1
+lugenda_cst_e2_swap_fix,eco_moves,0
+lugenda_cst_e2_swap_fix,excepted_endpoints,38
+lugenda_cst_e2_swap_fix,exceptions,7
+lugenda_cst_e2_swap_fix,hold_slack_ns,0.009785
+lugenda_cst_e2_swap_fix,max_delays_ns,2.664
+lugenda_cst_e2_swap_fix,period_ns,0.888
+lugenda_cst_e2_swap_fix,power_mw,218.718
+lugenda_cst_e2_swap_fix,setup_slack_ns,0.073864
+lugenda_cst_e2_swap_fix,synth_cells,4848
+lugenda_cst_e2_swap_fix,timed_endpoints,5882
+lugenda_cst_e2_swap_fix,wire_length_um,112458
+lugenda_cst_swap_fix,bench_cycles,97068
+lugenda_cst_swap_fix,bench_output_msps,140.766
+lugenda_cst_swap_fix,bench_stream_end_ns,86167.1
+lugenda_cst_swap_fix,bench_stream_start_ns,83929.3
+lugenda_cst_swap_fix,cell_area_um2,1254.22
+lugenda_cst_swap_fix,core_area_um2,276448
+lugenda_cst_swap_fix,die_area_um2,276448
+lugenda_cst_swap_fix,eco_edits,1
+lugenda_cst_swap_fix,eco_moves,0
+lugenda_cst_swap_fix,excepted_endpoints,38
+lugenda_cst_swap_fix,exceptions,7
+lugenda_cst_swap_fix,hold_slack_ns,0.012752
+lugenda_cst_swap_fix,max_delays_ns,2.664
+lugenda_cst_swap_fix,period_ns,0.888
+lugenda_cst_swap_fix,power_mw,324.872
+lugenda_cst_swap_fix,setup_slack_ns,0.051284
+lugenda_cst_swap_fix,synth_cells,4913
+lugenda_cst_swap_fix,timed_endpoints,6018
+lugenda_cst_swap_fix,wire_length_um,127337
 lugenda_tile,bench_cycles,97068
 lugenda_tile,bench_output_msps,140.766
 lugenda_tile,bench_stream_end_ns,86167.1

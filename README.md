@@ -13,6 +13,8 @@ The same RTL builds a second product, the 128-channel derivative, at two
 engines a tile: 80 SRAMs, its own tile cell `lugenda_tile_e2` and the top
 `lugenda_cst_e2`, closed at 10 ps of hold uncertainty and a 100 ps
 transition limit from the start (release 1.1, [below](#the-128-channel-derivative)).
+Release 1.2 corrects the arming of a swap in both products' tops by a
+functional ECO on each signed-off top ([below](#release-12-the-swap-arm-fix)).
 
 ![routed tile](doc/images/lugenda_tile_routed.png)
 
@@ -194,12 +196,89 @@ Still open:
 - The tile-sum reset value and load enable (1.0's tile mutants 14 and 98)
   are seen only at the tile's own pins and stay survivors there, as the
   verification plan explains.
-- The derivative's placed tile was not run through `make equivalence-tile`;
-  the sign-off runs' equivalence and RTL checks passed on it.
+- The derivative's placed tile was not run through `make equivalence-tile`
+  for release 1.1. Run 022 then proved it equal to the RTL (11 s).
 - Placement's setup repair hangs one pin-strip scan input of the
   derivative's tile up to 30 cells deep behind buffers and clock inverters.
   The chains work and flush, and the floorplan check and the scan flush now
   trace links 64 cells deep; reordering the chains would be cleaner.
+
+## Release 1.2: the swap-arm fix
+
+Release 1.2 corrects review finding R8-1 in both products. In releases 1.0
+and 1.1 an arming write of `SWAP` accepted at the last control edge before
+`SWAP.pending` clears is answered OKAY and still arms a swap (the erratum and its software rule are
+on the [interface page](doc/interface.rst)). The slave now registers an
+arming write only while pending reads 0 at acceptance. The fix is one AND
+gate in front of the `arm_write` register, delivered as a functional ECO on
+each product's signed-off top with the tiles unchanged:
+
+| product | revision | start | tile | constraints |
+|---|---|---|---|---|
+| 192 channels | `lugenda_cst_swap_fix` | `lugenda_cst`'s aging revision | `lugenda_tile` aging revision | aging (10 ps hold uncertainty, 100 ps transition) |
+| 128 channels | `lugenda_cst_e2_swap_fix` | `lugenda_cst_e2` | `lugenda_tile_e2` | the derivative's (10 ps, 100 ps) |
+
+The released RTL, bench, vectors, constraints and scripts are unchanged,
+and `make signoff` and `make signoff-e2` still build releases 1.0 and 1.1.
+The RTL fix and the bench's new run `r8_1_swap_arm` are
+[eco/swap_fix.patch](eco/swap_fix.patch), which make applies to a copy of
+the sources in `build/swap_fix`. The copy is resynthesized as each fix
+revision's reference netlist, and [flow/top/swap_fix.tcl](flow/top/swap_fix.tcl)
+makes the ECO on the routed top: it finds the `arm_write` and
+`swap_pending` registers by name, adds the gate beside `arm_write` with every
+other cell locked, routes the three changed nets again, reads setup and hold
+through the gate, and repairs only if they miss their margin (they did
+not). Each `make` target that signs a product off now runs its fix revision
+beside the rest, with the tile run that its `levels` check needs.
+
+Run 023 is `make signoff` and `make signoff-e2` on clean clones of 50a4211
+with the fix revisions recording their figures. Routed figures are the
+sign-off command's, at SS and FF with each revision's constraints, and the
+own checks are named as such.
+
+![the derivative's fix, cells around the new gate](doc/images/lugenda_cst_e2_swap_fix_detail.png)
+
+| target | specification | `lugenda_cst_swap_fix` (192 channels) | `lugenda_cst_e2_swap_fix` (128 channels) | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed, `frozen` 7 of 7 with `logic` kept | **SIGNOFF PASS**, 31 passed, the same | 023 |
+| core clock | 0.888 ns | setup +51.3 ps (SS); flat across both levels +50.3 ps | setup +73.9 ps (SS); flat +25.4 ps | 023 |
+| hold | 10 ps uncertainty | +12.8 ps (FF), the new path +12.9 ps; flat +12.2 ps | +9.8 ps (FF); flat +7.1 ps | 023 |
+| transitions | 100 ps signals, 75 ps clock at SS | no signal over its limit; clock 64.1 ps (own check) | no signal over its limit; clock 60.4 ps (own check) | 023 |
+| SLVT share | at most 25% of cells | 17.2% (1,623 of 9,446) | 15.4% (1,528 of 9,922) | 023 |
+| hold-buffer area | under 8% of cell area | 2.92% | 1.85% | 023 |
+| ECO edits | at most 4% added or resized | 1 added, 0 resized, of 378 allowed | 1 added, 0 resized, of 397 allowed | 023 |
+| ECO moves | at most 2% | 0 of 189 | 0 of 198 | 023 |
+| frozen | clock trees, macros, pins, grid, every flip-flop | every register, clock-net cell, pin and the outline unchanged (own check), 3 nets routed again | the same | 023 |
+| power | reported | 324.9 mW in all | 218.7 mW in all | 023 |
+| static IR drop | 2% at the top | 1.44% | 1.27% | 023 |
+| equivalence | the ECO netlist equals the patched RTL | proved (own check, and the sign-off command's `equiv` and `rtl`); the released netlist differs | the same | 023 |
+| mutants, coverage | 85% of 30, 70% of 20 control; 90% | 93% and 100%; 100% and 100% | 100% and 100%; 100% and 100% | 023 |
+| output rate | at least 140.625 MS/s | 140.77 MS/s | 140.77 MS/s | 023 |
+
+The directed run fails on the released RTL at the last control edge before
+the clearing of pending, in both control phases (run 022), and the sign-off
+command's fault check plants the same revert in both fix revisions.
+
+**Status.** Both fix revisions give SIGNOFF PASS in run 023, with the frozen
+check judging their edit, the record written, and their own checks passing.
+Releases 1.0 and 1.1 still build to their figures: the record check passed
+at all six released levels, the derivative's layouts are byte-identical to
+release 1.1's, and release 1.0's aging layouts to run 020's.
+
+Still open:
+
+- `lugenda_cst_aging`, release 1.0's aging top, is still not signed off by
+  itself: its frozen check stops with "frozen.start is the final layout
+  itself" (run 023, signoff 1.6d), and its three `tool:` rows stay. Its
+  layout is the start of `lugenda_cst_swap_fix`, whose frozen check judges
+  the fix's edit against it and passes.
+- The fix revisions' bench reaches every core cycle from 10 before the
+  clearing to 9 after it only by combining the two control phases, and
+  puts no strobe, second arming write, reset or scan shift in the
+  acceptance cycle (verification plan).
+- The `levels` check compares a tile run's own files, not the top's copy
+  of the tile's RTL; `make swap-fix-sources` stands in by refusing a copy
+  that differs from the released sources outside the slave and the bench.
 
 ## Using it
 
@@ -214,15 +293,24 @@ synthesis reads), the equivalence check of the placed tile against the RTL,
 the sign-off command's early constraint checks at both levels, and the
 floorplan and scan check with its self-test. For the derivative it runs
 the lock, design and bench checks at both levels and the floorplan check,
-with its self-test, on the derivative's placed tile. CI leaves to the
-sign-off runs (`make signoff`, `make signoff-e2`) the layouts past
-placement, the whole sign-off runs, the derivative's coverage, mutants and
-faults, and the own checks on routed layouts. Other targets:
+with its self-test, on the derivative's placed tile. For release 1.2 it
+makes the patched copy of the sources, with its check that only the slave
+and the bench differ, and runs the lock, design and bench checks of both
+fix revisions on it. CI leaves to the sign-off runs (`make signoff`,
+`make signoff-e2`) the layouts past placement, the fix's ECO, the whole
+sign-off runs, the derivative's and the fix revisions' coverage, mutants
+and faults, and the own checks on routed layouts. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off |
-| `make signoff-e2` | the same for the derivative, with its hand-off in `build/handoff_e2` |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off, for every revision of release 1.0 and its swap fix |
+| `make signoff-e2` | the same for the derivative and its swap fix, with its hand-off in `build/handoff_e2` |
+| `make swap-fix-sources` | the patched copy of the sources in `build/swap_fix`, which may differ from the released ones in the slave and the bench alone |
+| `make swap-fix`, `make views-swap-fix` | the swap fix's ECO on the product's signed-off top, with its timing, pictures and GDS; the fix revision's abstract and timing views |
+| `make signoff-swap-fix`, `make swap-fix-checks` | the fix revision's whole sign-off run; with its own checks |
+| `make equivalence-swap-fix` | proves the fix's routed netlist equal to the patched RTL, and finds the released netlist different from it |
+| `make swap-fix-disturbance` | the fix's edits and moves against the signed-off top, with every register, clock-net cell, pin and the outline unchanged |
+| `make test-swap-fix` | the lock, design and bench checks of both fix revisions, as CI runs them |
 | `make function-e2`, `make test-e2` | the derivative's lock, design and bench checks; with its placed tile's floorplan check |
 | `make ... TILE_CELL=lugenda_tile_e2 TOP_NAME=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json` | any flow target for the derivative |
 | `make cases` | regenerates the bench vectors of both products from the reference model, release 1.0's in `tests/cases/e3` and the derivative's in `tests/cases/e2` |
@@ -258,6 +346,7 @@ signed off.
 | `tb/` | top-level testbench, AXI4-Lite monitor, the macros' behavioural models and the unit bench |
 | `model/` | reference model and the generators of the bench vectors and the sine table |
 | `tests/cases/` | generated bench vectors, one folder for each product; `tests/faults/` planted faults for the sign-off command |
+| `eco/` | the swap-arm fix of release 1.2, a patch to the RTL and the bench that make applies to a copy |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, hold ECO, view and check scripts, and their make fragments |
 | `tools/` | everything that names the team's tools |
