@@ -660,7 +660,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
        ``tests/faults/swap_fix_reverted.patch`` in both fix revisions. The
        equivalence checker proves each ECO netlist equal to the patched RTL
        and finds the released netlist different from it (run 022, again in
-       run 023). Both revisions sign off in run 023.
+       run 023). Both revisions sign off in run 023, and with ``--release`` in
+       run 024.
    * - R8-2
      - The released ECO configurations keep ``logic`` in ``[frozen]``,
        which allows only sizes, buffers, inverter pairs, clones and pin

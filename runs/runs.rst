@@ -388,3 +388,14 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1 cell added of 9,929, 0 moved
      - 023_swap_fix_make_signoff.rst
+   * - 024
+     - both fix revisions, release 1.2, ``--release`` on clean clones of
+       c038d17 with run 023's builds
+     - sign-off, whole (PASS with ``--release``), hand-off of every revision
+     - +51.3 and +73.9 core
+     - 0
+     - +12.8 and +9.8 at 10 ps
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 1 cell added at each top
+     - 024_release_1_2.rst

@@ -205,7 +205,8 @@ Still open:
 
 ## Release 1.2: the swap-arm fix
 
-Release 1.2 corrects review finding R8-1 in both products. In releases 1.0
+**Release 1.2 is commit c038d17 (tag `v1.2`).** It corrects review finding
+R8-1 in both products. In releases 1.0
 and 1.1 an arming write of `SWAP` accepted at the last control edge before
 `SWAP.pending` clears is answered OKAY and still arms a swap (the erratum and its software rule are
 on the [interface page](doc/interface.rst)). The slave now registers an
@@ -232,7 +233,9 @@ not). Each `make` target that signs a product off now runs its fix revision
 beside the rest, with the tile run that its `levels` check needs.
 
 Run 023 is `make signoff` and `make signoff-e2` on clean clones of 50a4211
-with the fix revisions recording their figures. Routed figures are the
+with the fix revisions recording their figures, and run 024 is the release
+run of both fix revisions with `--release` on clean clones of c038d17,
+whose build folders were copies of run 023's. Routed figures are the
 sign-off command's, at SS and FF with each revision's constraints, and the
 own checks are named as such.
 
@@ -240,7 +243,7 @@ own checks are named as such.
 
 | target | specification | `lugenda_cst_swap_fix` (192 channels) | `lugenda_cst_e2_swap_fix` (128 channels) | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed, `frozen` 7 of 7 with `logic` kept | **SIGNOFF PASS**, 31 passed, the same | 023 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, every mode and check, `frozen` 7 of 7 with `logic` kept, the tile's run passed on the same GDS | **SIGNOFF PASS** with `--release`, the same | 023, 024 |
 | core clock | 0.888 ns | setup +51.3 ps (SS); flat across both levels +50.3 ps | setup +73.9 ps (SS); flat +25.4 ps | 023 |
 | hold | 10 ps uncertainty | +12.8 ps (FF), the new path +12.9 ps; flat +12.2 ps | +9.8 ps (FF); flat +7.1 ps | 023 |
 | transitions | 100 ps signals, 75 ps clock at SS | no signal over its limit; clock 64.1 ps (own check) | no signal over its limit; clock 60.4 ps (own check) | 023 |
@@ -259,8 +262,15 @@ The directed run fails on the released RTL at the last control edge before
 the clearing of pending, in both control phases (run 022), and the sign-off
 command's fault check plants the same revert in both fix revisions.
 
-**Status.** Both fix revisions give SIGNOFF PASS in run 023, with the frozen
-check judging their edit, the record written, and their own checks passing.
+**Status.** Release 1.2 (commit c038d17) is signed off for both fix
+revisions: SIGNOFF PASS with `--release` for `lugenda_cst_swap_fix` and
+`lugenda_cst_e2_swap_fix` in run 024, the record, the levels check, the
+planted fault and the goals on edits and moves included, and `make handoff`
+and `make handoff-e2` gathered each fix revision with a manifest that names
+the release commit on a clean checkout. Run 023 gave the same layouts, with
+the frozen check judging their edit, the record written and their own
+checks passing. Integrate release 1.2: each fix revision's top with the
+tile of the revision that it starts from ([doc/handoff.rst](doc/handoff.rst)).
 Releases 1.0 and 1.1 still build to their figures: the record check passed
 at all six released levels, the derivative's layouts are byte-identical to
 release 1.1's, and release 1.0's aging layouts to run 020's.
