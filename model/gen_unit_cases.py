@@ -175,7 +175,7 @@ def random_symbol(rng, kind):
     if choice < 0.35:
         period = near(rng, cycle - 1, 2, 511)
     elif choice < 0.5:
-        period = rng.choice([9, 10, 19, 20])
+        period = rng.choice([9, 10, 19, 20, 39, 40, 119])
     elif choice < 0.8:
         period = rng.randrange(cycle)
     else:

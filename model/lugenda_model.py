@@ -197,6 +197,15 @@ def memory_chip(words, chip):
     return (word >> (chip & 127)) & 1
 
 
+def cs100_chip(words, period):
+    """Chip of the slot's own CS100 code, which is word 0 of its C code memory."""
+    if period >= tables.CS100_LENGTH:
+        return 0
+    if words[0] is None:
+        raise UndefinedState("CS100 chip %d read from an unwritten word" % period)
+    return (words[0] >> period) & 1
+
+
 # CONTEXT
 
 class Context:
@@ -271,8 +280,8 @@ class StartRecord:
         self.nav = _field(second[START_NAV], 0, MASK32)
 
 
-def control_is_memory(control_word):
-    return control_word is not None and (control_word & 0xF) in tables.MEMORY_TYPES
+def control_reads_code(control_word):
+    return control_word is not None and (control_word & 0xF) in tables.CODE_READING_TYPES
 
 
 # TURN
@@ -344,8 +353,10 @@ def turn(context, reloads, row, record, code_b, code_c, restart=0):
             period = symbol & 0x1FF
             bit = symbol >> 9
             period_next = 0 if period >= tables.CYCLE[kind] - 1 else period + 1
-            if kind in (1, 3, 4):
+            if kind in (1, 4):
                 nav_step = period == 19
+            elif kind == 3:
+                nav_step = period % 20 == 19
             elif kind == 2:
                 nav_step = period in (9, 19)
             else:
@@ -384,11 +395,11 @@ def turn(context, reloads, row, record, code_b, code_c, restart=0):
         data_a = chip_a ^ tables.NH10[period % 10] ^ message
         data_b = chip_b ^ secondary(tables.NH20, period)
     elif kind == tables.TYPE_E5A:
-        data_a = chip_a ^ secondary(tables.CS20, period) ^ message
-        data_b = chip_b ^ secondary(tables.NH20, period)
+        data_a = chip_a ^ tables.CS20[period % 20] ^ message
+        data_b = chip_b ^ cs100_chip(code_c, period)
     elif kind == tables.TYPE_E5_ALTBOC:
-        data_a = chip_a ^ message
-        data_b = chip_b
+        data_a = chip_a ^ secondary(tables.CS20, period) ^ message
+        data_b = chip_b ^ tables.CS4[period % 4]
     else:
         data_a = chip_a ^ message
         data_b = chip_b ^ secondary(tables.CS25, period)
@@ -628,7 +639,7 @@ class Lugenda:
             control = self.pages[self.active_page][channel][CONTROL]
             if control is None:
                 raise UndefinedState("commit to channel %d with no type in the active page" % channel)
-            if control_is_memory(control):
+            if control_reads_code(control):
                 return SLVERR
         parts = self.staging[tile][engine]
         if any(value is None for value in parts):

@@ -17,11 +17,12 @@ TYPE_E5_ALTBOC = 4
 TYPE_E1_BOC = 5
 TYPE_E1_CBOC = 6
 MEMORY_TYPES = (TYPE_E1_BOC, TYPE_E1_CBOC)
+CODE_READING_TYPES = (TYPE_E5A, TYPE_E1_BOC, TYPE_E1_CBOC)
 ACTIVE_TYPES = (1, 2, 3, 4, 5, 6)
 
 # code length L, secondary cycle C, LFSR length n
 CODE_LENGTH = {1: 1023, 2: 10230, 3: 10230, 4: 10230, 5: 4092, 6: 4092}
-CYCLE = {1: 20, 2: 20, 3: 20, 4: 20, 5: 25, 6: 25}
+CYCLE = {1: 20, 2: 20, 3: 100, 4: 20, 5: 25, 6: 25}
 LFSR_LENGTH = {1: 10, 2: 13, 3: 14, 4: 14, 5: 14, 6: 14}
 L5_XA_SHORT = 8189
 
@@ -46,6 +47,8 @@ NH10 = [int(c) for c in "0000110101"]
 NH20 = [int(c) for c in "00000100110101001110"]
 CS20 = [int(c) for c in "10000100001011101001"]
 CS25 = [int(c) for c in "0011100000001010110110010"]
+CS4 = [int(c) for c in "1110"]
+CS100_LENGTH = 100
 
 # CBOC weights and unit amplitude
 UNIT = 64
