@@ -12,7 +12,7 @@ from lugenda_model import (
     NAV_WORD, OKAY, POWER, REG_CONFIG, REG_EPOCH, REG_GAIN, REG_ID, REG_STATUS, REG_SWAP, RELOAD01, RELOAD2,
     RELOAD3, ROW_WORDS, SLVERR, SLOTS, START_CARRIER, START_CHIP, START_LFSR01, START_LFSR23,
     START_NAV, START_PHASE_HI, START_PHASE_ROW, START_ROW, TILES,
-    MASK14, Lugenda, Row, StartRecord, code_address, lfsr_length, masked_states, output_word,
+    MASK14, Lugenda, Row, StartRecord, code_address, cs100_chip, lfsr_length, masked_states, output_word,
     register_outputs, registers_at_chip, secondary, slot_address, turn,
 )
 
@@ -135,6 +135,9 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
+        # The CS100 words of type-3 slots come from a generator of their own, so that the other
+        # random choices of a case stay as they were before type 3 read the code memory.
+        self.cs100_rng = random.Random(seed + 100000)
         self.model = Lugenda(ENGINES)
         self.commands = []
         self.kinds = []
@@ -718,6 +721,12 @@ def load_memory(case, channel, words):
                 case.load_code_word(channel, code, word, rng.getrandbits(128))
 
 
+def load_cs100(case, channel):
+    """Loads a random CS100 word into word 0 of the C code of a slot that has none yet."""
+    if case.model.codes[channel][1][0] is None and (channel, 1, 0) not in case.variable_words:
+        case.load_code_word(channel, 1, 0, case.cs100_rng.getrandbits(128))
+
+
 def program_slot(case, channel, kind, samples, words=None, restart=None, record=None,
                  load_codes=True, shuffle=False):
     """Writes a slot's shadow row and what its type reads: its start record and code words.
@@ -734,6 +743,8 @@ def program_slot(case, channel, kind, samples, words=None, restart=None, record=
         words = random_words(rng, kind, 1 if restart is None else restart, slowest=fastest / 8,
                              fastest=fastest)
     case.set_row(channel, words, shuffle)
+    if kind == tables.TYPE_E5A and load_codes:
+        load_cs100(case, channel)
     if not (words[CONTROL] >> 4) & 1:
         if kind in tables.MEMORY_TYPES and load_codes:
             load_memory(case, channel, code_words_needed(words, samples))
@@ -962,7 +973,8 @@ def core_reset(case):
     case.write(REG_GAIN, 0x5A00)
 
     # page 0 for the second swap after the reset
-    second_channels = [channel for channel in range(0, CHANNELS, 7) if first.get(channel) not in (5, 6)]
+    second_channels = [channel for channel in range(0, CHANNELS, 7)
+                       if first.get(channel) not in tables.CODE_READING_TYPES]
     second = spread([5, 6, 5, 6, 1, 3, 4, 2], second_channels[:15])
     define_page(case, second, 2000)
     case.set_row(both, case.model.pages[1][both])
@@ -1237,31 +1249,33 @@ def dr1_commit_phases(case):
                     assert case.write(code_address(tile, engine, code, slot, 0, 3),
                                       rng.getrandbits(32)) == OKAY
 
-    # page 1: every slot on, memory and LFSR codes alternating, so that neighbouring turns
-    # of an engine answer a commit differently
+    # page 1: every slot on, types that read the code memory (E5a and the memory codes) and
+    # types that do not alternating, so that neighbouring turns of an engine answer a commit
+    # differently
+    reading = tables.CODE_READING_TYPES
     first = {}
     for channel in range(CHANNELS):
         if memory_first[channel]:
-            kind = rng.choice(tables.MEMORY_TYPES)
+            kind = rng.choice(reading)
             first[channel] = (kind, quiet_words(rng, kind, 1, 0.002, 0.015))
         else:
-            kind = rng.choice([1, 2, 3, 4])
+            kind = rng.choice([1, 2, 4])
             first[channel] = (kind, quiet_words(rng, kind, 1, 0.05, 0.999))
     define_page(case, first, 0)
     previous = release_and_start(case)
     case.write(REG_GAIN, random_gain(rng))
     commit_sweep(case)
 
-    # page 0: half the slots change between memory and LFSR codes, with or without a restart;
-    # the other half stop, with type 0 or a reserved type and no power written
+    # page 0: half the slots change between the two groups of types, with or without a
+    # restart; the other half stop, with type 0 or a reserved type and no power written
     second = {}
     for channel in range(CHANNELS):
         tile, engine, slot = place_of(channel)
         if running[channel] and memory_first[channel]:
-            kind = rng.choice([2, 3, 4])
+            kind = rng.choice([2, 4])
             second[channel] = (kind, quiet_words(rng, kind, rng.getrandbits(1), 0.05, 0.999))
         elif running[channel]:
-            kind = rng.choice(tables.MEMORY_TYPES)
+            kind = rng.choice(reading)
             second[channel] = (kind, quiet_words(rng, kind, 1, 0.002, 0.015))
         else:
             kind = rng.choice(off_kinds)
@@ -1291,19 +1305,19 @@ def dr1_commit_phases(case):
     case.settle()
     commit_sweep(case)
 
-    # page 0 again: the half that ran on page 0 resumes, its memory-code slots on an LFSR type,
-    # and the other half restarts on a memory code, so that every stopped or memory-code slot
-    # of page 0 answers the last commits the other way
+    # page 0 again: the half that ran on page 0 resumes, its code-reading slots on a type that
+    # reads no code, and the other half restarts on a code-reading type, so that every stopped
+    # or code-reading slot of page 0 answers the last commits the other way
     for channel in range(CHANNELS):
         kind = second[channel][0] if channel in second else None
-        if kind in tables.MEMORY_TYPES:
-            case.set_control(channel, rng.choice([2, 3, 4]))
+        if kind in reading:
+            case.set_control(channel, rng.choice([2, 4]))
         elif kind is not None:
             case.set_control(channel, kind)
         else:
             tile, engine, slot = place_of(channel)
             assert case.write(slot_address(tile, engine, slot, POWER), rng.randrange(128, 2048)) == OKAY
-            case.set_control(channel, rng.choice(tables.MEMORY_TYPES) | 1 << 4)
+            case.set_control(channel, rng.choice(reading) | 1 << 4)
     case.arm()
     offset = case.samples_ahead()
     previous = case.chained_kind(previous, offset)
@@ -1665,6 +1679,7 @@ def dr11_load_in_reset(case):
     for channel in (loaded[0], loaded[1], loaded[2]):
         chip = StartRecord(*case.model.records[channel]).chip
         load_memory(case, channel, memory_words(chip, code_rate_of(second_rows[channel]), 400))
+    load_cs100(case, channel_of(6, 0, 6))
     case.load_code_word(first_memory, 0, 0, rng.getrandbits(128))
     case.strobe_now(6)
     case.core_release()
@@ -1776,6 +1791,10 @@ def r4_3_prn_change(case):
         actives[channel] = (kind_code, slot_words(kind_code, rate_of(rng.uniform(0.5, 0.99)), rng.getrandbits(32),
                                                   rng.randrange(256, 1024), rng.getrandbits(32)))
         records[channel] = wrapping_record(rng, kind_code, rng.randrange(4))
+
+    # The slot that goes from E1 to E5a refuses commits on both types, so its CS100 word is
+    # loaded before the start.
+    load_cs100(case, to_lfsr)
     define_page(case, actives, 2400, records)
     kind = release_and_start(case)
     first_reloads = [list(states) for states in case.model.reloads]
@@ -1872,6 +1891,7 @@ def r4_4_core_reset_store(case):
     load_memory(case, flagged, memory_words(StartRecord(*case.model.records[flagged]).chip,
                                             code_rate_of(flagged_words), 200))
     case.set_row(retyped, random_words(rng, 3, slowest=0.3, fastest=0.7))
+    load_cs100(case, retyped)
     case.set_record(retyped, random_record(rng, 3))
     case.set_record(memory, random_record(rng, 5))
     load_memory(case, memory, memory_words(StartRecord(*case.model.records[memory]).chip,
@@ -2006,6 +2026,8 @@ def r5_1_split_start(case):
             for record in records:
                 load_memory(case, channel, memory_words(record_chip(record[channel]), code_rate_of(rows[channel]),
                                                         samples))
+        elif kind == tables.TYPE_E5A:
+            load_cs100(case, channel)
 
     # Subsystems A and B are played as two passes on the one instance, every strobe at the same
     # cycle from the release of rst_n. Where the procedure interleaves accesses to A and B, each
@@ -2178,17 +2200,23 @@ PEAK_RECORD_WORDS = [(START_ROW, START_LFSR01), (START_ROW, START_CHIP), (START_
     (START_PHASE_ROW, word) for word in range(ROW_WORDS[START_PHASE_ROW])]
 
 
-def peak_record(rng, kind, level, carrier, turns, code_rate):
+def peak_record(rng, kind, level, carrier, turns, code_rate, cs100=None):
     """A start record whose current chips, secondary-code chips and navigation bit give
     a = b = 1 - 2 level, at a code phase that does not reach the next chip within the turns
-    given. A slot at level 1 has its carrier half a cycle on, so that it adds like one at 0."""
+    given. A slot at level 1 has its carrier half a cycle on, so that it adds like one at 0.
+    An E5a slot needs its CS100 word."""
     length = lfsr_length(kind)
     states = [rng.getrandbits(length) for _ in range(4)]
     period = rng.randrange(tables.CYCLE[kind])
     chip_a, chip_b = register_outputs(states, kind)
-    if chip_b ^ secondary(tables.NH20, period) != level:
+    if kind == tables.TYPE_GPS_L5:
+        overlay_b = secondary(tables.NH20, period)
+        overlay = tables.NH10[period % 10]
+    else:
+        overlay_b = cs100_chip([cs100], period)
+        overlay = tables.CS20[period % 20]
+    if chip_b ^ overlay_b != level:
         states[3] ^= 1 << (length - 1)
-    overlay = tables.NH10[period % 10] if kind == tables.TYPE_GPS_L5 else secondary(tables.CS20, period)
     message = chip_a ^ overlay ^ level
     nav = (message << 31) | rng.getrandbits(31)
     symbol = (rng.getrandbits(5) << 9) | period
@@ -2215,7 +2243,9 @@ def ds2_full_power(case):
         kind = (tables.TYPE_GPS_L5, tables.TYPE_E5A)[(slot + engine + tile) % 2]
         level = (slot // 2 + engine + tile) % 2
         rows[channel] = slot_words(kind, code_rate, carrier_rate, FULL_POWER, 0)
-        record = peak_record(rng, kind, level, carrier, turns, code_rate)
+        if kind == tables.TYPE_E5A:
+            load_cs100(case, channel)
+        record = peak_record(rng, kind, level, carrier, turns, code_rate, case.model.codes[channel][1][0])
         for word in PEAK_WORDS:
             assert case.write(slot_address(tile, engine, slot, word), rows[channel][word]) == OKAY
         case.set_record(channel, record, PEAK_RECORD_WORDS)
@@ -2290,7 +2320,10 @@ def r7_1_negative_sums(case):
         words = slot_words(kind, 0, carrier_rate & MASK32, rng.randrange(1 << 13, FULL_POWER + 1), 0)
         for word in PEAK_WORDS:
             assert case.write(slot_address(tile, engine, slot, word), words[word]) == OKAY
-        case.set_record(channel, peak_record(rng, kind, 1, carrier - (1 << 31), samples, 0), PEAK_RECORD_WORDS)
+        if kind == tables.TYPE_E5A:
+            load_cs100(case, channel)
+        record = peak_record(rng, kind, 1, carrier - (1 << 31), samples, 0, case.model.codes[channel][1][0])
+        case.set_record(channel, record, PEAK_RECORD_WORDS)
 
     # a slot at a positive peak in the engine past the last of every tile is refused, so that
     # a tile with an engine more than the top knows would also show in the samples
