@@ -11,7 +11,7 @@ from lugenda_model import (
     CODE_RATE_HI, CODE_RATE_LO, CARRIER_RATE, CONTROL, MASK32, MEMORY_CHIP_LAST,
     NAV_WORD, OKAY, POWER, REG_CONFIG, REG_EPOCH, REG_GAIN, REG_ID, REG_STATUS, REG_SWAP, RELOAD01, RELOAD2,
     RELOAD3, ROW_WORDS, SLVERR, SLOTS, START_CARRIER, START_CHIP, START_LFSR01, START_LFSR23,
-    START_NAV, START_PHASE_HI, START_PHASE_ROW, START_ROW, TILES,
+    START_NAV, START_PHASE_HI, START_PHASE_ROW, START_ROW, START_SYMBOL, TILES,
     MASK14, Lugenda, Row, StartRecord, code_address, cs100_chip, lfsr_length, masked_states, output_word,
     register_outputs, registers_at_chip, secondary, slot_address, turn,
 )
@@ -2696,6 +2696,144 @@ def commit_at_core_reset(case):
     return 25 * 4 + 40
 
 
+# GALILEO SECONDARY CODES
+# CS100_1 and CS100_2 are typed in from the Galileo OS SIS ICD (European GNSS (Galileo) Open
+# Service Signal-In-Space Interface Control Document), section on secondary codes, table of
+# E5a-Q secondary codes: hex, first chip the most significant bit.
+CS100_HEX = {1: "83F6F69D8F6E15411FB8C9B1C", 2: "66558BD3CE0C7792E83350525"}
+CHIP_LAST = 10229
+E5_LEVEL = 511
+
+
+def cs100_chips(code):
+    value = int(CS100_HEX[code], 16)
+    return [(value >> (tables.CS100_LENGTH - 1 - index)) & 1 for index in range(tables.CS100_LENGTH)]
+
+
+def cs100_word(code):
+    """Word 0 of a C code memory holding a CS100 code. Bits 100 to 127 are set, so that a turn
+    that reads one of them shows."""
+    word = sum(chip << index for index, chip in enumerate(cs100_chips(code)))
+    return word | (((1 << 128) - 1) ^ ((1 << tables.CS100_LENGTH) - 1))
+
+
+def pair_word(value_i, value_q):
+    return ((value_i & 0xFFFF) << 16) | (value_q & 0xFFFF)
+
+
+def level(data):
+    return 1 - 2 * data
+
+
+def e5a_word(chip_a, chip_b, period, message, cs100):
+    """sample_data of a lone E5a slot at power 2048, carrier 0 and gain 0x4000."""
+    chip = cs100[period] if period < tables.CS100_LENGTH else 0
+    return pair_word(E5_LEVEL * level(chip_a ^ tables.CS20[period % 20] ^ message),
+                     E5_LEVEL * level(chip_b ^ chip))
+
+
+def altboc_word(chip_a, chip_b, period, message, quarter):
+    """sample_data of a lone E5 AltBOC slot at power 2048, carrier 0 and gain 0x4000."""
+    data_a = chip_a ^ (tables.CS20[period] if period < 20 else 0) ^ message
+    data_b = chip_b ^ tables.CS4[period % 4]
+    cosine = 1 if quarter in (0, 3) else -1
+    sine = 1 if quarter in (0, 1) else -1
+    return pair_word(E5_LEVEL * cosine * (level(data_a) + level(data_b)) // 2,
+                     E5_LEVEL * sine * (level(data_b) - level(data_a)) // 2)
+
+
+def first_words(case, kind, count):
+    machine = case.kinds[kind]["machine"].copy()
+    return [output_word(sum_i, sum_q, tables.GAIN_RESET) for sum_i, sum_q in machine.run(count)]
+
+
+def restart_at(case, channel, words, index):
+    """Writes start-record words of a slot, restarts it through a swap and waits for the turns
+    that show its first two code periods."""
+    tile, engine, slot = place_of(channel)
+    for (row, word), value in words.items():
+        assert case.write(slot_address(tile, engine, slot, word, row), value) == OKAY
+    case.arm()
+    kind = case.swap_kind()
+    case.strobe(kind, 40, (3 * index) % 8)
+    case.settle()
+    case.wait_segment(6)
+    return kind
+
+
+def e5_secondary_codes(case):
+    start_up(case)
+    channel = channel_of(0, 0, 0)
+    tile, engine, slot = place_of(channel)
+    cs100 = {code: cs100_chips(code) for code in CS100_HEX}
+
+    # Channel 0 alone, a code rate just below one chip a turn and the carrier at 0, so that
+    # every turn gives +-511 or 0 in I and Q. The first ordinary turn (sample 2) keeps the
+    # start chip, and every later turn steps one chip. Chips a and b are 0 and 1, from the
+    # start states and, after a wrap, from the reload states.
+    rate = (1 << RATE_BITS) - 1
+    record = [[0, 0, 0x2000, 0, 0, 0], [0, 0, 0, 0, 0]]
+
+    # type 3 after both resets, with CS100_1: sample 2 is 0xFE0101FF
+    case.load_code_word(channel, 1, 0, cs100_word(1))
+    define_page(case, {channel: (3, slot_words(3, rate, 0, 2048, 0))}, 0, {channel: record})
+    kind = release_and_start(case)
+    assert first_words(case, kind, 3) == [0, 0, 0xFE0101FF]
+    assert first_words(case, kind, 3)[2] == e5a_word(0, 1, 0, 0, cs100[1])
+    case.wait_segment(8)
+
+    # type 4 after a core reset: sample 2 is 0x000001FF at code period 0, and 0xFE010000 at
+    # periods 1 and 2, where only the E5b-I chip flips
+    case.core_reset()
+    case.wait_cycles(30)
+    case.set_control(channel, 0x14)
+    kind = release_and_start(case)
+    assert first_words(case, kind, 3) == [0, 0, 0x000001FF]
+    define_page(case, {channel: (4, slot_words(4, rate, 0, 2048, 0))}, 0)
+    index = 0
+    for period in (1, 2):
+        kind = restart_at(case, channel, {(START_PHASE_ROW, START_SYMBOL): period}, index)
+        assert first_words(case, kind, 3)[2] == 0xFE010000 == altboc_word(0, 1, period, 0, 1)
+        index += 1
+
+    # Type 4 over its cycle: each restart at the last chip shows period p in sample 2 and the
+    # next period in sample 3, 19 to 0 with a navigation step that sets the message bit.
+    # Periods 20 and 23 lie past CS20, whose chip then counts as 0.
+    record_words = {(START_ROW, START_CHIP): CHIP_LAST, (START_ROW, RELOAD2): 0x2000,
+                    (START_PHASE_ROW, START_NAV): 1 << 30}
+    for period in list(range(20)) + [20, 23]:
+        record_words[(START_PHASE_ROW, START_SYMBOL)] = period
+        kind = restart_at(case, channel, record_words, index)
+        record_words = {}
+        following = 0 if period >= 19 else period + 1
+        expected = [altboc_word(0, 1, period, 0, 3), altboc_word(0, 1, following, int(period == 19), 1)]
+        assert first_words(case, kind, 4)[2:] == expected, period
+        index += 1
+
+    # CS100_2 is committed while the active page has the slot on type 4. Type 3 then runs
+    # through its 100-period cycle, every position shown in the period of the restart and in
+    # the next one, 99 to 0 included, with navigation steps where p mod 20 is 19. Periods 100
+    # and 119 lie past CS100, whose chip then counts as 0, and 119 still steps the message.
+    case.load_code_word(channel, 1, 0, cs100_word(2))
+    case.set_control(channel, 0x13)
+    for period in list(range(100)) + [100, 119]:
+        kind = restart_at(case, channel, {(START_PHASE_ROW, START_SYMBOL): period}, index)
+        following = 0 if period >= 99 else period + 1
+        expected = [e5a_word(0, 1, period, 0, cs100[2]),
+                    e5a_word(0, 1, following, int(period % 20 == 19), cs100[2])]
+        assert first_words(case, kind, 4)[2:] == expected, period
+        if period == 0:
+            case.set_control(channel, 0x13)
+
+        # commits to a slot that runs type 3 are refused and write nothing
+        if period == 50:
+            case.stage(tile, engine, cs100_word(1), slot, 1, 0)
+            assert case.write(code_address(tile, engine, 1, slot, 0, 3), cs100_word(1) >> 96) == SLVERR
+            assert case.write(code_address(tile, engine, 0, slot, 3, 3), case.rng.getrandbits(32)) == SLVERR
+        index += 1
+    return 6 * index
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -2719,6 +2857,7 @@ RUNS = {
     "r7_1_negative_sums": r7_1_negative_sums,
     "contexts_and_staging": contexts_and_staging,
     "commit_at_core_reset": commit_at_core_reset,
+    "e5_secondary_codes": e5_secondary_codes,
 }
 
 # Lists that only some products' benches run. Release 1.0's twelve runs already take most of the
