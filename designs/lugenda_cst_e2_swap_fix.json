@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=core_reset+dr11_load_in_reset",
       "+test=ctrl_reset+dr10_axi_reset",
-      "+test=meet+contexts_and_staging",
+      "+test=meet+contexts_and_staging+e5_secondary_codes",
       "+test=dr1_commit_phases",
       "+test=dr2_swap_commit+ds1_swap_window+r8_1_swap_arm",
       "+test=dr3_lfsr_wraps+dr4_e1_words",

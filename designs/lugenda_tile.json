@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=core_reset+dr11_load_in_reset",
       "+test=ctrl_reset+dr10_axi_reset",
-      "+test=meet",
+      "+test=meet+e5_secondary_codes",
       "+test=dr1_commit_phases",
       "+test=dr2_swap_commit+ds1_swap_window",
       "+test=dr3_lfsr_wraps+dr4_e1_words",

@@ -339,6 +339,22 @@ after the release.
        chips 1 to about 100 of that word. A core reset follows, and the
        same page started again must give the same samples, which shows a
        context bank that the reset does not clear.
+   * - ``e5_secondary_codes``
+     - Channel 0 alone at just below one chip a turn, carrier 0 and
+       ``POWER`` 2048, so that every sample is 511, -511 or 0 in I and Q. Type 3
+       with CS100_1 after both resets must give 0xFE0101FF in sample 2, and
+       type 4 after a core reset 0x000001FF, then 0xFE010000 at code periods
+       1 and 2. Restarts at chip 10,229 show period *p* in sample 2 and the
+       next period in sample 3: type 4 for *p* = 0 to 19, 20 and 23, and
+       type 3 with CS100_2 for *p* = 0 to 99, 100 and 119. Every CS100_2
+       chip is thus seen in both places, 99 to 0 included, with the
+       navigation steps at *p* mod 20 = 19 and chip 0 past the code (bits
+       100 to 127 of the word are set). CS100_2 is committed while the slot
+       runs type 4, and a C and a B commit while it runs type 3 must be
+       refused. The generator also checks samples 2 and 3 of every restart
+       against values worked out from the typed-in codes alone. CS100_1 and
+       CS100_2 come from the Galileo OS SIS ICD, section on secondary codes,
+       table of E5a-Q secondary codes.
 
 Every slot's reload states are loaded by a restart and used at a wrap,
 in ``workload`` for the slots that it has on an LFSR code and in
@@ -349,13 +365,16 @@ stops unless an output word of the run changes. A missing or wrong load of
 any slot's reload states thus fails a run at the top and at the tile.
 
 The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
-``ctrl_reset+dr10_axi_reset``, ``meet``, ``dr1_commit_phases``,
-``dr2_swap_commit+ds1_swap_window``, ``dr3_lfsr_wraps+dr4_e1_words``,
-``dr5_ctrl_phase+commit_at_core_reset``, ``r4_1_start_phase+ds2_full_power``,
-``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
+``ctrl_reset+dr10_axi_reset``, ``meet+e5_secondary_codes``,
+``dr1_commit_phases``, ``dr2_swap_commit+ds1_swap_window``,
+``dr3_lfsr_wraps+dr4_e1_words``, ``dr5_ctrl_phase+commit_at_core_reset``,
+``r4_1_start_phase+ds2_full_power``, ``r4_3_prn_change``,
+``r4_4_core_reset_store+r3_5_reset_edges`` and
 ``r4_5_two_subsystems+r5_1_split_start``. The derivative's twelve are the
-same, with ``meet+contexts_and_staging`` in place of ``meet`` and
-``dr5_ctrl_phase+r7_1_negative_sums`` in place of ``dr5_ctrl_phase``.
+same, with ``meet+contexts_and_staging+e5_secondary_codes`` in place of
+``meet+e5_secondary_codes`` and
+``dr5_ctrl_phase+r7_1_negative_sums+commit_at_core_reset`` in place of
+``dr5_ctrl_phase+commit_at_core_reset``.
 
 Release 1.2's fix revisions run the bench of the patched copy
 (``eco/swap_fix.patch``), with ``r8_1_swap_arm`` joined to the swap run:

@@ -2768,7 +2768,7 @@ def e5_secondary_codes(case):
     cs100 = {code: cs100_chips(code) for code in CS100_HEX}
 
     # Channel 0 alone, a code rate just below one chip a turn and the carrier at 0, so that
-    # every turn gives +-511 or 0 in I and Q. The first ordinary turn (sample 2) keeps the
+    # every turn gives 511, -511 or 0 in I and Q. The first ordinary turn (sample 2) keeps the
     # start chip, and every later turn steps one chip. Chips a and b are 0 and 1, from the
     # start states and, after a wrap, from the reload states.
     rate = (1 << RATE_BITS) - 1
