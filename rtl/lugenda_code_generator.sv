@@ -78,6 +78,7 @@ module lugenda_code_generator (
       end
       4'd3: begin
         code_last = 14'd10229;
+        cycle_last = 9'd99;
         taps = {TAPS_E5A_2, TAPS_E5A_1, TAPS_E5A_2, TAPS_E5A_1};
       end
       4'd4: begin
@@ -118,9 +119,15 @@ module lugenda_code_generator (
   assign bit_index = symbol[13:9];
   assign next_position = (position >= cycle_last) ? 9'd0 : position + 9'd1;
 
+  // E5a-I symbols last 20 code periods of the 100-period E5a-Q cycle
+  logic [4:0] position_mod20;
+
+  assign position_mod20 = 5'(position % 9'd20);
+
   always_comb begin
     case (signal_type)
-      4'd1, 4'd3, 4'd4: nav_step = (position == 9'd19);
+      4'd1, 4'd4: nav_step = (position == 9'd19);
+      4'd3: nav_step = (position_mod20 == 5'd19);
       4'd2: nav_step = (position == 9'd9) || (position == 9'd19);
       4'd5, 4'd6: nav_step = 1'b1;
       default: nav_step = 1'b0;

@@ -22,6 +22,7 @@ module lugenda_engine (
 
   localparam int CONTEXT_WIDTH = 198;
   localparam int CHIP_LSB = 136;
+  localparam int POSITION_LSB = 150;
   localparam logic [13:0] MEMORY_CHIP_LAST = 14'd4091;
 
   // BUS FIELDS
@@ -74,6 +75,7 @@ module lugenda_engine (
   // S0 FLAGS
   logic [2:0] type_s0;
   logic       memory_s0;
+  logic       cs100_s0;         // type 3 reads its CS100 word every turn
   logic       restart_flag_s0;
   logic       restart_first_s0;
   logic       restart_second_s0;
@@ -92,6 +94,7 @@ module lugenda_engine (
     .restart       (restart_flag_s0)
   );
 
+  assign cs100_s0 = (type_s0 == 3'd3);
   assign restart_first_s0 = swap_first && restart_flag_s0;
   assign restart_second_s0 = swap_second && restart_flag_s0;
 
@@ -111,6 +114,7 @@ module lugenda_engine (
   logic [7:0]   commit_address;
   logic [127:0] commit_data;
   logic         read_code;
+  logic         read_code_c;
   logic [7:0]   read_address;
   logic         write_e1b;
   logic         write_e1c;
@@ -128,7 +132,7 @@ module lugenda_engine (
     .bus_address    (bus_address),
     .bus_write_data (bus_write_data),
     .slot           (slot),
-    .memory_code    (memory_s0),
+    .memory_code    (memory_s0 || cs100_s0),
     .commit_write   (commit_write),
     .commit_code    (commit_code),
     .commit_address (commit_address),
@@ -138,9 +142,11 @@ module lugenda_engine (
   );
 
   // A commit fires in a turn that reads no code, or while the engine is idle,
-  // where its write takes the port
+  // where its write takes the port. A type-3 slot keeps its E5a-Q secondary
+  // code in word 0 of its C code.
   assign read_code = started && memory_s0;
-  assign read_address = {slot, read_pointer[11:7]};
+  assign read_code_c = started && (memory_s0 || cs100_s0);
+  assign read_address = {slot, cs100_s0 ? 5'd0 : read_pointer[11:7]};
   assign write_e1b = commit_write && !commit_code;
   assign write_e1c = commit_write && commit_code;
 
@@ -155,7 +161,7 @@ module lugenda_engine (
 
   lugenda_code_ram u_code_e1c (
     .clk          (clk),
-    .enable       (write_e1c || read_code),
+    .enable       (write_e1c || read_code_c),
     .write_enable (write_e1c),
     .address      (write_e1c ? commit_address : read_address),
     .write_data   (commit_data),
@@ -278,6 +284,19 @@ module lugenda_engine (
     .write_context (next_context_s3)
   );
 
+  // S1 SECONDARY CODE
+  // The turn's symbol update comes later, so both the chip of the current
+  // code period and that of the next one are taken from the word.
+  logic [8:0]  position_s1;
+  logic [98:0] following_word_s1;
+  logic        cs100_now_s1;
+  logic        cs100_next_s1;
+
+  assign position_s1 = context_s1[POSITION_LSB +: 9];
+  assign following_word_s1 = word_e1c[99:1];
+  assign cs100_now_s1 = (position_s1 < 9'd100) && word_e1c[position_s1[6:0]];
+  assign cs100_next_s1 = (position_s1 >= 9'd99) ? word_e1c[0] : following_word_s1[position_s1[6:0]];
+
   // S2 STAGE
   // A restart turn adds its start-record row to cleared phases, so the two
   // adders pass the row's first 78 bits to S3 unchanged.
@@ -293,6 +312,8 @@ module lugenda_engine (
   logic [13:0]              row_high_s2;
   logic                     memory_chip_b_s2;
   logic                     memory_chip_c_s2;
+  logic                     cs100_now_s2;
+  logic                     cs100_next_s2;
 
   always_ff @(posedge clk) begin
     slot_s2 <= slot_s1;
@@ -308,6 +329,8 @@ module lugenda_engine (
     row_high_s2 <= param_row_2[45:32];
     memory_chip_b_s2 <= word_e1b[pointer_bit_s1];
     memory_chip_c_s2 <= word_e1c[pointer_bit_s1];
+    cs100_now_s2 <= cs100_now_s1;
+    cs100_next_s2 <= cs100_next_s1;
   end
 
   logic [48:0] code_phase_sum_s2;
@@ -330,6 +353,8 @@ module lugenda_engine (
   logic [2:0]               type_s3;
   logic                     memory_chip_b_s3;
   logic                     memory_chip_c_s3;
+  logic                     cs100_now_s3;
+  logic                     cs100_next_s3;
 
   always_ff @(posedge clk) begin
     slot_s3 <= slot_s2;
@@ -345,6 +370,8 @@ module lugenda_engine (
     type_s3 <= type_s2;
     memory_chip_b_s3 <= memory_chip_b_s2;
     memory_chip_c_s3 <= memory_chip_c_s2;
+    cs100_now_s3 <= cs100_now_s2;
+    cs100_next_s3 <= cs100_next_s2;
   end
 
   // START RECORD FIELDS
@@ -430,6 +457,10 @@ module lugenda_engine (
   logic        chip_lsb_s4;
   logic [7:0]  phase_index_s4;
   logic [13:0] power_s4;
+  logic [8:0]  held_position_s4;
+  logic        cs100_now_s4;
+  logic        cs100_next_s4;
+  logic        cs100_chip_s4;
 
   always_ff @(posedge clk) begin
     type_s4 <= {1'b0, type_s3};
@@ -442,7 +473,12 @@ module lugenda_engine (
     chip_lsb_s4 <= next_chip[0];
     phase_index_s4 <= next_carrier_phase[31:24];
     power_s4 <= power_s3;
+    held_position_s4 <= held_context_s3[POSITION_LSB +: 9];
+    cs100_now_s4 <= cs100_now_s3;
+    cs100_next_s4 <= cs100_next_s3;
   end
+
+  assign cs100_chip_s4 = (position_s4 == held_position_s4) ? cs100_now_s4 : cs100_next_s4;
 
   logic signed [7:0] baseband_i_s5;
   logic              quadrature_on_s5;
@@ -455,6 +491,7 @@ module lugenda_engine (
     .chip_a              (chip_a_s4),
     .chip_b              (chip_b_s4),
     .position            (position_s4),
+    .cs100_chip          (cs100_chip_s4),
     .message             (message_s4),
     .fraction            (fraction_s4),
     .chip_lsb            (chip_lsb_s4),

@@ -7,6 +7,7 @@ module lugenda_modulator (
   input  logic              chip_a,
   input  logic              chip_b,
   input  logic [8:0]        position,      // code period in the secondary cycle
+  input  logic              cs100_chip,    // slot's E5a-Q secondary chip at position
   input  logic              message,       // current navigation bit
   input  logic [7:0]        fraction,      // code phase [47:40]
   input  logic              chip_lsb,
@@ -21,6 +22,7 @@ module lugenda_modulator (
   localparam logic [31:0] NH20 = {12'd0, 20'b01110010101100100000};
   localparam logic [31:0] CS20 = {12'd0, 20'b10010111010000100001};
   localparam logic [31:0] CS25 = {7'd0, 25'b0100110110101000000011100};
+  localparam logic [3:0]  CS4 = 4'b0111;
 
   function automatic logic signed [7:0] level(input logic negative, input logic [6:0] magnitude);
     return negative ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
@@ -32,14 +34,20 @@ module lugenda_modulator (
   logic nh20_chip;
   logic cs20_chip;
   logic cs25_chip;
+  logic [4:0] cs20_index;
+  logic cs20_wrapped_chip;
+  logic cs4_chip;
 
   // Indices at or beyond a code's length read chip 0
   assign short_index = (position[8:5] == 4'd0);
   assign decade = 4'(position % 9'd10);
+  assign cs20_index = 5'(position % 9'd20);
   assign nh10_chip = NH10[decade];
   assign nh20_chip = short_index && NH20[position[4:0]];
   assign cs20_chip = short_index && CS20[position[4:0]];
   assign cs25_chip = short_index && CS25[position[4:0]];
+  assign cs20_wrapped_chip = CS20[cs20_index];
+  assign cs4_chip = CS4[position[1:0]];
 
   // DATA BITS
   logic data_a;
@@ -55,8 +63,12 @@ module lugenda_modulator (
         data_b = chip_b ^ nh20_chip;
       end
       4'd3: begin
+        data_a = chip_a ^ cs20_wrapped_chip ^ message;
+        data_b = chip_b ^ cs100_chip;
+      end
+      4'd4: begin
         data_a = chip_a ^ cs20_chip ^ message;
-        data_b = chip_b ^ nh20_chip;
+        data_b = chip_b ^ cs4_chip;
       end
       4'd5, 4'd6: data_b = chip_b ^ cs25_chip;
       default: data_b = chip_b;
