@@ -314,8 +314,8 @@ Signal types
    * - 3
      - Galileo E5a, I and Q
      - 10230
-     - 20
-     - LFSR, *n* = 14
+     - 100
+     - LFSR, *n* = 14, and the slot's CS100 code from its code memory
    * - 4
      - Galileo E5, AltBOC
      - 10230
@@ -379,7 +379,10 @@ clears bits [13:n].
 Its output is stage *n*, ``r[n-1]``. A reload copies the reload state with
 bits [13:n] cleared. The PRN is chosen by the reload states alone.
 
-Secondary codes, first chip first:
+Secondary codes, first chip first. NH10 and NH20 are GPS L5's, and the
+others are the Galileo codes of the Galileo OS SIS ICD (section on secondary
+codes), CS20 of E5a-I, CS4 of E5b-I and CS25 of E1-C, the same for every
+satellite.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +396,17 @@ Secondary codes, first chip first:
      - 00000100110101001110
    * - CS20
      - 10000100001011101001
+   * - CS4
+     - 1110
    * - CS25
      - 0011100000001010110110010
+
+The E5a-Q code CS100 differs from satellite to satellite. Software writes
+it for each type-3 slot as word 0 of the slot's E1-C code (see the code
+memory below): chip *i* of CS100 is bit *i* of that word, for *i* from 0 to
+99, and bits 100 to 127 are not read. The ICD gives CS100_1 as
+83F6F69D8F6E15411FB8C9B1C in hexadecimal, first chip in the most
+significant bit, so bit 0 of the word is 1.
 
 Steps of a turn
 ~~~~~~~~~~~~~~~
@@ -445,8 +457,9 @@ values written back.
    *k* = ``symbol[13:9]`` before the update:
 
    - ``symbol[8:0]' = 0`` if *p* >= *C* - 1, else *p* + 1.
-   - A navigation step is due when type 1, 3 or 4 has *p* = 19, type 2 has
-     *p* = 9 or *p* = 19, and at every wrap of types 5 and 6.
+   - A navigation step is due when types 1 and 4 have *p* = 19, type 2 has
+     *p* = 9 or *p* = 19, type 3 has *p* mod 20 = 19, and at every wrap of
+     types 5 and 6. An E5a-I symbol therefore lasts 20 code periods.
    - On a navigation step with *k* = 31: ``nav' = NAV_WORD`` and *k*' = 0.
      On any other navigation step: ``nav' = nav << 1`` and *k*' = *k* + 1.
 
@@ -466,11 +479,11 @@ values written back.
         - ``chip_a' ^ NH10[p' mod 10] ^ m``
         - ``chip_b' ^ NH20[p']``
       * - 3
-        - ``chip_a' ^ CS20[p'] ^ m``
-        - ``chip_b' ^ NH20[p']``
+        - ``chip_a' ^ CS20[p' mod 20] ^ m``
+        - ``chip_b' ^ CS100[p']``
       * - 4
-        - ``chip_a' ^ m``
-        - ``chip_b'``
+        - ``chip_a' ^ CS20[p'] ^ m``
+        - ``chip_b' ^ CS4[p' mod 4]``
       * - 5, 6
         - ``chip_a' ^ m``
         - ``chip_b' ^ CS25[p']``
@@ -537,7 +550,8 @@ Code memory
 -----------
 
 Each engine holds an E1-B and an E1-C code of 4,096 chips for each slot, of
-which chips 0 to 4,091 are used. Chip *m* lies in word *m* >> 7, bit
+which chips 0 to 4,091 are used by the memory types. A type-3 slot reads
+word 0 of its E1-C code as its CS100 code, in every turn. Chip *m* lies in word *m* >> 7, bit
 *m* mod 128, and each 128-bit word is written as four 32-bit parts, part *i*
 holding bits [32 *i* + 31 : 32 *i*]. The code memory cannot be read from the
 bus.
@@ -549,14 +563,14 @@ bus.
   and part 3 from the write, to the code, slot and word of the part-3
   address.
 - The commit is made in the target slot's own turn, and only if the page
-  that is active in that turn has a non-memory type (``CONTROL.type`` not 5
-  or 6) for the slot. Then the write is answered OKAY. Otherwise nothing is
-  written and the write is answered SLVERR.
+  that is active in that turn has a type for the slot that reads no code
+  memory (``CONTROL.type`` not 3, 5 or 6). Then the write is answered OKAY.
+  Otherwise nothing is written and the write is answered SLVERR.
 - While the core domain is in reset or the engines are idle, the commit is
   made at once and answered OKAY.
 
-Software therefore loads a code while the slot is off or on an LFSR code in
-the active page, and then swaps it in.
+Software therefore loads a code, or a CS100 word, while the slot is off or
+on type 1, 2 or 4 in the active page, and then swaps it in.
 
 Address map
 -----------
@@ -578,8 +592,8 @@ Byte addresses, 20 bits. Every register is 32 bits wide.
        *w* (0 to 5, and 0 to 4 in row 2)
    * - same base + 0x2000
      - code memory: offset 0x2000 + 0x1000 *c* + 0x200 *s* + 0x10 *word* +
-       4 *part*, code *c* (0 E1-B, 1 E1-C), slot *s*, word 0 to 31, part 0
-       to 3
+       4 *part*, code *c* (0 E1-B, 1 E1-C, whose word 0 is also the CS100
+       code of a type-3 slot), slot *s*, word 0 to 31, part 0 to 3
 
 Any other address, including an engine at or beyond ``ENGINES``, slot
 register offsets with bits [12:10] set or row 3, and words 6 and 7 of every
@@ -743,7 +757,7 @@ Responses
      - SLVERR, no effect, read data zero
    * - a slot register write while ``SWAP.pending`` is set
      - SLVERR, not written
-   * - code part 3 whose slot has a memory type in the active page
+   * - code part 3 whose slot has type 3, 5 or 6 in the active page
      - SLVERR, not written
    * - read of a write-only register or of the code memory
      - OKAY, data zero
@@ -917,8 +931,8 @@ unmapped in both products.
      - OKAY, stored in engine 2's staging register
      - SLVERR, no staging register changes
    * - code part 3 write
-     - committed and answered OKAY, or SLVERR when the slot has a memory
-       type in the active page, by the rules of the code memory
+     - committed and answered OKAY, or SLVERR when the slot has type 3, 5
+       or 6 in the active page, by the rules of the code memory
      - SLVERR at once, nothing committed
    * - code memory read
      - OKAY, data zero
