@@ -245,8 +245,8 @@ recorded under ``runs/``. The bench rows passed in run 006.
        in 888 - 266 - 27 = 595 ps, and the wire alone takes 437 to 526 ps at
        the constraints page's rate.
      - medium
-     - The scan ports carry no data in the functional mode and get no outside
-       budget there. They keep 30% of the 10 ns period in the shift mode.
+     - The scan ports carry no data in the functional mode and get 5% of the
+       period there. They keep 30% of the 10 ns period in the shift mode.
      - Top placement timing after the change, and the sign-off command's
        ``sdc`` and ``slack`` checks at the first full pass.
      - passed, run 012 (``sdc`` and ``slack`` at both levels)

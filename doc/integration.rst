@@ -39,9 +39,10 @@ Clock and reset hook-up
        (16 core cycles).
    * - ``epoch_strobe``
      - timing unit
-     - One core cycle high per sample epoch. Strobes must be a multiple of
-       8 core cycles apart, and both subsystems of the chip must get the
-       same strobe in the same cycle.
+     - One core cycle high per sample epoch. Strobes after the one that
+       starts the engines must come a multiple of 8 core cycles after it,
+       and both subsystems of the chip must get the same strobe in the same
+       cycle.
    * - ``s_axi_*``
      - AXI4-Lite master on the chip's control clock
      - 32-bit whole-word accesses only (no WSTRB, no PROT).

@@ -133,15 +133,17 @@ While the core domain is in reset:
   answered with SLVERR and has no effect. A read returns zero.
 
 While the control domain is in reset, the slave accepts nothing and gives no
-response. A write in progress when ``s_axi_aresetn`` is asserted may or may
-not be performed, a code word's fourth write included.
+response. A write accepted and not yet answered when ``s_axi_aresetn`` is
+asserted may or may not be performed, a code word's fourth write included.
+After ``s_axi_aresetn`` rises, the slave takes no access for up to
+8 control cycles, and an access presented earlier waits for ready.
 
 The rules for the core domain in reset apply to an access by the state of
 the reset when the access reaches the addressed logic, a few cycles after it
 is accepted. An access accepted within 16 core cycles before or after
 ``rst_n`` rises or falls may therefore be answered under either rule (a code
 word committed at once or by its slot's turn, a ``GAIN``, ``SWAP`` or ``EPOCH`` access
-performed or answered SLVERR).
+performed or answered SLVERR, a slot-register write landing in either page).
 
 Starting the engines
 --------------------
@@ -181,9 +183,9 @@ cycles) after the strobe that started the engines. Every swap then takes
 effect at the same point of the rotation, and two subsystems started by the
 same strobe take every later swap at the same sample.
 
-``sample_data`` changes only in cycles in which ``sample_valid`` is high and
-holds its value otherwise. It is zero after a core reset until the first
-sample.
+A core reset stops ``sample_valid`` and clears ``sample_data`` within
+16 core cycles after ``rst_n`` falls. Otherwise ``sample_data`` changes only
+in cycles in which ``sample_valid`` is high.
 
 Parameter pages and the swap
 ----------------------------
@@ -218,18 +220,17 @@ rotation boundary:
 
 ``EPOCH.count`` counts the strobes that the core domain has seen since the
 core reset, with or without an arm, on the grid or off it. A strobe in the
-first 16 cycles after ``rst_n`` rises may or may not be counted, but a
-strobe that takes an arm is always counted. ``EPOCH.swap`` holds the count
-of the strobe that took the last arm, and is zero until the first swap.
+first 16 cycles after ``rst_n`` rises or falls may or may not be counted,
+but a strobe that takes an arm is always counted. ``EPOCH.swap`` holds the
+count of the strobe that took the last arm. It is zero until the first swap,
+and after a swap taken by the strobe that wrapped the count to zero.
 Both change in cycle *E* + 2 for a strobe high in cycle *E*, and both are
 read in one word, so ``EPOCH.count - EPOCH.swap`` (modulo 2\ :sup:`16`) is
 the number of strobes since the last swap. Two subsystems that share
 ``rst_n`` and ``epoch_strobe`` read the same difference at the same time
 exactly when the same strobe took their last arms, whatever their counts.
 Software also learns which strobe took its own arm by reading
-``EPOCH.count`` before the arming write. It arms the first swap after a
-core reset at a count below 0xFFFF, so that a taken arm never leaves
-``EPOCH.swap`` at zero.
+``EPOCH.count`` before the arming write.
 
 A slot whose ``CONTROL.restart`` bit is set in the new page is restarted by
 its first two turns after the swap, from its start record (see the turn
@@ -510,6 +511,9 @@ values written back.
         - 0
 
    The halves in type 6 are exact, so *bI* is one of ±61 and ±19.
+
+   Type 4 carries E5a-I and E5b-I only, each with its secondary code,
+   without pilots or E5b-I data, not the ICD's four-component signal.
 9. Carrier rotation, with *j* = ``carrier_phase'[31:24]``,
    ``COS[j] = round(511 cos(2 pi j / 256))`` and
    ``SIN[j] = round(511 sin(2 pi j / 256))`` (nearest integer, no value falls
@@ -614,7 +618,9 @@ Top registers
      - control
      - [0] core domain in reset. Once it has read 0, every later access
        to ``SWAP``, ``GAIN`` and ``EPOCH`` is performed, until ``rst_n`` is
-       asserted again.
+       asserted again. A read accepted within 16 core cycles after ``rst_n``
+       falls may still read 0, and the accesses after it may then be
+       answered SLVERR.
    * - 0x0C
      - ``SWAP``
      - RW
@@ -756,11 +762,12 @@ Bus order
 The slave takes one transaction at a time and answers it only after the
 addressed logic has acted.
 
-- A write is accepted when ``awvalid`` and ``wvalid`` are both high:
-  ``awready`` and ``wready`` are then high together for one control cycle.
-- A read is accepted when ``arvalid`` is high and a write is not waiting with
-  both ``awvalid`` and ``wvalid`` high, so a write and a read that meet are
-  taken write first.
+- When idle, the slave raises ``awready`` and ``wready`` together for one
+  control cycle at a control edge at which ``awvalid`` and ``wvalid`` are
+  both high, or else ``arready`` at one at which ``arvalid`` is high. A write
+  and a read that meet are therefore taken write first.
+- An access is accepted at the next control edge, its handshake. Every rule
+  on this page that names acceptance refers to that edge.
 - ``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``. Nothing
   new is accepted before that handshake.
 - Every access is answered within 64 control cycles.
@@ -794,15 +801,17 @@ are all on the south edge.
    * - ``cbus_valid``
      - in
      - 1
-     - request, one control cycle high; ``cbus_write``, ``cbus_addr[13:0]``
+     - request, one control cycle high, taken from the second control cycle
+       after ``rst_ctrl_n`` rises; ``cbus_write``, ``cbus_addr[13:0]``
        (byte address [15:2]) and ``cbus_wdata[31:0]`` are held until the
        response
    * - ``cbus_resp_valid``
      - out
      - 1
-     - response, one control cycle high, with ``cbus_resp_error``, which is
-       zero when ``cbus_resp_valid`` is low. Every tile register is
-       write-only, so the top answers reads of a tile with data zero.
+     - response, one control cycle high, 2 to 7 control cycles after the
+       request, with ``cbus_resp_error``, which is zero when
+       ``cbus_resp_valid`` is low. Every tile register is write-only, so the
+       top answers reads of a tile with data zero.
    * - ``epoch_swap``
      - in
      - 1
@@ -938,15 +947,16 @@ Erratum of releases 1.0 and 1.1
 -------------------------------
 
 In the released revisions, an arming write of ``SWAP`` that is accepted at
-the last control edge before ``SWAP.pending`` clears is answered OKAY and
+the last control edge at which ``SWAP.pending`` reads 1 is answered OKAY and
 still arms a swap. The slave hands the write to the core domain for one
-control cycle, which is two core cycles, and pending clears between them.
-For a strobe high in cycle *E* that took an arm, this is a write accepted at
-the control edge of *E* + 31. ``SWAP.armed`` and ``SWAP.pending`` are then
-set, the next strobe swaps the pages, and slot writes are refused with
-SLVERR while that swap is pending. A write accepted at any other edge
-behaves as this page says. Release 1.2 corrects it: the slave takes an
-arming write only while pending reads 0 at acceptance.
+control cycle, which is two core cycles, and pending clears before the
+second. For a strobe high in cycle *E* that took an arm, this is a write
+accepted at the control edge of *E* + 31, or of *E* + 32 when *E* + 31 is not
+a control edge. ``SWAP.armed`` and ``SWAP.pending`` are then set, the next
+strobe swaps the pages, and slot writes are refused with SLVERR while that
+swap is pending. A write accepted at any other edge behaves as this page
+says. Release 1.2 corrects it: the slave takes an arming write only while
+pending reads 0 at acceptance.
 
 .. list-table::
    :header-rows: 1
