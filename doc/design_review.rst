@@ -450,8 +450,9 @@ recorded under ``runs/``. The bench rows passed in run 006.
        refused in the reset window looked like a taken one.
      - low
      - Once ``STATUS[0]`` has read 0, every later access to ``SWAP``,
-       ``GAIN`` and ``EPOCH`` is performed. The procedure checks each arming
-       write's response and then ``EPOCH.swap``.
+       ``GAIN`` and ``EPOCH`` is performed, unless the read was accepted
+       within 16 core cycles after ``rst_n`` fell. The procedure checks each
+       arming write's response and then ``EPOCH.swap``.
      - ``test=r5_1_split_start``: ``STATUS`` polled before the first arm,
        every arming write answered OKAY, and an arming write while pending
        answered OKAY without effect. ``test=r3_5_reset_edges`` places
@@ -468,8 +469,9 @@ recorded under ``runs/``. The bench rows passed in run 006.
      - ``EPOCH.swap`` of zero meant both "no swap yet" and a swap at the
        count's wrap, so a lost first arm at count 0xFFFF looked taken.
      - low
-     - A strobe that takes an arm is always counted, and the first arm after
-       a core reset is given at a count below 0xFFFF.
+     - A strobe that takes an arm is always counted, and the page says that
+       ``EPOCH.swap`` also reads zero after a swap taken by the strobe that
+       wrapped the count to zero.
      - Document only.
      - closed
    * - R6-9
