@@ -133,15 +133,17 @@ While the core domain is in reset:
   answered with SLVERR and has no effect. A read returns zero.
 
 While the control domain is in reset, the slave accepts nothing and gives no
-response. A write in progress when ``s_axi_aresetn`` is asserted may or may
-not be performed, a code word's fourth write included.
+response. A write accepted and not yet answered when ``s_axi_aresetn`` is
+asserted may or may not be performed, a code word's fourth write included.
+After ``s_axi_aresetn`` rises, the slave takes no access for up to
+8 control cycles, and an access presented earlier waits for ready.
 
 The rules for the core domain in reset apply to an access by the state of
 the reset when the access reaches the addressed logic, a few cycles after it
 is accepted. An access accepted within 16 core cycles before or after
 ``rst_n`` rises or falls may therefore be answered under either rule (a code
 word committed at once or by its slot's turn, a ``GAIN``, ``SWAP`` or ``EPOCH`` access
-performed or answered SLVERR).
+performed or answered SLVERR, a slot-register write landing in either page).
 
 Starting the engines
 --------------------
@@ -181,9 +183,9 @@ cycles) after the strobe that started the engines. Every swap then takes
 effect at the same point of the rotation, and two subsystems started by the
 same strobe take every later swap at the same sample.
 
-``sample_data`` changes only in cycles in which ``sample_valid`` is high and
-holds its value otherwise. It is zero after a core reset until the first
-sample.
+A core reset stops ``sample_valid`` and clears ``sample_data`` within
+16 core cycles after ``rst_n`` falls. Otherwise ``sample_data`` changes only
+in cycles in which ``sample_valid`` is high.
 
 Parameter pages and the swap
 ----------------------------
@@ -218,18 +220,17 @@ rotation boundary:
 
 ``EPOCH.count`` counts the strobes that the core domain has seen since the
 core reset, with or without an arm, on the grid or off it. A strobe in the
-first 16 cycles after ``rst_n`` rises may or may not be counted, but a
-strobe that takes an arm is always counted. ``EPOCH.swap`` holds the count
-of the strobe that took the last arm, and is zero until the first swap.
+first 16 cycles after ``rst_n`` rises or falls may or may not be counted,
+but a strobe that takes an arm is always counted. ``EPOCH.swap`` holds the
+count of the strobe that took the last arm. It is zero until the first swap,
+and after a swap taken by the strobe that wrapped the count to zero.
 Both change in cycle *E* + 2 for a strobe high in cycle *E*, and both are
 read in one word, so ``EPOCH.count - EPOCH.swap`` (modulo 2\ :sup:`16`) is
 the number of strobes since the last swap. Two subsystems that share
 ``rst_n`` and ``epoch_strobe`` read the same difference at the same time
 exactly when the same strobe took their last arms, whatever their counts.
 Software also learns which strobe took its own arm by reading
-``EPOCH.count`` before the arming write. It arms the first swap after a
-core reset at a count below 0xFFFF, so that a taken arm never leaves
-``EPOCH.swap`` at zero.
+``EPOCH.count`` before the arming write.
 
 A slot whose ``CONTROL.restart`` bit is set in the new page is restarted by
 its first two turns after the swap, from its start record (see the turn
@@ -314,8 +315,8 @@ Signal types
    * - 3
      - Galileo E5a, I and Q
      - 10230
-     - 20
-     - LFSR, *n* = 14
+     - 100
+     - LFSR, *n* = 14, and the slot's CS100 code from its code memory
    * - 4
      - Galileo E5, AltBOC
      - 10230
@@ -379,7 +380,10 @@ clears bits [13:n].
 Its output is stage *n*, ``r[n-1]``. A reload copies the reload state with
 bits [13:n] cleared. The PRN is chosen by the reload states alone.
 
-Secondary codes, first chip first:
+Secondary codes, first chip first. NH10 and NH20 are GPS L5's, and the
+others are the Galileo codes of the Galileo OS SIS ICD (section on secondary
+codes), CS20 of E5a-I, CS4 of E5b-I and CS25 of E1-C, the same for every
+satellite.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +397,17 @@ Secondary codes, first chip first:
      - 00000100110101001110
    * - CS20
      - 10000100001011101001
+   * - CS4
+     - 1110
    * - CS25
      - 0011100000001010110110010
+
+The E5a-Q code CS100 differs from satellite to satellite. Software writes
+it for each type-3 slot as word 0 of the slot's E1-C code (see the code
+memory below): chip *i* of CS100 is bit *i* of that word, for *i* from 0 to
+99, and bits 100 to 127 are not read. The ICD gives CS100_1 as
+83F6F69D8F6E15411FB8C9B1C in hexadecimal, first chip in the most
+significant bit, so bit 0 of the word is 1.
 
 Steps of a turn
 ~~~~~~~~~~~~~~~
@@ -445,8 +458,9 @@ values written back.
    *k* = ``symbol[13:9]`` before the update:
 
    - ``symbol[8:0]' = 0`` if *p* >= *C* - 1, else *p* + 1.
-   - A navigation step is due when type 1, 3 or 4 has *p* = 19, type 2 has
-     *p* = 9 or *p* = 19, and at every wrap of types 5 and 6.
+   - A navigation step is due when types 1 and 4 have *p* = 19, type 2 has
+     *p* = 9 or *p* = 19, type 3 has *p* mod 20 = 19, and at every wrap of
+     types 5 and 6. An E5a-I symbol therefore lasts 20 code periods.
    - On a navigation step with *k* = 31: ``nav' = NAV_WORD`` and *k*' = 0.
      On any other navigation step: ``nav' = nav << 1`` and *k*' = *k* + 1.
 
@@ -466,11 +480,11 @@ values written back.
         - ``chip_a' ^ NH10[p' mod 10] ^ m``
         - ``chip_b' ^ NH20[p']``
       * - 3
-        - ``chip_a' ^ CS20[p'] ^ m``
-        - ``chip_b' ^ NH20[p']``
+        - ``chip_a' ^ CS20[p' mod 20] ^ m``
+        - ``chip_b' ^ CS100[p']``
       * - 4
-        - ``chip_a' ^ m``
-        - ``chip_b'``
+        - ``chip_a' ^ CS20[p'] ^ m``
+        - ``chip_b' ^ CS4[p' mod 4]``
       * - 5, 6
         - ``chip_a' ^ m``
         - ``chip_b' ^ CS25[p']``
@@ -510,6 +524,9 @@ values written back.
         - 0
 
    The halves in type 6 are exact, so *bI* is one of ±61 and ±19.
+
+   Type 4 carries E5a-I and E5b-I only, each with its secondary code,
+   without pilots or E5b-I data, not the ICD's four-component signal.
 9. Carrier rotation, with *j* = ``carrier_phase'[31:24]``,
    ``COS[j] = round(511 cos(2 pi j / 256))`` and
    ``SIN[j] = round(511 sin(2 pi j / 256))`` (nearest integer, no value falls
@@ -537,7 +554,8 @@ Code memory
 -----------
 
 Each engine holds an E1-B and an E1-C code of 4,096 chips for each slot, of
-which chips 0 to 4,091 are used. Chip *m* lies in word *m* >> 7, bit
+which chips 0 to 4,091 are used by the memory types. A type-3 slot reads
+word 0 of its E1-C code as its CS100 code, in every turn. Chip *m* lies in word *m* >> 7, bit
 *m* mod 128, and each 128-bit word is written as four 32-bit parts, part *i*
 holding bits [32 *i* + 31 : 32 *i*]. The code memory cannot be read from the
 bus.
@@ -549,14 +567,14 @@ bus.
   and part 3 from the write, to the code, slot and word of the part-3
   address.
 - The commit is made in the target slot's own turn, and only if the page
-  that is active in that turn has a non-memory type (``CONTROL.type`` not 5
-  or 6) for the slot. Then the write is answered OKAY. Otherwise nothing is
-  written and the write is answered SLVERR.
+  that is active in that turn has a type for the slot that reads no code
+  memory (``CONTROL.type`` not 3, 5 or 6). Then the write is answered OKAY.
+  Otherwise nothing is written and the write is answered SLVERR.
 - While the core domain is in reset or the engines are idle, the commit is
   made at once and answered OKAY.
 
-Software therefore loads a code while the slot is off or on an LFSR code in
-the active page, and then swaps it in.
+Software therefore loads a code, or a CS100 word, while the slot is off or
+on type 1, 2 or 4 in the active page, and then swaps it in.
 
 Address map
 -----------
@@ -578,8 +596,8 @@ Byte addresses, 20 bits. Every register is 32 bits wide.
        *w* (0 to 5, and 0 to 4 in row 2)
    * - same base + 0x2000
      - code memory: offset 0x2000 + 0x1000 *c* + 0x200 *s* + 0x10 *word* +
-       4 *part*, code *c* (0 E1-B, 1 E1-C), slot *s*, word 0 to 31, part 0
-       to 3
+       4 *part*, code *c* (0 E1-B, 1 E1-C, whose word 0 is also the CS100
+       code of a type-3 slot), slot *s*, word 0 to 31, part 0 to 3
 
 Any other address, including an engine at or beyond ``ENGINES``, slot
 register offsets with bits [12:10] set or row 3, and words 6 and 7 of every
@@ -614,7 +632,9 @@ Top registers
      - control
      - [0] core domain in reset. Once it has read 0, every later access
        to ``SWAP``, ``GAIN`` and ``EPOCH`` is performed, until ``rst_n`` is
-       asserted again.
+       asserted again. A read accepted within 16 core cycles after ``rst_n``
+       falls may still read 0, and the accesses after it may then be
+       answered SLVERR.
    * - 0x0C
      - ``SWAP``
      - RW
@@ -743,7 +763,7 @@ Responses
      - SLVERR, no effect, read data zero
    * - a slot register write while ``SWAP.pending`` is set
      - SLVERR, not written
-   * - code part 3 whose slot has a memory type in the active page
+   * - code part 3 whose slot has type 3, 5 or 6 in the active page
      - SLVERR, not written
    * - read of a write-only register or of the code memory
      - OKAY, data zero
@@ -756,11 +776,12 @@ Bus order
 The slave takes one transaction at a time and answers it only after the
 addressed logic has acted.
 
-- A write is accepted when ``awvalid`` and ``wvalid`` are both high:
-  ``awready`` and ``wready`` are then high together for one control cycle.
-- A read is accepted when ``arvalid`` is high and a write is not waiting with
-  both ``awvalid`` and ``wvalid`` high, so a write and a read that meet are
-  taken write first.
+- When idle, the slave raises ``awready`` and ``wready`` together for one
+  control cycle at a control edge at which ``awvalid`` and ``wvalid`` are
+  both high, or else ``arready`` at one at which ``arvalid`` is high. A write
+  and a read that meet are therefore taken write first.
+- An access is accepted at the next control edge, its handshake. Every rule
+  on this page that names acceptance refers to that edge.
 - ``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``. Nothing
   new is accepted before that handshake.
 - Every access is answered within 64 control cycles.
@@ -794,15 +815,17 @@ are all on the south edge.
    * - ``cbus_valid``
      - in
      - 1
-     - request, one control cycle high; ``cbus_write``, ``cbus_addr[13:0]``
+     - request, one control cycle high, taken from the second control cycle
+       after ``rst_ctrl_n`` rises; ``cbus_write``, ``cbus_addr[13:0]``
        (byte address [15:2]) and ``cbus_wdata[31:0]`` are held until the
        response
    * - ``cbus_resp_valid``
      - out
      - 1
-     - response, one control cycle high, with ``cbus_resp_error``, which is
-       zero when ``cbus_resp_valid`` is low. Every tile register is
-       write-only, so the top answers reads of a tile with data zero.
+     - response, one control cycle high, 2 to 7 control cycles after the
+       request, with ``cbus_resp_error``, which is zero when
+       ``cbus_resp_valid`` is low. Every tile register is write-only, so the
+       top answers reads of a tile with data zero.
    * - ``epoch_swap``
      - in
      - 1
@@ -917,8 +940,8 @@ unmapped in both products.
      - OKAY, stored in engine 2's staging register
      - SLVERR, no staging register changes
    * - code part 3 write
-     - committed and answered OKAY, or SLVERR when the slot has a memory
-       type in the active page, by the rules of the code memory
+     - committed and answered OKAY, or SLVERR when the slot has type 3, 5
+       or 6 in the active page, by the rules of the code memory
      - SLVERR at once, nothing committed
    * - code memory read
      - OKAY, data zero
@@ -938,15 +961,16 @@ Erratum of releases 1.0 and 1.1
 -------------------------------
 
 In the released revisions, an arming write of ``SWAP`` that is accepted at
-the last control edge before ``SWAP.pending`` clears is answered OKAY and
+the last control edge at which ``SWAP.pending`` reads 1 is answered OKAY and
 still arms a swap. The slave hands the write to the core domain for one
-control cycle, which is two core cycles, and pending clears between them.
-For a strobe high in cycle *E* that took an arm, this is a write accepted at
-the control edge of *E* + 31. ``SWAP.armed`` and ``SWAP.pending`` are then
-set, the next strobe swaps the pages, and slot writes are refused with
-SLVERR while that swap is pending. A write accepted at any other edge
-behaves as this page says. Release 1.2 corrects it: the slave takes an
-arming write only while pending reads 0 at acceptance.
+control cycle, which is two core cycles, and pending clears before the
+second. For a strobe high in cycle *E* that took an arm, this is a write
+accepted at the control edge of *E* + 31, or of *E* + 32 when *E* + 31 is not
+a control edge. ``SWAP.armed`` and ``SWAP.pending`` are then set, the next
+strobe swaps the pages, and slot writes are refused with SLVERR while that
+swap is pending. A write accepted at any other edge behaves as this page
+says. Release 1.2 corrects it: the slave takes an arming write only while
+pending reads 0 at acceptance.
 
 .. list-table::
    :header-rows: 1
