@@ -52,7 +52,9 @@ A slot's state is kept in three places:
 
 LFSR codes (GPS C/A and L5, Galileo E5) are stepped by the code NCO's chip
 carry. Memory codes (Galileo E1-B and E1-C) are read as 128-chip words from
-the two code macros of the engine.
+the two code macros of the engine. The E5a-Q secondary code (CS100) differs
+between satellites, so a type-3 slot keeps it in word 0 of its E1-C code,
+which no LFSR type uses otherwise, and reads that word in every turn.
 
 The engine pipeline handles one slot per stage:
 
@@ -68,7 +70,9 @@ The engine pipeline handles one slot per stage:
    * - S1
      - Code and parameter macros read. The 128:1 chip select sits directly
        behind the code macro output, so only the selected chips are
-       registered. Full 198-bit context select (8:1) registered.
+       registered. For type 3, the CS100 chips of the current and of the next
+       code period are selected from the word by the context's position.
+       Full 198-bit context select (8:1) registered.
    * - S2
      - 48-bit code-phase add with its chip carry, 32-bit carrier-phase add.
        Nothing else shares the stage.
@@ -77,7 +81,8 @@ The engine pipeline handles one slot per stage:
        the prefetched word, context write-back.
    * - S4
      - Subcarrier (BOC(1,1), CBOC, AltBOC), message and secondary-code
-       overlay.
+       overlay. The CS100 chip of the new position is picked here, once the
+       symbol update is known.
    * - S5
      - Carrier rotation through the sine and cosine table.
    * - S6
@@ -274,7 +279,8 @@ estimate.
      - 2
      - ``clk_core``, single port
      - E1-B and E1-C codes. 256 words / 8 slots = 32 words of 128 chips,
-       4,096 chips per slot in each macro and 8,192 per slot together.
+       4,096 chips per slot in each macro and 8,192 per slot together. Word 0
+       of a slot's E1-C code is the CS100 code of a type-3 slot.
    * - ``fakeregfile_32x46`` (``lugenda_param_ram``, ``u_param0`` to
        ``u_param2``)
      - 6.08 x 16.8
