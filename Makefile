@@ -65,10 +65,13 @@ test-swap-fix: macro-views swap-fix-sources
 	signoff run signoff/lugenda_cst_swap_fix.toml -j $(THREADS) --only lock,design,bench \
 	    --out build/signoff/function_cst_swap_fix
 
-# The derivative in CI: its lock, design and bench at both levels, and its placed tile with the floorplan check.
+# The derivative in CI: its lock, design and bench at both levels, its placed tile with the floorplan check and the
+# equivalence proof, and the early sign-off run at both levels. As for release 1.0, the early run of the top reads
+# the tile's timing views, so the tile is routed through its views. One make runs them all, so that no two jobs build
+# the same stage under make -j.
 .PHONY: test-e2
 test-e2: macro-views
-	$(MAKE) --no-print-directory $(DERIVATIVE) function-e2 check-floorplan
+	$(MAKE) --no-print-directory $(DERIVATIVE) function-e2 check-floorplan equivalence-tile early-tile early-top
 
 # FLOORPLAN AND SCAN CHECK
 # The check runs on the placed tile, and once on a copy with an E1-B macro turned and a pin moved north, which it
