@@ -245,13 +245,12 @@ period leaves either side a wide margin at 10 ns.
 Checks
 ------
 
-We read the four files with the sign-off command's early run, on the placed
-tile and on the top's synthesized netlist, in which the tiles are black boxes
-without views. Its sdc, constrained and exceptions checks passed in both
-modes, with port entries in the configurations for the tile budgets above and
-for the top's scan ports and shift mode. That run times nothing. Paths into
-and out of the tiles at the top stay unjudged until the tile has Liberty
-views, and slack is judged only by the full run on a routed layout.
+We read the four files with the sign-off command's early run in CI, on the
+placed tile and on the top's synthesized netlist, with the tile's timing views
+at every corner and its abstract. Its sdc, constrained and exceptions checks
+passed in both modes, with port entries in the configurations for the tile
+budgets above and for the top's scan ports and shift mode. That run times
+nothing, and slack is judged only by the full run on a routed layout.
 
 The 128-channel derivative
 --------------------------
@@ -314,7 +313,7 @@ follow without change. At the top, the chains of the eastern tiles reach a
 west-edge ``scan_out`` over about 440 um instead of 500 um, inside the same
 5% functional budget.
 
-The sign-off command's early run has not yet read the derivative's files.
-Its sdc, constrained and exceptions checks, on the derivative's placed tile
-and synthesized top in both modes, are their check, and a control clock that
-finds no gate fails there.
+CI reads the derivative's files with the same early run, on its placed tile
+and synthesized top in both modes. A hold uncertainty below the limits'
+10 ps fails its sdc check there, and so does a control clock that finds no
+gate.

@@ -578,9 +578,9 @@ A reader should therefore expect 93% or 97% at the tile (28 or 29 of 30),
 Equivalence
 -----------
 
-In CI the equivalence checker proves the last netlist of the flow equal to
-the RTL. At sign-off the final netlist is proved equal to the synthesized one
-and matched against the RTL.
+In CI the equivalence checker proves the placed tile of each product equal
+to its RTL. At sign-off the final netlist is proved equal to the synthesized
+one and matched against the RTL.
 
 For release 1.2, ``make equivalence-swap-fix`` proves each fix revision's
 routed top (its netlist without scan outputs, taps and fill) equal to the
@@ -619,9 +619,10 @@ CI and sign-off runs
 Every landing runs the sign-off command on the lock, design, bench,
 coverage, mutant and fault checks, the tile's flow through placement with
 the equivalence proof of that netlist, the tile's routing, hold ECO and
-timing views, which the top's synthesis reads, and the early sign-off run
-on every level. ``make signoff`` rebuilds every level from a clean checkout
-to GDS, ECOs included, and runs the sign-off command and our scripts. It runs
-outside CI. Its first run (runs/012) gave SIGNOFF PASS at both levels, and
-our scripts passed. Each miss of a target that the command does not judge
-stands in ``signoff/pending`` with its figure.
+timing views, which the top's synthesis reads, and the early sign-off run on
+every level. The derivative gets the same flow, proof and early runs, with
+its lock, design and bench checks. ``make signoff`` rebuilds every level
+from a clean checkout to GDS, ECOs included, and runs the sign-off command
+and our scripts. It runs outside CI. Its first run (runs/012) gave SIGNOFF
+PASS at both levels, and our scripts passed. Each miss of a target that the
+command does not judge stands in ``signoff/pending`` with its figure.

@@ -301,15 +301,20 @@ fault checks at both levels, the code generator's unit bench, the tile's
 flow through routing, its hold ECO and its timing views (which the top's
 synthesis reads), the equivalence check of the placed tile against the RTL,
 the sign-off command's early constraint checks at both levels, and the
-floorplan and scan check with its self-test. For the derivative it runs
-the lock, design and bench checks at both levels and the floorplan check,
-with its self-test, on the derivative's placed tile. For release 1.2 it
-makes the patched copy of the sources, with its check that only the slave
-and the bench differ, and runs the lock, design and bench checks of both
-fix revisions on it. CI leaves to the sign-off runs (`make signoff`,
-`make signoff-e2`) the layouts past placement, the fix's ECO, the whole
-sign-off runs, the derivative's and the fix revisions' coverage, mutants
-and faults, and the own checks on routed layouts. Other targets:
+floorplan and scan check with its self-test. For the derivative it runs the
+lock, design and bench checks at both levels, the same tile flow to the
+timing views and the top's synthesis, the floorplan check with its
+self-test and the equivalence check on the placed tile, and the early
+checks at both levels. For release 1.2 it makes the patched copy of the
+sources, with its check that only the slave and the bench differ, and runs
+the lock, design and bench checks of both fix revisions on it. CI leaves to
+the sign-off runs (`make signoff`, `make signoff-e2`) the tiles' GDS, the
+top layouts, the fix's ECO, the whole sign-off runs, the derivative's and
+the fix revisions' coverage, mutants and faults, and the own checks on
+routed layouts. From an empty build folder, `make test THREADS=4` took 21
+minutes (1,275 s) one job at a time, of which the mutant runs took 12
+minutes and the derivative's tile flow past placement, equivalence check
+and early checks took 3. Other targets:
 
 | target | what it does |
 |---|---|
@@ -321,7 +326,7 @@ and faults, and the own checks on routed layouts. Other targets:
 | `make equivalence-swap-fix` | proves the fix's routed netlist equal to the patched RTL, and finds the released netlist different from it |
 | `make swap-fix-disturbance` | the fix's edits and moves against the signed-off top, with every register, clock-net cell, pin and the outline unchanged |
 | `make test-swap-fix` | the lock, design and bench checks of both fix revisions, as CI runs them |
-| `make function-e2`, `make test-e2` | the derivative's lock, design and bench checks; with its placed tile's floorplan check |
+| `make function-e2`, `make test-e2` | the derivative's lock, design and bench checks; with its placed tile's floorplan and equivalence checks and the early checks at both levels |
 | `make ... TILE_CELL=lugenda_tile_e2 TOP_NAME=lugenda_cst_e2 TOP_DESIGN=designs/lugenda_cst_e2.json` | any flow target for the derivative |
 | `make cases` | regenerates the bench vectors of both products from the reference model, release 1.0's in `tests/cases/e3` and the derivative's in `tests/cases/e2` |
 | `make synth-tile`, `make place-tile`, `make cts-tile`, `make route-tile`, `make eco-tile` | tile synthesis, placement with scan stitching, clock tree, routing to GDS, hold ECO on the routed tile |
