@@ -34,10 +34,64 @@ for {set offset 0.012} {$offset < $strap_period} {set offset [expr {$offset + 0.
 }
 puts [format "M5 strap offset %.3f um, %.3f um clear of every macro side" $m5_offset $best_clearance]
 
+# RAIL ENDS BESIDE MACROS
+# Rows stop at a macro's halo. Where the nearest strap inside the rows lies far from that end, the cells at the end
+# draw their current along the thin rails alone, and a cluster of clock buffers there broke the tile's IR drop limit.
+# An end fed from one side is as long as a span of twice its length, so an end more than a quarter period from a
+# strap gets a strap pair of its own just inside the rows. Strap centres lie on M5 tracks.
+set strap_reach 1.35
+set pair_step 0.192
+set track_start 0.012
+set track_pitch 0.048
+set strap_half 0.06
+set die_left [expr {double([[$block getDieArea] xMin]) / $dbu}]
+set die_right [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    if {$left > $die_left + 0.5} {
+        lappend row_ends [list west [format %.3f $left]]
+    }
+    if {$right < $die_right - 0.5} {
+        lappend row_ends [list east [format %.3f $right]]
+    }
+}
+set end_offsets {}
+foreach end [lsort -unique $row_ends] {
+    lassign $end side edge
+    set nearest $strap_period
+    for {set centre $m5_offset} {$centre < $die_right} {set centre [expr {$centre + $strap_period}]} {
+        foreach strap [list $centre [expr {$centre + $pair_step}]] {
+            if {$side eq "west" && $strap - $strap_half >= $edge} {
+                set nearest [expr {min($nearest, $strap - $edge)}]
+            } elseif {$side eq "east" && $strap + $strap_half <= $edge} {
+                set nearest [expr {min($nearest, $edge - $strap)}]
+            }
+        }
+    }
+    if {$nearest <= $strap_reach} {
+        continue
+    }
+    if {$side eq "west"} {
+        set first [expr {$track_start + $track_pitch * ceil(($edge + 0.2 - $track_start) / $track_pitch)}]
+    } else {
+        set first [expr {$track_start + $track_pitch * floor(($edge - 0.2 - $pair_step - $track_start) / $track_pitch)}]
+    }
+    lappend end_offsets [format %.3f $first]
+    puts [format "rail end %s at %.3f um: nearest strap %.3f um away, strap pair added at %.3f um" $side $edge \
+        $nearest $first]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_period -offset $m5_offset
+foreach offset [lsort -unique $end_offsets] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_period -offset $offset \
+        -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_period -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
