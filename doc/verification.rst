@@ -121,7 +121,10 @@ after the release.
        write. Every slot starts close enough to the end of its code to wrap
        within the measured window, so every slot's reload states and symbol
        counter are used, and rows and start records are written in a random
-       word order. It prints ``FIGURE output_msps``, the rate measured at
+       word order. After the window a core reset and a second swap to the
+       same page restart every LFSR slot with each reload state that its type
+       uses inverted, so every bit of those states is loaded at both values
+       and a stuck bit cannot hide behind a random state. It prints ``FIGURE output_msps``, the rate measured at
        ``sample_valid`` over a window of the stream, which the top's limits
        hold to at least 140.625, and gives the activity for the power
        analysis.

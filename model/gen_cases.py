@@ -954,10 +954,36 @@ def workload(case):
     lfsr_slots = [channel for channel in range(CHANNELS) if workload_kind(channel) in tables.TAPS]
     assert_reloads_shown(case, kind, lfsr_slots, samples, first=16, gain=0x2C00)
     case.read(REG_GAIN, 0x2C00)
+
+    # A stuck reload bit that matches its random value hides in this restart, so the LFSR slots
+    # restart again from the same page after a core reset, with every reload state they use
+    # inverted and the start chips and states kept. The new reload words are written in the
+    # window while the old ones run. They stop 80 samples before its end, because bus waits
+    # the estimate misses would otherwise move the end of the measured window.
+    writes = []
+    for channel in lfsr_slots:
+        record = [list(row) for row in case.model.records[channel]]
+        record[0][RELOAD01] ^= MASK14 | (MASK14 << 16)
+        record[0][RELOAD2] ^= MASK14
+        record[0][RELOAD3] ^= MASK14
+        words = [RELOAD01] if workload_kind(channel) == tables.TYPE_GPS_CA else [RELOAD01, RELOAD2, RELOAD3]
+        writes += [(channel, record, word) for word in words]
     case.wait_segment(4)
     case.mark(MARK_WINDOW_START)
+    window_end = case.segment[1] + 8 * (samples - 80)
+    while writes and case.clock + ACCESS_CYCLES < window_end:
+        channel, record, word = writes.pop(0)
+        case.set_record(channel, record, [(START_ROW, word)])
     case.wait_segment(samples)
     case.mark(MARK_WINDOW_END)
+
+    case.core_reset()
+    for channel, record, word in writes:
+        case.set_record(channel, record, [(START_ROW, word)])
+    inverted = release_and_start(case)
+    case.write(REG_GAIN, 0x2C00)
+    assert_reloads_shown(case, inverted, lfsr_slots, samples, first=16, gain=0x2C00)
+    case.wait_segment(samples)
     return samples - 40
 
 
