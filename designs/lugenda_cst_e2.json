@@ -78,7 +78,7 @@
       "+test=dr2_swap_commit+ds1_swap_window",
       "+test=dr3_lfsr_wraps+dr4_e1_words",
       "+test=dr5_ctrl_phase+r7_1_negative_sums+commit_at_core_reset",
-      "+test=r4_1_start_phase+ds2_full_power",
+      "+test=r4_1_start_phase+ds2_full_power+reload_complement",
       "+test=r4_3_prn_change",
       "+test=r4_4_core_reset_store+r3_5_reset_edges",
       "+test=r4_5_two_subsystems+r5_1_split_start"

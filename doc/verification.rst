@@ -121,13 +121,18 @@ after the release.
        write. Every slot starts close enough to the end of its code to wrap
        within the measured window, so every slot's reload states and symbol
        counter are used, and rows and start records are written in a random
-       word order. After the window a core reset and a second swap to the
-       same page restart every LFSR slot with each reload state that its type
-       uses inverted, so every bit of those states is loaded at both values
-       and a stuck bit cannot hide behind a random state. It prints ``FIGURE output_msps``, the rate measured at
+       word order. It prints ``FIGURE output_msps``, the rate measured at
        ``sample_valid`` over a window of the stream, which the top's limits
        hold to at least 140.625, and gives the activity for the power
        analysis.
+   * - ``reload_complement``
+     - The LFSR slots of the workload alone, with its rows, start chips and
+       start states, and every reload state inverted. A reload bit that is
+       stuck at the value of the workload's random state is seen here, so
+       every used reload bit of these slots is loaded at both values. The
+       generator takes the rows and records from the workload's seed, and
+       the list is kept apart so that the workload's cycles and activity
+       stay as the sign-off record has them.
    * - ``core_reset``
      - ``rst_n`` asserted alone in mid-traffic, while a code-word commit to a
        memory-code slot waits for its turn. In reset, ``GAIN`` and ``SWAP``
@@ -361,18 +366,20 @@ after the release.
 
 Every slot's reload states are loaded by a restart and used at a wrap,
 in ``workload`` for the slots that it has on an LFSR code and in
-``r4_3_prn_change`` for the others and for all of tile 0. For each of these
-slots the generator runs the slot alone as if its restart had loaded no
-reload states, another slot's, the old PRN's or one of them inverted, and
-stops unless an output word of the run changes. A missing or wrong load of
-any slot's reload states thus fails a run at the top and at the tile.
+``r4_3_prn_change`` for the others and for all of tile 0. The LFSR slots
+are loaded again with the inverse states in ``reload_complement``. For
+each of these slots and loads the generator runs the slot alone as if its
+restart had loaded no reload states, another slot's, the old PRN's or one
+of them inverted, and stops unless an output word of the run changes. A
+missing or wrong load of any slot's reload states thus fails a run at the
+top and at the tile.
 
 The twelve runs are ``workload``, ``core_reset+dr11_load_in_reset``,
 ``ctrl_reset+dr10_axi_reset``, ``meet+e5_secondary_codes``,
 ``dr1_commit_phases``, ``dr2_swap_commit+ds1_swap_window``,
 ``dr3_lfsr_wraps+dr4_e1_words``, ``dr5_ctrl_phase+commit_at_core_reset``,
-``r4_1_start_phase+ds2_full_power``, ``r4_3_prn_change``,
-``r4_4_core_reset_store+r3_5_reset_edges`` and
+``r4_1_start_phase+ds2_full_power+reload_complement``,
+``r4_3_prn_change``, ``r4_4_core_reset_store+r3_5_reset_edges`` and
 ``r4_5_two_subsystems+r5_1_split_start``. The derivative's twelve are the
 same, with ``meet+contexts_and_staging+e5_secondary_codes`` in place of
 ``meet+e5_secondary_codes`` and

@@ -930,22 +930,30 @@ def workload_kind(channel):
     return 1 + (slot + 3 * engine + tile) % 6
 
 
-def workload(case):
-    rng = case.rng
-    samples = 320
-    start_up(case)
+WORKLOAD_SAMPLES = 320
 
-    # every slot starts close enough to the end of its code to wrap in the window, so that
-    # every slot's reload states and symbol counter are used; rows and records are written
-    # in a random word order
+
+def workload_slots(rng):
+    """Rows and start records of the workload. Every slot starts close enough to the end of its
+    code to wrap in the window, so that every slot's reload states and symbol counter are used."""
     actives = {}
     records = {}
     for channel in range(CHANNELS):
         kind = workload_kind(channel)
         words = random_words(rng, kind, slowest=0.05)
-        chips = (code_rate_of(words) * rng.randrange(20, samples - 40)) >> RATE_BITS
+        chips = (code_rate_of(words) * rng.randrange(20, WORKLOAD_SAMPLES - 40)) >> RATE_BITS
         actives[channel] = (kind, words)
         records[channel] = random_record(rng, kind, chip=tables.CODE_LENGTH[kind] - 1 - chips)
+    return actives, records
+
+
+def workload(case):
+    rng = case.rng
+    samples = WORKLOAD_SAMPLES
+    start_up(case)
+
+    # rows and records in a random word order
+    actives, records = workload_slots(rng)
     define_page(case, actives, samples + 40, records, shuffle=True)
     kind = release_and_start(case)
     case.write(REG_GAIN, 0x2C00)
@@ -954,35 +962,36 @@ def workload(case):
     lfsr_slots = [channel for channel in range(CHANNELS) if workload_kind(channel) in tables.TAPS]
     assert_reloads_shown(case, kind, lfsr_slots, samples, first=16, gain=0x2C00)
     case.read(REG_GAIN, 0x2C00)
+    case.wait_segment(4)
+    case.mark(MARK_WINDOW_START)
+    case.wait_segment(samples)
+    case.mark(MARK_WINDOW_END)
+    return samples - 40
 
-    # A stuck reload bit that matches its random value hides in this restart, so the LFSR slots
-    # restart again from the same page after a core reset, with every reload state they use
-    # inverted and the start chips and states kept. The new reload words are written in the
-    # window while the old ones run. They stop 80 samples before its end, because bus waits
-    # the estimate misses would otherwise move the end of the measured window.
-    writes = []
+
+def reload_complement(case):
+    samples = WORKLOAD_SAMPLES
+    start_up(case)
+
+    # A reload bit stuck at the value that the workload's random state gives it passes there
+    # unseen. The LFSR slots therefore run again here with the workload's rows and start
+    # records, taken from its own seed, and every reload state inverted. Start chips and start
+    # states are kept, and the other slots are off.
+    actives, records = workload_slots(random.Random(seed_of("workload")))
+    lfsr_slots = [channel for channel in range(CHANNELS) if workload_kind(channel) in tables.TAPS]
+    inverted = {}
     for channel in lfsr_slots:
-        record = [list(row) for row in case.model.records[channel]]
+        record = [list(row) for row in records[channel]]
         record[0][RELOAD01] ^= MASK14 | (MASK14 << 16)
         record[0][RELOAD2] ^= MASK14
         record[0][RELOAD3] ^= MASK14
-        words = [RELOAD01] if workload_kind(channel) == tables.TYPE_GPS_CA else [RELOAD01, RELOAD2, RELOAD3]
-        writes += [(channel, record, word) for word in words]
-    case.wait_segment(4)
-    case.mark(MARK_WINDOW_START)
-    window_end = case.segment[1] + 8 * (samples - 80)
-    while writes and case.clock + ACCESS_CYCLES < window_end:
-        channel, record, word = writes.pop(0)
-        case.set_record(channel, record, [(START_ROW, word)])
-    case.wait_segment(samples)
-    case.mark(MARK_WINDOW_END)
-
-    case.core_reset()
-    for channel, record, word in writes:
-        case.set_record(channel, record, [(START_ROW, word)])
-    inverted = release_and_start(case)
+        inverted[channel] = record
+    define_page(case, {channel: actives[channel] for channel in lfsr_slots}, samples + 40, inverted,
+                shuffle=True)
+    kind = release_and_start(case)
     case.write(REG_GAIN, 0x2C00)
-    assert_reloads_shown(case, inverted, lfsr_slots, samples, first=16, gain=0x2C00)
+    assert_reloads_shown(case, kind, lfsr_slots, samples, first=16, gain=0x2C00)
+    case.read(REG_GAIN, 0x2C00)
     case.wait_segment(samples)
     return samples - 40
 
@@ -2884,7 +2893,14 @@ RUNS = {
     "contexts_and_staging": contexts_and_staging,
     "commit_at_core_reset": commit_at_core_reset,
     "e5_secondary_codes": e5_secondary_codes,
+    "reload_complement": reload_complement,
 }
+
+
+def seed_of(name):
+    """Each list's own seed. New lists go at the end of RUNS to keep the others' seeds."""
+    return 1000 + list(RUNS).index(name)
+
 
 # Lists that only some products' benches run. Release 1.0's twelve runs already take most of the
 # bench's time.
@@ -2907,7 +2923,7 @@ def main():
         for name in arguments.runs or list(RUNS):
             if product not in ONLY_FOR.get(name, (product,)):
                 continue
-            case = Case(name, 1000 + list(RUNS).index(name))
+            case = Case(name, seed_of(name))
             minimum = RUNS[name](case)
             case.save(folder, 2 * case.clock + 4000, minimum, 4)
             print("%s %s: %d accesses, %d kinds, %d expected sums, about %d cycles" % (
