@@ -42,6 +42,12 @@ R8-S1. Nothing was run in either reading. The fix is delivered as release
 1.2, a functional ECO on both products' signed-off tops (plan, the
 swap-arm fix).
 
+The secondary codes of the Galileo components were then compared with the
+Galileo OS SIS ICD (section on secondary codes), which gave rows R9-1 and
+R9-2, and what CI runs for the derivative with the requirements, which gave
+row R9-3. The fixes change the tile, so both products are laid out again
+from the tile up as release 1.3.
+
 Tests are named by the testbench's command lists. A ``+test=`` run may
 play several lists one after another (``+test=core_reset+dr11_load_in_reset``),
 each from both resets. The unit bench is
@@ -725,3 +731,41 @@ recorded under ``runs/``. The bench rows passed in run 006.
        fails unless the patched copy differs from the released sources in
        the slave and the bench alone, and it failed on a patch that also
        touched ``lugenda_tile.sv``.
+   * - R9-1
+     - Type 3 put GPS L5's NH20 on the E5a-Q chip, with a secondary cycle
+       of 20 code periods, so no satellite's 100-chip CS100 code could come
+       out and a receiver could not reach secondary-code lock on the E5a
+       pilot.
+     - high
+     - Type 3 runs a 100-period cycle with the slot's CS100 on E5a-Q, and
+       CS20 at the period modulo 20 on E5a-I, whose symbol still lasts 20
+       periods. Software loads CS100 as word 0 of the slot's E1-C code,
+       which a type-3 turn reads, so a commit to a slot of type 3 in the
+       active page is refused like one to a memory type.
+     - ``e5_secondary_codes``: the worked case (sample 2 = 0xFE0101FF with
+       CS100_1), and a slot with CS100_2 restarted at every position of the
+       cycle, each chip seen in its own period and as the next one.
+     - Fixed in release 1.3. On release 1.2's RTL sample 2 reads
+       0xFE01FE01 in both products, and the run passes on the fixed RTL
+       (run 025).
+   * - R9-2
+     - Type 4 (E5 AltBOC) carried no secondary code on E5a-I or on E5b-I.
+     - high
+     - CS20 on E5a-I and CS4 (1110) on E5b-I.
+     - ``e5_secondary_codes``: the worked case (sample 2 = 0x000001FF),
+       code periods 1 and 2, and restarts at positions 0 to 19, 20 and 23.
+     - Fixed in release 1.3. On release 1.2's RTL sample 11 reads
+       0x0000FE01 where 0x000001FF is due, and the run passes on the fixed
+       RTL (run 025).
+   * - R9-3
+     - CI ran no early sign-off run of the derivative and no equivalence
+       check of its placed tile, so a lowered hold uncertainty or a placed
+       tile unequal to the RTL would have passed.
+     - medium
+     - ``make test`` runs ``early-tile``, ``early-top`` and
+       ``equivalence-tile`` for the derivative too, in its own folders.
+     - Each new step failed on a bad input: 9 ps of hold uncertainty in the
+       tile's and the top's constraints, and one cell of the placed
+       netlist changed.
+     - Fixed. The three steps take 172 s of a ``make test`` of 1,275 s run
+       one job at a time (run 025).
