@@ -33,42 +33,42 @@ lugenda_cst_aging,setup_slack_ns,0.051284
 lugenda_cst_aging,synth_cells,4950
 lugenda_cst_aging,timed_endpoints,6018
 lugenda_cst_aging,wire_length_um,127336
-lugenda_cst_e2,bench_cycles,66060
+lugenda_cst_e2,bench_cycles,67942
 lugenda_cst_e2,bench_output_msps,140.766
-lugenda_cst_e2,bench_stream_end_ns,58632
-lugenda_cst_e2,bench_stream_start_ns,56394.2
-lugenda_cst_e2,cell_area_um2,1301.27
-lugenda_cst_e2,core_area_um2,189864
-lugenda_cst_e2,die_area_um2,189864
+lugenda_cst_e2,bench_stream_end_ns,60303.2
+lugenda_cst_e2,bench_stream_start_ns,58065.4
+lugenda_cst_e2,cell_area_um2,1315.86
+lugenda_cst_e2,core_area_um2,190583
+lugenda_cst_e2,die_area_um2,190583
 lugenda_cst_e2,excepted_endpoints,38
 lugenda_cst_e2,exceptions,7
-lugenda_cst_e2,hold_slack_ns,0.009785
+lugenda_cst_e2,hold_slack_ns,0.009727
 lugenda_cst_e2,max_delays_ns,2.664
 lugenda_cst_e2,period_ns,0.888
-lugenda_cst_e2,power_mw,218.718
-lugenda_cst_e2,setup_slack_ns,0.073864
-lugenda_cst_e2,synth_cells,4829
+lugenda_cst_e2,power_mw,220.817
+lugenda_cst_e2,setup_slack_ns,0.09318
+lugenda_cst_e2,synth_cells,4842
 lugenda_cst_e2,timed_endpoints,5882
-lugenda_cst_e2,wire_length_um,112453
-lugenda_cst_e2_swap_fix,bench_cycles,66060
+lugenda_cst_e2,wire_length_um,113067
+lugenda_cst_e2_swap_fix,bench_cycles,67942
 lugenda_cst_e2_swap_fix,bench_output_msps,140.766
-lugenda_cst_e2_swap_fix,bench_stream_end_ns,58632
-lugenda_cst_e2_swap_fix,bench_stream_start_ns,56394.2
-lugenda_cst_e2_swap_fix,cell_area_um2,1301.35
-lugenda_cst_e2_swap_fix,core_area_um2,189864
-lugenda_cst_e2_swap_fix,die_area_um2,189864
-lugenda_cst_e2_swap_fix,eco_edits,1
+lugenda_cst_e2_swap_fix,bench_stream_end_ns,60303.2
+lugenda_cst_e2_swap_fix,bench_stream_start_ns,58065.4
+lugenda_cst_e2_swap_fix,cell_area_um2,1316.12
+lugenda_cst_e2_swap_fix,core_area_um2,190583
+lugenda_cst_e2_swap_fix,die_area_um2,190583
+lugenda_cst_e2_swap_fix,eco_edits,3
 lugenda_cst_e2_swap_fix,eco_moves,0
 lugenda_cst_e2_swap_fix,excepted_endpoints,38
 lugenda_cst_e2_swap_fix,exceptions,7
-lugenda_cst_e2_swap_fix,hold_slack_ns,0.009785
+lugenda_cst_e2_swap_fix,hold_slack_ns,0.009727
 lugenda_cst_e2_swap_fix,max_delays_ns,2.664
 lugenda_cst_e2_swap_fix,period_ns,0.888
-lugenda_cst_e2_swap_fix,power_mw,218.718
-lugenda_cst_e2_swap_fix,setup_slack_ns,0.073864
-lugenda_cst_e2_swap_fix,synth_cells,4848
+lugenda_cst_e2_swap_fix,power_mw,220.817
+lugenda_cst_e2_swap_fix,setup_slack_ns,0.09318
+lugenda_cst_e2_swap_fix,synth_cells,4818
 lugenda_cst_e2_swap_fix,timed_endpoints,5882
-lugenda_cst_e2_swap_fix,wire_length_um,112458
+lugenda_cst_e2_swap_fix,wire_length_um,113069
 lugenda_cst_swap_fix,bench_cycles,97068
 lugenda_cst_swap_fix,bench_output_msps,140.766
 lugenda_cst_swap_fix,bench_stream_end_ns,86167.1
@@ -122,19 +122,19 @@ lugenda_tile_aging,setup_slack_ns,0.050558
 lugenda_tile_aging,synth_cells,24501
 lugenda_tile_aging,timed_endpoints,40212
 lugenda_tile_aging,wire_length_um,249751
-lugenda_tile_e2,bench_cycles,66060
+lugenda_tile_e2,bench_cycles,67942
 lugenda_tile_e2,bench_output_msps,140.766
-lugenda_tile_e2,bench_stream_end_ns,58632
-lugenda_tile_e2,bench_stream_start_ns,56394.2
-lugenda_tile_e2,cell_area_um2,4135.38
-lugenda_tile_e2,core_area_um2,20241.2
-lugenda_tile_e2,die_area_um2,20241.2
+lugenda_tile_e2,bench_stream_end_ns,60303.2
+lugenda_tile_e2,bench_stream_start_ns,58065.4
+lugenda_tile_e2,cell_area_um2,4184.42
+lugenda_tile_e2,core_area_um2,20328.5
+lugenda_tile_e2,die_area_um2,20328.5
 lugenda_tile_e2,excepted_endpoints,0
 lugenda_tile_e2,exceptions,2
-lugenda_tile_e2,hold_slack_ns,0.007082
+lugenda_tile_e2,hold_slack_ns,0.006535
 lugenda_tile_e2,period_ns,0.888
-lugenda_tile_e2,power_mw,27.0122
-lugenda_tile_e2,setup_slack_ns,0.026721
-lugenda_tile_e2,synth_cells,16713
-lugenda_tile_e2,timed_endpoints,26958
-lugenda_tile_e2,wire_length_um,162879
+lugenda_tile_e2,power_mw,27.2707
+lugenda_tile_e2,setup_slack_ns,0.036202
+lugenda_tile_e2,synth_cells,16956
+lugenda_tile_e2,timed_endpoints,27078
+lugenda_tile_e2,wire_length_um,164807
