@@ -88,40 +88,40 @@ lugenda_cst_swap_fix,setup_slack_ns,0.051284
 lugenda_cst_swap_fix,synth_cells,4913
 lugenda_cst_swap_fix,timed_endpoints,6018
 lugenda_cst_swap_fix,wire_length_um,127337
-lugenda_tile,bench_cycles,97068
+lugenda_tile,bench_cycles,99964
 lugenda_tile,bench_output_msps,140.766
-lugenda_tile,bench_stream_end_ns,86167.1
-lugenda_tile,bench_stream_start_ns,83929.3
-lugenda_tile,cell_area_um2,6002.1
-lugenda_tile,core_area_um2,20770.6
-lugenda_tile,die_area_um2,30241.5
+lugenda_tile,bench_stream_end_ns,88738.7
+lugenda_tile,bench_stream_start_ns,86501
+lugenda_tile,cell_area_um2,6084.99
+lugenda_tile,core_area_um2,20988.9
+lugenda_tile,die_area_um2,30459.8
 lugenda_tile,excepted_endpoints,0
 lugenda_tile,exceptions,2
-lugenda_tile,hold_slack_ns,0.0172
+lugenda_tile,hold_slack_ns,0.017304
 lugenda_tile,period_ns,0.888
-lugenda_tile,power_mw,40.2621
-lugenda_tile,setup_slack_ns,0.050558
-lugenda_tile,synth_cells,24501
-lugenda_tile,timed_endpoints,40212
-lugenda_tile,wire_length_um,249750
-lugenda_tile_aging,bench_cycles,97068
+lugenda_tile,power_mw,40.4873
+lugenda_tile,setup_slack_ns,0.02956
+lugenda_tile,synth_cells,25006
+lugenda_tile,timed_endpoints,40392
+lugenda_tile,wire_length_um,256392
+lugenda_tile_aging,bench_cycles,99964
 lugenda_tile_aging,bench_output_msps,140.766
-lugenda_tile_aging,bench_stream_end_ns,86167.1
-lugenda_tile_aging,bench_stream_start_ns,83929.3
-lugenda_tile_aging,cell_area_um2,6002.16
-lugenda_tile_aging,core_area_um2,20770.6
-lugenda_tile_aging,die_area_um2,30241.5
-lugenda_tile_aging,eco_edits,12
+lugenda_tile_aging,bench_stream_end_ns,88738.7
+lugenda_tile_aging,bench_stream_start_ns,86501
+lugenda_tile_aging,cell_area_um2,6085.05
+lugenda_tile_aging,core_area_um2,20988.9
+lugenda_tile_aging,die_area_um2,30459.8
+lugenda_tile_aging,eco_edits,107
 lugenda_tile_aging,eco_moves,0
 lugenda_tile_aging,excepted_endpoints,0
 lugenda_tile_aging,exceptions,2
-lugenda_tile_aging,hold_slack_ns,0.0122
+lugenda_tile_aging,hold_slack_ns,0.008946
 lugenda_tile_aging,period_ns,0.888
-lugenda_tile_aging,power_mw,40.2622
-lugenda_tile_aging,setup_slack_ns,0.050558
-lugenda_tile_aging,synth_cells,24501
-lugenda_tile_aging,timed_endpoints,40212
-lugenda_tile_aging,wire_length_um,249751
+lugenda_tile_aging,power_mw,40.4878
+lugenda_tile_aging,setup_slack_ns,0.02956
+lugenda_tile_aging,synth_cells,25006
+lugenda_tile_aging,timed_endpoints,40392
+lugenda_tile_aging,wire_length_um,256392
 lugenda_tile_e2,bench_cycles,67942
 lugenda_tile_e2,bench_output_msps,140.766
 lugenda_tile_e2,bench_stream_end_ns,60303.2
