@@ -1,38 +1,40 @@
 name,figure,value
-lugenda_cst,bench_cycles,97068
+lugenda_cst,bench_cycles,99964
 lugenda_cst,bench_output_msps,140.766
-lugenda_cst,bench_stream_end_ns,86167.1
-lugenda_cst,bench_stream_start_ns,83929.3
-lugenda_cst,cell_area_um2,1254.13
-lugenda_cst,core_area_um2,276448
-lugenda_cst,die_area_um2,276448
+lugenda_cst,bench_stream_end_ns,88738.7
+lugenda_cst,bench_stream_start_ns,86501
+lugenda_cst,cell_area_um2,1225.2
+lugenda_cst,core_area_um2,278235
+lugenda_cst,die_area_um2,278235
 lugenda_cst,excepted_endpoints,38
 lugenda_cst,exceptions,7
-lugenda_cst,hold_slack_ns,0.017752
+lugenda_cst,hold_slack_ns,0.016995
 lugenda_cst,max_delays_ns,2.664
 lugenda_cst,period_ns,0.888
-lugenda_cst,power_mw,324.871
-lugenda_cst,setup_slack_ns,0.051284
-lugenda_cst,synth_cells,4950
+lugenda_cst,power_mw,326.613
+lugenda_cst,setup_slack_ns,0.062199
+lugenda_cst,synth_cells,4933
 lugenda_cst,timed_endpoints,6018
-lugenda_cst,wire_length_um,127336
-lugenda_cst_aging,bench_cycles,97068
+lugenda_cst,wire_length_um,125284
+lugenda_cst_aging,bench_cycles,99964
 lugenda_cst_aging,bench_output_msps,140.766
-lugenda_cst_aging,bench_stream_end_ns,86167.1
-lugenda_cst_aging,bench_stream_start_ns,83929.3
-lugenda_cst_aging,cell_area_um2,1254.13
-lugenda_cst_aging,core_area_um2,276448
-lugenda_cst_aging,die_area_um2,276448
+lugenda_cst_aging,bench_stream_end_ns,88738.7
+lugenda_cst_aging,bench_stream_start_ns,86501
+lugenda_cst_aging,cell_area_um2,1225.26
+lugenda_cst_aging,core_area_um2,278235
+lugenda_cst_aging,die_area_um2,278235
+lugenda_cst_aging,eco_edits,1
+lugenda_cst_aging,eco_moves,0
 lugenda_cst_aging,excepted_endpoints,38
 lugenda_cst_aging,exceptions,7
-lugenda_cst_aging,hold_slack_ns,0.012752
+lugenda_cst_aging,hold_slack_ns,0.011995
 lugenda_cst_aging,max_delays_ns,2.664
 lugenda_cst_aging,period_ns,0.888
-lugenda_cst_aging,power_mw,324.872
-lugenda_cst_aging,setup_slack_ns,0.051284
-lugenda_cst_aging,synth_cells,4950
+lugenda_cst_aging,power_mw,326.617
+lugenda_cst_aging,setup_slack_ns,0.062199
+lugenda_cst_aging,synth_cells,4933
 lugenda_cst_aging,timed_endpoints,6018
-lugenda_cst_aging,wire_length_um,127336
+lugenda_cst_aging,wire_length_um,125284
 lugenda_cst_e2,bench_cycles,67942
 lugenda_cst_e2,bench_output_msps,140.766
 lugenda_cst_e2,bench_stream_end_ns,60303.2
@@ -69,25 +71,25 @@ lugenda_cst_e2_swap_fix,setup_slack_ns,0.09318
 lugenda_cst_e2_swap_fix,synth_cells,4818
 lugenda_cst_e2_swap_fix,timed_endpoints,5882
 lugenda_cst_e2_swap_fix,wire_length_um,113069
-lugenda_cst_swap_fix,bench_cycles,97068
+lugenda_cst_swap_fix,bench_cycles,99964
 lugenda_cst_swap_fix,bench_output_msps,140.766
-lugenda_cst_swap_fix,bench_stream_end_ns,86167.1
-lugenda_cst_swap_fix,bench_stream_start_ns,83929.3
-lugenda_cst_swap_fix,cell_area_um2,1254.22
-lugenda_cst_swap_fix,core_area_um2,276448
-lugenda_cst_swap_fix,die_area_um2,276448
+lugenda_cst_swap_fix,bench_stream_end_ns,88738.7
+lugenda_cst_swap_fix,bench_stream_start_ns,86501
+lugenda_cst_swap_fix,cell_area_um2,1225.35
+lugenda_cst_swap_fix,core_area_um2,278235
+lugenda_cst_swap_fix,die_area_um2,278235
 lugenda_cst_swap_fix,eco_edits,1
 lugenda_cst_swap_fix,eco_moves,0
 lugenda_cst_swap_fix,excepted_endpoints,38
 lugenda_cst_swap_fix,exceptions,7
-lugenda_cst_swap_fix,hold_slack_ns,0.012752
+lugenda_cst_swap_fix,hold_slack_ns,0.011995
 lugenda_cst_swap_fix,max_delays_ns,2.664
 lugenda_cst_swap_fix,period_ns,0.888
-lugenda_cst_swap_fix,power_mw,324.872
-lugenda_cst_swap_fix,setup_slack_ns,0.051284
-lugenda_cst_swap_fix,synth_cells,4913
+lugenda_cst_swap_fix,power_mw,326.617
+lugenda_cst_swap_fix,setup_slack_ns,0.062199
+lugenda_cst_swap_fix,synth_cells,4917
 lugenda_cst_swap_fix,timed_endpoints,6018
-lugenda_cst_swap_fix,wire_length_um,127337
+lugenda_cst_swap_fix,wire_length_um,125288
 lugenda_tile,bench_cycles,99964
 lugenda_tile,bench_output_msps,140.766
 lugenda_tile,bench_stream_end_ns,88738.7
