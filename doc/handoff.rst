@@ -154,7 +154,7 @@ The derivative is handed over in one revision, closed at 10 ps of hold
 uncertainty and a 100 ps transition limit from the start. ``make
 signoff-e2`` builds it from a clean checkout, runs the sign-off of both its
 levels and the own checks, and ends with ``make handoff-e2``, which gathers
-the same views as release 1.0's into ``build/handoff_e2/derivative/`` with a
+the same views as the 192-channel product's into ``build/handoff_e2/derivative/`` with a
 ``MANIFEST`` of its own. The folders are named after the cells:
 
 .. list-table::
@@ -178,14 +178,14 @@ the same views as release 1.0's into ``build/handoff_e2/derivative/`` with a
      - committed files
 
 The tile's cell is ``lugenda_tile_e2`` in every view, so it cannot be bound
-in place of release 1.0's ``lugenda_tile``: its tile sums are 18 bits
+in place of the 192-channel product's ``lugenda_tile``: its tile sums are 18 bits
 against 19, and the top's synthesis stops when the netlist's tile cell and
 the abstract, Liberty or GDS it is built with disagree. The top module is
 ``lugenda_cst`` in both products. Software tells them apart by ``CONFIG``
 (0x00008028 on the derivative).
 
-The derivative's figures at the workload (run 019,
-``runs/019_derivative_make_signoff.rst``), in the functional mode at TT and
+The derivative's figures at the workload (run 025,
+``runs/025_release_1_3_make_signoff.rst``), in the functional mode at TT and
 0.888 ns with all 128 channels active:
 
 .. list-table::
@@ -197,27 +197,27 @@ The derivative's figures at the workload (run 019,
      - static IR drop
      - share of the limit
    * - tile, each of eight
-     - 27.0 mW, of it 15.6 mW macros
-     - 0.49%
+     - 27.3 mW, of it 15.6 mW macros
+     - 0.33%
      - 1%
    * - top, one subsystem with its tiles
-     - 218.7 mW, of it 2.6 mW its own cells
-     - 1.27%
+     - 220.8 mW, of it 2.7 mW its own cells
+     - 1.26%
      - 2%
 
 The port budgets, clocking, resets and the start of two subsystems are
-release 1.0's, and the sections below hold for the derivative too. The
+the 192-channel product's, and the sections below hold for the derivative too. The
 estimates that rest on the SRAMs' typical-only views hold for it in the
 same way.
 
 
-The swap-arm fix (release 1.2)
-------------------------------
+The swap-fix revisions
+----------------------
 
-Release 1.2 corrects the arming of a swap while one is pending (the erratum
-on the interface page) in both products, by a functional ECO on the top
-alone. **Integrate release 1.2**: the fix revision's top with the tile of
-the revision that it starts from.
+The swap fix corrects the arming of a swap while one is pending (the
+erratum on the interface page) in both products, by a functional ECO on the
+top alone. **Integrate release 1.3 as its swap-fix revisions**: the fix
+revision's top with the tile of the revision that it starts from.
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +245,14 @@ constraints. The manifest gives each fix revision's verdict on the GDS
 gathered, as for the others.
 
 The fix adds one gate in front of the ``arm_write`` register of the top's
-AXI4-Lite slave. The top's ports, pins, outline, clock trees, registers and
-tiles are those of the revision it starts from, so its place in the chip
-does not change, and its abstract was byte-identical to the start's in the
-trial of run 022. Its Liberty is written again from the fix's database. The chip's connections, budgets and start procedure below
-hold as they are. Software written to the erratum's rule runs unchanged.
+AXI4-Lite slave, and on the derivative two hold buffers on the gate's path,
+which the ECO script's repair added because the path missed its 13 ps
+margin. The top's ports, pins, outline, clock trees, registers and tiles
+are those of the revision it starts from, so its place in the chip does not
+change, and its abstract is byte-identical to the start's in both products
+(run 025). Its Liberty is written again from the fix's database. The chip's
+connections, budgets and start procedure below hold as they are. Software
+written to the erratum's rule runs unchanged.
 
 
 Clocks, resets and start of the two subsystems
@@ -329,9 +332,9 @@ includes the outputs' 710 ps. The constraints page gives the reasons.
 Power and IR drop at the workload
 ---------------------------------
 
-The figures below come from the release run (run 016,
-``runs/016_release_1_0.rst``), equal to run 015's, on the sustained workload with all 192
-channels active, in the functional mode at TT and 0.888 ns. The
+The figures below come from run 025 (``runs/025_release_1_3_make_signoff.rst``),
+on the sustained workload with all 192 channels active, in the functional
+mode at TT and 0.888 ns. The
 static IR-drop limit of 3% is shared out as 1% in the tile and 2% at the
 top, since the drops of the two levels add.
 
@@ -344,21 +347,21 @@ top, since the drops of the two levels add.
      - static IR drop
      - share of the limit
    * - tile, each of eight
-     - 40.3 mW, of it 23.4 mW macros
-     - 0.78% (5.5 mV)
+     - 40.5 mW, of it 23.4 mW macros
+     - 0.58% (4.1 mV)
      - 1%
    * - top, one subsystem with its tiles
-     - 324.9 mW, of it 2.8 mW its own cells
-     - 1.44% (10.1 mV)
+     - 326.6 mW, of it 2.7 mW its own cells
+     - 1.33% (9.3 mV)
      - 2%
    * - both levels
      -
-     - at most 2.22%
+     - at most 1.91%
      - 3%
 
-The chip's two subsystems draw 649.7 mW together. The aging revision gives
-the same figures to the last digit shown, because its ECO changed 12 cells
-of each tile and none of the top.
+The chip's two subsystems draw 653.2 mW together. The aging and swap-fix
+revisions give the same figures to the last digit shown, because their ECOs
+changed 107 cells of each tile and one or two of the top.
 
 
 Estimates

@@ -603,6 +603,17 @@ A reader should therefore expect 93% or 97% at the tile (28 or 29 of 30),
 95% of the control mutants with the new list (90% before it), and 93% and
 100% at the top in every run. All lie above the bars of 85% and 70%.
 
+Release 1.3's runs (run 025) left the same survivors at the 192-channel
+product's tile and tops, with tile mutant 23 set aside. The derivative's
+top drew one survivor of its own, mutant 3: bit 7 of reload state 0 of slot
+2 in engine 0 of tile 4 stuck at 1. The reload states of the command lists
+are random, and that bit was 1 in every list that wraps the slot. The list
+``reload_complement`` loads every used reload bit of every LFSR slot at the
+other value as well. With that bit forced to 1 from the bench, the run that
+holds the list fails and every other run passes, and in the release run of
+the derivative (run 026) the sign-off command caught mutant 3 with it, so
+both of the derivative's tops read 100% and 100%.
+
 
 Equivalence
 -----------
