@@ -399,3 +399,31 @@ corner, overflow is global-routing overflow and DRC the router's count.
      - 0 beyond the stock rules
      - 1 cell added at each top
      - 024_release_1_2.rst
+   * - 025
+     - both products, release 1.3 (E5 secondary codes), ``make signoff``
+       and ``make signoff-e2`` with ``--record`` on clean clones of
+       217d2c4; the first layouts of b8ab7fd failed the 1.0 tile's IR
+       (1.22%)
+     - sign-off, whole (PASS at all eight levels), own checks, hand-off
+     - +29.6 tile, +62.2 top; +36.2 and +93.2 derivative
+     - 0
+     - +17.3 and +17.0 (5 ps), +8.9 and +12.0 aging (10 ps); +6.5 and +9.7
+       derivative
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - 30,460 and 278,235 die; 20,328 and 190,583 derivative
+     - 025_release_1_3_make_signoff.rst
+   * - 026
+     - both products, release 1.3, ``--release`` on the final bench, on clean
+       clones of be55713 (derivative) and e6a113c (1.0 tiles) with run 025's
+       layouts
+     - sign-off, whole, derivative only (PASS with ``--release`` at all three
+       levels, record passing, mutants 100%); release 1.0's tiles stopped
+       unfinished (out of memory), its tops not run
+     - as run 025
+     - 0
+     - as run 025
+     - 0 short of tracks
+     - 0 beyond the stock rules
+     - as run 025
+     - 026_release_1_3.rst
